@@ -1,0 +1,386 @@
+Betimes-PPE specification
+=========================
+
+Betimes-PPE is the upstream transmit path of a 64-line V.92 modem. For each line it takes blocks
+of data bits from the datapump sequencer, maps each block to 12 symbols of four candidate levels,
+runs a reduced-state Viterbi search for the candidate sequence of least transmit power through the
+line's precoder and prefilter, filters the committed symbols into 16-bit linear samples, and hands
+them to the codec highway one request at a time. The host configures each call over AXI4-Lite.
+
+This document is the plan of record for the RTL, the reference model and the testbench. The ports
+and registers are specified in *Betimes-PPE interface* (doc/interface.rst is its source). Where this
+document departs from the architecture, it says why.
+
+Names and parameters
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Top module
+     - ``ppe``, one flat level
+   * - Core clock
+     - ``clk``, 108 MHz (9.259 ns)
+   * - Host clock
+     - ``axi_clk``, 54 MHz, ``clk`` divided by two outside the block, rising edges on every other
+       rising edge of ``clk``
+   * - Resets
+     - ``rst_n`` (core domain) and ``axi_rst_n`` (host domain), active low
+   * - Sizing parameter
+     - ``N_STATES``, 8, 12 or 16 (planned 16), one survivor unit per state
+   * - Lines
+     - 64, numbered 0 to 63
+   * - Block
+     - 12 symbols of one line, numbered n = 0 to 11 in transmit order
+
+Number formats
+--------------
+
+Every datapath value is a two's complement integer. Coefficients are 16-bit codes with 14
+fractional bits, so a code c stands for c / 2^14 (range -2 to +2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Width
+     - Rule
+   * - Level u (mu-law expanded)
+     - 16-bit signed
+     - from the table below, at most 32124 in magnitude
+   * - Precoder coefficient b(k), k = 1..16
+     - 16-bit signed, Q2.14
+     - written by the host
+   * - Prefilter coefficient g(k), k = 0..47
+     - 16-bit signed, Q2.14
+     - written by the host
+   * - Precoder sum P
+     - exact, at most 37 bits
+     - P = sum of b(k)·y(n-k), k = 1..16
+   * - Feedback fb
+     - exact, at most 23 bits
+     - fb = (P + 8192) >> 14, an arithmetic shift (rounds half up)
+   * - Precoder output y
+     - 16-bit signed
+     - y = sat16(u - fb); the difference is formed exactly before saturation
+   * - Prefilter sum F
+     - exact, at most 39 bits
+     - F = sum of g(k)·y(n-k), k = 0..47
+   * - Prefilter output z
+     - 16-bit signed
+     - z = sat16((F + 8192) >> 14)
+   * - Branch cost e
+     - 31-bit unsigned
+     - e = z·z
+   * - Path metric
+     - 36-bit unsigned
+     - additions saturate at 2^36 - 1
+
+sat16(x) clamps x to the range -32768 to 32767. A value is *saturated* when sat16 changed it.
+
+Mapper
+------
+
+Each line's constellation is a 128-bit mask in the constellation memory (CM). Bit m of the mask
+enables the mu-law magnitude code m (0 to 127), whose linear level is
+
+    L(m) = ((((m mod 16) << 3) + 132) << (m >> 4)) - 132
+
+so L(0) = 0 and L(127) = 32124. Let P be the number of bits set in the mask and M = P >> 1 (an odd
+P leaves the largest level unused). The enabled codes, sorted in ascending order, are m_0 < m_1 <
+... < m_(P-1). The 4M signed points, in ascending value, are
+
+    point(i) = -L(m_(2M-1-i))   for i = 0 .. 2M-1
+    point(i) = +L(m_(i-2M))     for i = 2M .. 4M-1
+
+and point i belongs to equivalence class i mod M. Digit d selects class d, whose four candidates in
+ascending order are c = 0..3:
+
+    u(c) = point(d + c·M)
+
+that is -L(m_(2M-1-d)), -L(m_(M-1-d)), +L(m_d) and +L(m_(M+d)).
+
+A block of input carries 90 data bits (see Input below). The line's K register (0 to 72) says how
+many are used. The integer N is formed from data bits 0 to K-1, bit 0 least significant, and is
+converted to 12 base-M digits with the least significant digit first: d_0 = N mod M, N_1 = N div M,
+d_1 = N_1 mod M, and so on to d_11. Digit d_n drives symbol n.
+
+The block is a configuration error, is discarded and sets the line's configuration-error flag when
+any of these holds:
+
+- M < 4 (fewer than 8 levels in the mask);
+- K > 72;
+- mask bit 0 is set, because +0 and -0 both expand to linear 0 and would fall into two classes
+  (a second review of the plan showed that digits 0 and M-1 could then send the same level);
+- the quotient left after the 12th division is not zero (N >= M^12).
+
+The software rule 2^K <= M^12 guarantees that the last case never happens.
+
+Search
+------
+
+Trellis
+~~~~~~~
+
+The search has N_STATES states, one survivor unit each. From state s, candidate c leads to state
+(4·s + c) mod N_STATES. Each state t therefore has exactly four predecessors, the states p with
+(4·p) mod N_STATES = t - (t mod 4), and every predecessor reaches t with the same candidate
+c = t mod 4.
+
+Per-survivor state
+~~~~~~~~~~~~~~~~~~
+
+Survivor s holds its path as y_new(s), the newest precoder output of its path, and a window W(s) of
+the 47 samples before it (W(s)[0] newest), and a 36-bit metric M(s).
+
+Block start
+~~~~~~~~~~~
+
+The line's history y(-1) .. y(-48) (the newest 48 committed samples, y(-1) newest) and the
+committed end state w0 are read from memory. Every survivor loads y_new = y(-1) and W =
+y(-2) .. y(-48). M(w0) = 0 and every other state starts at 2^35, which is above any real block
+metric (12·2^30 < 2^34).
+
+Symbol step n (n = 0..11)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Path. Survivor t forms its path for this step, y(n-1) .. y(n-47), as y_new(t) followed by the
+   newest 46 samples of W(src(t)), where src(t) is the predecessor chosen by the previous step's
+   add-compare-select. At n = 0, src(t) = t, so the path is the history. This path becomes W(t).
+2. Sums. P(t) = sum of b(k)·y(n-k), k = 1..16, and F1(t) = sum of g(k)·y(n-k), k = 1..47, over
+   that path. fb(t) = (P(t) + 8192) >> 14.
+3. Candidates. For c = 0..3 with u(c) from digit d_n:
+   y(t,c) = sat16(u(c) - fb(t)), z(t,c) = sat16((F1(t) + g(0)·y(t,c) + 8192) >> 14),
+   e(t,c) = z(t,c)², and the branch metric B(t,c) = min(M(t) + e(t,c), 2^36 - 1). If y(t,c) or
+   z(t,c) is saturated, B(t,c) = 2^36 - 1 instead. (A second review of the plan showed that a
+   saturated branch could otherwise look cheapest and commit a level that the far end decodes
+   wrongly.)
+4. Add-compare-select. Each state t takes the least B(p, t mod 4) over its four predecessors p,
+   with ties going to the lower p. Then M(t) = that B, y_new(t) = y(p, t mod 4) and src(t) = p.
+
+Block end
+~~~~~~~~~
+
+After step 11 the winner w is the state with the least M, ties going to the lower index. The
+committed block is y(11) = y_new(w), then y(10) .. y(0) = the newest 11 samples of W(src(w)). State
+w becomes the line's committed end state, the block count is incremented and the winning metric is
+stored. If M(w) = 2^36 - 1 the path holds a saturated branch: the block is still sent, and the
+line's saturation flag is set.
+
+Prefilter engine
+~~~~~~~~~~~~~~~~
+
+The prefilter engine computes, for n = 0..11, z(n) = sat16((sum of g(k)·y(n-k), k = 0..47 +
+8192) >> 14) over the history and the committed block. This equals the z of the committed branch in
+the search. It writes z(0) .. z(11) to the output buffer of the block's parity and then writes back
+the line's history as y(11) .. y(-36).
+
+Line processing
+---------------
+
+Input
+~~~~~
+
+A datapump word carries bits 31:30 as its index in the block (0, 1 or 2) and 30 data bits in 29:0.
+Word i supplies data bits 30·i to 30·i+29. Each line has two block slots in the input buffer (IB),
+filled alternately. Per line the input unit keeps the expected index, the slot being written and a
+full bit per slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word for line l
+     - Action
+   * - Line l not active (disabled or still initialising)
+     - dropped, overrun flag set
+   * - Index 0
+     - starts a block in the write slot; if a partial block was open it is discarded and the
+       overrun flag is set; if the write slot is full the word is dropped and the overrun flag set
+   * - Index equal to the expected index (1 or 2)
+     - written; after index 2 the slot is full and the write slot toggles
+   * - Any other index
+     - dropped, overrun flag set, expected index back to 0
+
+``din_ready`` comes from a flop and depends on the 4-word FIFO alone, so one line can never stall
+the others.
+
+Scheduler and pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler runs the mapper, the search and the prefilter engine in lock step. A *step* starts
+all three stages together, each on a different line block, and ends when all three have finished.
+The mapper works on the newest block, the search on the block that the mapper finished in the
+previous step and the prefilter engine on the block that the search finished in the previous step.
+The mapper writes its candidates into one of two banks, and the search reads the other.
+
+A line is *ready* when it is active, its read slot is full, the output buffer of its parity is
+empty, it has no block in the mapper, the search or the prefilter engine, and no host access is
+waiting for it. At each step the scheduler gives the mapper the first ready line at or after its
+round-robin pointer, and moves the pointer to the line after it. A step starts as soon as any stage
+has work.
+
+At the end of a step:
+
+- the mapper's input slot is freed and the read slot toggles; a configuration error discards the
+  block and sets the flag, otherwise the block moves to the search;
+- a search result sets the saturation flag if needed and moves to the prefilter engine;
+- the prefilter engine's line gets its output buffer's full bit set and its parity toggled, and is
+  no longer in flight.
+
+The stage budgets are 1,200 cycles for the mapper, 1,200 for the search (at most 60 to load, 12
+symbol steps and at most 40 to commit) and 700 for the prefilter engine, at any N_STATES. A step
+therefore lasts at most about 1,210 cycles, against the required 2,400 (64 lines at 8 kHz need one
+block every 2,531 cycles).
+
+Line enable and initialisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Disabling a line stops new blocks at once; a block in flight finishes. Enabling a line (writing 1
+over 0) starts its initialisation, which waits until the line has no block in flight, and then:
+
+1. clears the line's input slots, expected index and write slot, its highway pointer and both
+   output full bits, its parity and read slot, and its four flags, in one cycle;
+2. writes zero to history words 4 to 7 of PC0 to PC5, words 0 to 7 of PS1 and words 0 to 7 of PS2;
+3. makes the line active.
+
+Host accesses to the line's memory windows wait meanwhile. A second review of the plan showed that
+an initialisation that did not wait, or did not clear the input slots and full bits, mixed the old
+call into the new one.
+
+Highway
+~~~~~~~
+
+The highway keeps, per line, a read pointer (the buffer parity and the sample index 0 to 11) and a
+full bit per buffer. A request for line l whose buffer at the pointer is full reads that sample,
+answers with ``hw_valid`` high and advances the index; the 12th sample clears the full bit, toggles
+the parity and sets the index to 0. A request that finds the buffer empty answers 0 with
+``hw_valid`` low, leaves the pointer and sets the line's underrun flag.
+
+The request flop drives the pointer lookup, and the lookup drives ``addr0`` and ``csb0`` of OB0 and
+OB1 directly, ahead of the prefilter engine's writes. The answer leaves on the fourth rising edge
+after the edge at which the requester drove the request (see the interface's timing diagram).
+
+Memories
+--------
+
+All 512x32 macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` and CM is
+``sky130_sram_1kbyte_1rw1r_32x256_8``. Only port 0 is used. Two 16-bit values share a word, the
+first in bits 15:0. Every 512x32 macro holds 8 words per line at address 8·l + w.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Words 8·l + w
+     - Users, in priority order
+   * - PC0 .. PC5 (bank j)
+     - w = 0..3: g(8j+2w), g(8j+2w+1); w = 4..7: y(-1-8j-2(w-4)), y(-2-8j-2(w-4))
+     - search, prefilter engine, scheduler, host
+   * - PS0
+     - w = 0..7: b(2w+1), b(2w+2)
+     - search, host
+   * - PS1
+     - w = 0..5: committed block y(2w), y(2w+1); w = 6, 7: zero
+     - search, prefilter engine, scheduler, host (read)
+   * - PS2
+     - w = 0: end state (3:0), block count (31:16); w = 1: winning metric (31:0); w = 2: winning
+       metric (35:32); w = 3..7: zero
+     - search, scheduler, host (read)
+   * - OB0, OB1
+     - w = 0..7: samples z(2w), z(2w+1) of the block of that parity
+     - highway, prefilter engine
+   * - IB
+     - w = 4·s + i: word i (0..2) of slot s (0, 1), bits 29:0
+     - input, mapper
+   * - CM (256x32, address 4·l + w)
+     - w = 0..3: mask bits 32w .. 32w+31
+     - mapper, host
+
+Each macro sits behind a wrapper (``ppe_sram512``, ``ppe_sram256``) that arbitrates port 0 among its
+requesters by fixed priority and captures read data in a flop beside the pins. A read granted in
+cycle t returns its data in cycle t+2. The wrapper holds ``csb0`` high while its domain's reset is
+asserted or ``scan_en`` is high. Port 1 is held off (``csb1`` high, ``clk1`` on ``clk``).
+
+Clocks and resets
+-----------------
+
+Paths between ``clk`` and ``axi_clk`` are ordinary synchronous paths. Only levels cross: a pulse in
+one domain is never read by the other. The host interface passes each access to the core through a
+four-phase handshake (request up, acknowledge up, request down, acknowledge down).
+
+Each reset pin is sampled by a two-flop synchroniser in its own domain, and every other flop in
+that domain is reset synchronously, through its D input, from the synchroniser's output. Reset
+assertion is then an ordinary timed path, so it cannot tear an SRAM write or a value that the other
+domain samples. (A second review of the plan showed that clear pins, whose assertion is not timed,
+could change an SRAM address inside its setup window.) The memory wrappers' chip selects are forced
+off by the same reset. ``test_mode`` selects the raw reset pins past the synchronisers.
+
+Core reset. When the core's synchroniser sees ``rst_n`` low, the core first raises a hold that the
+host domain samples, and the host domain stops accepting AXI transfers and answers an access still
+waiting in the core with SLVERR. Once the host domain reports that it has no request outstanding,
+the core enters reset for at least four cycles and stays there while ``rst_n`` is low. A low on
+``rst_n`` that spans one rising edge of ``clk`` is enough. The core reset clears every line's enable
+and all core state. The host domain sets its sticky core-reset flag when it sees the core leave
+reset.
+
+Host reset. ``axi_rst_n`` resets the host domain alone. Its request to the core falls, and a write
+that the core still holds (waiting for a busy line) is cancelled and never performed. After its
+release the host domain accepts transfers only when the core's acknowledge is low.
+
+During either reset the AXI ready signals are low, ``din_ready`` is low during a core reset, and a
+highway request during a core reset is not answered (``hw_valid`` stays low).
+
+Test
+----
+
+The design has full scan in 8 chains, inserted after synthesis. The scan ports stand in the RTL,
+with ``scan_out`` tied low. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper
+``ppe_clkgate``, whose test enable is ``scan_en``. Macro chip selects are off while ``scan_en`` is
+high.
+
+Unit contracts
+--------------
+
+Every unit is clocked by ``clk`` and reset by the active-high synchronous ``rst``, except
+``ppe_axi`` (``axi_clk``, ``axi_rst``). A memory port is the bundle ``X_req``, ``X_we``,
+``X_addr``, ``X_wdata``, ``X_gnt``, ``X_rvalid``, ``X_rdata`` (and ``X_wmask`` on host ports).
+``X_gnt`` is combinational in the request cycle; the requester holds its request until granted.
+The six PC banks form arrays ``pc_*`` with bank j in bits [9j+8:9j] of ``pc_addr`` and
+[32j+31:32j] of ``pc_wdata`` and ``pc_rdata``. Per-line vectors are indexed by line; per-line,
+per-buffer or per-slot vectors by 2·l + b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function and handshake
+   * - ``ppe_rst``
+     - core reset controller: ``rst_n``, ``test_mode``, ``host_quiet`` in; ``core_rst``,
+       ``core_hold`` out
+   * - ``ppe_sync``
+     - two-flop synchroniser, used for ``axi_rst_n`` and inside ``ppe_rst``
+   * - ``ppe_clkgate``
+     - clock gate wrapper (``clk``, ``enable``, ``test_enable``, ``gated_clk``)
+   * - ``ppe_sram512``, ``ppe_sram256``
+     - macro wrappers with N_PORTS requesters, port 0 first
+   * - ``ppe_axi``
+     - AXI4-Lite slave, local registers and interrupt, host request to the core
+   * - ``ppe_host``
+     - core side of the host port: registers, flags, K file and memory windows
+   * - ``ppe_sched``
+     - line state, enables, initialisation, round-robin pick and the step
+   * - ``ppe_din``
+     - input FIFO, framing and IB writes
+   * - ``ppe_map``
+     - digits and candidates; ``start`` with line, slot, K and bank; ``done`` pulse with
+       ``cfg_err``; a read port of the other bank for the search
+   * - ``ppe_search``
+     - survivor array; ``start`` with line and candidate bank; ``done`` pulse with ``sat_err``
+   * - ``ppe_su``
+     - one survivor unit
+   * - ``ppe_pfe``
+     - prefilter engine; ``start`` with line and parity; ``done`` pulse
+   * - ``ppe_hwy``
+     - highway pointers, full bits and the request pipeline
