@@ -1,0 +1,69 @@
+// Core reset controller
+module ppe_rst (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic host_quiet,
+  output logic core_rst,
+  output logic core_hold
+);
+
+  // State bits are the outputs themselves: RUN 00, HOLD 01, RESET 11
+  localparam logic [1:0] RUN   = 2'b00;
+  localparam logic [1:0] HOLD  = 2'b01;
+  localparam logic [1:0] RESET = 2'b11;
+
+  logic       rst_n_sampled;
+  logic [1:0] state;
+  logic [1:0] state_next;
+  logic [1:0] count;
+  logic [1:0] count_next;
+
+  ppe_sync u_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (rst_n_sampled)
+  );
+
+  // Next state; an unused code falls back to HOLD
+  always_comb begin
+    state_next = HOLD;
+    count_next = 2'd0;
+    case (state)
+      RUN: begin
+        if (rst_n_sampled) begin
+          state_next = RUN;
+        end
+      end
+      HOLD: begin
+        if (host_quiet) begin
+          state_next = RESET;
+        end
+      end
+      RESET: begin
+        state_next = RESET;
+        count_next = count;
+        if (count != 2'd3) begin
+          count_next = count + 2'd1;
+        end
+        if (count == 2'd3 && rst_n_sampled) begin
+          state_next = RUN;
+        end
+      end
+      default: begin
+        state_next = HOLD;
+      end
+    endcase
+  end
+
+  // The controller is reset by its own input, so it has no reset term
+  always_ff @(posedge clk) begin
+    state <= state_next;
+    count <= count_next;
+  end
+
+  // Bypass the controller in test mode
+  assign core_rst = test_mode ? ~rst_n : state[1];
+  assign core_hold = test_mode ? ~rst_n : state[0];
+
+endmodule

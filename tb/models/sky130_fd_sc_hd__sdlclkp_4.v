@@ -1,0 +1,20 @@
+// Behavioral model of the scan clock gate cell
+module sky130_fd_sc_hd__sdlclkp_4 (
+  input  wire CLK,
+  input  wire GATE,
+  input  wire SCE,
+  output wire GCLK
+);
+
+  reg enable_latched;
+
+  // Pass the enable while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
