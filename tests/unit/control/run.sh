@@ -1,0 +1,46 @@
+#!/bin/bash
+# Control unit tests
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$root/build/unit_control
+models=$root/tb/models
+here=$root/tests/unit/control
+mkdir -p "$build"
+
+declare -A sources
+sources[tb_sram]="rtl/ppe_sram512.sv rtl/ppe_sram256.sv"
+sources[tb_rst]="rtl/ppe_sync.sv rtl/ppe_rst.sv"
+sources[tb_axi]="rtl/ppe_axi.sv"
+sources[tb_sched]="rtl/ppe_sched.sv"
+sources[tb_host]="rtl/ppe_sync.sv rtl/ppe_rst.sv rtl/ppe_axi.sv rtl/ppe_host.sv rtl/ppe_sram512.sv rtl/ppe_sram256.sv"
+sources[tb_clkgate]="rtl/ppe_clkgate.sv"
+tests=${TESTS:-"tb_sram tb_rst tb_axi tb_sched tb_host tb_clkgate"}
+
+total_passed=0
+total_failed=0
+for test in $tests; do
+  echo "== $test: building"
+  files=""
+  for f in ${sources[$test]}; do
+    files="$files $root/$f"
+  done
+  if ! verilator --binary --timing -Wall -Wno-fatal --threads 1 --build-jobs 4 --timescale 1ns/1ps -Mdir "$build/$test" \
+      --top-module "$test" $files $models/*.v "$here/$test.sv" > "$build/$test.build.log" 2>&1; then
+    echo "== $test: build failed (see $build/$test.build.log)"
+    total_failed=$((total_failed + 1))
+    continue
+  fi
+  echo "== $test: running"
+  "$build/$test/V$test" +verilator+quiet | tee "$build/$test.log"
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$test.log" | tail -1)
+  if [ -z "$summary" ]; then
+    echo "== $test: no result line"
+    total_failed=$((total_failed + 1))
+    continue
+  fi
+  total_passed=$((total_passed + $(echo "$summary" | cut -d' ' -f1)))
+  total_failed=$((total_failed + $(echo "$summary" | cut -d' ' -f3)))
+done
+
+echo "$total_passed passed, $total_failed failed"
+[ "$total_failed" -eq 0 ]
