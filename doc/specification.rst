@@ -7,9 +7,9 @@ runs a reduced-state Viterbi search for the candidate sequence of least transmit
 line's precoder and prefilter, filters the committed symbols into 16-bit linear samples, and hands
 them to the codec highway one request at a time. The host configures each call over AXI4-Lite.
 
-This document is the plan of record for the RTL, the reference model and the testbench. The ports
-and registers are specified in *Betimes-PPE interface* (doc/interface.rst is its source). Where this
-document departs from the architecture, it says why.
+This document is the plan of record for the RTL, the reference model and the testbench. What is
+seen at the ports and registers is specified in *Betimes-PPE interface*. Where this document
+departs from the architecture, it says why.
 
 Names and parameters
 --------------------
@@ -102,10 +102,10 @@ ascending order are c = 0..3:
 
 that is -L(m_(2M-1-d)), -L(m_(M-1-d)), +L(m_d) and +L(m_(M+d)).
 
-A block of input carries 90 data bits (see Input below). The line's K register (0 to 72) says how
-many are used. The integer N is formed from data bits 0 to K-1, bit 0 least significant, and is
-converted to 12 base-M digits with the least significant digit first: d_0 = N mod M, N_1 = N div M,
-d_1 = N_1 mod M, and so on to d_11. Digit d_n drives symbol n.
+A block of input carries 90 data bits (see Input below). The line's K register (0 to 127, of which
+0 to 72 are legal) says how many are used. The integer N is formed from data bits 0 to K-1, bit 0
+least significant, and is converted to 12 base-M digits with the least significant digit first:
+d_0 = N mod M, N_1 = N div M, d_1 = N_1 mod M, and so on to d_11. Digit d_n drives symbol n.
 
 The block is a configuration error, is discarded and sets the line's configuration-error flag when
 any of these holds:
@@ -116,7 +116,10 @@ any of these holds:
   (a second review of the plan showed that digits 0 and M-1 could then send the same level);
 - the quotient left after the 12th division is not zero (N >= M^12).
 
-The software rule 2^K <= M^12 guarantees that the last case never happens.
+The software rule 2^K <= M^12 guarantees that the last case never happens. Because bit 0 is never
+enabled, at most 127 codes are, so M is at most 63 and the digits fit in 6 bits. With M = 63 the
+software rule allows K up to 71 (63^12 is about 2^71.7). K = 72 passes the K check, and such a
+block is accepted exactly when N < M^12.
 
 Search
 ------
@@ -141,7 +144,8 @@ Block start
 The line's history y(-1) .. y(-48) (the newest 48 committed samples, y(-1) newest) and the
 committed end state w0 are read from memory. Every survivor loads y_new = y(-1) and W =
 y(-2) .. y(-48). M(w0) = 0 and every other state starts at 2^35, which is above any real block
-metric (12·2^30 < 2^34).
+metric (12·2^30 < 2^34). The search writes only end states below N_STATES, and the initialisation
+writes 0, so w0 always names a state.
 
 Symbol step n (n = 0..11)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,6 +164,9 @@ Symbol step n (n = 0..11)
 4. Add-compare-select. Each state t takes the least B(p, t mod 4) over its four predecessors p,
    with ties going to the lower p. Then M(t) = that B, y_new(t) = y(p, t mod 4) and src(t) = p.
 
+All survivors form their paths from the windows as they were before the step, so a window that is
+refilled in step n is read by its successors only as it was at the start of step n.
+
 Block end
 ~~~~~~~~~
 
@@ -169,13 +176,18 @@ w becomes the line's committed end state, the block count is incremented and the
 stored. If M(w) = 2^36 - 1 the path holds a saturated branch: the block is still sent, and the
 line's saturation flag is set.
 
+The samples y(0) .. y(10) come from the survivor of state src(w), which differs from the survivor
+that state w held before step 11 whenever src(w) is not w. A commit from W(w) would send y(-1)
+again and lose y(11), which is the fault that review finding R1 describes.
+
 Prefilter engine
 ~~~~~~~~~~~~~~~~
 
 The prefilter engine computes, for n = 0..11, z(n) = sat16((sum of g(k)·y(n-k), k = 0..47 +
 8192) >> 14) over the history and the committed block. This equals the z of the committed branch in
 the search. It writes z(0) .. z(11) to the output buffer of the block's parity and then writes back
-the line's history as y(11) .. y(-36).
+the line's history as y(11) .. y(-36). The oldest stored sample, y(-48), is kept in memory but no
+output depends on it.
 
 Line processing
 ---------------
@@ -204,7 +216,7 @@ full bit per slot.
      - dropped, overrun flag set, expected index back to 0
 
 ``din_ready`` comes from a flop and depends on the 4-word FIFO alone, so one line can never stall
-the others.
+the others. A word is judged against its line's state when it leaves the FIFO.
 
 Scheduler and pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -229,16 +241,18 @@ At the end of a step:
 - the prefilter engine's line gets its output buffer's full bit set and its parity toggled, and is
   no longer in flight.
 
-The stage budgets are 1,200 cycles for the mapper, 1,200 for the search (at most 60 to load, 12
-symbol steps and at most 40 to commit) and 700 for the prefilter engine, at any N_STATES. A step
-therefore lasts at most about 1,210 cycles, against the required 2,400 (64 lines at 8 kHz need one
-block every 2,531 cycles).
+A discarded block changes neither the history, the end state, the block count nor the parity, so
+the highway plays the line's next good block next.
+
+The stage budgets are 1,200 cycles for the mapper, 1,200 for the search and 700 for the prefilter
+engine, at any N_STATES. Their derivation is in Sizes and margins below.
 
 Line enable and initialisation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Disabling a line stops new blocks at once; a block in flight finishes. Enabling a line (writing 1
-over 0) starts its initialisation, which waits until the line has no block in flight, and then:
+Disabling a line stops new blocks at once, and a block in flight finishes. A disable also cancels
+a pending initialisation, so the line stays inactive. Enabling a line (writing 1 over 0) starts its
+initialisation, which waits until the line has no block in flight, and then:
 
 1. clears the line's input slots, expected index and write slot, its highway pointer and both
    output full bits, its parity and read slot, and its four flags, in one cycle;
@@ -247,7 +261,14 @@ over 0) starts its initialisation, which waits until the line has no block in fl
 
 Host accesses to the line's memory windows wait meanwhile. A second review of the plan showed that
 an initialisation that did not wait, or did not clear the input slots and full bits, mixed the old
-call into the new one.
+call into the new one. Writing 1 over 1 changes nothing.
+
+Flags
+~~~~~
+
+Each line has four sticky flags: overrun (input), underrun (highway), configuration error (mapper)
+and saturation (search). A flag that is set and cleared in the same cycle, by a host write of 1 or
+by the initialisation, ends set.
 
 Highway
 ~~~~~~~
@@ -256,7 +277,10 @@ The highway keeps, per line, a read pointer (the buffer parity and the sample in
 full bit per buffer. A request for line l whose buffer at the pointer is full reads that sample,
 answers with ``hw_valid`` high and advances the index; the 12th sample clears the full bit, toggles
 the parity and sets the index to 0. A request that finds the buffer empty answers 0 with
-``hw_valid`` low, leaves the pointer and sets the line's underrun flag.
+``hw_valid`` low and leaves the pointer. It sets the line's underrun flag only if the line is
+active, because the highway requests every slot whether or not its line carries a call. (The
+highway has no view of the enables, so the host port ignores its underrun reports for inactive
+lines.)
 
 The request flop drives the pointer lookup, and the lookup drives ``addr0`` and ``csb0`` of OB0 and
 OB1 directly, ahead of the prefilter engine's writes. The answer leaves on the fourth rising edge
@@ -303,12 +327,33 @@ requesters by fixed priority and captures read data in a flop beside the pins. A
 cycle t returns its data in cycle t+2. The wrapper holds ``csb0`` high while its domain's reset is
 asserted or ``scan_en`` is high. Port 1 is held off (``csb1`` high, ``clk1`` on ``clk``).
 
+The core reset clears no memory. Coefficients and masks therefore survive it, and the history,
+PS1 and PS2 words of a line are rewritten by its next initialisation.
+
 Clocks and resets
 -----------------
 
-Paths between ``clk`` and ``axi_clk`` are ordinary synchronous paths. Only levels cross: a pulse in
+Clocking
+~~~~~~~~
+
+The clock controller outside the block divides the core clock by two, so every rising edge of
+``axi_clk`` coincides at the ports with a rising edge of ``clk``. Both clocks are created at their
+ports and declared related. Paths between ``clk`` and ``axi_clk`` are ordinary synchronous paths,
+timed with the half-rate relation and with no synchroniser and no exception. The ``axi_clk`` tree
+is balanced to the ``clk`` tree at the registers that exchange data. Only levels cross: a pulse in
 one domain is never read by the other. The host interface passes each access to the core through a
 four-phase handshake (request up, acknowledge up, request down, acknowledge down).
+
+The AXI ports are timed against ``axi_clk`` and every other functional port against ``clk``. In
+scan shift both clocks run at 25 MHz. The plan has no multicycle or false path inside a clock, and
+one that the design later needs comes with a proof or a testbench assertion.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper ``ppe_clkgate``, for
+registers that hold still for most of a step. The ``clk`` and ``axi_clk`` ports sit together on the
+north edge, beside the host interface whose registers exchange data between the two domains.
+
+Resets
+~~~~~~
 
 Each reset pin is sampled by a two-flop synchroniser in its own domain, and every other flop in
 that domain is reset synchronously, through its D input, from the synchroniser's output. Reset
@@ -321,24 +366,157 @@ Core reset. When the core's synchroniser sees ``rst_n`` low, the core first rais
 host domain samples, and the host domain stops accepting AXI transfers and answers an access still
 waiting in the core with SLVERR. Once the host domain reports that it has no request outstanding,
 the core enters reset for at least four cycles and stays there while ``rst_n`` is low. A low on
-``rst_n`` that spans one rising edge of ``clk`` is enough. The core reset clears every line's enable
-and all core state. The host domain sets its sticky core-reset flag when it sees the core leave
-reset.
+``rst_n`` that spans one rising edge of ``clk`` is enough. The core reset clears every line's enable,
+the K registers and all other core state, but no memory. The host domain sets its sticky core-reset
+flag when it sees the core leave reset. (A second review of the plan showed that a host domain that
+sampled the core's reset directly could learn of a short core reset too late or never.)
 
 Host reset. ``axi_rst_n`` resets the host domain alone. Its request to the core falls, and a write
 that the core still holds (waiting for a busy line) is cancelled and never performed. After its
-release the host domain accepts transfers only when the core's acknowledge is low.
+release the host domain accepts transfers only when the core's acknowledge is low. The host
+domain's view of the core's reset starts as "in reset", so the core-reset flag is also set when a
+host reset ends. (A second review of the plan showed that a held host write could otherwise be
+performed long after a host-only reset.)
 
 During either reset the AXI ready signals are low, ``din_ready`` is low during a core reset, and a
 highway request during a core reset is not answered (``hw_valid`` stays low).
 
+Sizes and margins
+-----------------
+
+The figures below that rest on the SRAM macros come from their typical-only models and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Macro area
+     - 12 × 683 × 417 µm² + 480 × 398 µm² (LEF outlines)
+     - 3.609 mm²
+   * - Cell area
+     - 86,000 cells as placed
+     - about 0.95 mm²
+   * - Core outline
+     - (3.609 + 0.95) mm² at 55% in a 1.4 : 1 rectangle
+     - 3,400 × 2,430 µm (8.26 mm²), 55.2% starting utilisation
+   * - Channels
+     - between macros and between a macro and the logic
+     - 60 µm
+   * - Block rate
+     - 64 lines × 8,000 symbols/s / 12 = 42,667 blocks/s at 108 MHz
+     - one block per 2,531 cycles needed, 2,400 required
+   * - Mapper stage
+     - 12 digits × 36 cycles of division (72 bits at 2 bits a cycle) = 432, with the reads of IB
+       and CM, the class expansion and the candidate writes
+     - budget 1,200 cycles
+   * - Search stage
+     - load 60 + 12 symbol steps × 85 + commit 40 = 1,120; a symbol step is a 47-cycle window
+       pass, at most 12 cycles of candidates, at most 12 of exchange and add-compare-select, and
+       up to 14 for the registered links between units
+     - budget 1,200 cycles
+   * - Prefilter engine stage
+     - 12 × 48 = 576 multiply-accumulates with one MAC, with the coefficient and history reads
+       and the output and history writes
+     - budget 700 cycles
+   * - Step
+     - the longest stage and about 10 cycles of scheduling
+     - about 1,210 cycles, 1.98 times inside 2,400
+   * - Highway, port to port
+     - request at the port 6.0 ns after E0, answer at the port at most T - 6.0 = 3.26 ns after E4:
+       4T - 6.0 + 3.26
+     - 34.3 ns against 4T = 37.04 ns
+   * - Highway, inside the block
+     - T - 6.0 - 0.28 ns at the input and at the output port
+     - 2.98 ns each
+   * - Highway lookup (E1 to E2)
+     - request flop, pointer lookup and highway select to ``addr0`` and ``csb0``
+     - about 6.3 ns of 8.98 ns (estimate)
+   * - SRAM read half cycle
+     - data about 0.53 ns after the falling edge in the typical model, derated by 10%, so about
+       5.2 ns after the rising edge, against about 8.6 ns to the capture flop's setup
+     - about 3.4 ns of slack (estimate)
+   * - SRAM power
+     - 13 macros × 6 mW
+     - 78 mW (estimate)
+
+Floorplan
+---------
+
+The block is one flat level of 3,400 × 2,430 µm. Data flows from west to east. The ports sit on
+the edges as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - ``din_valid``, ``din_ready``, ``din_data[31:0]``, ``din_tag[5:0]``, between IB and CM
+   * - East
+     - ``hw_req``, ``hw_slot[5:0]``, ``hw_sample[15:0]``, ``hw_valid``, in the highway channel
+       between OB0 and OB1
+   * - North
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, the ``s_axi_*`` ports and ``irq``, between
+       PC0 and PC1
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``, between PC4 and PC5
+
+Macros are placed flush with the core edge, 60 µm apart, and are never rotated by 90°. Their
+port-0 pins lie on the bottom edge with the address at the lower left, so each is flipped to face
+the logic or to open into a channel that leads straight to it.
+
+.. code-block:: text
+
+   north:  PS0   PC0   [AXI ports, scheduler]   PC1   PC2
+   west:   IB                                             OB0   :east
+           [din ports, mapper]  [ 4x4 survivor array ]    [hw ports, highway, filter]
+           CM                                             OB1
+           PS2
+   south:  PC3   PC4   [scan ports]   PC5   PS1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Macros
+     - Orientation
+   * - North row (west to east)
+     - PS0, PC0, PC1, PC2
+     - unflipped, pins facing south
+   * - South row (west to east)
+     - PC3, PC4, PC5, PS1
+     - flipped about the x axis, pins facing north
+   * - West column (north to south, between the corners)
+     - IB, CM, PS2
+     - unflipped, pins opening into the channel below each
+   * - East column
+     - OB0 above the highway channel, OB1 below it
+     - OB0 unflipped and OB1 flipped about the x axis, facing each other across the channel
+
+The north row uses 4 × 683 = 2,732 µm of the 3,400 µm edge, which leaves two 60 µm channels and
+about 550 µm for the 119 clock, reset and AXI ports. The corner macros take 417 µm of each side
+edge, which leaves 1,596 µm between them. In the west column, IB, CM and PS2 take 1,232 µm and four
+channels 240 µm, so the channel between IB and CM that holds the 40 din ports is about 180 µm
+wide. In the east column, OB0 and OB1 take 834 µm, which leaves about 640 µm for the highway
+channel. The coefficient banks sit above and below the
+survivor array, the input buffer and the mask by the mapper, and the output buffers by the
+highway. The highway's request and sample flops are placed at the east ports.
+
+Power uses met1 rails, met4 straps running vertically over the logic and met5 straps running
+horizontally over everything, joined to the macro rings on met4. Signals route on met1 to met4.
+Each net is fed at the west and east ends of its met5 straps, and the target is under 2% static
+drop against the limit of 3%.
+
 Test
 ----
 
-The design has full scan in 8 chains, inserted after synthesis. The scan ports stand in the RTL,
-with ``scan_out`` tied low. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper
-``ppe_clkgate``, whose test enable is ``scan_en``. Macro chip selects are off while ``scan_en`` is
-high.
+The design has full scan in 8 chains, inserted after synthesis, with lengths within 10% of each
+other. The scan ports stand in the RTL, with ``scan_out`` tied low. The clock gates' test enable is
+``scan_en``. Macro chip selects are off while ``scan_en`` is high. No chain ends on a synchroniser's
+first stage.
 
 Unit contracts
 --------------
@@ -384,3 +562,43 @@ per-buffer or per-slot vectors by 2·l + b.
      - prefilter engine; ``start`` with line and parity; ``done`` pulse
    * - ``ppe_hwy``
      - highway pointers, full bits and the request pipeline
+
+Reference model
+---------------
+
+The package ``ppe_model_pkg`` (model/ppe_model_pkg.sv) is bit-exact to this document and is
+written as plain functions that a testbench calls. It keeps the search as the survivor units do,
+with y_new, a 47-sample window and the chosen source per state, so that the commit through the
+winner's predecessor is modelled. Its array types index from 0, except ``coef_b_t``, whose element
+k is b(k).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Result
+   * - ``mulaw_level(code)``
+     - L(code)
+   * - ``map_block(mask, k, data)``
+     - ``cfg_err``, the digits and ``cand[n][c]`` (zero on a configuration error);
+       ``data_bits(word0, word1, word2)`` forms the 90 data bits
+   * - ``search_block(n_states, cand, g, b, history, w0)``
+     - y(0) .. y(11), the end state, the 36-bit winning metric, the saturation flag, and
+       ``pred_differs`` (src(w) is not w) and ``path_differs`` (the commit differs from the
+       samples of W(w)); ``history[i]`` is y(-1-i)
+   * - ``pfe_block(g, history, y)``
+     - z(0) .. z(11) and the new history y(11) .. y(-36)
+   * - ``process_block(n_states, config, state, word0, word1, word2)``
+     - one line block through all three stages, with the line's history, committed block, end
+       state, count and metric before and after
+   * - ``g_word``, ``b_word``, ``mask_word``, ``history_word``, ``pc_word``, ``ps1_word``,
+       ``ps2_word``, ``ob_word``, and ``g_from_words``, ``b_from_words``, ``history_from_words``
+     - the memory and window words of the memory map, and back
+   * - ``line_address``, ``state_address`` and the ``ADDR_*`` constants
+     - register and window addresses
+
+A second reference, model/plain_search.py, keeps each survivor's whole path and convolves directly
+over it. The self-test (tests/model/run.sh) compares the package with it on generated cases at
+8, 12 and 16 states, among them blocks whose winner's predecessor differs from its own previous
+survivor, full-scale coefficients and levels with saturated metrics, metrics above 2^32 and every
+configuration error.
