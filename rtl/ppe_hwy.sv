@@ -1,0 +1,174 @@
+// Codec highway pointers and read pipeline
+module ppe_hwy (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         hw_req,
+  input  logic [5:0]   hw_slot,
+  output logic [15:0]  hw_sample,
+  output logic         hw_valid,
+  output logic         ob0_req,
+  output logic [8:0]   ob0_addr,
+  input  logic [31:0]  ob0_rdata,
+  output logic         ob1_req,
+  output logic [8:0]   ob1_addr,
+  input  logic [31:0]  ob1_rdata,
+  input  logic         set_full,
+  input  logic [5:0]   set_line,
+  input  logic         set_buf,
+  input  logic         line_clear,
+  input  logic [5:0]   line_clear_id,
+  output logic [127:0] full,
+  output logic         underrun_set,
+  output logic [5:0]   underrun_line
+);
+
+  localparam logic [3:0] LAST_INDEX = 4'd11;
+
+  // Request stage (E1)
+  logic        request;
+  logic [5:0]  slot;
+
+  // Per-line pointers
+  logic [63:0] parity;
+  logic [3:0]  index [64];
+  logic [63:0] ready0;
+  logic [63:0] ready1;
+
+  // Lookup of the requested line
+  logic        hit0;
+  logic        hit1;
+  logic        hit;
+  logic        lookup_parity;
+  logic [3:0]  lookup_index;
+  logic        wrap;
+
+  // Read stage (E2) and data stage (E3)
+  logic        read_valid;
+  logic        read_buffer;
+  logic        read_half;
+  logic        data_valid;
+  logic        data_buffer;
+  logic        data_half;
+  logic [31:0] data_word;
+
+  // Sample the request
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request <= 1'b0;
+    end else begin
+      request <= hw_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot <= hw_slot;
+  end
+
+  // Mark lines whose buffer at the pointer is full
+  always_comb begin
+    for (int l = 0; l < 64; l++) begin
+      ready0[l] = full[2*l] & ~parity[l];
+      ready1[l] = full[2*l+1] & parity[l];
+    end
+  end
+
+  // Look up the pointer and drive the output buffers
+  assign hit0 = request & ready0[slot];
+  assign hit1 = request & ready1[slot];
+  assign hit = hit0 | hit1;
+  assign lookup_parity = parity[slot];
+  assign lookup_index = index[slot];
+  assign wrap = (lookup_index == LAST_INDEX);
+
+  assign ob0_req = hit0;
+  assign ob1_req = hit1;
+  assign ob0_addr = {slot, lookup_index[3:1]};
+  assign ob1_addr = {slot, lookup_index[3:1]};
+
+  // Advance pointers and full bits at E2
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parity <= '0;
+      full <= '0;
+      for (int l = 0; l < 64; l++) begin
+        index[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < 64; l++) begin
+        if (line_clear && line_clear_id == 6'(l)) begin
+          parity[l] <= 1'b0;
+          index[l] <= '0;
+          full[2*l] <= 1'b0;
+          full[2*l+1] <= 1'b0;
+        end else begin
+          if (hit && slot == 6'(l)) begin
+            if (wrap) begin
+              parity[l] <= ~lookup_parity;
+              index[l] <= '0;
+            end else begin
+              index[l] <= lookup_index + 4'd1;
+            end
+          end
+          for (int b = 0; b < 2; b++) begin
+            if (set_full && set_line == 6'(l) && set_buf == 1'(b)) begin
+              full[2*l+b] <= 1'b1;
+            end else if (hit && wrap && slot == 6'(l) && lookup_parity == 1'(b)) begin
+              full[2*l+b] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Flag a request that finds its buffer empty
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      underrun_set <= 1'b0;
+      underrun_line <= '0;
+    end else begin
+      underrun_set <= request & ~hit;
+      if (request && !hit) begin
+        underrun_line <= slot;
+      end
+    end
+  end
+
+  // Carry the read to the data edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      read_valid <= hit;
+      data_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_buffer <= lookup_parity;
+    read_half <= lookup_index[0];
+    data_buffer <= read_buffer;
+    data_half <= read_half;
+  end
+
+  // Launch the sample at E4
+  assign data_word = data_buffer ? ob1_rdata : ob0_rdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hw_valid <= 1'b0;
+      hw_sample <= '0;
+    end else begin
+      hw_valid <= data_valid;
+      if (!data_valid) begin
+        hw_sample <= '0;
+      end else if (data_half) begin
+        hw_sample <= data_word[31:16];
+      end else begin
+        hw_sample <= data_word[15:0];
+      end
+    end
+  end
+
+endmodule
