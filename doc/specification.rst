@@ -277,10 +277,8 @@ The highway keeps, per line, a read pointer (the buffer parity and the sample in
 full bit per buffer. A request for line l whose buffer at the pointer is full reads that sample,
 answers with ``hw_valid`` high and advances the index; the 12th sample clears the full bit, toggles
 the parity and sets the index to 0. A request that finds the buffer empty answers 0 with
-``hw_valid`` low and leaves the pointer. It sets the line's underrun flag only if the line is
-active, because the highway requests every slot whether or not its line carries a call. (The
-highway has no view of the enables, so the host port ignores its underrun reports for inactive
-lines.)
+``hw_valid`` low, leaves the pointer and sets the line's underrun flag, whether or not the line is
+active.
 
 The request flop drives the pointer lookup, and the lookup drives ``addr0`` and ``csb0`` of OB0 and
 OB1 directly, ahead of the prefilter engine's writes. The answer leaves on the fourth rising edge
@@ -373,9 +371,9 @@ sampled the core's reset directly could learn of a short core reset too late or 
 
 Host reset. ``axi_rst_n`` resets the host domain alone. Its request to the core falls, and a write
 that the core still holds (waiting for a busy line) is cancelled and never performed. After its
-release the host domain accepts transfers only when the core's acknowledge is low. The host
-domain's view of the core's reset starts as "in reset", so the core-reset flag is also set when a
-host reset ends. (A second review of the plan showed that a held host write could otherwise be
+release the host domain accepts transfers only when the core's acknowledge is low. A host reset
+alone does not set the core-reset flag, but a core reset that was in progress at any time during
+the host reset sets it once both have ended. (A second review of the plan showed that a held host write could otherwise be
 performed long after a host-only reset.)
 
 During either reset the AXI ready signals are low, ``din_ready`` is low during a core reset, and a
