@@ -1,0 +1,186 @@
+Betimes-PPE design review
+=========================
+
+The plan was reviewed before design work against the requirements alone. The first review worked
+concrete cases through ordinary operation, then limits, errors and mode changes, then budgets, and
+took a further pass on resets once each clock domain had a reset of its own. It was done by reading
+the plan and the kit's views, and no flow or simulation was run for it. A second review of the plan
+found six more cases (S1 to S6). Every fix below is in *Betimes-PPE specification*, and no
+requirement was eased.
+
+Each finding names the test or run that shows its fix. The testbench runs are workload, axi,
+din_overrun, highway, lines, core_reset, host_reset, busy_writes, config_errors and full_scale. The
+model self-test compares the reference model with a plain reference. The state column says how
+far each check has got.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - After the 12th add-compare-select the winner's window still holds its step-11 survivor, so a
+       commit of the window's newest 12 samples sends y(-1) again, loses y(11), and takes y(0) to
+       y(10) from the wrong survivor.
+     - serious
+     - Block start loads y_new with y(-1) and the window with y(-2) to y(-48) through a fifth,
+       broadcast input. Block end commits y_new of the winner and then the newest 11 samples of
+       its predecessor's window.
+     - model self-test (blocks where the predecessor differs), workload, full_scale
+     - specified, not yet run
+   * - R2
+     - A disabled or undrained line fills its two input slots, its next word blocks the shared
+       FIFO, and every other line starves within about 3 ms.
+     - serious
+     - ``din_ready`` depends on the FIFO alone. A word that its line cannot take is dropped and
+       sets the line's overrun flag.
+     - din_overrun
+     - specified, not yet run
+   * - R3
+     - A newly enabled line reads PS2 and history that nothing initialised (all ones in a gate
+       simulation, or the previous call's history), so its output depends on the start state.
+     - serious
+     - The enable runs the line's initialisation, which clears its slots, flags, pointer and full
+       bits and writes zero to its history, PS1 and PS2 words before the line becomes active.
+     - lines, core_reset, each also from an all-ones and a random start state
+     - specified, not yet run
+   * - R4
+     - Highway requests before a line's first block play stale samples with ``hw_valid`` high and
+       free the buffer, so block 0 is never played.
+     - serious
+     - A full bit per line and buffer. A request to an empty buffer answers 0 with ``hw_valid`` low,
+       keeps the pointer and sets the underrun flag. A block starts only into an empty buffer.
+     - highway
+     - specified, not yet run
+   * - R5
+     - With 128 levels and K = 84, data bits 72 to 83 are lost in every block, and an empty mask
+       divides by zero.
+     - serious
+     - K at most 72 and N below M^12, checked by the mapper together with M of at least 4. A
+       failure discards the block and sets the configuration-error flag.
+     - config_errors, model self-test
+     - specified, not yet run
+   * - R6
+     - The highway path as first planned takes five cycles port to port (43.6 ns against
+       37.04 ns).
+     - serious
+     - The request flop's pointer lookup drives the output buffers' address and chip select
+       directly. The data is captured beside the macro at E3 and launched at E4, so the path is
+       34.3 ns port to port.
+     - highway (``FIGURE highway_latency``), placement timing report (E1 to E2 path)
+     - specified, not yet run
+   * - R7
+     - With the other states starting at 2^36 - 1, a metric wraps past zero and a worse path
+       wins.
+     - serious
+     - The other states start at 2^35, above any block metric, and metric additions saturate at
+       2^36 - 1.
+     - model self-test (full-scale cases, metrics above 2^32), full_scale
+     - specified, not yet run
+   * - R8
+     - During a core reset the AXI port takes a mask write that the reset logic loses, or stalls
+       the bus.
+     - serious
+     - The ready signals are low while either domain is in reset. An access caught by the core
+       reset answers SLVERR.
+     - core_reset, axi
+     - specified, not yet run
+   * - R9
+     - A reset asserted through clear pins reaches the request, address and data flops of a held
+       SRAM write at different times, so the write lands at a partly cleared address.
+     - serious
+     - Each reset passes a synchroniser in its own domain, so assertion follows a clock edge (see
+       S4 for the final form).
+     - placement timing report (reset paths), core_reset, host_reset
+     - specified, not yet run
+   * - R10
+     - A core reset between the words of a block joins the held word 2 with the next block's
+       words, and the line stays misframed with no flag.
+     - serious
+     - Bits 31:30 of each word give its index. A block starts only on index 0, and a word out of
+       sequence is dropped and sets the overrun flag.
+     - core_reset, din_overrun
+     - specified, not yet run
+   * - R11
+     - After a core reset alone the memories keep torn history while the flops are cleared, or
+       every line stops while the host still reads it as enabled.
+     - serious
+     - A core reset clears every enable, the host reads the enables back, and a sticky core-reset
+       flag raises the interrupt. Each re-enable initialises its line.
+     - core_reset
+     - specified, not yet run
+   * - M1
+     - The west column and the corner macros cannot face the logic without a 90° rotation.
+     - minor
+     - Their pins open into channels that lead straight to the logic, about 80 nets a mouth.
+     - global route of the flow (overflow), floorplan check
+     - specified, not yet run
+   * - M2
+     - A serial load of 47 window samples does not fit the 40 cycles planned for the load.
+     - minor
+     - The load budget is 60 cycles, and the search stage about 1,120 of its 1,200.
+     - workload (``FIGURE block_cycles``)
+     - specified, not yet run
+   * - S1
+     - Re-enabling a line during a call mixes the old call into the new one, because the
+       initialisation ran beside a block in flight and kept the input slots and output full bits.
+     - serious
+     - The initialisation waits until the line has no block in flight and clears its input slots,
+       expected index and both output full bits.
+     - lines
+     - specified, not yet run
+   * - S2
+     - A saturated branch costs little, becomes the cheapest path and commits a level that the far
+       end decodes wrongly.
+     - serious
+     - A branch whose y or z saturates costs 2^36 - 1, and a winner at that metric sets the
+       saturation flag.
+     - model self-test, full_scale
+     - specified, not yet run
+   * - S3
+     - With level 0 in the mask, +0 and -0 fall into two classes and two digits send the same
+       level.
+     - serious
+     - Mask bit 0 is a configuration error, and the order of the points is fixed.
+     - config_errors, model self-test
+     - specified, not yet run
+   * - S4
+     - Reset assertion through clear pins is untimed, so it can still tear an SRAM write.
+     - serious
+     - Every flop resets synchronously from its domain's synchroniser, and the macros' chip
+       selects are forced off in reset.
+     - placement timing report, core_reset, host_reset
+     - specified, not yet run
+   * - S5
+     - The host domain learns of a short core reset too late or never, so it keeps taking
+       accesses that the core loses.
+     - serious
+     - The core raises a hold, waits until the host domain is quiet and then resets for at least
+       four cycles. A low on ``rst_n`` over one rising edge is enough.
+     - core_reset
+     - specified, not yet run
+   * - S6
+     - A host write held for a busy line outlives a host-only reset and is performed long after
+       it.
+     - serious
+     - The four-phase handshake cancels a write that is not yet performed when the request falls,
+       and the host domain waits for the acknowledge to fall after its reset.
+     - host_reset, busy_writes
+     - specified, not yet run
+
+Of the checks named above, only the model self-test has been run so far, and it passes on all its
+180 cases. The testbench runs and the layout runs have not been run yet.
+
+Checked and found consistent
+----------------------------
+
+The first review also recomputed these and found them consistent with the plan: the block rate
+(one block per 2,531 cycles needed, stages of at most 1,200), exactly four predecessors per state
+at 8, 12 and 16 states, the memory maps, the half-cycle SRAM read, the area and utilisation, the
+port budgets, scan-flop hold at the fast corner, the cell-list stack rule, the reset release order
+and the test-mode controls.
