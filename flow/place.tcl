@@ -1,0 +1,142 @@
+# Placement stage
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+# Read the floorplan
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+read_liberty $slow_lib
+foreach lib $sram_libs {
+  read_liberty $lib
+}
+read_db $layout_dir/floorplan.odb
+read_sdc $sdc_file
+source $rc_file
+source $dont_use_file
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+proc area_of {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Find the logic area between the macro rows and columns
+set core [$block getCoreArea]
+set logic_lx [um [$core xMin]]
+set logic_ux [um [$core xMax]]
+set logic_ly [um [$core yMin]]
+set logic_uy [um [$core yMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] == [$core xMax]} {
+    set logic_ux [expr {min($logic_ux, [um [$box xMin]])}]
+  } elseif {[$box xMin] == [$core xMin] && [$box yMin] != [$core yMin] && [$box yMax] != [$core yMax]} {
+    set logic_lx [expr {max($logic_lx, [um [$box xMax]])}]
+  }
+  if {[$box yMin] == [$core yMin]} {
+    set logic_ly [expr {max($logic_ly, [um [$box yMax]])}]
+  } elseif {[$box yMax] == [$core yMax]} {
+    set logic_uy [expr {min($logic_uy, [um [$box yMin]])}]
+  }
+}
+puts [format "place: logic area (%.1f %.1f) to (%.1f %.1f)" $logic_lx $logic_ly $logic_ux $logic_uy]
+
+# Guide each survivor unit to its place in a 4 x 4 array
+# State s sits in row s >> 2 from the north and column s & 3 from the west, because the units
+# of row r receive from those of column r.
+set units {}
+foreach inst [$block getInsts] {
+  if {[regexp $survivor_pattern [$inst getName] -> state]} {
+    dict lappend units $state $inst
+  }
+}
+set unit_count [dict size $units]
+if {$unit_count != $survivor_rows * $survivor_columns} {
+  error "place: found $unit_count survivor units, the array has [expr {$survivor_rows * $survivor_columns}] places"
+}
+set largest 0.0
+dict for {state insts} $units {
+  set largest [expr {max($largest, [area_of $insts])}]
+}
+set side [expr {sqrt($largest / $survivor_guide_density)}]
+set pitch [expr {$side + $survivor_guide_gap}]
+set array_lx [expr {($logic_lx + $logic_ux - $survivor_columns * $pitch + $survivor_guide_gap) / 2}]
+set array_uy [expr {($logic_ly + $logic_uy + $survivor_rows * $pitch - $survivor_guide_gap) / 2}]
+dict for {state insts} $units {
+  set row [expr {$state >> 2}]
+  set column [expr {$state & 3}]
+  set x [expr {round(($array_lx + $column * $pitch) * $dbu)}]
+  set y [expr {round(($array_uy - $row * $pitch - $side) * $dbu)}]
+  set region [odb::dbRegion_create $block survivor_$state]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x $y [expr {$x + round($side * $dbu)}] [expr {$y + round($side * $dbu)}]
+  foreach inst $insts {
+    $region addInst $inst
+  }
+}
+puts [format "place: %d survivor guides of %.1f um, %d cells in the largest, array from (%.1f %.1f)" \
+  $unit_count $side [llength [lindex [dict values $units] 0]] $array_lx [expr {$array_uy - $survivor_rows * $pitch + $survivor_guide_gap}]]
+
+# Place globally for wire length alone
+global_placement -density $place_density -random_seed $place_seed -skip_io
+
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Place again for timing, from the places found
+global_placement -density $place_density -random_seed $place_seed -timing_driven -incremental
+
+# Repair slew, load and fanout
+# The scan enable reaches every scan flop, so it is given a fanout limit here that its repair
+# turns into a buffer tree.
+set_max_fanout $scan_max_fanout [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_design
+
+# Legalise
+set_placement_padding -masters $tie_padding_master -left $tie_padding_sites -right $tie_padding_sites
+detailed_placement
+check_placement -verbose
+
+# Report utilisation
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set cells {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set utilisation [expr {([area_of $cells] + [area_of $macros]) / $core_area}]
+puts [format "place: %d cells, %.3f mm2; macros %.3f mm2; utilisation %.1f%%" \
+  [llength $cells] [expr {[area_of $cells] / 1e6}] [expr {[area_of $macros] / 1e6}] [expr {100 * $utilisation}]]
+set scan_enable_loads 0
+foreach iterm [[[$block findBTerm $scan_enable_port] getNet] getITerms] {
+  incr scan_enable_loads
+}
+puts "place: $scan_enable_port drives $scan_enable_loads pins directly"
+
+# Save the placement
+write_db $layout_dir/place.odb
+write_def $layout_dir/place.def
+puts "place: saved $layout_dir/place.odb and place.def"
+
+# Report timing at the slow corner, by class of path
+source [file join [file dirname [info script]] place_report.tcl]

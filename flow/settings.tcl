@@ -1,0 +1,121 @@
+# Layout settings by stage
+
+# Paths and kit
+set repo [file normalize [file join [file dirname [info script]] ..]]
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set design_top ppe
+set netlist [setting LAYOUT_NETLIST $repo/build/synth/ppe.v]
+set sdc_file [setting LAYOUT_SDC $repo/constraints/ppe_func.sdc]
+set dont_use_file [setting LAYOUT_DONT_USE $repo/build/cells/dont_use.tcl]
+set layout_dir [setting LAYOUT_DIR $repo/build/layout]
+set kit_dir [setting KIT_DIR $repo/build/kit]
+set threads [setting LAYOUT_THREADS 8]
+
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set rc_file $platform_dir/setRC.tcl
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set sram_lefs {}
+set sram_libs {}
+foreach master $sram_masters {
+  lappend sram_lefs $kit_dir/$master.lef
+  lappend sram_libs $kit_dir/${master}_TT_1p8V_25C.lib
+}
+
+# Floorplan outline
+set start_utilisation 0.55
+set core_aspect 1.40
+set core_margin 12.0
+set row_height 2.72
+set site_width 0.46
+set manufacturing_grid 0.005
+
+# Macro plan: wrapper instances by edge, listed west to east or north to south
+set macro_plan {
+  north {{u_ps0 u_pc0} {u_pc1 u_pc2}}
+  south {{u_pc3 u_pc4} {u_pc5 u_ps1}}
+  west  {{u_ib} {u_cm u_ps2}}
+  east  {{u_ob0} {u_ob1}}
+}
+set macro_leaf u_macro
+set macro_channel 60.0
+set macro_halo 10.0
+# The global router's cells are 6.9 um tall, and SRAM columns route best with each top edge
+# 0.8 um above a cell boundary.
+set gcell_pitch 6.9
+set macro_top_offset 0.8
+set port0_pin_pattern {^(addr|din|dout|wmask|csb|web|clk)0(\[|$)}
+
+# Rows, tracks and taps
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set tap_reach 15
+set track_plan {
+  li1  0.23 0.46 0.17 0.34
+  met1 0.17 0.34 0.17 0.34
+  met2 0.23 0.46 0.23 0.46
+  met3 0.34 0.68 0.34 0.68
+  met4 0.46 0.92 0.46 0.92
+  met5 1.70 3.40 1.70 3.40
+}
+
+# Routing layers
+set signal_layers {met1 met4}
+set clock_layers {met3 met4}
+set supply_layers {met1 met4 met5}
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# Power grid
+set power_net VPWR
+set ground_net VGND
+set power_pins {^VPWR$ ^VPB$ ^vccd1$}
+set ground_pins {^VGND$ ^VNB$ ^vssd1$}
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 27.14
+set strap4_offset 13.57
+set strap5_width 1.6
+set strap5_pitch 27.2
+set strap5_offset 13.6
+
+# Pin plan: edge, ports (glob patterns)
+set pin_plan {
+  left   {din_*}
+  right  {hw_*}
+  top    {s_axi_* irq axi_clk axi_rst_n}
+  bottom {scan_* test_mode clk rst_n}
+}
+set pin_edge_clearance 15.0
+
+# Scan
+set scan_chains 8
+set scan_balance 0.10
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_head_clock axi_clk
+set scan_sync_first_stage {u_[^./]*sync[^./]*[./](.*[./])?first_stage}
+set scan_max_fanout 16
+
+# Placement
+# Flat names may keep the backslashes of escaped brackets
+set survivor_pattern {^u_search[./]g_su\\?\[([0-9]+)\\?\][./]u_su[./]}
+set survivor_rows 4
+set survivor_columns 4
+set survivor_guide_density 0.55
+set survivor_guide_gap 20.0
+set place_density 0.60
+set place_seed 1
+set tie_padding_master sky130_fd_sc_hd__conb_1
+set tie_padding_sites 1
+set max_utilisation_placed 0.68
