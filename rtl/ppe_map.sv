@@ -1,0 +1,425 @@
+// Mapper: digits, level ranks and candidates
+module ppe_map (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start,
+  input  logic [5:0]  line,
+  input  logic        slot,
+  input  logic [6:0]  k_bits,
+  input  logic        wr_bank,
+  output logic        done,
+  output logic        cfg_err,
+  output logic        ib_req,
+  output logic [8:0]  ib_addr,
+  input  logic        ib_gnt,
+  input  logic        ib_rvalid,
+  input  logic [31:0] ib_rdata,
+  output logic        cm_req,
+  output logic [7:0]  cm_addr,
+  input  logic        cm_gnt,
+  input  logic        cm_rvalid,
+  input  logic [31:0] cm_rdata,
+  input  logic        rd_bank,
+  input  logic [3:0]  rd_sym,
+  output logic [63:0] rd_levels
+);
+
+  localparam int SYMBOLS = 12;
+  localparam logic [6:0] K_MAX = 7'd72;
+  localparam logic [5:0] LAST_STEP = 6'd35;
+  localparam logic [3:0] LAST_SYMBOL = 4'd11;
+  localparam logic [4:0] LAST_GROUP = 5'd31;
+  localparam logic [15:0] LEVEL_BIAS = 16'd132;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ,
+    COUNT,
+    CHECK,
+    DIVIDE,
+    FINISH
+  } phase_t;
+
+  // Block parameters
+  phase_t      phase;
+  logic [6:0]  k_count;
+  logic        bank;
+
+  // Memory reads
+  logic [1:0]  cm_issued;
+  logic [2:0]  cm_received;
+  logic [1:0]  ib_issued;
+  logic [1:0]  ib_received;
+  logic        reads_done;
+
+  // Mask, level count and rank scan
+  logic [127:0] mask;
+  logic [7:0]   rank;
+  logic [7:0]   rank_at [4];
+  logic [2:0]   group_count;
+  logic [4:0]   group;
+  logic         scanning;
+  logic         counting;
+  logic [3:0]   scan_symbol;
+  logic [7:0]   target [4];
+  logic [6:0]   code [4];
+
+  // Divider
+  logic [71:0] number;
+  logic [71:0] k_mask;
+  logic [6:0]  modulus;
+  logic [7:0]  modulus2;
+  logic [7:0]  modulus3;
+  logic [5:0]  remainder;
+  logic [7:0]  partial;
+  logic [1:0]  quotient_digit;
+  logic [7:0]  partial_left;
+  logic [5:0]  step;
+  logic [3:0]  symbol;
+  logic        dividing;
+  logic        digit_ready;
+  logic        config_bad;
+
+  // Expansion pipeline
+  logic        expand_valid;
+  logic [3:0]  expand_symbol;
+  logic        scan_end;
+  logic [15:0] scaled [4];
+  logic        store_valid;
+  logic [3:0]  store_symbol;
+  logic [63:0] store_value;
+  logic [63:0] store [2][SYMBOLS];
+
+  // Start a block and track its phase
+  assign reads_done = (cm_received == 3'd4) & (ib_received == 2'd3);
+  assign digit_ready = dividing & (step == LAST_STEP);
+  assign config_bad = (rank[7:1] < 7'd4) | (k_count > K_MAX) | mask[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= IDLE;
+      done <= 1'b0;
+      cfg_err <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (phase)
+        IDLE: begin
+          if (start) begin
+            phase <= READ;
+          end
+        end
+        READ: begin
+          if (reads_done) begin
+            phase <= COUNT;
+          end
+        end
+        COUNT: begin
+          if (group == LAST_GROUP) begin
+            phase <= CHECK;
+          end
+        end
+        CHECK: begin
+          if (config_bad) begin
+            phase <= IDLE;
+            done <= 1'b1;
+            cfg_err <= 1'b1;
+          end else begin
+            phase <= DIVIDE;
+          end
+        end
+        DIVIDE: begin
+          if (digit_ready && symbol == LAST_SYMBOL) begin
+            phase <= FINISH;
+          end
+        end
+        FINISH: begin
+          if (store_valid && store_symbol == LAST_SYMBOL) begin
+            phase <= IDLE;
+            done <= 1'b1;
+            cfg_err <= (number != '0);
+          end
+        end
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == IDLE && start) begin
+      k_count <= k_bits;
+      bank <= wr_bank;
+    end
+  end
+
+  // Read the mask words
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cm_req <= 1'b0;
+      cm_issued <= '0;
+      cm_received <= '0;
+    end else if (phase == IDLE) begin
+      cm_issued <= '0;
+      cm_received <= '0;
+      if (start) begin
+        cm_req <= 1'b1;
+      end
+    end else begin
+      if (cm_gnt) begin
+        cm_issued <= cm_issued + 2'd1;
+        if (cm_issued == 2'd3) begin
+          cm_req <= 1'b0;
+        end
+      end
+      if (cm_rvalid) begin
+        cm_received <= cm_received + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == IDLE && start) begin
+      cm_addr <= {line, 2'd0};
+    end else if (cm_gnt) begin
+      cm_addr[1:0] <= cm_addr[1:0] + 2'd1;
+    end
+  end
+
+  // Read the data words of the slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ib_req <= 1'b0;
+      ib_issued <= '0;
+      ib_received <= '0;
+    end else if (phase == IDLE) begin
+      ib_issued <= '0;
+      ib_received <= '0;
+      if (start) begin
+        ib_req <= 1'b1;
+      end
+    end else begin
+      if (ib_gnt) begin
+        ib_issued <= ib_issued + 2'd1;
+        if (ib_issued == 2'd2) begin
+          ib_req <= 1'b0;
+        end
+      end
+      if (ib_rvalid) begin
+        ib_received <= ib_received + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == IDLE && start) begin
+      ib_addr <= {line, slot, 2'd0};
+    end else if (ib_gnt) begin
+      ib_addr[1:0] <= ib_addr[1:0] + 2'd1;
+    end
+  end
+
+  // Keep the data bits below K
+  always_comb begin
+    for (int b = 0; b < 72; b++) begin
+      k_mask[b] = (7'(b) < k_count);
+    end
+  end
+
+  // Load, divide and mask the number
+  assign partial = {remainder, number[71:70]};
+
+  always_comb begin
+    if (partial >= modulus3) begin
+      quotient_digit = 2'd3;
+      partial_left = partial - modulus3;
+    end else if (partial >= modulus2) begin
+      quotient_digit = 2'd2;
+      partial_left = partial - modulus2;
+    end else if (partial >= {1'b0, modulus}) begin
+      quotient_digit = 2'd1;
+      partial_left = partial - {1'b0, modulus};
+    end else begin
+      quotient_digit = 2'd0;
+      partial_left = partial;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == READ && ib_rvalid) begin
+      case (ib_received)
+        2'd0: number[29:0] <= ib_rdata[29:0];
+        2'd1: number[59:30] <= ib_rdata[29:0];
+        default: number[71:60] <= ib_rdata[11:0];
+      endcase
+    end else if (phase == CHECK) begin
+      number <= number & k_mask;
+    end else if (dividing) begin
+      number <= {number[69:0], quotient_digit};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == CHECK) begin
+      remainder <= '0;
+    end else if (dividing) begin
+      if (step == LAST_STEP) begin
+        remainder <= '0;
+      end else begin
+        remainder <= partial_left[5:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == CHECK) begin
+      modulus <= rank[7:1];
+      modulus2 <= {rank[7:1], 1'b0};
+      modulus3 <= {rank[7:1], 1'b0} + {1'b0, rank[7:1]};
+    end
+  end
+
+  // Count steps and digits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dividing <= 1'b0;
+      step <= '0;
+      symbol <= '0;
+    end else if (phase == CHECK) begin
+      dividing <= ~config_bad;
+      step <= '0;
+      symbol <= '0;
+    end else if (dividing) begin
+      if (step == LAST_STEP) begin
+        step <= '0;
+        symbol <= symbol + 4'd1;
+        if (symbol == LAST_SYMBOL) begin
+          dividing <= 1'b0;
+        end
+      end else begin
+        step <= step + 6'd1;
+      end
+    end
+  end
+
+  // Shift in the mask and rotate it four bits a cycle
+  always_ff @(posedge clk) begin
+    if (phase == READ && cm_rvalid) begin
+      mask <= {cm_rdata, mask[127:32]};
+    end else if (counting || scanning) begin
+      mask <= {mask[3:0], mask[127:4]};
+    end
+  end
+
+  // Rank each bit of the group
+  assign rank_at[0] = rank;
+  assign rank_at[1] = rank + 8'(mask[0]);
+  assign rank_at[2] = rank + 8'(mask[0]) + 8'(mask[1]);
+  assign rank_at[3] = rank + 8'(mask[0]) + 8'(mask[1]) + 8'(mask[2]);
+  assign group_count = 3'(mask[0]) + 3'(mask[1]) + 3'(mask[2]) + 3'(mask[3]);
+
+  // Count the levels, then scan once per digit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counting <= 1'b0;
+      scanning <= 1'b0;
+      group <= '0;
+    end else begin
+      if (phase == READ && reads_done) begin
+        counting <= 1'b1;
+        group <= '0;
+      end else if (digit_ready) begin
+        scanning <= 1'b1;
+        group <= '0;
+      end else if (counting || scanning) begin
+        group <= group + 5'd1;
+        if (group == LAST_GROUP) begin
+          counting <= 1'b0;
+          scanning <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((phase == READ && reads_done) || digit_ready) begin
+      rank <= '0;
+    end else if (counting || scanning) begin
+      rank <= rank + 8'(group_count);
+    end
+  end
+
+  // Set the four target ranks of the new digit
+  always_ff @(posedge clk) begin
+    if (digit_ready) begin
+      scan_symbol <= symbol;
+      target[0] <= {modulus, 1'b0} - 8'd1 - {2'd0, partial_left[5:0]};
+      target[1] <= {1'b0, modulus} - 8'd1 - {2'd0, partial_left[5:0]};
+      target[2] <= {2'd0, partial_left[5:0]};
+      target[3] <= {1'b0, modulus} + {2'd0, partial_left[5:0]};
+    end
+  end
+
+  // Record the code of each target rank
+  always_ff @(posedge clk) begin
+    if (scanning) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int p = 0; p < 4; p++) begin
+          if (mask[p] && rank_at[p] == target[c]) begin
+            code[c] <= {group, 2'(p)};
+          end
+        end
+      end
+    end
+  end
+
+  // Expand the codes once the last group has been ranked
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_end <= 1'b0;
+      expand_valid <= 1'b0;
+      store_valid <= 1'b0;
+    end else begin
+      scan_end <= scanning & (group == LAST_GROUP);
+      expand_valid <= scan_end;
+      store_valid <= expand_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_end) begin
+      expand_symbol <= scan_symbol;
+      for (int c = 0; c < 4; c++) begin
+        scaled[c] <= 16'({code[c][3:0], 3'd0} + 8'd132) << code[c][6:4];
+      end
+    end
+  end
+
+  // Give the lower two candidates their sign
+  always_ff @(posedge clk) begin
+    if (expand_valid) begin
+      store_symbol <= expand_symbol;
+      store_value[15:0] <= LEVEL_BIAS - scaled[0];
+      store_value[31:16] <= LEVEL_BIAS - scaled[1];
+      store_value[47:32] <= scaled[2] - LEVEL_BIAS;
+      store_value[63:48] <= scaled[3] - LEVEL_BIAS;
+    end
+  end
+
+  // Write the candidate store
+  always_ff @(posedge clk) begin
+    if (store_valid) begin
+      store[bank][store_symbol] <= store_value;
+    end
+  end
+
+  // Read the other bank for the search
+  always_comb begin
+    if (rd_sym < 4'(SYMBOLS)) begin
+      rd_levels = store[rd_bank][rd_sym];
+    end else begin
+      rd_levels = '0;
+    end
+  end
+
+endmodule
