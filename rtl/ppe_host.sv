@@ -172,7 +172,9 @@ module ppe_host (
       end else if (window_offset[7:2] == 6'h24) begin
         decode_target = T_K;
       end else if (window_offset >= 8'hA0) begin
-        decode_target = h_write ? T_ERROR : T_PC;
+        if (!h_write) begin
+          decode_target = T_PC;
+        end
         decode_bank = 3'(window_offset[7:4] - 4'hA);
         decode_word = {h_addr[13:8], 1'b1, window_offset[3:2]};
       end
@@ -180,8 +182,10 @@ module ppe_host (
       decode_window = 1'b1;
       decode_line = h_addr[11:6];
       decode_word = {h_addr[11:6], h_addr[4:2]};
-      if (!h_write) begin
-        decode_target = h_addr[5] ? T_PS2 : T_PS1;
+      if (!h_write && h_addr[5]) begin
+        decode_target = T_PS2;
+      end else if (!h_write) begin
+        decode_target = T_PS1;
       end
     end
     if (h_write && decode_target == T_REG) begin
@@ -259,8 +263,10 @@ module ppe_host (
         S_WAIT: begin
           if (!h_req) begin
             state <= S_IDLE;
+          end else if (!line_busy && !core_hold && target == T_K) begin
+            state <= S_EXEC;
           end else if (!line_busy && !core_hold) begin
-            state <= target == T_K ? S_EXEC : S_MEM;
+            state <= S_MEM;
           end
         end
         S_EXEC: begin
@@ -284,9 +290,11 @@ module ppe_host (
           end
         end
         S_READ: begin
-          if (target_rvalid) begin
-            h_ack <= h_req;
-            state <= h_req ? S_ACK : S_IDLE;
+          if (target_rvalid && h_req) begin
+            h_ack <= 1'b1;
+            state <= S_ACK;
+          end else if (target_rvalid) begin
+            state <= S_IDLE;
           end
         end
         S_ACK: begin

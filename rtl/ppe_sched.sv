@@ -198,8 +198,10 @@ module ppe_sched (
     if (step_state == STEP_GROUP) begin
       group_upper_any_q <= group_upper_any;
       group_any_q <= group_any;
-      group_upper_first_q <= group_upper_first;
-      group_first_q <= group_first;
+      for (int g = 0; g < 8; g++) begin
+        group_upper_first_q[g] <= group_upper_first[g];
+        group_first_q[g] <= group_first[g];
+      end
     end
   end
 
