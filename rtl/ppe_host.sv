@@ -354,7 +354,7 @@ module ppe_host (
   assign en_wdata = {h_wdata, h_wdata};
   assign en_wmask = write_mask;
 
-  // Sticky line flags; a set wins over a clear, and the highway's reports count only for active lines
+  // Sticky line flags; a set wins over a clear
   assign flag_write = state == S_EXEC && go && h_write && target == T_REG;
 
   always_comb begin
@@ -378,7 +378,7 @@ module ppe_host (
       if (overrun_set) begin
         overrun[overrun_line] <= 1'b1;
       end
-      if (underrun_set && active[underrun_line]) begin
+      if (underrun_set) begin
         underrun[underrun_line] <= 1'b1;
       end
       if (cfgerr_set) begin

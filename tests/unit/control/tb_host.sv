@@ -399,7 +399,7 @@ module tb_host;
     expect_read(16'h0030, 32'h0000_0020, 2'b00);
     expect_read(16'h0044, 32'h0000_0100, 2'b00);
     expect_read(16'h004C, 32'h8000_0000, 2'b00);
-    expect_read(16'h0038, 32'h0000_0010, 2'b00);
+    expect_read(16'h0038, 32'h0000_0014, 2'b00);
     expect_read(16'h0010, 32'h0000_001F, 2'b00);
     expect_write(16'h0030, 32'h0000_0020, 4'h0, 2'b00);
     expect_read(16'h0030, 32'h0000_0020, 2'b00);
