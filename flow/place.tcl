@@ -106,7 +106,7 @@ global_placement -density $place_density -random_seed $place_seed -timing_driven
 # turns into a buffer tree.
 set_max_fanout $scan_max_fanout [get_ports $scan_enable_port]
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 # Legalise
 set_placement_padding -masters $tie_padding_master -left $tie_padding_sites -right $tie_padding_sites

@@ -12,7 +12,7 @@ proc setting {name default} {
 set design_top ppe
 set netlist [setting LAYOUT_NETLIST $repo/build/synth/ppe.v]
 set sdc_file [setting LAYOUT_SDC $repo/constraints/ppe_func.sdc]
-set dont_use_file [setting LAYOUT_DONT_USE $repo/build/cells/dont_use.tcl]
+set dont_use_file [setting LAYOUT_DONT_USE $repo/cells/dont_use.tcl]
 set layout_dir [setting LAYOUT_DIR $repo/build/layout]
 set kit_dir [setting KIT_DIR $repo/build/kit]
 set threads [setting LAYOUT_THREADS 8]
