@@ -1,0 +1,293 @@
+// Survivor unit
+module ppe_su #(
+  parameter int N_STATES = 16,
+  parameter int INDEX = 0
+) (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic [15:0]  bcast_y,
+  input  logic [15:0]  bcast_g,
+  input  logic [15:0]  bcast_b,
+  input  logic [15:0]  level,
+  input  logic [1:0]   stream_sel,
+  input  logic         stream_en,
+  input  logic         shift,
+  input  logic         ynew_load,
+  input  logic         init,
+  input  logic [3:0]   end_state,
+  input  logic         fb_load,
+  input  logic         mac_first,
+  input  logic         mac_acc,
+  input  logic         cand,
+  input  logic         ydelay_en,
+  input  logic         tx_high,
+  input  logic [1:0]   rx_round,
+  input  logic         acs_high,
+  input  logic         acs_low,
+  input  logic         acs_first,
+  input  logic [1:0]   acs_round,
+  input  logic         metric_load,
+  input  logic [63:0]  pred_head,
+  input  logic [103:0] pred_tx,
+  output logic [15:0]  head,
+  output logic [25:0]  tx,
+  output logic [15:0]  stream,
+  output logic [35:0]  metric
+);
+
+  localparam logic [1:0] SEL_PRED = 2'd0;
+  localparam logic [1:0] SEL_NEW = 2'd1;
+  localparam logic [1:0] SEL_BCAST = 2'd2;
+  localparam logic [1:0] SEL_YCALC = 2'd3;
+  localparam logic [1:0] CAND = 2'(INDEX % 4);
+  localparam logic [3:0] STATE = 4'(INDEX);
+  localparam logic signed [36:0] ROUND_HALF = 37'sd8192;
+
+  logic               window_clk;
+  logic               stream_clk;
+  logic [15:0]        window [47];
+  logic [15:0]        stream_q;
+  logic [15:0]        pred_sample;
+
+  logic signed [15:0] coef_g_q;
+  logic signed [15:0] coef_b_q;
+  logic signed [15:0] level_q;
+  logic signed [15:0] f_data;
+  logic signed [15:0] p_data;
+  logic signed [23:0] f_low_q;
+  logic signed [23:0] f_high_q;
+  logic signed [23:0] p_low_q;
+  logic signed [23:0] p_high_q;
+  logic signed [36:0] f_acc_q;
+  logic signed [35:0] p_acc_q;
+  logic signed [36:0] f_base;
+  logic signed [36:0] f_sum;
+  logic signed [36:0] p_base;
+  logic signed [36:0] p_sum;
+  logic signed [21:0] fb_q;
+
+  logic signed [22:0] y_diff;
+  logic               y_sat;
+  logic [15:0]        y_calc;
+  logic               z_sat;
+  logic [15:0]        z_calc;
+  logic               ysat_q;
+  logic               ysat_d_q;
+  logic               bad_q;
+  logic               bad_d_q;
+  logic               branch_sat;
+  logic [15:0]        y_early_q;
+  logic [15:0]        y_late_q;
+
+  logic [25:0]        tx_q;
+  logic [25:0]        rx_q;
+  logic [1:0]         rx_pred;
+  logic [1:0]         acs_pred;
+  logic               high_lt;
+  logic               high_eq;
+  logic               low_lt;
+  logic               low_eq;
+  logic               first_q;
+  logic               lt_q;
+  logic               eq_q;
+  logic               take;
+  logic [25:0]        min_high_q;
+  logic [9:0]         min_low_q;
+  logic [15:0]        min_y_q;
+  logic [1:0]         min_j_q;
+  logic [35:0]        metric_q;
+
+  // Window shift register on a gated clock
+  ppe_clkgate u_window_gate (
+    .clk         (clk),
+    .enable      (shift),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    for (int i = 0; i < 46; i++) begin
+      window[i] <= window[i + 1];
+    end
+    window[46] <= stream_q;
+  end
+
+  assign head = window[0];
+
+  // Stream register: y_new, the chosen predecessor's window, the broadcast or a candidate y
+  assign pred_sample = pred_head[16*min_j_q +: 16];
+
+  // Hold the stream while a commit pass waits, since the head it follows has already moved
+  ppe_clkgate u_stream_gate (
+    .clk         (clk),
+    .enable      (stream_en),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
+    case (stream_sel)
+      SEL_PRED:  stream_q <= pred_sample;
+      SEL_NEW:   stream_q <= min_y_q;
+      SEL_BCAST: stream_q <= bcast_y;
+      SEL_YCALC: stream_q <= y_calc;
+      default:   stream_q <= pred_sample;
+    endcase
+  end
+
+  assign stream = stream_q;
+
+  // Candidate y from the class level and the feedback
+  always_ff @(posedge clk) begin
+    level_q <= level;
+  end
+
+  assign y_diff = 23'(level_q) - 23'(fb_q);
+  assign y_sat = (y_diff[22:15] != {8{y_diff[15]}});
+  assign y_calc = y_sat ? {y_diff[22], {15{~y_diff[22]}}} : y_diff[15:0];
+
+  // Operand registers of both lanes
+  always_ff @(posedge clk) begin
+    coef_g_q <= bcast_g;
+    coef_b_q <= cand ? z_calc : bcast_b;
+  end
+
+  // Lane P squares z in the candidate step
+  assign f_data = stream_q;
+  assign p_data = cand ? coef_b_q : stream_q;
+
+  // Partial products, one byte of data each
+  always_ff @(posedge clk) begin
+    f_low_q <= coef_g_q * $signed({1'b0, f_data[7:0]});
+    f_high_q <= coef_g_q * $signed(f_data[15:8]);
+    p_low_q <= coef_b_q * $signed({1'b0, p_data[7:0]});
+    p_high_q <= coef_b_q * $signed(p_data[15:8]);
+  end
+
+  // Lane F: prefilter sum, then z of each candidate
+  assign f_base = mac_first ? ROUND_HALF : f_acc_q;
+  assign f_sum = f_base + 37'(f_low_q) + (37'(f_high_q) <<< 8);
+  assign z_sat = (f_sum[36:29] != {8{f_sum[29]}});
+  assign z_calc = z_sat ? {f_sum[36], {15{~f_sum[36]}}} : f_sum[29:14];
+
+  always_ff @(posedge clk) begin
+    if (mac_first | mac_acc) begin
+      f_acc_q <= f_sum;
+    end
+  end
+
+  // Lane P: precoder sum, then the branch metric of each candidate
+  always_comb begin
+    if (mac_first) begin
+      p_base = ROUND_HALF;
+    end else if (cand) begin
+      p_base = {1'b0, metric_q};
+    end else begin
+      p_base = 37'(p_acc_q);
+    end
+  end
+
+  assign p_sum = p_base + 37'(p_low_q) + (37'(p_high_q) <<< 8);
+  assign branch_sat = p_sum[36] | bad_d_q;
+
+  always_ff @(posedge clk) begin
+    if (mac_first | mac_acc) begin
+      p_acc_q <= p_sum[35:0];
+    end else if (cand) begin
+      p_acc_q <= p_sum[35:0] | {36{branch_sat}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fb_load) begin
+      fb_q <= p_acc_q[35:14];
+    end
+  end
+
+  // Align the saturation flags and y with the branch metric
+  always_ff @(posedge clk) begin
+    ysat_q <= y_sat;
+    ysat_d_q <= ysat_q;
+    bad_q <= z_sat | ysat_d_q;
+    bad_d_q <= bad_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ydelay_en) begin
+      y_early_q <= stream_q;
+      y_late_q <= y_early_q;
+    end
+  end
+
+  // Link to the successors: high metric bits, then y and low bits
+  always_ff @(posedge clk) begin
+    tx_q <= tx_high ? p_acc_q[35:10] : {y_late_q, p_acc_q[9:0]};
+  end
+
+  assign tx = tx_q;
+
+  // Link from the predecessor of this round
+  assign rx_pred = CAND - rx_round;
+
+  always_ff @(posedge clk) begin
+    rx_q <= pred_tx[26*rx_pred +: 26];
+  end
+
+  // Compare the high bits; a smaller or equal value can be written at once
+  assign high_lt = rx_q < min_high_q;
+  assign high_eq = rx_q == min_high_q;
+
+  always_ff @(posedge clk) begin
+    if (acs_high) begin
+      first_q <= acs_first;
+      lt_q <= high_lt;
+      eq_q <= high_eq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (acs_high & (acs_first | high_lt | high_eq)) begin
+      min_high_q <= rx_q;
+    end
+  end
+
+  // Finish the compare on the low bits, ties to the lower predecessor
+  assign acs_pred = CAND - acs_round;
+  assign low_lt = rx_q[9:0] < min_low_q;
+  assign low_eq = rx_q[9:0] == min_low_q;
+  assign take = first_q | lt_q | (eq_q & (low_lt | (low_eq & (acs_pred < min_j_q))));
+
+  always_ff @(posedge clk) begin
+    if (acs_low & take) begin
+      min_low_q <= rx_q[9:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ynew_load) begin
+      min_y_q <= stream_q;
+    end else if (acs_low & take) begin
+      min_y_q <= rx_q[25:10];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init) begin
+      min_j_q <= 2'd0;
+    end else if (acs_low & take) begin
+      min_j_q <= acs_pred;
+    end
+  end
+
+  // Path metric
+  always_ff @(posedge clk) begin
+    if (init) begin
+      metric_q <= {(end_state != STATE), 35'd0};
+    end else if (metric_load) begin
+      metric_q <= {min_high_q, min_low_q};
+    end
+  end
+
+  assign metric = metric_q;
+
+endmodule
