@@ -1,0 +1,50 @@
+# Betimes-PPE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+N_STATES ?= 16
+PYTHON ?= python3
+PDK_ROOT ?= /opt/pdk
+KIT_HD := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+FUNC_SDC := constraints/ppe_func.sdc constraints/ppe_common.sdc /opt/signoff/sdc.tcl
+
+.PHONY: all cells synth check-cells test-cells FORCE
+
+all: synth
+
+# Approved cell list and its views
+CELL_INPUTS := scripts/cell_list.py $(KIT_HD)/spice/sky130_fd_sc_hd.spice $(KIT_HD)/cdl/sky130_fd_sc_hd.cdl \
+  $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(KIT_HD)/lib/sky130_fd_sc_hd__$(corner).lib)
+CELL_VIEWS := cells/approved.txt cells/cells.tsv cells/dont_use.txt cells/dont_use.tcl
+
+cells: $(CELL_VIEWS)
+
+build/cells/inputs.stamp: FORCE
+	@scripts/stamp.sh $@ $(CELL_INPUTS)
+
+$(CELL_VIEWS) &: build/cells/inputs.stamp
+	$(PYTHON) scripts/cell_list.py --out cells
+
+test-cells: $(CELL_VIEWS)
+	$(PYTHON) tests/cells/test_cell_list.py
+
+# Synthesized netlist, its counts and its timing at the slow corner
+synth: build/synth/ppe.v build/synth/cell_counts.txt build/synth/timing_ss.rpt
+
+build/synth/timing.stamp: FORCE build/synth/ppe.v
+	@scripts/stamp.sh $@ build/synth/ppe.v scripts/netlist_timing.tcl $(FUNC_SDC)
+
+build/synth/timing_ss.rpt: build/synth/timing.stamp
+	NETLIST=build/synth/ppe.v sta -no_splash -exit scripts/netlist_timing.tcl > $@
+
+# Netlists held to the approved list; the layout adds its own
+CHECKED_NETLISTS ?= build/synth/ppe.v
+
+check-cells: $(CHECKED_NETLISTS) cells/approved.txt
+	$(PYTHON) scripts/check_cells.py $(CHECKED_NETLISTS)
+
+include $(sort $(wildcard tools/*.mk))
