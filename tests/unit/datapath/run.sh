@@ -14,13 +14,13 @@ declare -A sources=(
   [tb_map]="model/ppe_model_pkg.sv rtl/ppe_map.sv"
   [tb_pfe]="model/ppe_model_pkg.sv rtl/ppe_pfe.sv"
 )
-benches=${BENCHES:-"tb_hwy tb_din tb_map"}
+benches=${BENCHES:-"tb_hwy tb_din tb_map tb_pfe"}
 
 total_passed=0
 total_failed=0
 
 # Lint the units strictly
-for unit in ppe_hwy ppe_din ppe_map; do
+for unit in ppe_hwy ppe_din ppe_map ppe_pfe; do
   echo "datapath: linting $unit"
   if ! verilator --lint-only -Wall -Wno-UNUSEDSIGNAL "$root/rtl/$unit.sv" > "$work/$unit.lint.log" 2>&1; then
     cat "$work/$unit.lint.log"
