@@ -44,9 +44,11 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d macros, %.3f mm2; cells %.3f mm2" [llength $macros] [expr {$macro_area / 1e6}] [expr {$cell_area / 1e6}]]
 
 # Find each planned macro by its wrapper
+# A plan name such as u_pc3 also stands for the wrapper of a generate loop, g_pc[3].u_pc.
 proc macro_of {wrapper} {
+  set pattern [regsub {^u_([a-z]+)([0-9]+)$} $wrapper {(&|g_\1\\\\?\[\2\\\\?\][./]u_\1)}]
   foreach inst $::macros {
-    if {[regexp "^${wrapper}\[./\]$::macro_leaf\$" [$inst getName]]} {
+    if {[regexp "^${pattern}\[./\]$::macro_leaf\$" [$inst getName]]} {
       return $inst
     }
   }

@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
         lappend highway_inputs [get_pins "$name/$pin"]
       }
     }
-  } elseif {[regexp $survivor_pattern $name] && [regexp {^sky130_fd_sc_hd__s?df} [[$inst getMaster] getName]]} {
+  } elseif {[regexp $survivor_pattern $name] && [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} {
     lappend survivor_registers [get_cells $name]
   }
 }

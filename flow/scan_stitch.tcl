@@ -9,7 +9,7 @@ foreach cell [all_registers -clock $scan_head_clock -cells] {
 set head {}
 set body {}
 foreach inst [$block getInsts] {
-  if {![regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]]} {
+  if {![regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} {
     continue
   }
   lassign [$inst getLocation] x y

@@ -16,7 +16,7 @@ set db [ord::get_db]
 set swapped {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^(sky130_fd_sc_hd__)(df[a-z]+_[0-9]+)$} $master_name -> prefix flop]} {
+  if {![regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+_[0-9]+)$} $master_name -> prefix flop]} {
     continue
   }
   set twin [$db findMaster ${prefix}s$flop]

@@ -54,9 +54,9 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend cells $inst
-  if {[regexp {^sky130_fd_sc_hd__sdf} [$master getName]]} {
+  if {[regexp {^sky130_fd_sc_hd__se?df} [$master getName]]} {
     lappend scan_flops $inst
-  } elseif {[regexp {^sky130_fd_sc_hd__df} [$master getName]]} {
+  } elseif {[regexp {^sky130_fd_sc_hd__e?df} [$master getName]]} {
     lappend plain_flops $inst
   }
 }
@@ -331,10 +331,10 @@ if {$supply_nets < 2 || [dict size $supply_wrong] || [dict size $signal_wrong]} 
 # Tell buffers and inverters, which repair may put into any net
 proc repeater_kind {inst} {
   set master [[$inst getMaster] getName]
-  if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+  if {[regexp {__(buf|bufbuf|clkbuf)_[0-9]+$} $master]} {
     return buffer
   }
-  if {[regexp {__(inv|clkinv|bufinv)_[0-9]+$} $master]} {
+  if {[regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} $master]} {
     return inverter
   }
   return ""
@@ -379,7 +379,7 @@ proc reach {net} {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       set kind [repeater_kind $inst]
-      if {$pin eq "SCD" && [regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]]} {
+      if {$pin eq "SCD" && [regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} {
         lappend found [list flop $inst $inversions]
       } elseif {$kind ne "" && [output_net $inst] ne "NULL"} {
         lappend pending [output_net $inst] [expr {$inversions + ($kind eq "inverter")}]
