@@ -49,3 +49,4 @@ name = "off_list_cell"
 build = "python3 tests/cells/plant_off_list_cell.py build/synth/ppe.v"
 command = "python3 scripts/check_cells.py build/synth/ppe.v"
 says = "off the approved list"
+needs = ["build/synth/ppe.v"]
