@@ -262,7 +262,16 @@ module ppe_search #(
 
   // Take PC data in issue order
   assign pc_arrival = |pc_rvalid;
-  assign pc_word = pc_rdata[32*pc_arrive_q[5:3] +: 32];
+
+  always_comb begin
+    pc_word = '0;
+    for (int j = 0; j < 6; j++) begin
+      if (pc_arrive_q[5:3] == 3'(j)) begin
+        pc_word = pc_rdata[32*j +: 32];
+      end
+    end
+  end
+
   assign g_arrival = pc_arrival & pc_arrive_q[0];
 
   always_ff @(posedge clk) begin
