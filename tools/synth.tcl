@@ -58,8 +58,9 @@ set clock_gates [get_cells -of_objects [get_pins -hierarchical */GCLK]]
 puts "synth: [llength $clock_gates] clock gates kept"
 set_dont_touch $clock_gates
 
-# Buffer nets that reach many register pins here, so that the reports time real loads
-set_layout_estimate -figures {pin_trees 4}
+# Buffer nets that reach many register pins here, so that the reports time real loads. Count port
+# budgets from the registers' clock, as sign-off does after the tree, and not from the clock port.
+set_layout_estimate -figures {pin_trees 4 latency 0}
 
 synthesize -stages $out_dir/stages
 
