@@ -18,7 +18,6 @@ $(SYNTH_DIR)/ppe.v: $(SYNTH_DIR)/inputs.stamp
 	printf '%s\n' $(SYNTH_RTL) > $(SYNTH_DIR)/files.txt
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(N_STATES) $(SYNTH_THREADS) \
 	  2>&1 | tee $(SYNTH_DIR)/synth.log
-	grep -h 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 
 $(SYNTH_DIR)/counts.stamp: FORCE $(SYNTH_DIR)/ppe.v
 	@scripts/stamp.sh $@ $(SYNTH_DIR)/ppe.v cells/cells.tsv scripts/cell_counts.py
