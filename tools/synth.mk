@@ -7,7 +7,7 @@ SYNTH_LIBS := $(KIT_HD)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_TT_1p8V_25C.lib)
 SYNTH_LEFS := $(KIT_HD)/techlef/sky130_fd_sc_hd__max.tlef $(KIT_HD)/lef/sky130_fd_sc_hd.lef \
   $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lef/$(macro).lef)
-SYNTH_INPUTS := tools/synth.tcl design.json $(SYNTH_RTL) $(FUNC_SDC) cells/dont_use.txt $(SYNTH_LIBS) $(SYNTH_LEFS)
+SYNTH_INPUTS := tools/synth.tcl tools/synth.mk design.json $(SYNTH_RTL) $(FUNC_SDC) cells/dont_use.txt $(SYNTH_LIBS) $(SYNTH_LEFS)
 
 $(SYNTH_DIR)/inputs.stamp: FORCE cells/dont_use.txt
 	@scripts/stamp.sh $@ $(SYNTH_INPUTS) -- N_STATES=$(N_STATES) "$(shell gatesyn --version)"
