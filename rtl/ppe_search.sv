@@ -114,9 +114,9 @@ module ppe_search #(
   logic         shift_d;
   logic         ynew_d;
   logic         fb_load_d;
-  logic         mac_first_d;
-  logic         mac_acc_d;
-  logic         cand_d;
+  logic         acc_init_next_d;
+  logic         mac_acc_next_d;
+  logic         cand_next_d;
   logic         ydelay_d;
   logic         tx_high_d;
   logic         acs_high_d;
@@ -134,9 +134,9 @@ module ppe_search #(
   logic         ynew_q;
   logic         init_q;
   logic         fb_load_q;
-  logic         mac_first_q;
-  logic         mac_acc_q;
-  logic         cand_q;
+  logic         acc_init_next_q;
+  logic         mac_acc_next_q;
+  logic         cand_next_q;
   logic         ydelay_q;
   logic         tx_high_q;
   logic [1:0]   rx_round_q;
@@ -451,9 +451,9 @@ module ppe_search #(
     shift_d = 1'b0;
     ynew_d = 1'b0;
     fb_load_d = 1'b0;
-    mac_first_d = 1'b0;
-    mac_acc_d = 1'b0;
-    cand_d = 1'b0;
+    acc_init_next_d = 1'b0;
+    mac_acc_next_d = 1'b0;
+    cand_next_d = 1'b0;
     ydelay_d = 1'b0;
     tx_high_d = 1'b0;
     acs_high_d = 1'b0;
@@ -479,9 +479,9 @@ module ppe_search #(
         end
         shift_d = cycle_d >= 6'd1 && cycle_d <= 6'd47;
         fb_load_d = cycle_d == 6'd20;
-        mac_first_d = cycle_d == 6'd2;
-        mac_acc_d = cycle_d >= 6'd3 && cycle_d <= 6'd48;
-        cand_d = cycle_d >= 6'd49;
+        acc_init_next_d = cycle_d == 6'd0;
+        mac_acc_next_d = cycle_d >= 6'd1 && cycle_d <= 6'd47;
+        cand_next_d = cycle_d >= 6'd48 && cycle_d != STEP_LAST;
         ydelay_d = cycle_d[0] && cycle_d >= 6'd49 && cycle_d <= 6'd57;
         tx_high_d = !cycle_d[0] && cycle_d >= 6'd52 && cycle_d <= 6'd58;
         acs_high_d = !cycle_d[0] && cycle_d >= 6'd54 && cycle_d <= 6'd60;
@@ -514,9 +514,9 @@ module ppe_search #(
       ynew_q <= 1'b0;
       init_q <= 1'b0;
       fb_load_q <= 1'b0;
-      mac_first_q <= 1'b0;
-      mac_acc_q <= 1'b0;
-      cand_q <= 1'b0;
+      acc_init_next_q <= 1'b0;
+      mac_acc_next_q <= 1'b0;
+      cand_next_q <= 1'b0;
       ydelay_q <= 1'b0;
       tx_high_q <= 1'b0;
       rx_round_q <= '0;
@@ -535,9 +535,9 @@ module ppe_search #(
       ynew_q <= ynew_d;
       init_q <= state_q == S_LOAD && ps2_rvalid;
       fb_load_q <= fb_load_d;
-      mac_first_q <= mac_first_d;
-      mac_acc_q <= mac_acc_d;
-      cand_q <= cand_d;
+      acc_init_next_q <= acc_init_next_d;
+      mac_acc_next_q <= mac_acc_next_d;
+      cand_next_q <= cand_next_d;
       ydelay_q <= ydelay_d;
       tx_high_q <= tx_high_d;
       rx_round_q <= rx_offset[2:1];
@@ -569,36 +569,36 @@ module ppe_search #(
       .N_STATES (N_STATES),
       .INDEX    (t)
     ) u_su (
-      .clk         (clk),
-      .scan_en     (scan_en),
-      .bcast_y     (bcast_y_q),
-      .bcast_g     (bcast_g),
-      .bcast_b     (bcast_b),
-      .level       (class_level_q[CLASS]),
-      .stream_sel  (stream_sel_q),
-      .stream_en   (stream_en_q),
-      .shift       (shift_q),
-      .ynew_load   (ynew_q),
-      .init        (init_q),
-      .end_state   (end_state_q),
-      .fb_load     (fb_load_q),
-      .mac_first   (mac_first_q),
-      .mac_acc     (mac_acc_q),
-      .cand        (cand_q),
-      .ydelay_en   (ydelay_q),
-      .tx_high     (tx_high_q),
-      .rx_round    (rx_round_q),
-      .acs_high    (acs_high_q),
-      .acs_low     (acs_low_q),
-      .acs_first   (acs_first_q),
-      .acs_round   (acs_round_q),
-      .metric_load (metric_load_q),
-      .pred_head   (pred_head),
-      .pred_tx     (pred_tx),
-      .head        (head_all[t]),
-      .tx          (tx_all[t]),
-      .stream      (stream_all[t]),
-      .metric      (metric_all[t])
+      .clk            (clk),
+      .scan_en        (scan_en),
+      .bcast_y        (bcast_y_q),
+      .bcast_g        (bcast_g),
+      .bcast_b        (bcast_b),
+      .level          (class_level_q[CLASS]),
+      .stream_sel     (stream_sel_q),
+      .stream_en      (stream_en_q),
+      .shift          (shift_q),
+      .ynew_load      (ynew_q),
+      .init           (init_q),
+      .end_state      (end_state_q),
+      .fb_load        (fb_load_q),
+      .acc_init_next  (acc_init_next_q),
+      .mac_acc_next   (mac_acc_next_q),
+      .cand_next      (cand_next_q),
+      .ydelay_en      (ydelay_q),
+      .tx_high        (tx_high_q),
+      .rx_round       (rx_round_q),
+      .acs_high       (acs_high_q),
+      .acs_low        (acs_low_q),
+      .acs_first      (acs_first_q),
+      .acs_round      (acs_round_q),
+      .metric_load    (metric_load_q),
+      .pred_head      (pred_head),
+      .pred_tx        (pred_tx),
+      .head           (head_all[t]),
+      .tx             (tx_all[t]),
+      .stream         (stream_all[t]),
+      .metric         (metric_all[t])
     );
   end
 

@@ -16,9 +16,9 @@ module ppe_su #(
   input  logic         init,
   input  logic [3:0]   end_state,
   input  logic         fb_load,
-  input  logic         mac_first,
-  input  logic         mac_acc,
-  input  logic         cand,
+  input  logic         acc_init_next,
+  input  logic         mac_acc_next,
+  input  logic         cand_next,
   input  logic         ydelay_en,
   input  logic         tx_high,
   input  logic [1:0]   rx_round,
@@ -43,6 +43,9 @@ module ppe_su #(
   localparam logic [3:0] STATE = 4'(INDEX);
   localparam logic signed [36:0] ROUND_HALF = 37'sd8192;
 
+  logic               acc_init;
+  logic               mac_acc;
+  logic               cand;
   logic               window_clk;
   logic               stream_clk;
   logic [15:0]        window [47];
@@ -60,7 +63,6 @@ module ppe_su #(
   logic signed [23:0] p_high_q;
   logic signed [36:0] f_acc_q;
   logic signed [35:0] p_acc_q;
-  logic signed [36:0] f_base;
   logic signed [36:0] f_sum;
   logic signed [36:0] p_base;
   logic signed [36:0] p_sum;
@@ -96,6 +98,13 @@ module ppe_su #(
   logic [15:0]        min_y_q;
   logic [1:0]         min_j_q;
   logic [35:0]        metric_q;
+
+  // Copy the lane controls into the unit, since each drives about a hundred loads here
+  always_ff @(posedge clk) begin
+    acc_init <= acc_init_next;
+    mac_acc <= mac_acc_next;
+    cand <= cand_next;
+  end
 
   // Window shift register on a gated clock
   ppe_clkgate u_window_gate (
@@ -164,34 +173,29 @@ module ppe_su #(
     p_high_q <= coef_b_q * $signed(p_data[15:8]);
   end
 
-  // Lane F: prefilter sum, then z of each candidate
-  assign f_base = mac_first ? ROUND_HALF : f_acc_q;
-  assign f_sum = f_base + 37'(f_low_q) + (37'(f_high_q) <<< 8);
+  // Lane F: prefilter sum from the rounding half, then z of each candidate
+  assign f_sum = f_acc_q + 37'(f_low_q) + (37'(f_high_q) <<< 8);
   assign z_sat = (f_sum[36:29] != {8{f_sum[29]}});
   assign z_calc = z_sat ? {f_sum[36], {15{~f_sum[36]}}} : f_sum[29:14];
 
   always_ff @(posedge clk) begin
-    if (mac_first | mac_acc) begin
+    if (acc_init) begin
+      f_acc_q <= ROUND_HALF;
+    end else if (mac_acc) begin
       f_acc_q <= f_sum;
     end
   end
 
-  // Lane P: precoder sum, then the branch metric of each candidate
-  always_comb begin
-    if (mac_first) begin
-      p_base = ROUND_HALF;
-    end else if (cand) begin
-      p_base = {1'b0, metric_q};
-    end else begin
-      p_base = 37'(p_acc_q);
-    end
-  end
+  // Lane P: precoder sum from the rounding half, then the branch metric of each candidate
+  assign p_base = cand ? {1'b0, metric_q} : 37'(p_acc_q);
 
   assign p_sum = p_base + 37'(p_low_q) + (37'(p_high_q) <<< 8);
   assign branch_sat = p_sum[36] | bad_d_q;
 
   always_ff @(posedge clk) begin
-    if (mac_first | mac_acc) begin
+    if (acc_init) begin
+      p_acc_q <= 36'(ROUND_HALF);
+    end else if (mac_acc) begin
       p_acc_q <= p_sum[35:0];
     end else if (cand) begin
       p_acc_q <= p_sum[35:0] | {36{branch_sat}};
