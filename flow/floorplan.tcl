@@ -20,9 +20,7 @@ source $dont_use_file
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc um {value} {
-  return [expr {double($value) / $::dbu}]
-}
+source [file join [file dirname [info script]] queries.tcl]
 proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
@@ -114,6 +112,7 @@ set core_uy [snap [expr {$core_ly + [lindex $best 0] * $row_height}] $manufactur
 set die_ux [snap [expr {$core_ux + $core_margin}] $site_width]
 set die_uy [snap [expr {$core_uy + $core_margin}] $row_height]
 initialize_floorplan -site unithd -die_area [list 0 0 $die_ux $die_uy] -core_area [list $core_lx $core_ly $core_ux $core_uy]
+set core [$block getCoreArea]
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 puts [format "floorplan: core %.2f x %.2f um (%.3f:1) at (%.2f %.2f), die %.2f x %.2f um" \
   [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] [expr {($core_ux - $core_lx) / ($core_uy - $core_ly)}] \
@@ -294,39 +293,6 @@ tapcell -tapcell_master $tap_master -distance $tap_distance -halo_width_x $macro
 source [file join [file dirname [info script]] power_grid.tcl]
 
 # Place the pins in the widest free stretch of each edge
-# A stretch is the part of the edge that no macro touches, less a clearance at both ends.
-proc free_stretch {edge} {
-  set low [expr {$edge in {top bottom} ? $::core_lx : $::core_ly}]
-  set high [expr {$edge in {top bottom} ? $::core_ux : $::core_uy}]
-  set taken {}
-  foreach inst $::macros {
-    set box [$inst getBBox]
-    set touches [switch -- $edge {
-      left {expr {[um [$box xMin]] - $::core_lx < 1}}
-      right {expr {$::core_ux - [um [$box xMax]] < 1}}
-      bottom {expr {[um [$box yMin]] - $::core_ly < 1}}
-      top {expr {$::core_uy - [um [$box yMax]] < 1}}
-    }]
-    if {$touches} {
-      if {$edge in {top bottom}} {
-        lappend taken [list [um [$box xMin]] [um [$box xMax]]]
-      } else {
-        lappend taken [list [um [$box yMin]] [um [$box yMax]]]
-      }
-    }
-  }
-  set best {0 0}
-  set start $low
-  foreach span [concat [lsort -real -index 0 $taken] [list [list $high $high]]] {
-    lassign $span from to
-    if {$from - $start > [lindex $best 1] - [lindex $best 0]} {
-      set best [list $start $from]
-    }
-    set start [expr {max($start, $to)}]
-  }
-  lassign $best from to
-  return [list [expr {$from + $::pin_edge_clearance}] [expr {$to - $::pin_edge_clearance}]]
-}
 set placed_ports {}
 foreach {edge patterns} $pin_plan {
   set names {}
@@ -339,6 +305,8 @@ foreach {edge patterns} $pin_plan {
     }
   }
   lassign [free_stretch $edge] from to
+  set from [expr {$from + $pin_edge_clearance}]
+  set to [expr {$to - $pin_edge_clearance}]
   set_io_pin_constraint -pin_names $names -region $edge:[format %.2f $from]-[format %.2f $to]
   puts [format "floorplan: %3d pins on the %-6s edge from %.2f to %.2f um" [llength $names] $edge $from $to]
   set placed_ports [concat $placed_ports $names]

@@ -20,9 +20,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc um {value} {
-  return [expr {double($value) / $::dbu}]
-}
+source [file join [file dirname [info script]] queries.tcl]
 proc area_of {insts} {
   set area 0.0
   foreach inst $insts {
@@ -92,6 +90,47 @@ dict for {state insts} $units {
 puts [format "place: %d survivor guides of %.1f um, %d cells in the largest, array from (%.1f %.1f)" \
   $unit_count $side [llength [lindex [dict values $units] 0]] $array_lx [expr {$array_uy - $survivor_rows * $pitch + $survivor_guide_gap}]]
 
+# Guide the units that serve the ports to their edges
+# Each guide spans the edge's widest stretch between macros and reaches into the core as far as
+# its units' area needs at the guide density.
+set core_lx [um [$core xMin]]
+set core_ux [um [$core xMax]]
+set core_ly [um [$core yMin]]
+set core_uy [um [$core yMax]]
+foreach {edge unit_names} $unit_guides {
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    foreach unit $unit_names {
+      if {[regexp "^${unit}\[./\]" [$inst getName]]} {
+        lappend insts $inst
+        break
+      }
+    }
+  }
+  if {[llength $insts] == 0} {
+    error "place: no cells in $unit_names"
+  }
+  lassign [free_stretch $edge] from to
+  set depth [expr {[area_of $insts] / $unit_guide_density / ($to - $from)}]
+  switch -- $edge {
+    left {set box [list $core_lx $from [expr {$core_lx + $depth}] $to]}
+    right {set box [list [expr {$core_ux - $depth}] $from $core_ux $to]}
+    bottom {set box [list $from $core_ly $to [expr {$core_ly + $depth}]]}
+    top {set box [list $from [expr {$core_uy - $depth}] $to $core_uy]}
+  }
+  set region [odb::dbRegion_create $block [join $unit_names _]]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  foreach inst $insts {
+    $region addInst $inst
+  }
+  puts [format "place: %-20s %6d cells guided to the %s edge, (%.1f %.1f) to (%.1f %.1f)" \
+    [join $unit_names ,] [llength $insts] $edge {*}$box]
+}
+
 # Place globally for wire length alone
 global_placement -density $place_density -random_seed $place_seed -skip_io
 
@@ -108,7 +147,12 @@ set_max_fanout $scan_max_fanout [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design -case_ports
 
-# Legalise
+# Drop the guides, then legalise
+# The legaliser treats a region as a fence, and would push the buffers of timing-driven
+# placement and repair, which belong to no region, far out of the guides.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 set_placement_padding -masters $tie_padding_master -left $tie_padding_sites -right $tie_padding_sites
 detailed_placement
 check_placement -verbose

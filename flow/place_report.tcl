@@ -18,7 +18,7 @@ proc report_class {name args} {
   set report [open $::report_file a]
   puts $report "== $name"
   close $report
-  report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 {*}$args >> $::report_file
+  report_checks -path_delay max -group_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 3 {*}$args >> $::report_file
 }
 
 # Collect the pins and registers that name the classes

@@ -114,6 +114,12 @@ set survivor_rows 4
 set survivor_columns 4
 set survivor_guide_density 0.55
 set survivor_guide_gap 20.0
+set unit_guides {
+  right {u_hwy u_ob0 u_ob1}
+  left  {u_din u_ib u_cm}
+  top   {u_axi}
+}
+set unit_guide_density 0.50
 set place_density 0.60
 set place_seed 1
 set tie_padding_master sky130_fd_sc_hd__conb_1

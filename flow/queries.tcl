@@ -1,0 +1,41 @@
+# Queries on the floorplan
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Find the widest stretch of a core edge that no macro touches
+proc free_stretch {edge} {
+  set low [expr {$edge in {top bottom} ? [um [$::core xMin]] : [um [$::core yMin]]}]
+  set high [expr {$edge in {top bottom} ? [um [$::core xMax]] : [um [$::core yMax]]}]
+  set taken {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set touches [switch -- $edge {
+      left {expr {[um [$box xMin]] - [um [$::core xMin]] < 1}}
+      right {expr {[um [$::core xMax]] - [um [$box xMax]] < 1}}
+      bottom {expr {[um [$box yMin]] - [um [$::core yMin]] < 1}}
+      top {expr {[um [$::core yMax]] - [um [$box yMax]] < 1}}
+    }]
+    if {$touches} {
+      if {$edge in {top bottom}} {
+        lappend taken [list [um [$box xMin]] [um [$box xMax]]]
+      } else {
+        lappend taken [list [um [$box yMin]] [um [$box yMax]]]
+      }
+    }
+  }
+  set best {0 0}
+  set start $low
+  foreach span [concat [lsort -real -index 0 $taken] [list [list $high $high]]] {
+    lassign $span from to
+    if {$from - $start > [lindex $best 1] - [lindex $best 0]} {
+      set best [list $start $from]
+    }
+    set start [expr {max($start, $to)}]
+  }
+  return $best
+}
