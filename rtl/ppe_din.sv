@@ -27,9 +27,8 @@ module ppe_din (
   // Skid FIFO
   logic [31:0] fifo_data [DEPTH];
   logic [5:0]  fifo_tag [DEPTH];
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
   logic [2:0]  count;
+  logic [2:0]  fill_entry;
   logic [2:0]  count_next;
   logic        room;
   logic        push;
@@ -39,22 +38,23 @@ module ppe_din (
   logic [31:0] head_data;
   logic [5:0]  head_tag;
   logic [1:0]  head_index;
-  logic        head_active;
   logic        head_cleared;
-  logic [1:0]  head_expected;
   logic        head_slot;
-  logic        head_slot_full;
 
   // Framing decision
+  logic [63:0] head_line;
+  logic [63:0] line_write;
+  logic [63:0] line_flag;
+  logic [63:0] line_close;
+  logic [1:0]  line_expected [64];
   logic        accept;
   logic        write_word;
   logic        flag_overrun;
-  logic        close_block;
-  logic [1:0]  expected_next;
 
   // Per-line framing state
   logic [1:0]  expected [64];
   logic [63:0] write_slot;
+  logic [63:0] slot_full;
 
   // Accept words while the FIFO has room, never in the first cycle of a reset
   assign din_ready = room & ~rst;
@@ -72,68 +72,78 @@ module ppe_din (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
       count <= '0;
       room <= 1'b0;
     end else begin
       count <= count_next;
       room <= (count_next != 3'(DEPTH));
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+    end
+  end
+
+  // Shift the words toward entry 0, so the head needs no read mux
+  assign fill_entry = pop ? count - 3'd1 : count;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && fill_entry == 3'(i)) begin
+        fifo_data[i] <= din_data;
+        fifo_tag[i] <= din_tag;
+      end else if (pop && i != DEPTH - 1) begin
+        fifo_data[i] <= fifo_data[(i+1) % DEPTH];
+        fifo_tag[i] <= fifo_tag[(i+1) % DEPTH];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_data[write_pointer] <= din_data;
-      fifo_tag[write_pointer] <= din_tag;
+  // Find each line's write slot state ahead of the head lookup
+  always_comb begin
+    for (int l = 0; l < 64; l++) begin
+      slot_full[l] = write_slot[l] ? in_full[2*l+1] : in_full[2*l];
     end
   end
 
   // Look up the head word's line
-  assign head_data = fifo_data[read_pointer];
-  assign head_tag = fifo_tag[read_pointer];
+  assign head_data = fifo_data[0];
+  assign head_tag = fifo_tag[0];
   assign head_index = head_data[31:30];
-  assign head_active = line_active[head_tag];
   assign head_cleared = line_clear & (line_clear_id == head_tag);
-  assign head_expected = expected[head_tag];
   assign head_slot = write_slot[head_tag];
-  assign head_slot_full = in_full[{head_tag, head_slot}];
 
-  // Apply the framing rules
+  // Apply the framing rules for every line at once, so the update needs no lookup
   always_comb begin
-    write_word = 1'b0;
-    flag_overrun = 1'b0;
-    close_block = 1'b0;
-    expected_next = head_expected;
-    if (!head_active) begin
-      flag_overrun = 1'b1;
-    end else if (head_index == 2'd0) begin
-      if (head_slot_full) begin
-        flag_overrun = 1'b1;
+    for (int l = 0; l < 64; l++) begin
+      head_line[l] = (head_tag == 6'(l));
+      line_write[l] = 1'b0;
+      line_flag[l] = 1'b0;
+      line_close[l] = 1'b0;
+      line_expected[l] = expected[l];
+      if (!line_active[l]) begin
+        line_flag[l] = 1'b1;
+      end else if (head_index == 2'd0) begin
+        if (slot_full[l]) begin
+          line_flag[l] = 1'b1;
+        end else begin
+          line_write[l] = 1'b1;
+          line_flag[l] = (expected[l] != 2'd0);
+          line_expected[l] = 2'd1;
+        end
+      end else if (head_index == expected[l]) begin
+        line_write[l] = 1'b1;
+        if (head_index == 2'd2) begin
+          line_close[l] = 1'b1;
+          line_expected[l] = 2'd0;
+        end else begin
+          line_expected[l] = 2'd2;
+        end
       end else begin
-        write_word = 1'b1;
-        flag_overrun = (head_expected != 2'd0);
-        expected_next = 2'd1;
+        line_flag[l] = 1'b1;
+        line_expected[l] = 2'd0;
       end
-    end else if (head_index == head_expected) begin
-      write_word = 1'b1;
-      if (head_index == 2'd2) begin
-        close_block = 1'b1;
-        expected_next = 2'd0;
-      end else begin
-        expected_next = 2'd2;
-      end
-    end else begin
-      flag_overrun = 1'b1;
-      expected_next = 2'd0;
     end
   end
+
+  assign write_word = |(line_write & head_line);
+  assign flag_overrun = |(line_flag & head_line);
 
   // A clear of the same line drops the word without a flag
   assign accept = pop & ~head_cleared;
@@ -154,16 +164,16 @@ module ppe_din (
           in_full[2*l] <= 1'b0;
           in_full[2*l+1] <= 1'b0;
         end else begin
-          if (accept && head_tag == 6'(l)) begin
-            expected[l] <= expected_next;
-            if (close_block) begin
-              write_slot[l] <= ~head_slot;
+          if (pop && head_line[l]) begin
+            expected[l] <= line_expected[l];
+            if (line_close[l]) begin
+              write_slot[l] <= ~write_slot[l];
             end
           end
           for (int s = 0; s < 2; s++) begin
             if (slot_free && free_line == 6'(l) && free_slot == 1'(s)) begin
               in_full[2*l+s] <= 1'b0;
-            end else if (accept && close_block && head_tag == 6'(l) && head_slot == 1'(s)) begin
+            end else if (pop && head_line[l] && line_close[l] && write_slot[l] == 1'(s)) begin
               in_full[2*l+s] <= 1'b1;
             end
           end
@@ -183,8 +193,9 @@ module ppe_din (
     end
   end
 
+  // Load the write register with every word taken, since it is free then
   always_ff @(posedge clk) begin
-    if (accept && write_word) begin
+    if (pop) begin
       ib_addr <= {head_tag, head_slot, head_index};
       ib_wdata <= head_data;
     end
@@ -199,7 +210,7 @@ module ppe_din (
       overrun_line <= '0;
     end else begin
       overrun_set <= accept & flag_overrun;
-      if (accept && flag_overrun) begin
+      if (pop) begin
         overrun_line <= head_tag;
       end
     end

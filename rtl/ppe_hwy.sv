@@ -40,7 +40,9 @@ module ppe_hwy (
   logic        hit;
   logic        lookup_parity;
   logic [3:0]  lookup_index;
-  logic        wrap;
+  logic [63:0] selected;
+  logic [63:0] line_hit;
+  logic [63:0] line_wrap;
 
   // Read stage (E2) and data stage (E3)
   logic        read_valid;
@@ -78,12 +80,20 @@ module ppe_hwy (
   assign hit = hit0 | hit1;
   assign lookup_parity = parity[slot];
   assign lookup_index = index[slot];
-  assign wrap = (lookup_index == LAST_INDEX);
 
   assign ob0_req = hit0;
   assign ob1_req = hit1;
   assign ob0_addr = {slot, lookup_index[3:1]};
   assign ob1_addr = {slot, lookup_index[3:1]};
+
+  // Decide each line's update from its own state, away from the lookup mux
+  always_comb begin
+    for (int l = 0; l < 64; l++) begin
+      selected[l] = request & (slot == 6'(l));
+      line_hit[l] = selected[l] & (ready0[l] | ready1[l]);
+      line_wrap[l] = line_hit[l] & (index[l] == LAST_INDEX);
+    end
+  end
 
   // Advance pointers and full bits at E2
   always_ff @(posedge clk) begin
@@ -101,20 +111,21 @@ module ppe_hwy (
           full[2*l] <= 1'b0;
           full[2*l+1] <= 1'b0;
         end else begin
-          if (hit && slot == 6'(l)) begin
-            if (wrap) begin
-              parity[l] <= ~lookup_parity;
-              index[l] <= '0;
-            end else begin
-              index[l] <= lookup_index + 4'd1;
-            end
+          if (line_wrap[l]) begin
+            parity[l] <= ~parity[l];
+            index[l] <= '0;
+          end else if (line_hit[l]) begin
+            index[l] <= index[l] + 4'd1;
           end
-          for (int b = 0; b < 2; b++) begin
-            if (set_full && set_line == 6'(l) && set_buf == 1'(b)) begin
-              full[2*l+b] <= 1'b1;
-            end else if (hit && wrap && slot == 6'(l) && lookup_parity == 1'(b)) begin
-              full[2*l+b] <= 1'b0;
-            end
+          if (set_full && set_line == 6'(l) && !set_buf) begin
+            full[2*l] <= 1'b1;
+          end else if (line_wrap[l] && !parity[l]) begin
+            full[2*l] <= 1'b0;
+          end
+          if (set_full && set_line == 6'(l) && set_buf) begin
+            full[2*l+1] <= 1'b1;
+          end else if (line_wrap[l] && parity[l]) begin
+            full[2*l+1] <= 1'b0;
           end
         end
       end

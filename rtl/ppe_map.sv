@@ -36,6 +36,7 @@ module ppe_map (
     READ,
     COUNT,
     CHECK,
+    PREPARE,
     DIVIDE,
     FINISH
   } phase_t;
@@ -55,13 +56,21 @@ module ppe_map (
   // Mask, level count and rank scan
   logic [127:0] mask;
   logic [7:0]   rank;
-  logic [7:0]   rank_at [4];
+  logic [3:0]   next_group;
+  logic [1:0]   below_one;
+  logic [1:0]   below_two;
+  logic [1:0]   below_three;
+  logic [1:0]   below [4];
   logic [2:0]   group_count;
   logic [4:0]   group;
   logic         scanning;
   logic         counting;
-  logic [3:0]   scan_symbol;
+  logic         scan_load;
+  logic         scan_begin;
   logic [7:0]   target [4];
+  logic [5:0]   digit;
+  logic [3:0]   scan_symbol;
+  logic [7:0]   distance [4];
   logic [6:0]   code [4];
 
   // Divider
@@ -70,10 +79,20 @@ module ppe_map (
   logic [6:0]  modulus;
   logic [7:0]  modulus2;
   logic [7:0]  modulus3;
+  logic [7:0]  modulus_less;
+  logic [7:0]  modulus2_less;
   logic [5:0]  remainder;
-  logic [7:0]  partial;
+  logic        first_step;
+  logic [5:0]  step_remainder;
+  logic [1:0]  step_bits;
+  logic [5:0]  threshold [1:3];
+  logic [5:0]  threshold_less [1:3];
+  logic [1:0]  threshold_low [1:3];
+  logic [5:0]  multiple [1:3];
+  logic        reaches [1:3];
+  logic [5:0]  candidate [1:3];
   logic [1:0]  quotient_digit;
-  logic [7:0]  partial_left;
+  logic [5:0]  remainder_next;
   logic [5:0]  step;
   logic [3:0]  symbol;
   logic        dividing;
@@ -124,8 +143,11 @@ module ppe_map (
             done <= 1'b1;
             cfg_err <= 1'b1;
           end else begin
-            phase <= DIVIDE;
+            phase <= PREPARE;
           end
+        end
+        PREPARE: begin
+          phase <= DIVIDE;
         end
         DIVIDE: begin
           if (digit_ready && symbol == LAST_SYMBOL) begin
@@ -219,29 +241,55 @@ module ppe_map (
     end
   end
 
-  // Keep the data bits below K
-  always_comb begin
-    for (int b = 0; b < 72; b++) begin
-      k_mask[b] = (7'(b) < k_count);
+  // Keep the data bits below K, with the mask formed while the words are read
+  always_ff @(posedge clk) begin
+    if (phase == READ) begin
+      for (int b = 0; b < 72; b++) begin
+        k_mask[b] <= (7'(b) < k_count);
+      end
     end
   end
 
-  // Load, divide and mask the number
-  assign partial = {remainder, number[71:70]};
+  // Divide: 4R + b >= kM holds exactly when R reaches floor((kM + 3 - b) / 4), which is
+  // H or H - 1 by the two low bits of kM + 3, so the step compares six-bit values only
+  assign step_remainder = remainder & {6{~first_step}};
+  assign step_bits = number[71:70];
 
   always_comb begin
-    if (partial >= modulus3) begin
+    for (int k = 1; k <= 3; k++) begin
+      reaches[k] = (step_remainder >= threshold[k]) | ((step_bits > threshold_low[k]) & (step_remainder == threshold_less[k]));
+      candidate[k] = {step_remainder[3:0], step_bits} - multiple[k];
+    end
+    if (reaches[3]) begin
       quotient_digit = 2'd3;
-      partial_left = partial - modulus3;
-    end else if (partial >= modulus2) begin
+      remainder_next = candidate[3];
+    end else if (reaches[2]) begin
       quotient_digit = 2'd2;
-      partial_left = partial - modulus2;
-    end else if (partial >= {1'b0, modulus}) begin
+      remainder_next = candidate[2];
+    end else if (reaches[1]) begin
       quotient_digit = 2'd1;
-      partial_left = partial - {1'b0, modulus};
+      remainder_next = candidate[1];
     end else begin
       quotient_digit = 2'd0;
-      partial_left = partial;
+      remainder_next = {step_remainder[3:0], step_bits};
+    end
+  end
+
+  // Set the thresholds and the low bits of M, 2M and 3M for the block
+  always_ff @(posedge clk) begin
+    if (phase == PREPARE) begin
+      threshold[1] <= 6'(({1'b0, modulus} + 8'd3) >> 2);
+      threshold[2] <= 6'((modulus2 + 8'd3) >> 2);
+      threshold[3] <= 6'((modulus3 + 8'd3) >> 2);
+      threshold_less[1] <= 6'(({1'b0, modulus} - 8'd1) >> 2);
+      threshold_less[2] <= 6'((modulus2 - 8'd1) >> 2);
+      threshold_less[3] <= 6'((modulus3 - 8'd1) >> 2);
+      threshold_low[1] <= modulus[1:0] - 2'd1;
+      threshold_low[2] <= modulus2[1:0] - 2'd1;
+      threshold_low[3] <= modulus3[1:0] - 2'd1;
+      multiple[1] <= modulus[5:0];
+      multiple[2] <= modulus2[5:0];
+      multiple[3] <= modulus3[5:0];
     end
   end
 
@@ -259,15 +307,18 @@ module ppe_map (
     end
   end
 
+  // Start each digit from a zero remainder
   always_ff @(posedge clk) begin
-    if (phase == CHECK) begin
-      remainder <= '0;
+    if (phase == PREPARE) begin
+      first_step <= 1'b1;
     end else if (dividing) begin
-      if (step == LAST_STEP) begin
-        remainder <= '0;
-      end else begin
-        remainder <= partial_left[5:0];
-      end
+      first_step <= (step == LAST_STEP);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dividing) begin
+      remainder <= remainder_next;
     end
   end
 
@@ -276,6 +327,8 @@ module ppe_map (
       modulus <= rank[7:1];
       modulus2 <= {rank[7:1], 1'b0};
       modulus3 <= {rank[7:1], 1'b0} + {1'b0, rank[7:1]};
+      modulus_less <= {1'b0, rank[7:1]} - 8'd1;
+      modulus2_less <= {rank[7:1], 1'b0} - 8'd1;
     end
   end
 
@@ -285,8 +338,8 @@ module ppe_map (
       dividing <= 1'b0;
       step <= '0;
       symbol <= '0;
-    end else if (phase == CHECK) begin
-      dividing <= ~config_bad;
+    end else if (phase == PREPARE) begin
+      dividing <= 1'b1;
       step <= '0;
       symbol <= '0;
     end else if (dividing) begin
@@ -311,24 +364,36 @@ module ppe_map (
     end
   end
 
-  // Rank each bit of the group
-  assign rank_at[0] = rank;
-  assign rank_at[1] = rank + 8'(mask[0]);
-  assign rank_at[2] = rank + 8'(mask[0]) + 8'(mask[1]);
-  assign rank_at[3] = rank + 8'(mask[0]) + 8'(mask[1]) + 8'(mask[2]);
-  assign group_count = 3'(mask[0]) + 3'(mask[1]) + 3'(mask[2]) + 3'(mask[3]);
+  // Count the set bits of the next group and those below each of its bits
+  assign next_group = (counting || scanning) ? mask[7:4] : mask[3:0];
+
+  always_ff @(posedge clk) begin
+    group_count <= 3'(next_group[0]) + 3'(next_group[1]) + 3'(next_group[2]) + 3'(next_group[3]);
+    below_one <= 2'(next_group[0]);
+    below_two <= 2'(next_group[0]) + 2'(next_group[1]);
+    below_three <= 2'(next_group[0]) + 2'(next_group[1]) + 2'(next_group[2]);
+  end
+
+  assign below[0] = 2'd0;
+  assign below[1] = below_one;
+  assign below[2] = below_two;
+  assign below[3] = below_three;
 
   // Count the levels, then scan once per digit
   always_ff @(posedge clk) begin
     if (rst) begin
       counting <= 1'b0;
       scanning <= 1'b0;
+      scan_load <= 1'b0;
+      scan_begin <= 1'b0;
       group <= '0;
     end else begin
+      scan_load <= digit_ready;
+      scan_begin <= scan_load;
       if (phase == READ && reads_done) begin
         counting <= 1'b1;
         group <= '0;
-      end else if (digit_ready) begin
+      end else if (scan_begin) begin
         scanning <= 1'b1;
         group <= '0;
       end else if (counting || scanning) begin
@@ -342,21 +407,39 @@ module ppe_map (
   end
 
   always_ff @(posedge clk) begin
-    if ((phase == READ && reads_done) || digit_ready) begin
+    if (phase == READ && reads_done) begin
       rank <= '0;
-    end else if (counting || scanning) begin
+    end else if (counting) begin
       rank <= rank + 8'(group_count);
     end
   end
 
-  // Set the four target ranks of the new digit
+  // Hold the new digit while the previous one is still being expanded
   always_ff @(posedge clk) begin
     if (digit_ready) begin
+      digit <= remainder_next;
       scan_symbol <= symbol;
-      target[0] <= {modulus, 1'b0} - 8'd1 - {2'd0, partial_left[5:0]};
-      target[1] <= {1'b0, modulus} - 8'd1 - {2'd0, partial_left[5:0]};
-      target[2] <= {2'd0, partial_left[5:0]};
-      target[3] <= {1'b0, modulus} + {2'd0, partial_left[5:0]};
+    end
+  end
+
+  // Form the four target ranks of the digit
+  always_ff @(posedge clk) begin
+    if (scan_load) begin
+      target[0] <= modulus2_less - {2'd0, digit};
+      target[1] <= modulus_less - {2'd0, digit};
+      target[2] <= {2'd0, digit};
+      target[3] <= {1'b0, modulus} + {2'd0, digit};
+    end
+  end
+
+  // Count down from each target rank; a bit matches when the set bits below it use up the rest
+  always_ff @(posedge clk) begin
+    if (scan_begin) begin
+      distance <= target;
+    end else if (scanning) begin
+      for (int c = 0; c < 4; c++) begin
+        distance[c] <= distance[c] - 8'(group_count);
+      end
     end
   end
 
@@ -365,7 +448,7 @@ module ppe_map (
     if (scanning) begin
       for (int c = 0; c < 4; c++) begin
         for (int p = 0; p < 4; p++) begin
-          if (mask[p] && rank_at[p] == target[c]) begin
+          if (mask[p] && distance[c] == {6'd0, below[p]}) begin
             code[c] <= {group, 2'(p)};
           end
         end

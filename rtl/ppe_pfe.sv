@@ -38,7 +38,7 @@ module ppe_pfe (
   localparam logic [3:0] PS1_READS = 4'd12;
   localparam logic [5:0] LAST_TAP = 6'd47;
   localparam logic [3:0] LAST_SYMBOL = 4'd11;
-  localparam logic signed [39:0] ROUNDING = 40'sd8192;
+  localparam logic [39:0] ROUNDING = 40'd8192;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -48,6 +48,10 @@ module ppe_pfe (
     FLUSH,
     FINISH
   } phase_t;
+
+  function automatic logic [39:0] majority(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
 
   phase_t      phase;
   logic [5:0]  line_id;
@@ -82,15 +86,46 @@ module ppe_pfe (
   logic        advance;
 
   // Multiply-accumulate pipeline
-  logic signed [20:0] product_part [4];
-  logic               part_valid;
-  logic               part_first;
-  logic               part_last;
-  logic signed [31:0] product;
+  logic [15:0]        operand;
+  logic [7:0]         booth_one;
+  logic [7:0]         booth_two;
+  logic [7:0]         booth_negative;
+  logic               operand_valid;
+  logic               operand_first;
+  logic               operand_last;
+  logic [16:0]        booth_source;
+  logic [39:0]        multiplicand;
+  logic [39:0]        booth_magnitude [8];
+  logic [39:0]        booth_row [9];
+  logic [39:0]        first_sum [3];
+  logic [39:0]        first_carry [3];
+  logic [39:0]        second_sum [2];
+  logic [39:0]        second_carry [2];
+  logic [39:0]        product_row [4];
   logic               product_valid;
   logic               product_first;
   logic               product_last;
-  logic signed [39:0] sum;
+  logic [39:0]        total_sum;
+  logic [39:0]        total_carry;
+  logic [39:0]        third_sum [2];
+  logic [39:0]        third_carry [2];
+  logic [39:0]        fourth_sum;
+  logic [39:0]        fourth_carry;
+  logic [39:0]        fifth_sum;
+  logic [39:0]        fifth_carry;
+  logic [39:0]        sum_row;
+  logic [39:0]        carry_row;
+  logic               sum_ready;
+  logic [14:0]        low_total;
+  logic               low_carry;
+  logic [7:0]         chunk_plain [4];
+  logic [7:0]         chunk_plus [4];
+  logic [6:0]         chunk_sum [4];
+  logic               chunk_carry [5];
+  logic [41:0]        wide_sum;
+  logic [41:0]        wide_carry;
+  logic               low_ready;
+  logic [25:0]        sum;
   logic               sum_done;
   logic [15:0]        z;
 
@@ -110,11 +145,11 @@ module ppe_pfe (
   logic [4:0]  wb_word;
   logic [2:0]  wb_bank;
 
-  // Step through the block
+  // Step through the block; a stall waits for a write issued earlier, so it depends on flops alone
   assign pc_pending = pc_req & ~pc_gnt;
   assign ob_gnt = buffer ? ob1_gnt : ob0_gnt;
-  assign ob_busy = ob_req & ~ob_gnt;
-  assign wb_busy = (pc_pending != '0);
+  assign ob_busy = ob_req;
+  assign wb_busy = (pc_req != '0);
   assign ob_need = sum_done & out_count[0];
   assign wb_need = (phase == RUN) & (symbol == LAST_SYMBOL) & tap[0];
   assign advance = ((phase == RUN) | (phase == DRAIN)) & ~(ob_need & ob_busy) & ~(wb_need & wb_busy);
@@ -384,63 +419,157 @@ module ppe_pfe (
     end
   end
 
-  // Form partial products of g and four-bit slices of y
+  // Register the coefficient and the Booth digits of the sample
   always_ff @(posedge clk) begin
     if (advance) begin
-      product_part[0] <= $signed(g_ring[0]) * $signed({1'b0, w_ring[0][3:0]});
-      product_part[1] <= $signed(g_ring[0]) * $signed({1'b0, w_ring[0][7:4]});
-      product_part[2] <= $signed(g_ring[0]) * $signed({1'b0, w_ring[0][11:8]});
-      product_part[3] <= 21'($signed(g_ring[0]) * $signed(w_ring[0][15:12]));
+      operand <= g_ring[0];
+      for (int i = 0; i < 8; i++) begin
+        booth_one[i] <= booth_source[2*i+1] ^ booth_source[2*i];
+        booth_two[i] <= (booth_source[2*i +: 3] == 3'b011) | (booth_source[2*i +: 3] == 3'b100);
+        booth_negative[i] <= booth_source[2*i+2];
+      end
     end
   end
 
-  // Add the partial products
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      product <= 32'(product_part[0]) + (32'(product_part[1]) <<< 4) + (32'(product_part[2]) <<< 8) + (32'(product_part[3]) <<< 12);
+  assign booth_source = {w_ring[0], 1'b0};
+  assign multiplicand = 40'($signed(operand));
+
+  // Form the rows, with the increments of negative rows in a row of their own
+  always_comb begin
+    booth_row[8] = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (booth_one[i]) begin
+        booth_magnitude[i] = multiplicand;
+      end else if (booth_two[i]) begin
+        booth_magnitude[i] = multiplicand << 1;
+      end else begin
+        booth_magnitude[i] = '0;
+      end
+      if (booth_negative[i]) begin
+        booth_row[i] = ~booth_magnitude[i] << (2*i);
+      end else begin
+        booth_row[i] = booth_magnitude[i] << (2*i);
+      end
+      booth_row[8][2*i] = booth_negative[i];
     end
   end
 
-  // Accumulate with the rounding constant in the first term
+  // Reduce nine rows to four in carry-save form
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      first_sum[t] = booth_row[3*t] ^ booth_row[3*t+1] ^ booth_row[3*t+2];
+      first_carry[t] = majority(booth_row[3*t], booth_row[3*t+1], booth_row[3*t+2]) << 1;
+    end
+    second_sum[0] = first_sum[0] ^ first_carry[0] ^ first_sum[1];
+    second_carry[0] = majority(first_sum[0], first_carry[0], first_sum[1]) << 1;
+    second_sum[1] = first_carry[1] ^ first_sum[2] ^ first_carry[2];
+    second_carry[1] = majority(first_carry[1], first_sum[2], first_carry[2]) << 1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      product_row[0] <= second_sum[0];
+      product_row[1] <= second_carry[0];
+      product_row[2] <= second_sum[1];
+      product_row[3] <= second_carry[1];
+    end
+  end
+
+  // Accumulate in carry-save form, starting each sum from the rounding constant
+  always_comb begin
+    if (product_first) begin
+      total_sum = ROUNDING;
+      total_carry = '0;
+    end else begin
+      total_sum = sum_row;
+      total_carry = carry_row;
+    end
+    third_sum[0] = product_row[0] ^ product_row[1] ^ product_row[2];
+    third_carry[0] = majority(product_row[0], product_row[1], product_row[2]) << 1;
+    third_sum[1] = product_row[3] ^ total_sum ^ total_carry;
+    third_carry[1] = majority(product_row[3], total_sum, total_carry) << 1;
+    fourth_sum = third_sum[0] ^ third_carry[0] ^ third_sum[1];
+    fourth_carry = majority(third_sum[0], third_carry[0], third_sum[1]) << 1;
+    fifth_sum = fourth_sum ^ fourth_carry ^ third_carry[1];
+    fifth_carry = majority(fourth_sum, fourth_carry, third_carry[1]) << 1;
+  end
+
   always_ff @(posedge clk) begin
     if (advance && product_valid) begin
-      if (product_first) begin
-        sum <= 40'(product) + ROUNDING;
+      sum_row <= fifth_sum;
+      carry_row <= fifth_carry;
+    end
+  end
+
+  // Resolve bits 39:14 of the finished sum: add each chunk with and without a carry in, then choose
+  assign low_total = {1'b0, sum_row[13:0]} + {1'b0, carry_row[13:0]};
+  assign wide_sum = {2'd0, sum_row};
+  assign wide_carry = {2'd0, carry_row};
+
+  always_ff @(posedge clk) begin
+    if (advance && sum_ready) begin
+      low_carry <= low_total[14];
+      for (int k = 0; k < 4; k++) begin
+        chunk_plain[k] <= {1'b0, wide_sum[14+7*k +: 7]} + {1'b0, wide_carry[14+7*k +: 7]};
+        chunk_plus[k] <= {1'b0, wide_sum[14+7*k +: 7]} + {1'b0, wide_carry[14+7*k +: 7]} + 8'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    chunk_carry[0] = low_carry;
+    for (int k = 0; k < 4; k++) begin
+      if (chunk_carry[k]) begin
+        chunk_sum[k] = chunk_plus[k][6:0];
+        chunk_carry[k+1] = chunk_plus[k][7];
       end else begin
-        sum <= sum + 40'(product);
+        chunk_sum[k] = chunk_plain[k][6:0];
+        chunk_carry[k+1] = chunk_plain[k][7];
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (advance && low_ready) begin
+      sum <= {chunk_sum[3][4:0], chunk_sum[2], chunk_sum[1], chunk_sum[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      part_valid <= 1'b0;
-      part_first <= 1'b0;
-      part_last <= 1'b0;
+      operand_valid <= 1'b0;
+      operand_first <= 1'b0;
+      operand_last <= 1'b0;
       product_valid <= 1'b0;
       product_first <= 1'b0;
       product_last <= 1'b0;
+      sum_ready <= 1'b0;
+      low_ready <= 1'b0;
       sum_done <= 1'b0;
     end else if (phase == IDLE) begin
-      part_valid <= 1'b0;
+      operand_valid <= 1'b0;
       product_valid <= 1'b0;
+      sum_ready <= 1'b0;
+      low_ready <= 1'b0;
       sum_done <= 1'b0;
     end else if (advance) begin
-      part_valid <= issue;
-      part_first <= (tap == '0);
-      part_last <= (tap == LAST_TAP);
-      product_valid <= part_valid;
-      product_first <= part_first;
-      product_last <= part_last;
-      sum_done <= product_valid & product_last;
+      operand_valid <= issue;
+      operand_first <= (tap == '0);
+      operand_last <= (tap == LAST_TAP);
+      product_valid <= operand_valid;
+      product_first <= operand_first;
+      product_last <= operand_last;
+      sum_ready <= product_valid & product_last;
+      low_ready <= sum_ready;
+      sum_done <= low_ready;
     end
   end
 
   // Saturate the shifted sum to 16 bits
   always_comb begin
-    if (sum[39:29] == {11{sum[29]}}) begin
-      z = sum[29:14];
-    end else if (sum[39]) begin
+    if (sum[25:15] == {11{sum[15]}}) begin
+      z = sum[15:0];
+    end else if (sum[25]) begin
       z = 16'h8000;
     end else begin
       z = 16'h7fff;

@@ -313,6 +313,7 @@ module tb_map;
     $display("test reset");
     line = 6'd12;
     start = 1'b1;
+    bank_known[wr_bank] = 1'b0;
     next_cycle();
     start = 1'b0;
     repeat (200) begin
