@@ -23,6 +23,8 @@ set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set rc_file $platform_dir/setRC.tcl
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set shift_sdc_file [setting LAYOUT_SHIFT_SDC $repo/constraints/ppe_shift.sdc]
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set sram_lefs {}
 set sram_libs {}
@@ -125,3 +127,11 @@ set place_seed 1
 set tie_padding_master sky130_fd_sc_hd__conb_1
 set tie_padding_sites 1
 set max_utilisation_placed 0.68
+
+# Clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.15
+set clock_sink_cluster 20
+set hold_margin 0.15
+set setup_margin 0.0
