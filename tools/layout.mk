@@ -10,12 +10,14 @@ LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) KIT_DIR=$(KIT_DIR) LAYOUT_THREADS=$(LAYOU
   LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC))
 LAYOUT_VERSION := $(shell laypnr -version 2>&1 | head -1)
 KIT_VIEWS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/$(macro).lef $(KIT_DIR)/$(macro)_TT_1p8V_25C.lib)
-FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl flow/queries.tcl flow/power_grid.tcl flow/scan_swap.tcl \
   $(LAYOUT_NETLIST) $(FUNC_SDC) cells/dont_use.tcl $(KIT_VIEWS)
-PLACE_INPUTS := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl \
+PLACE_INPUTS := flow/settings.tcl flow/place.tcl flow/queries.tcl flow/scan_stitch.tcl flow/place_report.tcl \
   $(LAYOUT_DIR)/floorplan.odb $(FUNC_SDC) cells/dont_use.tcl $(KIT_VIEWS)
+CTS_INPUTS := flow/settings.tcl flow/cts.tcl flow/queries.tcl $(LAYOUT_DIR)/place.odb $(FUNC_SDC) \
+  constraints/ppe_shift.sdc cells/dont_use.tcl $(KIT_VIEWS)
 
-.PHONY: kit floorplan place layout-picture check-floorplan
+.PHONY: kit floorplan place cts layout-picture check-floorplan
 
 # Run-time copies of the SRAM views
 kit: $(KIT_VIEWS)
@@ -44,6 +46,15 @@ $(LAYOUT_DIR)/place.stamp: FORCE $(LAYOUT_DIR)/floorplan.odb
 
 $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place_timing.rpt &: $(LAYOUT_DIR)/place.stamp
 	$(LAYOUT_ENV) laypnr -exit flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/place.log
+
+# Clock tree: trees, constraints behind them, setup and hold repair in both modes
+cts: $(LAYOUT_DIR)/cts.odb
+
+$(LAYOUT_DIR)/cts.stamp: FORCE $(LAYOUT_DIR)/place.odb
+	@scripts/stamp.sh $@ $(CTS_INPUTS) -- threads=$(LAYOUT_THREADS) "$(LAYOUT_VERSION)"
+
+$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(LAYOUT_DIR)/cts.stamp
+	$(LAYOUT_ENV) LAYOUT_SHIFT_SDC=$(abspath constraints/ppe_shift.sdc) laypnr -exit flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log
 
 # Picture of the latest placement
 layout-picture: $(LAYOUT_DIR)/place.def
