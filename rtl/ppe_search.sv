@@ -198,7 +198,8 @@ module ppe_search #(
         end
       end
       S_SCAN: begin
-        if (scan_count_q == SCAN_LAST) begin
+        // Wait for both zero words, since the commit pass paces itself on PS1 alone
+        if (scan_count_q == SCAN_LAST && zero_count_q == 2'd2) begin
           state_d = S_COMMIT;
         end
       end
@@ -621,10 +622,10 @@ module ppe_search #(
       scan_count_q <= '0;
       scan_valid_q <= 1'b0;
     end else begin
-      if (state_q == S_SCAN) begin
-        scan_count_q <= scan_count_q + 5'd1;
-      end else begin
+      if (state_q != S_SCAN) begin
         scan_count_q <= '0;
+      end else if (scan_count_q != SCAN_LAST) begin
+        scan_count_q <= scan_count_q + 5'd1;
       end
       scan_valid_q <= state_q == S_SCAN && scan_count_q != 5'd0 && scan_count_q <= 5'(N_STATES);
     end
