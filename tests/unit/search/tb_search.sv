@@ -108,6 +108,9 @@ module tb_search;
   logic [31:0]      held_wdata_q [PORTS];
   logic [PORTS-1:0] held_we_q;
   int               grant_percent;
+  int               ps1_delay;
+  int               wait_q [PORTS];
+  logic [PORTS-1:0] allow;
   int               protocol_errors;
 
   always_comb begin
@@ -131,8 +134,15 @@ module tb_search;
     port_wdata[PS2] = ps2_wdata;
   end
 
-  // Grant in the request cycle, after a random delay
-  assign port_gnt = port_req & allow_q & {PORTS{~rst}};
+  // Grant in the request cycle, after a random delay or, on PS1, a fixed one
+  always_comb begin
+    allow = allow_q;
+    if (ps1_delay > 0) begin
+      allow[PS1] = wait_q[PS1] >= ps1_delay;
+    end
+  end
+
+  assign port_gnt = port_req & allow & {PORTS{~rst}};
   assign pc_gnt = port_gnt[5:0];
   assign ps0_gnt = port_gnt[PS0];
   assign ps1_gnt = port_gnt[PS1];
@@ -141,6 +151,7 @@ module tb_search;
   always_ff @(posedge clk) begin
     for (int j = 0; j < PORTS; j++) begin
       allow_q[j] <= ($urandom_range(99) < grant_percent);
+      wait_q[j] <= (port_req[j] && !port_gnt[j]) ? wait_q[j] + 1 : 0;
     end
   end
 
@@ -306,7 +317,8 @@ module tb_search;
   endtask
 
   // Run one block of line l and check it against the model
-  task automatic run_block(input string name, input int l, input int percent, input logic at_once = 1'b0);
+  task automatic run_block(input string name, input int l, input int percent, input logic at_once = 1'b0,
+                         input int delay_ps1 = 0);
     search_result_t want;
     logic [31:0] state_word;
     logic [3:0] start_state;
@@ -319,6 +331,7 @@ module tb_search;
     string notes;
 
     grant_percent = percent;
+    ps1_delay = delay_ps1;
     block_errors = 0;
     errors_before = protocol_errors;
     store_line(l);
@@ -375,7 +388,7 @@ module tb_search;
     if (protocol_errors != errors_before) begin
       error($sformatf("%s: %0d request protocol errors", name, protocol_errors - errors_before));
     end
-    if (percent == 100) begin
+    if (percent == 100 && ps1_delay == 0) begin
       if (cycles > BLOCK_BUDGET || load_cycles > LOAD_BUDGET || commit_cycles > COMMIT_BUDGET) begin
         error($sformatf("%s: %0d cycles (load %0d, commit %0d) exceed the budget", name, cycles,
                         load_cycles, commit_cycles));
@@ -416,8 +429,8 @@ module tb_search;
     if (want.path_differs) begin
       notes = {notes, ", path differs"};
     end
-    $display("%s %s: line %0d, grants %0d%%, %0d cycles (load %0d, commit %0d), end state %0d, metric %09h%s",
-             (block_errors == 0) ? "PASS" : "FAIL", name, l, percent, cycles, load_cycles,
+    $display("%s %s: line %0d, grants %0d%%, PS1 delay %0d, %0d cycles (load %0d, commit %0d), end state %0d, metric %09h%s",
+             (block_errors == 0) ? "PASS" : "FAIL", name, l, percent, ps1_delay, cycles, load_cycles,
              commit_cycles, want.end_state, want.metric, notes);
 
     // Hand the committed block to the history, as the prefilter engine does
@@ -459,6 +472,7 @@ module tb_search;
     max_load = 0;
     max_commit = 0;
     grant_percent = 100;
+    ps1_delay = 0;
     rst = 1'b1;
     scan_en = 1'b0;
     start = 1'b0;
@@ -522,6 +536,13 @@ module tb_search;
       l = 50 + i;
       make_candidates(1'b0);
       run_block($sformatf("slow grants %0d", i), l, 25);
+    end
+
+    // PS1 grants 20 cycles late, longer than the winner scan, so the commit waits on every word
+    for (int i = 0; i < 2; i++) begin
+      l = 54 + i;
+      make_candidates(1'b0);
+      run_block($sformatf("late PS1 %0d", i), l, 100, 1'b0, 20);
     end
 
     // Reset in the middle of a block, then a block in the first cycle after it
