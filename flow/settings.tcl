@@ -135,3 +135,10 @@ set clock_max_skew 0.15
 set clock_sink_cluster 20
 set hold_margin 0.15
 set setup_margin 0.0
+
+# Global route
+# The adjustments keep met1 and met2 free near the cell pins; they are set only for routing,
+# since the placer reads them too and would swell the cells.
+set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set antenna_iterations 5
+set antenna_ratio_margin 30

@@ -1,0 +1,50 @@
+# Global route stage
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+# Read the clock tree, with both modes at the slow and fast corners
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+read_liberty $slow_lib
+read_liberty $fast_lib
+foreach lib $sram_libs {
+  read_liberty $lib
+}
+read_db $layout_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
+foreach mode {func shift} {
+  define_scene ${mode}_slow -mode $mode -liberty [concat [list $slow_lib] $sram_libs]
+  define_scene ${mode}_fast -mode $mode -liberty [concat [list $fast_lib] $sram_libs]
+}
+source $rc_file
+source $dont_use_file
+
+# Route on met1 to met4
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $layout_dir/congestion.rpt
+
+# Protect gate inputs, the SRAMs' too, from long wires
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_antennas
+
+# Report and save
+estimate_parasitics -global_routing
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  puts [format "global_route: %-10s setup WNS %7.3f ns TNS %8.1f ns, hold WNS %7.3f ns" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene]]
+}
+report_checks -path_delay max -scenes func_slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} \
+  -digits 3 > $layout_dir/global_route_timing.rpt
+report_checks -path_delay min -scenes func_fast -group_path_count 5 -sort_by_slack -digits 3 >> $layout_dir/global_route_timing.rpt
+write_db $layout_dir/global_route.odb
+write_guides $layout_dir/global_route.guide
+puts "global_route: saved $layout_dir/global_route.odb and global_route.guide"
