@@ -14,10 +14,12 @@ FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl flow/queries.tcl flow/p
   $(LAYOUT_NETLIST) $(FUNC_SDC) cells/dont_use.tcl $(KIT_VIEWS)
 PLACE_INPUTS := flow/settings.tcl flow/place.tcl flow/queries.tcl flow/scan_stitch.tcl flow/place_report.tcl \
   $(LAYOUT_DIR)/floorplan.odb $(FUNC_SDC) cells/dont_use.tcl $(KIT_VIEWS)
+ROUTE_INPUTS := flow/settings.tcl flow/global_route.tcl $(LAYOUT_DIR)/cts.odb $(FUNC_SDC) \
+  constraints/ppe_shift.sdc cells/dont_use.tcl $(KIT_VIEWS)
 CTS_INPUTS := flow/settings.tcl flow/cts.tcl flow/queries.tcl $(LAYOUT_DIR)/place.odb $(FUNC_SDC) \
   constraints/ppe_shift.sdc cells/dont_use.tcl $(KIT_VIEWS)
 
-.PHONY: kit floorplan place cts layout-picture check-floorplan
+.PHONY: kit floorplan place cts global-route layout-picture check-floorplan
 
 # Run-time copies of the SRAM views
 kit: $(KIT_VIEWS)
@@ -55,6 +57,16 @@ $(LAYOUT_DIR)/cts.stamp: FORCE $(LAYOUT_DIR)/place.odb
 
 $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(LAYOUT_DIR)/cts.stamp
 	$(LAYOUT_ENV) LAYOUT_SHIFT_SDC=$(abspath constraints/ppe_shift.sdc) laypnr -exit flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log
+
+# Global route with antenna repair
+global-route: $(LAYOUT_DIR)/global_route.odb
+
+$(LAYOUT_DIR)/global_route.stamp: FORCE $(LAYOUT_DIR)/cts.odb
+	@scripts/stamp.sh $@ $(ROUTE_INPUTS) -- threads=$(LAYOUT_THREADS) "$(LAYOUT_VERSION)"
+
+$(LAYOUT_DIR)/global_route.odb $(LAYOUT_DIR)/global_route.guide &: $(LAYOUT_DIR)/global_route.stamp
+	$(LAYOUT_ENV) LAYOUT_SHIFT_SDC=$(abspath constraints/ppe_shift.sdc) laypnr -exit flow/global_route.tcl 2>&1 \
+	  | tee $(LAYOUT_DIR)/global_route.log
 
 # Picture of the latest placement
 layout-picture: $(LAYOUT_DIR)/place.def
