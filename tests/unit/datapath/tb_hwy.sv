@@ -388,6 +388,19 @@ module tb_hwy;
     line_clear <= 1'b1;
     line_clear_id <= 6'd40;
     request(40);
+    mark_full(41, 0);
+    repeat (12) begin
+      request(41);
+    end
+    next_cycle();
+    hw_req <= 1'b1;
+    hw_slot <= 6'd41;
+    set_full <= 1'b1;
+    set_line <= 6'd41;
+    set_buf <= 1'b0;
+    repeat (13) begin
+      request(41);
+    end
     finish_test("same_cycle");
 
     // Random traffic with clears, fills and a reset in mid traffic
