@@ -1,4 +1,4 @@
-// Mapper: digits, level ranks and candidates
+// Mapper and candidate store
 module ppe_map (
   input  logic        clk,
   input  logic        rst,
@@ -250,8 +250,8 @@ module ppe_map (
     end
   end
 
-  // Divide: 4R + b >= kM holds exactly when R reaches floor((kM + 3 - b) / 4), which is
-  // H or H - 1 by the two low bits of kM + 3, so the step compares six-bit values only
+  // Compare six-bit values in each divide step. 4R + b reaches kM exactly when R reaches
+  // floor((kM + 3 - b) / 4), which is H or H - 1 depending on the low bits of kM + 3.
   assign step_remainder = remainder & {6{~first_step}};
   assign step_bits = number[71:70];
 
@@ -432,7 +432,7 @@ module ppe_map (
     end
   end
 
-  // Count down from each target rank; a bit matches when the set bits below it use up the rest
+  // Count down from each target rank. A bit matches when the set bits below it use up the rest.
   always_ff @(posedge clk) begin
     if (scan_begin) begin
       distance <= target;

@@ -145,13 +145,15 @@ module ppe_pfe (
   logic [4:0]  wb_word;
   logic [2:0]  wb_bank;
 
-  // Step through the block; a stall waits for a write issued earlier, so it depends on flops alone
+  // Step through the block
   assign pc_pending = pc_req & ~pc_gnt;
   assign ob_gnt = buffer ? ob1_gnt : ob0_gnt;
   assign ob_busy = ob_req;
   assign wb_busy = (pc_req != '0);
   assign ob_need = sum_done & out_count[0];
   assign wb_need = (phase == RUN) & (symbol == LAST_SYMBOL) & tap[0];
+  // Stall while a write issued at an earlier edge is still held, even if it is granted now.
+  // The stall then depends on flops alone and not on this cycle's grants, which reach every enable.
   assign advance = ((phase == RUN) | (phase == DRAIN)) & ~(ob_need & ob_busy) & ~(wb_need & wb_busy);
   assign issue = (phase == RUN) & advance;
   assign ring_shift = issue;
@@ -209,9 +211,16 @@ module ppe_pfe (
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer <= 1'b0;
+    end else if (phase == IDLE && start) begin
+      buffer <= parity;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (phase == IDLE && start) begin
       line_id <= line;
-      buffer <= parity;
     end
   end
 
@@ -269,8 +278,17 @@ module ppe_pfe (
   assign wb_bank = wb_word[4:2];
 
   always_ff @(posedge clk) begin
-    if (phase == IDLE && start) begin
+    if (rst) begin
       pc_write <= 1'b0;
+    end else if (phase == IDLE && start) begin
+      pc_write <= 1'b0;
+    end else if (phase == RUN && wb_need && advance) begin
+      pc_write <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == IDLE && start) begin
       for (int j = 0; j < BANKS; j++) begin
         pc_word[j] <= 3'd3;
       end
@@ -282,7 +300,6 @@ module ppe_pfe (
       end
     end else if (wb_need && advance) begin
       pc_word[wb_bank] <= {1'b1, wb_word[1:0]};
-      pc_write <= 1'b1;
       pc_data <= {history_high, w_ring[0]};
     end
   end
@@ -501,7 +518,7 @@ module ppe_pfe (
     end
   end
 
-  // Resolve bits 39:14 of the finished sum: add each chunk with and without a carry in, then choose
+  // Resolve bits 39:14 of the finished sum by chunks, each added with and without a carry in
   assign low_total = {1'b0, sum_row[13:0]} + {1'b0, carry_row[13:0]};
   assign wide_sum = {2'd0, sum_row};
   assign wide_carry = {2'd0, carry_row};
