@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 
-N_STATES ?= 16
+N_STATES ?= 12
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 KIT_HD := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd

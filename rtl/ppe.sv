@@ -1,6 +1,6 @@
 // Betimes-PPE top level
 module ppe #(
-  parameter int N_STATES = 16
+  parameter int N_STATES = 12
 ) (
   input  logic        clk,
   input  logic        axi_clk,
