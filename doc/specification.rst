@@ -29,7 +29,8 @@ Names and parameters
    * - Resets
      - ``rst_n`` (core domain) and ``axi_rst_n`` (host domain), active low
    * - Sizing parameter
-     - ``N_STATES``, 8, 12 or 16 (planned 16), one survivor unit per state
+     - ``N_STATES``, 8, 12 or 16 (planned 16, set to 12 by the first synthesis), one survivor
+       unit per state
    * - Lines
      - 64, numbered 0 to 63
    * - Block
@@ -439,6 +440,38 @@ estimates.
    * - SRAM power
      - 13 macros × 6 mW
      - 78 mW (estimate)
+
+Size and the number of states
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the whole design, with the approved cell list at the slow corner, gave
+the counts below (``scripts/cell_counts.py`` on the netlist of ``make synth``). A survivor unit
+came to about 4,100 cells (1,191 flops, 752 of them the window), against the plan's 3,500, so
+16 states stayed far above the estimate. ``N_STATES`` is therefore 12, the value nearest 86,000
+cells as placed. Throughput does not depend on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N_STATES
+     - Cells after synthesis
+     - Flops
+     - Search array
+   * - 16
+     - 97,504
+     - 28,045
+     - about 70,900
+   * - 12
+     - 79,960
+     - 23,281
+     - 53,469
+   * - 8
+     - about 62,600 (an earlier snapshot of the RTL)
+     -
+     -
+
+The corrected size of the design is therefore about 80,000 cells after synthesis at 12 states,
+with about 0.92 mm² of cell area.
 
 Floorplan
 ---------
