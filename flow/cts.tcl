@@ -67,6 +67,7 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
     [sta::worst_slack -min -scene $scene]]
 }
 report_clock_skew
+global_connect
 write_db $layout_dir/cts.odb
 write_def $layout_dir/cts.def
 puts "cts: saved $layout_dir/cts.odb and cts.def"

@@ -328,6 +328,7 @@ foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 puts [format "floorplan: utilisation after taps and scan %.1f%%" [expr {100.0 * $placed_area / $core_area}]]
+global_connect
 write_db $layout_dir/floorplan.odb
 write_def $layout_dir/floorplan.def
 puts "floorplan: saved $layout_dir/floorplan.odb and floorplan.def"

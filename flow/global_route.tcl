@@ -45,6 +45,7 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
 report_checks -path_delay max -scenes func_slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} \
   -digits 3 > $layout_dir/global_route_timing.rpt
 report_checks -path_delay min -scenes func_fast -group_path_count 5 -sort_by_slack -digits 3 >> $layout_dir/global_route_timing.rpt
+global_connect
 write_db $layout_dir/global_route.odb
 write_guides $layout_dir/global_route.guide
 puts "global_route: saved $layout_dir/global_route.odb and global_route.guide"

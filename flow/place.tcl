@@ -21,14 +21,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] queries.tcl]
-proc area_of {insts} {
-  set area 0.0
-  foreach inst $insts {
-    set master [$inst getMaster]
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
-  return $area
-}
 
 # Find the logic area between the macro rows and columns
 set core [$block getCoreArea]
@@ -178,6 +170,7 @@ foreach iterm [[[$block findBTerm $scan_enable_port] getNet] getITerms] {
 puts "place: $scan_enable_port drives $scan_enable_loads pins directly"
 
 # Save the placement
+global_connect
 write_db $layout_dir/place.odb
 write_def $layout_dir/place.def
 puts "place: saved $layout_dir/place.odb and place.def"

@@ -4,6 +4,16 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+# Sum the outline areas of instances
+proc area_of {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
 # Find the widest stretch of a core edge that no macro touches
 proc free_stretch {edge} {
   set low [expr {$edge in {top bottom} ? [um [$::core xMin]] : [um [$::core yMin]]}]

@@ -1,5 +1,6 @@
 # Floorplan and scan check
-# Usage: openroad -no_splash -exit scripts/check_floorplan.tcl, with LAYOUT_DEF set
+
+# Count the failures
 set failures 0
 proc fail {text} {
   puts "check_floorplan: FAIL $text"

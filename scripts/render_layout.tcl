@@ -1,5 +1,4 @@
 # Layout picture
-# Usage: openroad -no_splash -exit scripts/render_layout.tcl, with QT_QPA_PLATFORM=offscreen
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set def_file [setting LAYOUT_DEF $layout_dir/place.def]
