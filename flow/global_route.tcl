@@ -31,6 +31,15 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_report_file $layout_dir/congestion.rpt
 
+# Repair timing on the routed estimates, then route again
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -masters $tie_padding_master -left $tie_padding_sites -right $tie_padding_sites
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $layout_dir/congestion.rpt
+
 # Protect gate inputs, the SRAMs' too, from long wires
 repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_antennas
