@@ -232,6 +232,42 @@ module ppe #(
     .core_hold  (core_hold)
   );
 
+  // Register the core reset beside each unit and memory, so that no one net spans the die. Every
+  // copy is one cycle behind core_hold, which the host domain watches, and all release together.
+  logic       rst_host;
+  logic       rst_sched;
+  logic       rst_din;
+  logic       rst_map;
+  logic       rst_search;
+  logic       rst_pfe;
+  logic       rst_hwy;
+  logic [5:0] rst_pc;
+  logic       rst_ps0;
+  logic       rst_ps1;
+  logic       rst_ps2;
+  logic       rst_ob0;
+  logic       rst_ob1;
+  logic       rst_ib;
+  logic       rst_cm;
+
+  always_ff @(posedge clk) begin
+    rst_host <= rst;
+    rst_sched <= rst;
+    rst_din <= rst;
+    rst_map <= rst;
+    rst_search <= rst;
+    rst_pfe <= rst;
+    rst_hwy <= rst;
+    rst_pc <= {6{rst}};
+    rst_ps0 <= rst;
+    rst_ps1 <= rst;
+    rst_ps2 <= rst;
+    rst_ob0 <= rst;
+    rst_ob1 <= rst;
+    rst_ib <= rst;
+    rst_cm <= rst;
+  end
+
   ppe_sync u_axi_rst_sync (
     .clk (axi_clk),
     .d   (axi_rst_n),
@@ -279,7 +315,7 @@ module ppe #(
 
   ppe_host u_host (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_host),
     .core_hold      (core_hold),
     .h_req          (h_req),
     .h_write        (h_write),
@@ -349,7 +385,7 @@ module ppe #(
   // Scheduler
   ppe_sched u_sched (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_sched),
     .en_wr          (en_wr),
     .en_wdata       (en_wdata),
     .en_wmask       (en_wmask),
@@ -407,7 +443,7 @@ module ppe #(
   // Datapath
   ppe_din u_din (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_din),
     .din_valid     (din_valid),
     .din_ready     (din_ready),
     .din_data      (din_data),
@@ -430,7 +466,7 @@ module ppe #(
 
   ppe_map u_map (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst_map),
     .start     (map_start),
     .line      (map_line),
     .slot      (map_slot),
@@ -457,7 +493,7 @@ module ppe #(
     .N_STATES (N_STATES)
   ) u_search (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst_search),
     .scan_en     (scan_en),
     .start       (search_start),
     .line        (search_line),
@@ -492,7 +528,7 @@ module ppe #(
 
   ppe_pfe u_pfe (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst_pfe),
     .start     (pfe_start),
     .line      (pfe_line),
     .parity    (pfe_parity),
@@ -523,7 +559,7 @@ module ppe #(
 
   ppe_hwy u_hwy (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_hwy),
     .hw_req        (hw_req),
     .hw_slot       (hw_slot),
     .hw_sample     (hw_sample),
@@ -550,7 +586,7 @@ module ppe #(
       .N_PORTS (4)
     ) u_pc (
       .clk     (clk),
-      .rst     (rst),
+      .rst     (rst_pc[j]),
       .scan_en (scan_en),
       .req     ({host_pc_req[j], sched_pc_req[j], pfe_pc_req[j], search_pc_req[j]}),
       .we      ({host_pc_we[j], sched_pc_we[j], pfe_pc_we[j], 1'b0}),
@@ -577,7 +613,7 @@ module ppe #(
     .N_PORTS (2)
   ) u_ps0 (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (rst_ps0),
     .scan_en (scan_en),
     .req     ({host_ps0_req, search_ps0_req}),
     .we      ({host_ps0_we, 1'b0}),
@@ -594,7 +630,7 @@ module ppe #(
     .N_PORTS (4)
   ) u_ps1 (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (rst_ps1),
     .scan_en (scan_en),
     .req     ({host_ps1_req, sched_ps1_req, pfe_ps1_req, search_ps1_req}),
     .we      ({1'b0, sched_ps1_we, 1'b0, search_ps1_we}),
@@ -611,7 +647,7 @@ module ppe #(
     .N_PORTS (3)
   ) u_ps2 (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (rst_ps2),
     .scan_en (scan_en),
     .req     ({host_ps2_req, sched_ps2_req, search_ps2_req}),
     .we      ({1'b0, sched_ps2_we, search_ps2_we}),
@@ -628,7 +664,7 @@ module ppe #(
     .N_PORTS (2)
   ) u_ob0 (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (rst_ob0),
     .scan_en (scan_en),
     .req     ({pfe_ob0_req, hwy_ob0_req}),
     .we      ({pfe_ob0_we, 1'b0}),
@@ -644,7 +680,7 @@ module ppe #(
     .N_PORTS (2)
   ) u_ob1 (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (rst_ob1),
     .scan_en (scan_en),
     .req     ({pfe_ob1_req, hwy_ob1_req}),
     .we      ({pfe_ob1_we, 1'b0}),
@@ -661,7 +697,7 @@ module ppe #(
     .N_PORTS (2)
   ) u_ib (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (rst_ib),
     .scan_en (scan_en),
     .req     ({map_ib_req, din_ib_req}),
     .we      ({1'b0, din_ib_we}),
@@ -678,7 +714,7 @@ module ppe #(
     .N_PORTS (2)
   ) u_cm (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (rst_cm),
     .scan_en (scan_en),
     .req     ({host_cm_req, map_cm_req}),
     .we      ({host_cm_we, 1'b0}),

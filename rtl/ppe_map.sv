@@ -435,7 +435,9 @@ module ppe_map (
   // Count down from each target rank. A bit matches when the set bits below it use up the rest.
   always_ff @(posedge clk) begin
     if (scan_begin) begin
-      distance <= target;
+      for (int c = 0; c < 4; c++) begin
+        distance[c] <= target[c];
+      end
     end else if (scanning) begin
       for (int c = 0; c < 4; c++) begin
         distance[c] <= distance[c] - 8'(group_count);
