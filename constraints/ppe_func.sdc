@@ -45,9 +45,8 @@ set_max_delay 9.259 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Scan ports
-set_input_delay {*}$clk_outside 0.0 [get_ports scan_in*]
+# Chain 0 starts with the axi_clk flops, so its input is timed against that clock. The scan inputs
+# reach only the held scan multiplexers, and the outputs follow the last flop of each chain.
+set_input_delay {*}$axi_outside 0.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$clk_outside 0.0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$clk_outside 0.0 [get_ports scan_out*]
-# Scan data moves only in shift mode, which times these ports. In functional mode the scan inputs
-# reach only the held scan multiplexers, and nothing reads the scan outputs.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
