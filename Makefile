@@ -48,3 +48,5 @@ check-cells: $(CHECKED_NETLISTS) cells/approved.txt
 	$(PYTHON) scripts/check_cells.py $(CHECKED_NETLISTS)
 
 include $(sort $(wildcard tools/*.mk))
+
+include measure.mk
