@@ -26,10 +26,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] queries.tcl]
+set core [$block getCoreArea]
 
 # Build the clock trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
+  -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster {*}$clock_tree_options
 
 # Read the constraints again behind the tree
 # The port budgets count from the mean clock arrival at the port registers, which the
@@ -38,12 +39,62 @@ set ::clock_tree_built 1
 read_sdc -mode func $sdc_file
 read_sdc -mode shift $shift_sdc_file
 estimate_parasitics -placement
+
+# Repair slew and load, the clock nets' too, before the trees are measured
+repair_design -case_ports
+
+# Delay the axi_clk tree to the mean latency of the clk tree
+# The two clocks exchange data as one synchronous pair, so each buffer at the axi_clk port stands
+# in for the depth of the far larger clk tree. Without them every crossing misses setup one way and
+# hold the other by that difference, near 3 ns at the slow corner.
+proc mean_latency {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+set target [mean_latency $clock_balance_reference]
+set port [$block findBTerm $clock_balance_port]
+set port_box [$port getBBox]
+set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+set latency [mean_latency $clock_balance_port]
+puts [format "cts: mean latency %.3f ns at %s, %.3f ns at %s" $target $clock_balance_reference $latency $clock_balance_port]
+set step 0.0
+set added 0
+while {$latency + $step / 2 < $target && $added < $clock_delay_limit} {
+  set port_net [$port getNet]
+  set net [odb::dbNet_create $block "${clock_balance_port}_delay_$added"]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set buffer [odb::dbInst_create $block $delay_master "${clock_balance_port}_delay_$added"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [$port_box xMin] [expr {[$core yMax] - round(($added + 2) * $row_height * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  incr added
+  estimate_parasitics -placement
+  set previous $latency
+  set latency [mean_latency $clock_balance_port]
+  set step [expr {$latency - $previous}]
+}
+
+# Read the constraints again, since the mean arrival at the axi_clk port registers has moved
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
+estimate_parasitics -placement
+puts [format "cts: %d buffers delay %s to %.3f ns against %.3f ns at %s" $added $clock_balance_port $latency \
+  $target $clock_balance_reference]
 report_clock_skew
 
 # Repair setup and hold in both modes
 # The functional constraints hold scan_en low, so the paths from each flop to the next one's
 # scan input are timed only in shift mode, and get their hold buffers there.
-repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -69,6 +69,7 @@ if {$planned != [llength $macros]} {
 # Rows start on multiples of the row height from the die's origin. Among the rows near the
 # target, the core's bottom and top are chosen so that the south row's top edges and the core's
 # top edge land about 0.8 um above a global-route cell boundary, with both macro rows flush.
+# The width then follows the height at the outline's aspect ratio.
 proc gcell_offset {top} {
   set offset [expr {fmod($top - $::macro_top_offset, $::gcell_pitch)}]
   if {$offset > $::gcell_pitch / 2} {
@@ -89,7 +90,6 @@ set core_width [snap [expr {sqrt($core_target * $core_aspect)}] $site_width]
 set core_height [expr {$core_target / $core_width}]
 set south_height [um [[[macro_of [lindex [dict get $macro_plan south] 0 0]] getMaster] getHeight]]
 set core_lx [snap $core_margin $site_width]
-set core_ux [expr {$core_lx + $core_width}]
 set first_row [expr {int(ceil($core_margin / $row_height))}]
 set best ""
 for {set row $first_row} {$row < $first_row + 40} {incr row} {
@@ -109,6 +109,9 @@ for {set rows [expr {$target_rows - 25}]} {$rows <= $target_rows + 25} {incr row
   }
 }
 set core_uy [snap [expr {$core_ly + [lindex $best 0] * $row_height}] $manufacturing_grid]
+
+# Widen or narrow the core to the aspect ratio of the rows chosen
+set core_ux [expr {$core_lx + [snap [expr {($core_uy - $core_ly) * $core_aspect}] $site_width]}]
 set die_ux [snap [expr {$core_ux + $core_margin}] $site_width]
 set die_uy [snap [expr {$core_uy + $core_margin}] $row_height]
 initialize_floorplan -site unithd -die_area [list 0 0 $die_ux $die_uy] -core_area [list $core_lx $core_ly $core_ux $core_uy]

@@ -46,9 +46,9 @@ foreach inst [$block getInsts] {
 }
 puts [format "place: logic area (%.1f %.1f) to (%.1f %.1f)" $logic_lx $logic_ly $logic_ux $logic_uy]
 
-# Guide each survivor unit to its place in a 4 x 4 array
-# State s sits in row s >> 2 from the north and column s & 3 from the west, because the units
-# of row r receive from those of column r.
+# Guide each survivor unit to its place in an array four columns wide
+# State s sits in row s >> 2 from the north and column s & 3 from the west. At 16 states the
+# units of row r receive from those of column r; at 12 and 8 the array has 3 and 2 rows.
 set units {}
 foreach inst [$block getInsts] {
   if {[regexp $survivor_pattern [$inst getName] -> state]} {
@@ -56,9 +56,10 @@ foreach inst [$block getInsts] {
   }
 }
 set unit_count [dict size $units]
-if {$unit_count != $survivor_rows * $survivor_columns} {
-  error "place: found $unit_count survivor units, the array has [expr {$survivor_rows * $survivor_columns}] places"
+if {$unit_count == 0 || $unit_count % $survivor_columns} {
+  error "place: found $unit_count survivor units, not a multiple of $survivor_columns"
 }
+set survivor_rows [expr {$unit_count / $survivor_columns}]
 set largest 0.0
 dict for {state insts} $units {
   set largest [expr {max($largest, [area_of $insts])}]
@@ -68,8 +69,8 @@ set pitch [expr {$side + $survivor_guide_gap}]
 set array_lx [expr {($logic_lx + $logic_ux - $survivor_columns * $pitch + $survivor_guide_gap) / 2}]
 set array_uy [expr {($logic_ly + $logic_uy + $survivor_rows * $pitch - $survivor_guide_gap) / 2}]
 dict for {state insts} $units {
-  set row [expr {$state >> 2}]
-  set column [expr {$state & 3}]
+  set row [expr {$state / $survivor_columns}]
+  set column [expr {$state % $survivor_columns}]
   set x [expr {round(($array_lx + $column * $pitch) * $dbu)}]
   set y [expr {round(($array_uy - $row * $pitch - $side) * $dbu)}]
   set region [odb::dbRegion_create $block survivor_$state]

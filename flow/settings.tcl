@@ -94,8 +94,8 @@ set strap5_offset 13.6
 set pin_plan {
   left   {din_*}
   right  {hw_*}
-  top    {s_axi_* irq axi_clk axi_rst_n}
-  bottom {scan_* test_mode clk rst_n}
+  top    {s_axi_* irq clk axi_clk rst_n axi_rst_n}
+  bottom {scan_* test_mode}
 }
 set pin_edge_clearance 15.0
 
@@ -112,7 +112,6 @@ set scan_max_fanout 16
 # Placement
 # Flat names may keep the backslashes of escaped brackets
 set survivor_pattern {^u_search[./]g_su\\?\[([0-9]+)\\?\][./]u_su[./]}
-set survivor_rows 4
 set survivor_columns 4
 set survivor_guide_density 0.55
 set survivor_guide_gap 20.0
@@ -133,6 +132,11 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.15
 set clock_sink_cluster 20
+set clock_tree_options {}
+set clock_balance_port axi_clk
+set clock_balance_reference clk
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_delay_limit 40
 set hold_margin 0.15
 set setup_margin 0.0
 
@@ -142,3 +146,22 @@ set setup_margin 0.0
 set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set antenna_iterations 5
 set antenna_ratio_margin 30
+
+# Detailed route and finishing
+set filler_masters {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set extraction_rules {slow rules.openrcx.sky130A.max.calibre fast rules.openrcx.sky130A.min.calibre}
+set antenna_diode sky130_fd_sc_hd__diode_2
+
+# ECO
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02
+
+# Options of the place-and-route tool itself, kept with its make steps
+set tool_options [file join $repo tools layout_options.tcl]
+if {[file exists $tool_options]} {
+  source $tool_options
+}
