@@ -19,20 +19,34 @@ foreach lef $sram_lefs {
 read_def $def_file
 puts "render: read $def_file"
 
-# Draw the macros, the pins and the density of the cells on a coarse grid
+# Draw a placement as the density of its cells on a coarse grid, and a routed layout by its
+# signal wires on met1 to met4 with the supply nets hidden
 # The display controls exist only inside the viewer, so the drawing runs there.
+set routed [setting LAYOUT_ROUTED 0]
 file delete $png_file
-gui::show [subst -nocommands {
-  gui::set_display_controls "Layers/*" visible false
-  gui::set_display_controls "Nets/*" visible false
-  gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_heatmap Placement GridX 40
-  gui::set_heatmap Placement GridY 40
-  gui::set_heatmap Placement ShowLegend 1
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
-  gui::fit
-  save_image -width $width $png_file
-}] false
+if {$routed} {
+  gui::show [subst -nocommands {
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::fit
+    save_image -width $width $png_file
+  }] false
+} else {
+  gui::show [subst -nocommands {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_heatmap Placement GridX 40
+    gui::set_heatmap Placement GridY 40
+    gui::set_heatmap Placement ShowLegend 1
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    gui::fit
+    save_image -width $width $png_file
+  }] false
+}
 if {![file exists $png_file]} {
   error "render: no picture written"
 }

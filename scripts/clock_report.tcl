@@ -1,0 +1,78 @@
+# Clock skew and insertion delay by clock and corner
+
+# Read the final layout with its parasitics at each corner
+# Whatever cannot be read ends the report as a failure.
+if {[catch {
+  source [file join [file dirname [info script]] .. flow settings.tcl]
+  set stage [setting LAYOUT_CLOCK_STAGE final]
+  set clocks [setting LAYOUT_CLOCKS {clk axi_clk}]
+  set stage_input $stage
+  foreach path [list $layout_dir/$stage.odb $layout_dir/$stage.slow.spef $layout_dir/$stage.fast.spef] {
+    if {![file readable $path]} {
+      error "cannot read $path"
+    }
+  }
+  set_thread_count $threads
+  source [file join $repo flow read_design.tcl]
+  foreach corner {slow fast} {
+    read_spef -name ${corner}_rc $layout_dir/$stage.$corner.spef
+  }
+  define_scene func_slow -mode func -liberty [concat [list $slow_lib] $sram_libs] -spef slow_rc
+  define_scene func_fast -mode func -liberty [concat [list $fast_lib] $sram_libs] -spef fast_rc
+} message]} {
+  puts "clock_report: FAIL $message"
+  exit 1
+}
+puts "clock_report: $stage, functional mode, parasitics from $stage.slow.spef and $stage.fast.spef"
+
+# Measure the arrival at every register clock pin, and the skew between registers joined by a path
+# Insertion delay is the clock's arrival at the pin from its port, derates included; skew is
+# OpenSTA's largest of either sign between launch and capture, with CRPR and without uncertainty.
+set failures 0
+puts [format "%-9s %-10s %6s %9s %9s %9s %9s %9s" clock scene pins "min ns" "mean ns" "max ns" "spread" "skew ns"]
+foreach clock $clocks {
+  foreach scene {func_slow func_fast} {
+    set pins [all_registers -clock $clock -clock_pins]
+    if {[llength $pins] == 0} {
+      puts "clock_report: FAIL $clock has no register clock pins"
+      incr failures
+      continue
+    }
+    set side [expr {$scene eq "func_slow" ? "max" : "min"}]
+    set values {}
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_${side}_rise]
+      if {![string is double -strict $arrival]} {
+        puts "clock_report: FAIL no arrival at [get_full_name $pin] in $scene"
+        incr failures
+        break
+      }
+      lappend values $arrival
+    }
+    if {[llength $values] != [llength $pins]} {
+      continue
+    }
+    set values [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set report [with_output_to_variable text {report_clock_skew -setup -clocks $clock -scenes $scene -digits 3}]
+    set skew ""
+    regexp {(-?[0-9.]+)\s+setup skew} $text -> skew
+    set uncertainty 0.0
+    regexp {(-?[0-9.]+)\s+clock uncertainty} $text -> uncertainty
+    if {$skew eq ""} {
+      puts "clock_report: FAIL no skew found for $clock in $scene"
+      puts $text
+      incr failures
+      continue
+    }
+    puts [format "%-9s %-10s %6d %9.3f %9.3f %9.3f %9.3f %9.3f" $clock $scene [llength $values] [lindex $values 0] \
+      $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] [expr {$skew - $uncertainty}]]
+  }
+}
+
+# End with the verdict
+if {$failures} {
+  puts "clock_report: $failures measurements failed"
+  exit 1
+}
+puts "clock_report: done"
