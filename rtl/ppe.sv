@@ -274,7 +274,12 @@ module ppe #(
     .q   (axi_rst_n_sampled)
   );
 
-  assign axi_rst = test_mode ? ~axi_rst_n : ~axi_rst_n_sampled;
+  ppe_test_mux u_axi_reset_select (
+    .test_mode  (test_mode),
+    .functional (~axi_rst_n_sampled),
+    .raw        (~axi_rst_n),
+    .selected   (axi_rst)
+  );
 
   // Host interface
   ppe_axi #(

@@ -63,7 +63,18 @@ module ppe_rst (
   end
 
   // Bypass the controller in test mode
-  assign core_rst = test_mode ? ~rst_n : state[1];
-  assign core_hold = test_mode ? ~rst_n : state[0];
+  ppe_test_mux u_reset_select (
+    .test_mode  (test_mode),
+    .functional (state[1]),
+    .raw        (~rst_n),
+    .selected   (core_rst)
+  );
+
+  ppe_test_mux u_hold_select (
+    .test_mode  (test_mode),
+    .functional (state[0]),
+    .raw        (~rst_n),
+    .selected   (core_hold)
+  );
 
 endmodule

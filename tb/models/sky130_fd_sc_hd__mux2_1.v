@@ -1,0 +1,11 @@
+// Behavioral model of the two-input mux cell
+module sky130_fd_sc_hd__mux2_1 (
+  input  wire A0,
+  input  wire A1,
+  input  wire S,
+  output wire X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
