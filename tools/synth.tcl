@@ -58,6 +58,11 @@ set clock_gates [get_cells -of_objects [get_pins -hierarchical */GCLK]]
 puts "synth: [llength $clock_gates] clock gates kept"
 set_dont_touch $clock_gates
 
+# Keep the test-mode reset selects as the library muxes that the RTL instantiates
+set test_selects [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux2_1"]
+puts "synth: [llength $test_selects] test-mode selects kept"
+set_dont_touch $test_selects
+
 # Buffer nets that reach many register pins here, so that the reports time real loads. Count port
 # budgets from the registers' clock, as sign-off does after the tree, and not from the clock port.
 set_layout_estimate -figures {pin_trees 4 latency 0}
