@@ -1,0 +1,9 @@
+# Scan shift test of the latest layout
+
+SCAN_LAYOUT ?= $(firstword $(wildcard build/layout/final.v build/layout/final.def build/layout/cts.def \
+  build/layout/place.def))
+
+.PHONY: scan-test
+
+scan-test:
+	SCAN_LAYOUT=$(SCAN_LAYOUT) PDK_ROOT=$(PDK_ROOT) tests/scan/run.sh
