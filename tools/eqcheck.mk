@@ -1,0 +1,19 @@
+# Equivalence of the netlists and the RTL, run by eqcheck
+
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL_S ?= 1800
+EQCHECK_LAYOUT ?= $(firstword $(wildcard build/layout/final.v build/layout/final.def build/layout/cts.def \
+  build/layout/place.def))
+EQCHECK_ENV := EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL_S=$(EQCHECK_WALL_S) N_STATES=$(N_STATES) \
+  PYTHON=$(PYTHON) PDK_ROOT=$(PDK_ROOT)
+
+.PHONY: eqcheck eqcheck-synth
+
+# Latest layout netlist against the RTL, with scan held off
+eqcheck: build/synth/ppe.v
+	@[ -n "$(EQCHECK_LAYOUT)" ] || { echo "eqcheck: no layout in build/layout"; echo "EQCHECK FAIL: layout"; exit 1; }
+	$(EQCHECK_ENV) tools/eqcheck.sh layout $(EQCHECK_LAYOUT)
+
+# Synthesized netlist against the RTL
+eqcheck-synth: build/synth/ppe.v
+	$(EQCHECK_ENV) tools/eqcheck.sh synth build/synth/ppe.v
