@@ -801,6 +801,8 @@ module ppe_tb;
   longint read_done = NEVER;
   longint read_prev_done = -1;
   int axi_accesses = 0;
+  longint bits_judged = 0;
+  longint bits_open = 0;
 
   // AXI signals change only just before a rising edge of axi_clk, at the falling edge of clk
   // while axi_clk is low.
@@ -1306,6 +1308,8 @@ module ppe_tb;
     if (area inside {AREA_FLAG, AREA_IRQ_STATUS, AREA_STATUS})
       tick(LATENCY + 4);
     expect_read(r.addr, r.t_start, r.t_end, data, judged);
+    bits_judged += $countones(judged);
+    bits_open += 32 - $countones(judged);
     if (((r.rdata ^ data) & judged) != '0)
       fail($sformatf("axi: read %h gave %h, expected %h in bits %h", r.addr, r.rdata, data, judged));
   endtask
@@ -2902,14 +2906,15 @@ module ppe_tb;
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
-    watchdog_cycles = (test_name == "workload") ? 1500000 : 600000;
+    watchdog_cycles = (test_name == "workload") ? 800000 : 200000;
     start_run();
     test_started = 1'b1;
     wait (test_ended);
     tick(64);
-    note($sformatf("%0d good blocks, %0d discarded, %0d saturated, %0d committed through another predecessor, %0d input words, %0d AXI accesses",
-                   blocks_good, blocks_bad, blocks_saturated, blocks_predecessor, din_words,
-                   axi_accesses));
+    note($sformatf("%0d good blocks, %0d discarded, %0d saturated, %0d committed through another predecessor, %0d input words",
+                   blocks_good, blocks_bad, blocks_saturated, blocks_predecessor, din_words));
+    note($sformatf("%0d AXI accesses, %0d read bits judged, %0d left open", axi_accesses, bits_judged,
+                   bits_open));
     finish_run();
   end
 
