@@ -7,13 +7,13 @@ EQCHECK_LAYOUT ?= $(firstword $(wildcard build/layout/final.v build/layout/final
 EQCHECK_ENV := EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL_S=$(EQCHECK_WALL_S) N_STATES=$(N_STATES) \
   PYTHON=$(PYTHON) PDK_ROOT=$(PDK_ROOT)
 
-.PHONY: eqcheck eqcheck-synth
+.PHONY: equivalence equivalence-synth
 
 # Latest layout netlist against the RTL, with scan held off
-eqcheck: build/synth/ppe.v
-	@[ -n "$(EQCHECK_LAYOUT)" ] || { echo "eqcheck: no layout in build/layout"; echo "EQCHECK FAIL: layout"; exit 1; }
+equivalence: build/synth/ppe.v
+	@[ -n "$(EQCHECK_LAYOUT)" ] || { echo "eqcheck: no layout in build/layout"; echo "EQUIVALENCE FAIL: layout"; exit 1; }
 	$(EQCHECK_ENV) tools/eqcheck.sh layout $(EQCHECK_LAYOUT)
 
 # Synthesized netlist against the RTL
-eqcheck-synth: build/synth/ppe.v
+equivalence-synth: build/synth/ppe.v
 	$(EQCHECK_ENV) tools/eqcheck.sh synth build/synth/ppe.v

@@ -17,8 +17,8 @@ cd "$root"
 # Work in the real build folder, since eqcheck refuses a path through a link and inputs in its
 # working folder; the inputs go one folder below.
 work=$(realpath -m "${EQCHECK_BUILD:-build/eqcheck}/$kind")
-[ -f "$netlist" ] || { echo "eqcheck: no netlist $netlist"; echo "EQCHECK FAIL: $kind"; exit 1; }
-[ -d build/synth/stages ] || { echo "eqcheck: no build/synth/stages; run make synth"; echo "EQCHECK FAIL: $kind"; exit 1; }
+[ -f "$netlist" ] || { echo "eqcheck: no netlist $netlist"; echo "EQUIVALENCE FAIL: $kind"; exit 1; }
+[ -d build/synth/stages ] || { echo "eqcheck: no build/synth/stages; run make synth"; echo "EQUIVALENCE FAIL: $kind"; exit 1; }
 rm -rf "$work"
 mkdir -p "$work/in"
 echo "eqcheck: $kind netlist $netlist in $work"
@@ -42,14 +42,14 @@ else
   gatesyn ref --top ppe -G "N_STATES=$n_states" $(printf -- "--lib %s " "${libraries[@]}") --remove-port scan_out \
     --findings "$work/in/reference.findings" -o "$work/in/reference.v" "${rtl[@]}" > "$work/reference.log" 2>&1 || {
     cat "$work/reference.log"
-    echo "EQCHECK FAIL: $kind"
+    echo "EQUIVALENCE FAIL: $kind"
     exit 1
   }
   echo "eqcheck: writing the netlist without scan_out"
   EQCHECK_LAYOUT=$netlist EQCHECK_NETLIST=$work/in/netlist.v EQCHECK_REMOVED_PORTS=scan_out \
     openroad -no_splash -exit tools/eqcheck_netlist.tcl > "$work/netlist.log" 2>&1 || {
     cat "$work/netlist.log"
-    echo "EQCHECK FAIL: $kind"
+    echo "EQUIVALENCE FAIL: $kind"
     exit 1
   }
   grep '^eqcheck:' "$work/netlist.log"
@@ -79,7 +79,7 @@ if [ "$status" -ne 0 ]; then
   grep -E "\[(error|warning)\]|Found difference|diagnosis: suspect" "$work/run.log" | sed 's/^.*\] //' \
     | cut -c1-300 | head -n 12 || true
   echo "eqcheck: exit $status after $seconds s; log $work/eqcheck.log"
-  echo "EQCHECK FAIL: $kind"
+  echo "EQUIVALENCE FAIL: $kind"
   exit 1
 fi
-echo "EQCHECK PASS: $kind, $seconds s"
+echo "EQUIVALENCE PASS: $kind, $seconds s"
