@@ -1,12 +1,12 @@
 # Parasitics of the routed wires
 
-# Extract the slow corner at maximum RC and the fast one at minimum RC, and time each scene with its own
+# Extract the slow corner at maximum RC and the fast one at minimum RC
+# Each scene takes its corner's file in place of what it had, so that a session that extracts
+# again after an edit keeps one set of scenes.
 foreach {corner rules} $extraction_rules {
   extract_parasitics -ext_model_file $rules_dir/$rules
   write_spef $layout_dir/$stage.$corner.spef
-  read_spef -name ${corner}_rc $layout_dir/$stage.$corner.spef
-}
-foreach mode {func shift} {
-  define_scene ${mode}_slow -mode $mode -liberty [concat [list $slow_lib] $sram_libs] -spef slow_rc
-  define_scene ${mode}_fast -mode $mode -liberty [concat [list $fast_lib] $sram_libs] -spef fast_rc
+  foreach mode {func shift} {
+    read_spef -corner ${mode}_$corner $layout_dir/$stage.$corner.spef
+  }
 }

@@ -55,12 +55,10 @@ if {[catch {
   }
   set_thread_count $threads
   source [file join $repo flow read_design.tcl]
-  foreach corner {slow fast} {
-    read_spef -name ${corner}_rc $layout_dir/$stage.$corner.spef
-  }
   foreach mode {func shift} {
-    define_scene ${mode}_slow -mode $mode -liberty [concat [list $slow_lib] $sram_libs] -spef slow_rc
-    define_scene ${mode}_fast -mode $mode -liberty [concat [list $fast_lib] $sram_libs] -spef fast_rc
+    foreach corner {slow fast} {
+      read_spef -corner ${mode}_$corner $layout_dir/$stage.$corner.spef
+    }
   }
 } message]} {
   puts "check_routed: FAIL $message"

@@ -15,10 +15,8 @@ if {[catch {
   set_thread_count $threads
   source [file join $repo flow read_design.tcl]
   foreach corner {slow fast} {
-    read_spef -name ${corner}_rc $layout_dir/$stage.$corner.spef
+    read_spef -corner func_$corner $layout_dir/$stage.$corner.spef
   }
-  define_scene func_slow -mode func -liberty [concat [list $slow_lib] $sram_libs] -spef slow_rc
-  define_scene func_fast -mode func -liberty [concat [list $fast_lib] $sram_libs] -spef fast_rc
 } message]} {
   puts "clock_report: FAIL $message"
   exit 1
