@@ -5,3 +5,7 @@
 # 6.3 ns of latency on some placements, against 10 to 13 levels and about 4 ns without it, and the
 # deeper trees cost 3 ns of setup slack and 9,700 hold buffers.
 set clock_tree_options {-no_timing}
+
+# Buffer the nets of ports under case analysis too
+# Without it the repair leaves every load of scan_en on the port.
+set repair_design_options {-case_ports}
