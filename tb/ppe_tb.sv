@@ -1120,7 +1120,7 @@ module ppe_tb;
       end
       AREA_IRQ_ENABLE: begin
         data = {27'd0, irq_enable};
-        if (host_window(t_start, t_end) || irq_enable_changed >= t_start)
+        if ((t_end >= host_assert && t_start <= host_release) || irq_enable_changed >= t_start)
           judged[4:0] = '0;
       end
       AREA_IRQ_STATUS: begin
@@ -1518,6 +1518,8 @@ module ppe_tb;
     value = data[line % 32];
   endtask
 
+  bit seen_bit;
+
   task automatic wait_busy(input int line, input int timeout, output bit seen);
     longint limit;
     limit = cycle + timeout;
@@ -1789,7 +1791,7 @@ module ppe_tb;
     host_release = cycle + 1;
     flag_clear_close(HOST_FLAG, host_release);
     irq_enable = '0;
-    irq_enable_changed = host_release + HOST_SETTLE;
+    irq_enable_changed = host_release;
   endtask
 
   // Configure lines with calls of one style and enable them
@@ -1870,9 +1872,10 @@ module ppe_tb;
   endtask
 
   // Sustained workload
-  localparam int WORKLOAD_BLOCKS = 6;
+  localparam int WORKLOAD_BLOCKS = 5;
 
   task automatic test_workload();
+    logic [89:0] partial [LINES];
     longint longest;
     longint error_bound;
     int intervals;
@@ -1931,6 +1934,23 @@ module ppe_tb;
     note($sformatf("%0d intervals measured, each completion seen within %0d cycles", intervals,
                    error_bound));
     $display("FIGURE block_cycles %0d", longest);
+    read_flags();
+
+    // Every line now plays from its second buffer, and an initialisation of one line must leave
+    // the others' buffers, pointers and open blocks alone
+    note("a new call on line 0 while every other line holds a partial block");
+    for (int l = 1; l < LINES; l++) begin
+      partial[l] = random_data();
+      din_push(l, {2'd0, partial[l][29:0]});
+      din_push(l, {2'd1, partial[l][59:30]});
+    end
+    din_drain();
+    set_enables(enable_shadow & ~line_set(0, 1));
+    enable_lines(line_set(0, 1));
+    for (int l = 1; l < LINES; l++)
+      din_push(l, {2'd2, partial[l][89:60]});
+    send_block(0, random_data());
+    wait_drained('1, 80000);
     read_flags();
   endtask
 
@@ -2279,25 +2299,73 @@ module ppe_tb;
     read_flags();
 
     note("a word out of sequence, a dropped word and index 0 restarting a partial block");
-    din_push(1, {2'd1, 30'($urandom())});
-    din_push(1, {2'd3, 30'($urandom())});
-    send_block(1, random_data());
-    din_push(2, {2'd0, 30'($urandom())});
-    din_push(2, {2'd2, 30'($urandom())});
-    send_block(2, random_data());
-    din_push(0, {2'd0, 30'($urandom())});
-    din_push(0, {2'd1, 30'($urandom())});
-    send_block(0, random_data());
-    wait_drained(line_set(0, 3), 40000);
+    reg_write(ADDR_OVERRUN_LO, 32'hFFFF_FFFF);
+    framing_error(1, '{2'd1, 2'd3});
+    framing_error(2, '{2'd0, 2'd2});
+    framing_error(0, '{2'd0, 2'd1, 2'd0, 2'd1, 2'd2});
+    framing_error(1, '{2'd0, 2'd1, 2'd1});
     for (int l = 0; l < 3; l++)
       feed(l, 2);
     wait_drained(line_set(0, 3), 40000);
-    tick(INPUT_MARGIN);
-    read_flags();
+
+    note("line 3 alone: both slots full while no other line frees a slot");
+    clear_flag(OVERRUN, 3);
+    poll[3] = 1'b0;
+    undrained_line(3);
     reg_write(ADDR_OVERRUN_LO, 32'hFFFF_FFFF);
     reg_write(ADDR_OVERRUN_HI, 32'hFFFF_FFFF);
     read_flags();
     check_irq(1'b0);
+  endtask
+
+  // Words that break a line's framing: the flag is set, and once it is cleared the next good
+  // block plays and leaves it clear
+  task automatic framing_error(input int line, input logic [1:0] indices [$]);
+    logic [31:0] data;
+    foreach (indices[i])
+      din_push(line, {indices[i], 30'($urandom())});
+    din_drain();
+    tick(INPUT_MARGIN);
+    read_line_bit(ADDR_OVERRUN_LO, line, seen_bit);
+    if (!seen_bit)
+      fail($sformatf("OVERRUN does not show the framing error on line %0d", line));
+    clear_flag(OVERRUN, line);
+    send_block(line, random_data());
+    wait_drained(line_set(line, 1), 20000);
+    tick(INPUT_MARGIN);
+    reg_read(ADDR_OVERRUN_LO, data);
+  endtask
+
+  // Fill a line's output buffers and input slots and send one block more, which is dropped
+  task automatic undrained_line(input int line);
+    logic [31:0] data;
+    int count;
+    longint limit;
+    reg_read(state_address(line, OFFSET_PS2), data);
+    count = int'(data[31:16]) + 2;
+    send_block(line, random_data());
+    send_block(line, random_data());
+    limit = cycle + 40000;
+    do
+      reg_read(state_address(line, OFFSET_PS2), data);
+    while (int'(data[31:16]) < count && cycle < limit);
+    if (int'(data[31:16]) < count)
+      fail($sformatf("line %0d did not commit two blocks", line));
+    send_block(line, random_data());
+    send_block(line, random_data());
+    din_drain();
+    tick(INPUT_MARGIN);
+    slots_full[line] = 1'b1;
+    send_block(line, random_data());
+    din_drain();
+    tick(INPUT_MARGIN + 8);
+    read_line_bit(ADDR_OVERRUN_LO, line, seen_bit);
+    if (!seen_bit)
+      fail($sformatf("OVERRUN does not show line %0d with both slots full", line));
+    poll[line] = 1'b1;
+    wait_completed(line, completed[line] + 2, 20000);
+    slots_full[line] = 1'b0;
+    wait_drained(line_set(line, 1), 40000);
   endtask
 
   // Highway: empty buffers, requests faster than blocks, back-to-back requests and latency
@@ -2380,7 +2448,11 @@ module ppe_tb;
     wait_drained(line_set(4, 1), 40000);
     read_line_state(4);
 
-    note("disable line 4 after its call and enable it again for a new one");
+    note("disable line 4 after its call, with a partial block open, and enable it for a new one");
+    din_push(4, {2'd0, 30'($urandom())});
+    din_push(4, {2'd1, 30'($urandom())});
+    din_drain();
+    tick(INPUT_MARGIN);
     set_enables(enable_shadow & ~line_set(4, 1));
     reg_read(ADDR_LINE_EN_LO, data);
     reg_read(ADDR_LINE_ACTIVE_LO, data);
@@ -2391,6 +2463,7 @@ module ppe_tb;
     feed(4, 2);
     wait_drained(line_set(4, 1), 40000);
     read_line_state(4);
+    reg_read(ADDR_OVERRUN_LO, data);
 
     note("line 6: disable with a block in flight and a full input slot, enable 40 cycles later");
     enable_lines(line_set(6, 1));
@@ -2627,6 +2700,18 @@ module ppe_tb;
     check_irq(1'b0);
     reg_write(ADDR_IRQ_ENABLE, 32'h2);
     check_irq(1'b1);
+
+    note("a host reset in test mode, taken straight from the pin");
+    tick(1);
+    test_mode = 1'b1;
+    tick(8);
+    host_reset(4);
+    tick(8);
+    test_mode = 1'b0;
+    reg_read(ADDR_IRQ_ENABLE, data);
+    if (data !== '0)
+      fail("IRQ_ENABLE survived a host reset in test mode");
+    check_irq(1'b0);
   endtask
 
   // Host writes to a line with a block in flight
