@@ -85,11 +85,13 @@ puts [format "place: %d survivor guides of %.1f um, %d cells in the largest, arr
 
 # Guide the units that serve the ports to their edges
 # Each guide spans the edge's widest stretch between macros and reaches into the core as far as
-# its units' area needs at the guide density.
+# its units' area needs at the guide density. A second group on the same edge starts where the
+# first one ends.
 set core_lx [um [$core xMin]]
 set core_ux [um [$core xMax]]
 set core_ly [um [$core yMin]]
 set core_uy [um [$core yMax]]
+set insets {left 0.0 right 0.0 bottom 0.0 top 0.0}
 foreach {edge unit_names} $unit_guides {
   set insts {}
   foreach inst [$block getInsts] {
@@ -108,11 +110,14 @@ foreach {edge unit_names} $unit_guides {
   }
   lassign [free_stretch $edge] from to
   set depth [expr {[area_of $insts] / $unit_guide_density / ($to - $from)}]
+  set inner [dict get $insets $edge]
+  set outer [expr {$inner + $depth}]
+  dict set insets $edge $outer
   switch -- $edge {
-    left {set box [list $core_lx $from [expr {$core_lx + $depth}] $to]}
-    right {set box [list [expr {$core_ux - $depth}] $from $core_ux $to]}
-    bottom {set box [list $from $core_ly $to [expr {$core_ly + $depth}]]}
-    top {set box [list $from [expr {$core_uy - $depth}] $to $core_uy]}
+    left {set box [list [expr {$core_lx + $inner}] $from [expr {$core_lx + $outer}] $to]}
+    right {set box [list [expr {$core_ux - $outer}] $from [expr {$core_ux - $inner}] $to]}
+    bottom {set box [list $from [expr {$core_ly + $inner}] $to [expr {$core_ly + $outer}]]}
+    top {set box [list $from [expr {$core_uy - $outer}] $to [expr {$core_uy - $inner}]]}
   }
   set region [odb::dbRegion_create $block [join $unit_names _]]
   $region setRegionType INCLUSIVE
@@ -133,12 +138,39 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Place again for timing, from the places found
 global_placement -density $place_density -random_seed $place_seed -timing_driven -incremental
 
+# Buffer the ports
+# Every input then drives a single buffer at its pin, and every output is driven by one.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
 # The scan enable reaches every scan flop, so it is given a fanout limit here that its repair
 # turns into a buffer tree.
 set_max_fanout $scan_max_fanout [get_ports $scan_enable_port]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_options
+
+# Buffer the inputs that buffer_ports leaves out
+# It skips inputs under case analysis, such as the test controls, which still switch between
+# modes. Clock inputs get their trees.
+set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] ni $data_inputs || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [regexp $port_buffer_pattern [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]_port
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_master -buffer_name $name -net_name $name \
+    -location [list [um [$box xCenter]] [um [$box yCenter]]]
+  puts "place: buffered input [$bterm getName]"
+}
 
 # Drop the guides, then legalise
 # The legaliser treats a region as a fence, and would push the buffers of timing-driven

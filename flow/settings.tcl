@@ -113,15 +113,26 @@ set scan_max_fanout 16
 # Flat names may keep the backslashes of escaped brackets
 set survivor_pattern {^u_search[./]g_su\\?\[([0-9]+)\\?\][./]u_su[./]}
 set survivor_columns 4
-set survivor_guide_density 0.55
-set survivor_guide_gap 20.0
+# At a guide density of 0.55 with 20 um gaps the array's rows overflowed the global routes by up to
+# 40%, and the detailed router detoured the buses between rows up to four times their length. The
+# repeaters of timing-driven placement join no guide and gather in the gaps.
+set survivor_guide_density 0.42
+set survivor_guide_gap 40.0
+# Groups on one edge are stacked inwards in the order given. The prefilter engine stands behind
+# the highway, between the output buffers.
 set unit_guides {
   right {u_hwy u_ob0 u_ob1}
+  right {u_pfe}
   left  {u_din u_ib u_cm}
   top   {u_axi}
 }
-set unit_guide_density 0.50
-set place_density 0.60
+set unit_guide_density 0.40
+# The logic needs about 40% of the free core. A target of 0.60 packed it into the west half and
+# left the east half empty.
+set place_density 0.45
+set port_buffer_master sky130_fd_sc_hd__buf_2
+set port_buffer_pattern {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$}
+set repair_design_options {}
 set place_seed 1
 set tie_padding_master sky130_fd_sc_hd__conb_1
 set tie_padding_sites 1
