@@ -2076,7 +2076,6 @@ module ppe_tb;
   task automatic test_axi();
     logic [31:0] data;
     logic [15:0] unmapped [$];
-    logic [31:0] old_word;
     while (cycle < core_release + CORE_SETTLE + HOST_SETTLE)
       tick(1);
 
@@ -2237,13 +2236,11 @@ module ppe_tb;
     read_line_config(34);
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
     check_irq(1'b0);
-    old_word = '0;
   endtask
 
   // Input: overrun, a line that is never drained, and framing errors
   task automatic test_din_overrun();
     logic [31:0] data;
-    bit seen;
     longint limit;
     note("lines 0 to 3 enabled; 0 to 2 fed and drained at full rate");
     start_lines(line_set(0, 4));
@@ -2366,6 +2363,13 @@ module ppe_tb;
     wait_completed(line, completed[line] + 2, 20000);
     slots_full[line] = 1'b0;
     wait_drained(line_set(line, 1), 40000);
+
+    // The next block frames as usual and leaves the cleared flag clear
+    clear_flag(OVERRUN, line);
+    send_block(line, random_data());
+    wait_drained(line_set(line, 1), 20000);
+    tick(INPUT_MARGIN);
+    reg_read(ADDR_OVERRUN_LO + 16'(4 * (line / 32)), data);
   endtask
 
   // Highway: empty buffers, requests faster than blocks, back-to-back requests and latency
@@ -2701,16 +2705,23 @@ module ppe_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'h2);
     check_irq(1'b1);
 
-    note("a host reset in test mode, taken straight from the pin");
+    note("test mode: the host port works, and a host reset is taken straight from the pin");
     tick(1);
     test_mode = 1'b1;
     tick(8);
+    reg_write(ADDR_IRQ_ENABLE, 32'h3);
+    reg_read(ADDR_IRQ_ENABLE, data);
+    if (data !== 32'h3)
+      fail("IRQ_ENABLE does not hold its value in test mode");
     host_reset(4);
-    tick(8);
-    test_mode = 1'b0;
     reg_read(ADDR_IRQ_ENABLE, data);
     if (data !== '0)
       fail("IRQ_ENABLE survived a host reset in test mode");
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    tick(8);
+    test_mode = 1'b0;
+    tick(8);
+    reg_read(ADDR_IRQ_ENABLE, data);
     check_irq(1'b0);
   endtask
 
