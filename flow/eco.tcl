@@ -28,10 +28,12 @@ proc net_pins {} {
   }
   return $pins
 }
-set pins_before [net_pins]
-set places_before {}
-foreach inst [$block getInsts] {
-  dict set places_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+proc cell_places {} {
+  set places {}
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
 }
 
 # Take out the decap and fill cells, which make room for repair
@@ -45,66 +47,99 @@ proc remove_filler_cells {} {
   }
   return $removed
 }
-puts "eco: [remove_filler_cells] decap and fill cells taken out"
 
-# Repair slew, load, setup and hold on the extracted wires
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# Legalise the new and resized cells alone
-# Cells that kept their master and place are locked meanwhile, so that their wires stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
-      && [dict get $places_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Route the nets that an edit changed, and check the antennas
+proc route_changes {} {
+  detailed_route -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers end] \
+    -output_drc $::layout_dir/eco_drc.rpt -verbose 1
+  set violations [check_antennas -report_file $::layout_dir/eco_antenna.rpt]
+  if {$violations > 0} {
+    remove_filler_cells
+    repair_antennas $::antenna_diode -ratio_margin $::antenna_ratio_margin
+    detailed_placement
+    filler_placement $::filler_masters
+    global_connect
+    detailed_route -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers end] \
+      -output_drc $::layout_dir/eco_drc.rpt -verbose 1
+    set violations [check_antennas -report_file $::layout_dir/eco_antenna.rpt]
   }
+  puts "eco: $violations antenna violations"
 }
-set_placement_padding -masters $tie_padding_master -left $tie_padding_sites -right $tie_padding_sites
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Drop the wires of every net whose pins changed or moved
-set changed 0
-set pins_after [net_pins]
-dict for {name entry} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $entry} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Repair in rounds until the extracted wires meet every limit and slack
+# A repair's new buffers and the nets that the router moves to make way for them can break a
+# limit again, so each round extracts the new wires and judges them afresh.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  set setup [expr {min([sta::worst_slack -max -scene func_slow], [sta::worst_slack -max -scene shift_slow])}]
+  set hold [expr {min([sta::worst_slack -min -scene func_fast], [sta::worst_slack -min -scene shift_fast])}]
+  puts [format "eco: round %d, %d slew and %d load violations, setup WNS %.3f ns, hold WNS %.3f ns" \
+    $round $slews $loads $setup $hold]
+  if {$slews == 0 && $loads == 0 && $setup >= 0 && $hold >= 0} {
+    break
+  }
+  set pins_before [net_pins]
+  set places_before [cell_places]
+  puts "eco: [remove_filler_cells] decap and fill cells taken out"
+
+  # Repair slew, load, setup and hold on the extracted wires
+  # Setup repair keeps to upsizing and buffering, since every resized cell moves its nets.
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down -skip_pin_swap -skip_gate_cloning
+  }
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+
+  # Legalise the new and resized cells alone
+  # Cells that kept their master and place are locked meanwhile, so that their wires stay valid.
+  # Tie cells and antenna diodes stay free, since the diodes of global routing may stand too close
+  # to a tie cell, which only the legaliser can mend.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] in [list $tie_padding_master $antenna_diode]} {
+      continue
     }
-    incr changed
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+        && [dict get $places_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-puts "eco: $changed nets to route again"
-
-# Route the changed nets, fill the rows again and route in detail
-filler_placement $filler_masters
-global_connect
-global_route -end_incremental
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-  -output_drc $layout_dir/eco_drc.rpt -verbose 1
-
-# Repair antennas on wires that the ECO laid
-set antenna_violations [check_antennas -report_file $layout_dir/eco_antenna.rpt]
-if {$antenna_violations > 0} {
-  remove_filler_cells
-  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  set_placement_padding -masters $tie_padding_master -left $tie_padding_sites -right $tie_padding_sites
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Drop the wires of every net whose pins changed or moved
+  set changed 0
+  dict for {name entry} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $entry} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  puts "eco: round $round, $changed nets to route again"
+
+  # Route the changed nets after filling the rows again
   filler_placement $filler_masters
   global_connect
-  detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc $layout_dir/eco_drc.rpt -verbose 1
-  set antenna_violations [check_antennas -report_file $layout_dir/eco_antenna.rpt]
+  global_route -end_incremental
+  route_changes
+
+  # Time the new wires
+  set stage eco_$round
+  source [file join [file dirname [info script]] extract.tcl]
 }
-puts "eco: $antenna_violations antenna violations"
 
 # Save
 global_connect

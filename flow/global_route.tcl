@@ -31,8 +31,11 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_report_file $layout_dir/congestion.rpt
 
-# Repair timing on the routed estimates, then route again
+# Repair slew, load and timing on the routed estimates, then route again
+# The slew and load margins leave room for the detours that the detailed router takes in crowded
+# places, which the global routes do not show.
 estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_padding_master -left $tie_padding_sites -right $tie_padding_sites

@@ -7,6 +7,8 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
     [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
     [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
 }
+puts [format "%s: %d slew, %d load and %d fanout violations" $stage [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 set report_file $layout_dir/${stage}_timing.rpt
 report_checks -path_delay max -scenes {func_slow shift_slow} -group_path_count 5 -sort_by_slack \
   -fields {slew cap fanout} -digits 3 > $report_file

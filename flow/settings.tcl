@@ -155,6 +155,8 @@ set setup_margin 0.0
 # The adjustments keep met1 and met2 free near the cell pins; they are set only for routing,
 # since the placer reads them too and would swell the cells.
 set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set route_slew_margin 20
+set route_cap_margin 20
 set antenna_iterations 5
 set antenna_ratio_margin 30
 
@@ -168,8 +170,11 @@ set extraction_rules {slow rules.openrcx.sky130A.max.calibre fast rules.openrcx.
 set antenna_diode sky130_fd_sc_hd__diode_2
 
 # ECO
-set eco_setup_margin 0.0
+set eco_rounds 3
+set eco_setup_margin 0.05
 set eco_hold_margin 0.02
+set eco_slew_margin 10
+set eco_cap_margin 10
 
 # Options of the place-and-route tool itself, kept with its make steps
 set tool_options [file join $repo tools layout_options.tcl]
