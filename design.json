@@ -53,7 +53,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=axi",
+      "+test=din_overrun",
+      "+test=highway",
+      "+test=lines",
+      "+test=core_reset",
+      "+test=host_reset",
+      "+test=busy_writes",
+      "+test=config_errors",
+      "+test=full_scale"
     ]
   },
   "spec": "doc/specification.rst",

@@ -172,12 +172,15 @@ module ppe_axi #(
     end
   end
 
-  // Read data
+  // Read data, zero with every error response
   always_ff @(posedge axi_clk) begin
     if (read_accept) begin
-      read_data <= local_rdata;
+      read_data <= 32'd0;
+      if (local_access && !local_error) begin
+        read_data <= local_rdata;
+      end
     end
-    if (core_wait & h_ack & ~h_write) begin
+    if (core_wait & h_ack & ~h_write & ~h_err) begin
       read_data <= h_rdata;
     end
   end
