@@ -50,3 +50,19 @@ check-cells: $(CHECKED_NETLISTS) cells/approved.txt
 include $(sort $(wildcard tools/*.mk))
 
 include measure.mk
+
+# Whole sign-off: every stage to GDS, then the sign-off command and the project's own scripts.
+# Each runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_CORES ?= 8
+.PHONY: signoff
+signoff: final
+	@failed=""; \
+	signoff run signoff/ppe.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
+	$(MAKE) measure || failed="$$failed measure"; \
+	$(MAKE) clock-report || failed="$$failed clock-report"; \
+	$(MAKE) check-routed ROUTED_CHECK_STAGE=eco || failed="$$failed check-routed"; \
+	$(MAKE) equivalence || failed="$$failed equivalence"; \
+	$(MAKE) scan-test || failed="$$failed scan-test"; \
+	bash tools/xcheck.sh || failed="$$failed four-state"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
