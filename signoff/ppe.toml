@@ -23,10 +23,12 @@ sdc = ["constraints/ppe_shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
@@ -50,6 +52,22 @@ build = "python3 tests/cells/plant_off_list_cell.py build/synth/ppe.v"
 command = "python3 scripts/check_cells.py build/synth/ppe.v"
 says = "off the approved list"
 needs = ["build/synth/ppe.v"]
+
+# The scan shift test loses a chain whose scan input is cut
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/scan/break_chain.py build/layout/final.v"
+command = "make scan-test"
+says = "SCAN FAIL"
+needs = ["build/layout/final.v"]
+
+# The equivalence of the layout netlist fails when one output's driver is inverted
+[[fault]]
+name = "changed_gate"
+build = "python3 tools/invert_driver.py build/layout/final.v"
+command = "make equivalence"
+says = "EQUIVALENCE FAIL: layout"
+needs = ["build/layout/final.v", "build/synth/ppe.v", "build/synth/reference.v"]
 
 # Supply feed points at both ends of each met5 strap, as a ring around the block would feed them;
 # the finishing stage writes the same list to build/layout/power_sources.toml
