@@ -44,9 +44,15 @@ set_input_delay {*}$axi_outside 0.0 [get_ports axi_rst_n]
 set_max_delay 9.259 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# Scan ports
+# Scan ports, 3.7 ns outside (40% of the period, as in shift mode)
 # Chain 0 starts with the axi_clk flops, so its input is timed against that clock. The scan inputs
 # reach only the held scan multiplexers, and the outputs follow the last flop of each chain.
-set_input_delay {*}$axi_outside 0.0 [get_ports {scan_in[0]}]
-set_input_delay {*}$clk_outside 0.0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay {*}$clk_outside 0.0 [get_ports scan_out*]
+set scan_chain0_input [get_ports {scan_in[0]}]
+set scan_other_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$axi_outside -max 3.7 $scan_chain0_input
+set_input_delay {*}$axi_outside -min 0.0 $scan_chain0_input
+set_input_delay {*}$clk_outside -max 3.7 $scan_other_inputs
+set_input_delay {*}$clk_outside -min 0.0 $scan_other_inputs
+set_output_delay {*}$clk_outside -max 3.7 $scan_outputs
+set_output_delay {*}$clk_outside -min 0.0 $scan_outputs

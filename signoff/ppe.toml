@@ -34,6 +34,16 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "The SRAM views limit these pins to 0.04 ns, where their tables end and which no cell meets; the SDC holds them to 0.5 ns, the macros' limit on their other inputs."
 
+# Scan ports in functional mode: they reach only the held scan multiplexers and follow the last flop
+# of each chain; they get 40% of the period outside, the share that shift mode gives the tester.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
