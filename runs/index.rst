@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is a run that decided something. Its record is the file named in the first column.
+Slack is at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold), in functional mode, from the flow's own
+reports unless the row says sign-off. Area is standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Router DRC
+     - Area (mm²)
+   * - ``r01_first_synthesis.rst``
+     - ``240cc2c``
+     - synthesis, 16 states
+     - +0.96 (ideal clocks)
+     - 0
+     - +0.03
+     -
+     -
+     - 1.10
+   * - ``r02_first_layout.rst``
+     - ``acc4908``
+     - global route, 16 states
+     - -0.136
+     - -0.3
+     - met
+     - none against the tracks
+     -
+     - 1.32 (placement)
+   * - ``r03_routed.rst``
+     - ``ba0e26c``
+     - GDS, 12 states
+     - -1.865
+     - -838
+     - +0.135
+     - none against the tracks
+     - 0
+     - 1.352
