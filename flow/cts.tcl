@@ -66,7 +66,7 @@ set step 0.0
 set added 0
 while {$latency + $step / 2 < $target && $added < $clock_delay_limit} {
   set port_net [$port getNet]
-  set net [odb::dbNet_create $block "${clock_balance_port}_delay_$added"]
+  set net [odb::dbNet_create $block "${clock_balance_port}_delayed_$added"]
   $net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
