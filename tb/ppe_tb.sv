@@ -23,6 +23,11 @@ module ppe_tb;
   localparam longint CORE_SETTLE = 80;
   localparam longint HOST_SETTLE = 40;
   localparam longint RESET_ACTED = 16;
+  // A core reset past its minimum length ends as its synchroniser sees the pin rise, two or three
+  // edges after it, so din_ready rises at a time after the release that varies by one cycle at
+  // most, whatever the reset's length.
+  localparam longint RELEASE_SPREAD = 1;
+  localparam longint RESET_MINIMUM = 4;
   localparam longint RESPONSE_LIMIT = 10000;
 
   // Line phases
@@ -200,6 +205,9 @@ module ppe_tb;
   // high after a core reset marks the core as running again.
   longint core_ready_since = NEVER;
   bit din_low_seen = 1'b0;
+  bit din_was_low = 1'b0;
+  longint din_low_first = 0;
+  longint din_low_cycles = 0;
 
   function automatic bit core_running(input longint t);
     return core_ready_since != NEVER && t >= core_ready_since;
@@ -478,6 +486,12 @@ module ppe_tb;
       flag_set(flag_id(OVERRUN, line), t, t + INPUT_MARGIN, 1'b1);
       return;
     end
+    // A word other than index 0 during the initialisation is dropped, as for an inactive line, or
+    // judged against the cleared framing; either way the line then waits for index 0.
+    if (state == 2 && phase[line] == INITIALISING && frame_index[line] == 0 && index != 0) begin
+      flag_set(flag_id(OVERRUN, line), t, t + INPUT_MARGIN, 1'b0);
+      return;
+    end
     if (state == 2 || frame_index[line] < 0) begin
       flag_set(flag_id(OVERRUN, line), t, t + INPUT_MARGIN, 1'b0);
       frame_index[line] = -1;
@@ -511,6 +525,16 @@ module ppe_tb;
     tick(1);
     forever begin
       tick(1);
+
+      // Measure each period of din_ready low
+      if (din_ready === 1'b1 && din_was_low) begin
+        din_was_low = 1'b0;
+        din_low_cycles = cycle - din_low_first;
+      end else if (din_ready !== 1'b1 && !din_was_low) begin
+        din_was_low = 1'b1;
+        din_low_first = cycle;
+      end
+
       if (core_ready_since == NEVER) begin
         if (din_ready !== 1'b1)
           din_low_seen = 1'b1;
@@ -1669,6 +1693,26 @@ module ppe_tb;
     for (int m = 96; m < 128; m++)
       config_value.mask[m] = 1'b1;
     config_value.k = 7'(legal_k(16));
+
+    // Levels 8 to 64 through quarter-scale taps keep every real path metric below a few
+    // thousand, so that most compares see equal high metric bits and the low bits decide. Tails
+    // as large as the leading tap let every candidate win, and every state end a block.
+    if (style >= 3) begin
+      for (int k = 0; k < G_TAPS; k++)
+        config_value.g[k] = '0;
+      for (int k = 1; k <= B_TAPS; k++)
+        config_value.b[k] = '0;
+      config_value.g[0] = 16'sh1000;
+      for (int k = 1; k < 4; k++)
+        config_value.g[k] = 16'(int'($urandom_range(8192)) - 4096);
+      if (style == 4)
+        for (int k = 1; k <= 2; k++)
+          config_value.b[k] = 16'(int'($urandom_range(8192)) - 4096);
+      config_value.mask = '0;
+      for (int m = 1; m <= 8; m++)
+        config_value.mask[m] = 1'b1;
+      config_value.k = 7'(legal_k(4));
+    end
     return config_value;
   endfunction
 
@@ -1951,6 +1995,40 @@ module ppe_tb;
       din_push(l, {2'd2, partial[l][89:60]});
     send_block(0, random_data());
     wait_drained('1, 80000);
+    read_flags();
+
+    // Words 13 cycles apart span the initialisation, so that one of them falls between its
+    // clear and the line turning active. A word of index 2 that is then taken as a block's end
+    // plays a block that was never sent.
+    note("every line enabled again while words of index 2 arrive through its initialisation");
+    set_enables('0);
+    din_gap = 0;
+    for (int l = 0; l < LINES; l++) begin
+      set_enables(enable_shadow | line_set(l, 1));
+      for (int i = 0; i < 8; i++) begin
+        din_push(l, {2'd2, 30'($urandom())});
+        tick(13);
+      end
+    end
+    wait_active('1);
+    din_drain();
+    tick(INPUT_MARGIN);
+    reg_write(ADDR_OVERRUN_LO, 32'hFFFF_FFFF);
+    reg_write(ADDR_OVERRUN_HI, 32'hFFFF_FFFF);
+
+    note("index 0 on every line starts a block without the overrun flag");
+    for (int l = 0; l < LINES; l++)
+      din_push(l, {2'd0, 30'($urandom())});
+    din_drain();
+    tick(INPUT_MARGIN);
+    for (int half = 0; half < 2; half++) begin
+      logic [31:0] data;
+      reg_read(ADDR_OVERRUN_LO + 16'(4 * half), data);
+      if (data !== '0)
+        fail($sformatf("index 0 after the initialisation set overrun flags %h of lines %0d up", data,
+                       32 * half));
+    end
+    tick(6000);
     read_flags();
   endtask
 
@@ -2520,6 +2598,26 @@ module ppe_tb;
     feed(6, 1);
     wait_drained(line_set(6, 1), 40000);
     read_flags();
+
+    // The initialisation clears the framing some cycles before the line turns active, so words
+    // sent at random points of it land on both sides of the clear.
+    note("a word for line 5 during its initialisation leaves the line waiting for index 0");
+    for (int trial = 0; trial < 32; trial++) begin
+      set_enables(enable_shadow | line_set(5, 1));
+      tick($urandom_range(80));
+      din_push(5, {2'(1 + trial % 3), 30'($urandom())});
+      din_drain();
+      wait_active(line_set(5, 1));
+      tick(INPUT_MARGIN);
+      clear_flag(OVERRUN, 5);
+      din_push(5, {2'd0, 30'($urandom())});
+      din_drain();
+      tick(INPUT_MARGIN);
+      read_line_bit(ADDR_OVERRUN_LO, 5, seen);
+      if (seen)
+        fail("index 0 after a word sent during line 5's initialisation set its overrun flag");
+      set_enables(enable_shadow & ~line_set(5, 1));
+    end
   endtask
 
   // Core reset alone in mid-traffic
@@ -2622,6 +2720,9 @@ module ppe_tb;
     tick($urandom_range(500));
     core_reset(1);
     core_reset_settle();
+    if (din_low_cycles < RESET_MINIMUM)
+      fail($sformatf("din_ready was low for %0d cycles after a one-edge rst_n pulse, not the reset's %0d",
+                     din_low_cycles, RESET_MINIMUM));
     while (cycle < core_release + CORE_SETTLE + HOST_SETTLE)
       tick(1);
     reg_read(ADDR_STATUS, data);
@@ -2637,6 +2738,69 @@ module ppe_tb;
     wait_drained(line_set(0, 1), 40000);
     read_line_state(0);
     read_flags();
+
+    note("host accesses offered as rst_n falls, at every offset");
+    for (int trial = 0; trial < 12; trial++) begin
+      bit answered;
+      logic [15:0] addr;
+      answered = 1'b0;
+      case (trial % 3)
+        0: addr = ADDR_LINE_EN_LO;
+        1: addr = line_address(8, OFFSET_G + 16'(4 * trial));
+        default: addr = state_address(8, OFFSET_PS2);
+      endcase
+      fork
+        begin
+          axi_result_t r;
+          if (trial % 3 == 1)
+            axi_write(addr, $urandom(), 4'hF, r);
+          else
+            host_access(1'b0, addr, '0, '0, r);
+          answered = 1'b1;
+        end
+      join_none
+      tick(trial);
+      core_reset(2);
+      core_reset_settle();
+      while (!answered)
+        tick(1);
+    end
+    read_line_config(8);
+
+    note("long core resets of every phase end as the pin rises");
+    release_first = NEVER;
+    release_last = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      tick(trial % 3);
+      core_reset(16 + trial);
+      core_reset_settle();
+      reset_release();
+    end
+    reg_write(ADDR_STATUS, 32'h1);
+    reg_write(line_address(0, OFFSET_K), {25'd0, k_saved[0]});
+    enable_lines(line_set(0, 1));
+    feed(0, 1);
+    wait_drained(line_set(0, 1), 40000);
+  endtask
+
+  // Check the time from the rst_n release to din_ready against the earlier resets
+  longint release_first;
+  longint release_last;
+
+  task automatic reset_release();
+    longint delay;
+    longint length;
+    delay = core_ready_since - core_release;
+    length = core_release - core_assert;
+    note($sformatf("rst_n low for %0d cycles, din_ready high %0d cycles after the release", length,
+                   delay));
+    if (delay < release_first)
+      release_first = delay;
+    if (delay > release_last)
+      release_last = delay;
+    if (release_last - release_first > RELEASE_SPREAD || delay > RESET_ACTED)
+      fail($sformatf("din_ready rose %0d cycles after the release of a %0d-cycle core reset, against %0d to %0d before",
+                     delay, length, release_first, release_last));
   endtask
 
   // Host reset alone in mid-traffic
@@ -2878,22 +3042,34 @@ module ppe_tb;
   task automatic test_full_scale();
     logic [31:0] data;
     note("line 0 full scale, line 1 large levels through a unity prefilter, line 2 mixed");
-    for (int l = 0; l < 3; l++)
+    note("lines 3 and 4 small levels with small metrics, line 4 with precoder feedback");
+    for (int l = 0; l < 5; l++)
       write_line_config(l, full_scale_config(l));
-    enable_lines(line_set(0, 3));
-    poll_lines(line_set(0, 3));
+    enable_lines(line_set(0, 5));
+    poll_lines(line_set(0, 5));
     reg_write(ADDR_IRQ_ENABLE, 32'h8);
     for (int l = 0; l < 3; l++)
       feed(l, 3);
-    wait_drained(line_set(0, 3), 60000);
-    for (int l = 0; l < 3; l++)
+
+    // Read the end state and metric of every small-metric block
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] value;
+      feed(3, 1);
+      feed(4, 1);
+      wait_drained(line_set(3, 2), 40000);
+      for (int l = 3; l < 5; l++)
+        for (int i = 0; i < 3; i++)
+          reg_read(state_address(l, OFFSET_PS2 + 16'(4 * i)), value);
+    end
+    wait_drained(line_set(0, 5), 60000);
+    for (int l = 0; l < 5; l++)
       read_line_state(l);
     read_flags();
     if (blocks_saturated == 0)
       fail("no block saturated");
     if (blocks_saturated == blocks_good)
       fail("every block saturated");
-    reg_write(ADDR_SAT_LO, 32'h7);
+    reg_write(ADDR_SAT_LO, 32'h1F);
     read_flags();
   endtask
 
