@@ -2869,6 +2869,40 @@ module ppe_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'h2);
     check_irq(1'b1);
 
+    // A rewrite of a known value leaves the word known whether or not the reset cancels it
+    note("host resets at every offset into register reads, window reads and window writes");
+    for (int trial = 0; trial < 12; trial++) begin
+      bit answered;
+      logic [15:0] addr;
+      logic [31:0] known_word;
+      answered = 1'b0;
+      case (trial % 3)
+        0: addr = ADDR_LINE_EN_LO;
+        1: addr = line_address(9, OFFSET_G + 16'(4 * trial));
+        default: addr = line_address(8, OFFSET_B + 16'(4 * (trial % 8)));
+      endcase
+      known_word = b_words[8][trial % 8];
+      fork
+        begin
+          axi_result_t r;
+          if (trial % 3 == 2)
+            axi_write(addr, known_word, 4'hF, r);
+          else
+            host_access(1'b0, addr, '0, '0, r);
+          answered = 1'b1;
+        end
+      join_none
+      tick(2 * trial);
+      host_reset(1);
+      while (!answered)
+        tick(1);
+      b_known[8][trial % 8] = '1;
+      while (cycle < host_release + HOST_SETTLE)
+        tick(1);
+    end
+    read_line_config(8);
+    read_line_config(9);
+
     note("test mode: the host port works, and a host reset is taken straight from the pin");
     tick(1);
     test_mode = 1'b1;
