@@ -10,8 +10,8 @@ requirement was eased.
 
 Each finding names the test or run that shows its fix. The testbench runs are workload, axi,
 din_overrun, highway, lines, core_reset, host_reset, busy_writes, config_errors and full_scale. The
-model self-test compares the reference model with a plain reference. The state column says how
-far each check has got.
+model self-test compares the reference model with a plain reference. The state column says how far each check has got, on the RTL testbench runs, the model
+self-test and the layout runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ far each check has got.
        broadcast input. Block end commits y_new of the winner and then the newest 11 samples of
        its predecessor's window.
      - model self-test (blocks where the predecessor differs), workload, full_scale
-     - specified, not yet run
+     - passes: model self-test, RTL runs
    * - R2
      - A disabled or undrained line fills its two input slots, its next word blocks the shared
        FIFO, and every other line starves within about 3 ms.
@@ -40,7 +40,7 @@ far each check has got.
      - ``din_ready`` depends on the FIFO alone. A word that its line cannot take is dropped and
        sets the line's overrun flag.
      - din_overrun
-     - specified, not yet run
+     - passes: RTL run
    * - R3
      - A newly enabled line reads PS2 and history that nothing initialised (all ones in a gate
        simulation, or the previous call's history), so its output depends on the start state.
@@ -48,7 +48,7 @@ far each check has got.
      - The enable runs the line's initialisation, which clears its slots, flags, pointer and full
        bits and writes zero to its history, PS1 and PS2 words before the line becomes active.
      - lines, core_reset, each also from an all-ones and a random start state
-     - specified, not yet run
+     - passes: RTL runs; gate-level starts not yet run
    * - R4
      - Highway requests before a line's first block play stale samples with ``hw_valid`` high and
        free the buffer, so block 0 is never played.
@@ -56,7 +56,7 @@ far each check has got.
      - A full bit per line and buffer. A request to an empty buffer answers 0 with ``hw_valid`` low,
        keeps the pointer and sets the underrun flag. A block starts only into an empty buffer.
      - highway
-     - specified, not yet run
+     - passes: RTL run
    * - R5
      - With 128 levels and K = 84, data bits 72 to 83 are lost in every block, and an empty mask
        divides by zero.
@@ -64,7 +64,7 @@ far each check has got.
      - K at most 72 and N below M^12, checked by the mapper together with M of at least 4. A
        failure discards the block and sets the configuration-error flag.
      - config_errors, model self-test
-     - specified, not yet run
+     - passes: model self-test, RTL run
    * - R6
      - The highway path as first planned takes five cycles port to port (43.6 ns against
        37.04 ns).
@@ -73,7 +73,7 @@ far each check has got.
        directly. The data is captured beside the macro at E3 and launched at E4, so the path is
        34.3 ns port to port.
      - highway (``FIGURE highway_latency``), placement timing report (E1 to E2 path)
-     - specified, not yet run
+     - passes: latency 4 on the RTL; E1 to E2 slack +1.12 ns at placement
    * - R7
      - With the other states starting at 2^36 - 1, a metric wraps past zero and a worse path
        wins.
@@ -81,7 +81,7 @@ far each check has got.
      - The other states start at 2^35, above any block metric, and metric additions saturate at
        2^36 - 1.
      - model self-test (full-scale cases, metrics above 2^32), full_scale
-     - specified, not yet run
+     - passes: model self-test, RTL run
    * - R8
      - During a core reset the AXI port takes a mask write that the reset logic loses, or stalls
        the bus.
@@ -89,7 +89,7 @@ far each check has got.
      - The ready signals are low while either domain is in reset. An access caught by the core
        reset answers SLVERR.
      - core_reset, axi
-     - specified, not yet run
+     - passes: RTL runs
    * - R9
      - A reset asserted through clear pins reaches the request, address and data flops of a held
        SRAM write at different times, so the write lands at a partly cleared address.
@@ -97,7 +97,7 @@ far each check has got.
      - Each reset passes a synchroniser in its own domain, so assertion follows a clock edge (see
        S4 for the final form).
      - placement timing report (reset paths), core_reset, host_reset
-     - specified, not yet run
+     - passes: RTL runs; resets synchronous, early sign-off constrained
    * - R10
      - A core reset between the words of a block joins the held word 2 with the next block's
        words, and the line stays misframed with no flag.
@@ -105,7 +105,7 @@ far each check has got.
      - Bits 31:30 of each word give its index. A block starts only on index 0, and a word out of
        sequence is dropped and sets the overrun flag.
      - core_reset, din_overrun
-     - specified, not yet run
+     - passes: RTL runs
    * - R11
      - After a core reset alone the memories keep torn history while the flops are cleared, or
        every line stops while the host still reads it as enabled.
@@ -113,19 +113,19 @@ far each check has got.
      - A core reset clears every enable, the host reads the enables back, and a sticky core-reset
        flag raises the interrupt. Each re-enable initialises its line.
      - core_reset
-     - specified, not yet run
+     - passes: RTL run
    * - M1
      - The west column and the corner macros cannot face the logic without a 90° rotation.
      - minor
      - Their pins open into channels that lead straight to the logic, about 80 nets a mouth.
      - global route of the flow (overflow), floorplan check
-     - specified, not yet run
+     - passes: floorplan check, no router DRC
    * - M2
      - A serial load of 47 window samples does not fit the 40 cycles planned for the load.
      - minor
      - The load budget is 60 cycles, and the search stage about 1,120 of its 1,200.
      - workload (``FIGURE block_cycles``)
-     - specified, not yet run
+     - passes: 834 cycles on the RTL
    * - S1
      - Re-enabling a line during a call mixes the old call into the new one, because the
        initialisation ran beside a block in flight and kept the input slots and output full bits.
@@ -133,7 +133,7 @@ far each check has got.
      - The initialisation waits until the line has no block in flight and clears its input slots,
        expected index and both output full bits.
      - lines
-     - specified, not yet run
+     - passes: RTL run
    * - S2
      - A saturated branch costs little, becomes the cheapest path and commits a level that the far
        end decodes wrongly.
@@ -141,21 +141,21 @@ far each check has got.
      - A branch whose y or z saturates costs 2^36 - 1, and a winner at that metric sets the
        saturation flag.
      - model self-test, full_scale
-     - specified, not yet run
+     - passes: model self-test, RTL run
    * - S3
      - With level 0 in the mask, +0 and -0 fall into two classes and two digits send the same
        level.
      - serious
      - Mask bit 0 is a configuration error, and the order of the points is fixed.
      - config_errors, model self-test
-     - specified, not yet run
+     - passes: model self-test, RTL run
    * - S4
      - Reset assertion through clear pins is untimed, so it can still tear an SRAM write.
      - serious
      - Every flop resets synchronously from its domain's synchroniser, and the macros' chip
        selects are forced off in reset.
      - placement timing report, core_reset, host_reset
-     - specified, not yet run
+     - passes: RTL runs; early sign-off constrained
    * - S5
      - The host domain learns of a short core reset too late or never, so it keeps taking
        accesses that the core loses.
@@ -163,7 +163,7 @@ far each check has got.
      - The core raises a hold, waits until the host domain is quiet and then resets for at least
        four cycles. A low on ``rst_n`` over one rising edge is enough.
      - core_reset
-     - specified, not yet run
+     - passes: RTL run, reset unit test
    * - S6
      - A host write held for a busy line outlives a host-only reset and is performed long after
        it.
@@ -171,10 +171,11 @@ far each check has got.
      - The four-phase handshake cancels a write that is not yet performed when the request falls,
        and the host domain waits for the acknowledge to fall after its reset.
      - host_reset, busy_writes
-     - specified, not yet run
+     - passes: RTL runs
 
-Of the checks named above, only the model self-test has been run so far, and it passes on all its
-180 cases. The testbench runs and the layout runs have not been run yet.
+The model self-test passes on all its 180 cases, and every testbench run passes on the RTL under
+the sign-off command. The same runs on the synthesized and routed netlists, from random and
+all-ones starts, belong to the whole sign-off run, whose result is in ``runs/``.
 
 Checked and found consistent
 ----------------------------
