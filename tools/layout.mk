@@ -42,7 +42,7 @@ $(KIT_VIEWS) &: $(KIT_DIR)/inputs.stamp
 # Floorplan: macros, rows, taps, power grid, pins and the scan flop swap
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 
-$(LAYOUT_DIR)/floorplan.stamp: FORCE $(KIT_VIEWS)
+$(LAYOUT_DIR)/floorplan.stamp: FORCE $(KIT_VIEWS) $(LAYOUT_NETLIST)
 	@scripts/stamp.sh $@ $(FLOORPLAN_INPUTS) -- threads=$(LAYOUT_THREADS) "$(LAYOUT_VERSION)"
 
 $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.def &: $(LAYOUT_DIR)/floorplan.stamp
