@@ -44,3 +44,12 @@ reports unless the row says sign-off. Area is standard-cell area without taps an
      - none against the tracks
      - 0
      - 1.352
+   * - ``r04_closure.rst``, run 9
+     - ``8183ff3``
+     - GDS, 12 states
+     - -1.134
+     - -5.1
+     - +0.11
+     - 5,380 tracks at global route
+     - 0
+     - about 1.44
