@@ -44,6 +44,13 @@ output_ns = [0.0, 3.7]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
+# The two low address bits are the byte offset inside a 32-bit word; accesses are whole words,
+# and the write strobes select the bytes.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "AXI4-Lite byte offset inside a 32-bit word: accesses are whole words and the write strobes select the bytes"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]

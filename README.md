@@ -16,23 +16,63 @@ counts as signed off; the open items stand in `signoff/pending`.
 ## Targets
 
 Figures from the layout rest on SRAM macros that have typical-only models, so every SRAM-based
-figure (timing through the macros, their area and power) is an estimate.
+figure (timing through the macros, their area and power) is an estimate. Layout figures come from
+the flow's own extracted timing and the project's measurements on the layout built at commit
+`ae4f98d` (`make final`, 8 threads; record `runs/r05_signoff.rst`), and the testbench figures from
+the RTL runs under the sign-off command at commit `c711c87`.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup slack, `clk` and `axi_clk`, ss_100C_1v60 | >= 0 ns | PENDING | PENDING |
-| Hold slack, ff_n40C_1v95 | >= 0 ns | PENDING | PENDING |
-| Hold buffers, share of cell area | < 2% | PENDING | PENDING |
-| Cells off the approved list, routed netlist | 0 | PENDING | PENDING |
-| Static IR drop per rail | <= 3% | PENDING | PENDING |
-| Highway latency, port to port | <= 4 cycles | 4 | testbench run `workload`, commit `5e18a13` |
-| Interval between block completions | <= 2,400 cycles | 834 | testbench run `workload`, commit `5e18a13` |
+| Setup slack, ss_100C_1v60, functional mode | >= 0 ns | -1.630 ns (TNS -27.0 ns) | open |
+| Setup slack, ss_100C_1v60, shift mode | >= 0 ns | +14.706 ns | met |
+| Hold slack, ff_n40C_1v95, both modes | >= 0 ns | +0.121 ns | met |
+| Hold buffers, share of cell area | < 2% | 0.70% (2,206 cells) | met |
+| Cells off the approved list, routed netlist | 0 | 0 | met |
+| Slew, capacitance (sign-off electrical) | Liberty and SDC limits | 110 slew and 2 capacitance pins over at ss | open |
+| Static IR drop per rail | <= 3% | 0.68% on VPWR, 0.66% on VGND (run 8, estimate) | met |
+| Highway latency, port to port | <= 4 cycles | 4 | met |
+| Interval between block completions | <= 2,400 cycles | 834 | met |
+
+The setup miss and the slew misses share one cause: the router detours nets between the west and
+east edges through the middle rows of the survivor array, where both openings between the macros
+lie, and the ECO's reroutes go the same way (record `runs/r04_closure.rst`).
 
 ## Size
 
 `N_STATES` is 12. The first synthesis gave 97,504 cells at 16 states and 79,960 at 12, so 12 is the
 value nearest 86,000 cells as placed (see *Betimes-PPE specification*, section Size and the number
-of states). PENDING: cells by unit at the final layout.
+of states). At commit `ae4f98d` synthesis gives 81,065 cells (23,301 flops); the routed layout
+holds 132,348 cells (1.441 mm²), of which 51,238 are buffers and inverters that placement, the
+clock tree and repair added.
+
+| Unit | Cells, routed | Added repeaters |
+|---|---|---|
+| Search array (`u_search`, 12 survivor units of 4,909 to 5,127 cells) | 69,688 | 14,465 |
+| Scheduler (`u_sched`) | 5,832 | 1,652 |
+| Host port, core side (`u_host`) | 6,073 | 1,954 |
+| Prefilter engine (`u_pfe`) | 5,567 | 943 |
+| Mapper (`u_map`) | 5,472 | 1,059 |
+| Input (`u_din`) | 3,702 | 812 |
+| Highway (`u_hwy`) | 2,981 | 468 |
+| AXI slave (`u_axi`), resets | 420 | 117 |
+| Memory wrappers (13) | 4,749 | 3,301 |
+| Top level (port and tree buffers) | 27,751 | 26,467 |
+
+Placement at ss_100C_1v60 with ideal clocks and parasitics from placement (same build):
+
+| Path class | Slack |
+|---|---|
+| Whole design | -2.600 ns |
+| Survivor array, register to register | -0.449 ns |
+| SRAM read | +0.403 ns |
+| Highway request to output-buffer address | -2.600 ns |
+| Highway in, out | +1.754 ns, +1.607 ns |
+| AXI | +3.271 ns |
+| Input, output ports | +0.834 ns, +0.972 ns |
+
+The die is 3,466.56 × 2,488.80 µm (8,627,575 µm²) with a core of 3,442.64 × 2,458.88 µm
+(1.400 : 1), which the floorplan derives from 53.5% starting utilisation of macros and synthesized
+cells; utilisation with taps and the routed cells is 60.5%.
 
 ## What you need
 
