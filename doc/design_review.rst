@@ -48,7 +48,7 @@ self-test and the layout runs recorded in ``runs/``.
      - The enable runs the line's initialisation, which clears its slots, flags, pointer and full
        bits and writes zero to its history, PS1 and PS2 words before the line becomes active.
      - lines, core_reset, each also from an all-ones and a random start state
-     - passes: RTL runs; gate-level starts not yet run
+     - passes: RTL runs, gate-level runs from random and all-ones starts
    * - R4
      - Highway requests before a line's first block play stale samples with ``hw_valid`` high and
        free the buffer, so block 0 is never played.
@@ -174,8 +174,8 @@ self-test and the layout runs recorded in ``runs/``.
      - passes: RTL runs
 
 The model self-test passes on all its 180 cases, and every testbench run passes on the RTL under
-the sign-off command. The same runs on the synthesized and routed netlists, from random and
-all-ones starts, belong to the whole sign-off run, whose result is in ``runs/``.
+the sign-off command, and on the synthesized and routed netlists from three random starts and from
+all ones in the whole sign-off run recorded in ``runs/``.
 
 Checked and found consistent
 ----------------------------

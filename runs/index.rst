@@ -53,3 +53,12 @@ reports unless the row says sign-off. Area is standard-cell area without taps an
      - 5,380 tracks at global route
      - 0
      - about 1.44
+   * - ``r05_signoff.rst``, run 10 (sign-off)
+     - ``ae4f98d``
+     - GDS and the whole sign-off
+     - -1.516
+     - -18.2
+     - met
+     - none against the tracks
+     - 0
+     - 1.441

@@ -17,19 +17,20 @@ counts as signed off; the open items stand in `signoff/pending`.
 
 Figures from the layout rest on SRAM macros that have typical-only models, so every SRAM-based
 figure (timing through the macros, their area and power) is an estimate. Layout figures come from
-the flow's own extracted timing and the project's measurements on the layout built at commit
-`ae4f98d` (`make final`, 8 threads; record `runs/r05_signoff.rst`), and the testbench figures from
-the RTL runs under the sign-off command at commit `c711c87`.
+the whole sign-off run on the layout built at commit `ae4f98d` (`make final`, 8 threads; record
+`runs/r05_signoff.rst`), or from the flow's own extraction and the project's measurements on that
+layout where the row says flow; the testbench figures come from the RTL runs under the sign-off
+command in the same run.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup slack, ss_100C_1v60, functional mode | >= 0 ns | -1.630 ns (TNS -27.0 ns) | open |
-| Setup slack, ss_100C_1v60, shift mode | >= 0 ns | +14.706 ns | met |
-| Hold slack, ff_n40C_1v95, both modes | >= 0 ns | +0.121 ns | met |
-| Hold buffers, share of cell area | < 2% | 0.70% (2,206 cells) | met |
-| Cells off the approved list, routed netlist | 0 | 0 | met |
-| Slew, capacitance (sign-off electrical) | Liberty and SDC limits | 110 slew and 2 capacitance pins over at ss | open |
-| Static IR drop per rail | <= 3% | 0.68% on VPWR, 0.66% on VGND (run 8, estimate) | met |
+| Setup slack, ss_100C_1v60, functional mode | >= 0 ns | -1.516 ns, 53 endpoints (flow: -1.630 ns) | open |
+| Setup slack, ss_100C_1v60, shift mode | >= 0 ns | met (flow: +14.706 ns) | met |
+| Hold slack, every corner, both modes | >= 0 ns | met (flow: +0.121 ns at ff) | met |
+| Hold buffers, share of cell area | < 2% | 0.70%, 2,206 cells (project's measurement) | met |
+| Cells off the approved list, routed netlist | 0 | 0 (project's check) | met |
+| Slew and capacitance | Liberty and SDC limits | 684 slew pins and 1 capacitance pin over at ss | open |
+| Static IR drop per rail | <= 3% | 0.66% on VPWR, 0.65% on VGND (estimate) | met |
 | Highway latency, port to port | <= 4 cycles | 4 | met |
 | Interval between block completions | <= 2,400 cycles | 834 | met |
 
@@ -73,6 +74,20 @@ Placement at ss_100C_1v60 with ideal clocks and parasitics from placement (same 
 The die is 3,466.56 × 2,488.80 µm (8,627,575 µm²) with a core of 3,442.64 × 2,458.88 µm
 (1.400 : 1), which the floorplan derives from 53.5% starting utilisation of macros and synthesized
 cells; utilisation with taps and the routed cells is 60.5%.
+
+## State
+
+The whole sign-off run ended in `SIGNOFF FAIL`: slack is open (listed), electrical fails on the
+listed slew and capacitance misses, and structure failed on the AXI byte-offset address bits,
+which the configuration now allows with its reason. Every other check passed, among them
+equivalence, the RTL match, gate-level runs from random and all-ones starts, coverage, mutants,
+crossings, clocks, antenna, routing, IR drop, DRC and LVS (the record gives each line). The
+project's own checks pass: the scan flush through all eight chains, the four-state check after
+reset, the hold-buffer share and the cell-list check of the routed netlist.
+
+The RTL is frozen at commit `5e18a13`; a later RTL change needs a reason from a report, a review or
+a failing test. The outline of the frozen synthesis is a die of 3,466.56 × 2,488.80 µm
+(8,627,575 µm²) with a core of 3,442.64 × 2,458.88 µm.
 
 ## What you need
 
