@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something. Its record is the file named in the first column.
 Slack is at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold), in functional mode, from the flow's own
-reports unless the row says sign-off. Area is standard-cell area without taps and fill.
+reports unless the row says sign-off. Area is standard-cell area without taps and fill. ``runs/signoff.csv`` holds the main figures of
+the whole sign-off run, written by the sign-off command's ``--record``.
 
 .. list-table::
    :header-rows: 1

@@ -54,8 +54,16 @@ Sign-off results (excerpt of the run's lines):
          53 of 53,890 endpoints miss, by 18.24 ns in all
    ir:   VPWR worst drop 11.9 mV (0.66%), VGND 11.8 mV (0.65%), fed at the 180 strap ends of each
          net
+   PASS  mutants 2/2, drc 3/3, goals 2/2, faults 3/3 (off-list cell, broken scan chain,
+         inverted output driver)
+   figures: bench_block_cycles=834 bench_highway_latency=4 power_mw=346.25 setup_slack_ns=-1.5156
+            hold_slack_ns=0.12188 synth_cells=81052
+   SIGNOFF FAIL ppe (not signed off): 27 passed; failed: structure, electrical; open: slack;
+            not applicable: frozen, rebuilt, levels, record
 
-Hold is met at every corner in both modes, and gate-level runs of all ten testbench runs pass on
+The run took 61 minutes and wrote ``runs/signoff.csv`` (``--record``). Power, 346 mW with 6 mW for
+each SRAM, and the IR drop rest on the SRAMs' typical-only models and are estimates. Hold is met at
+every corner in both modes, and gate-level runs of all ten testbench runs pass on
 the synthesized and the routed netlists from three random starts and from all ones. The rtl check
 proved all but 1,064 of 70,728 compare points and covered those by 20,000 random cycles.
 

@@ -30,7 +30,7 @@ command in the same run.
 | Hold buffers, share of cell area | < 2% | 0.70%, 2,206 cells (project's measurement) | met |
 | Cells off the approved list, routed netlist | 0 | 0 (project's check) | met |
 | Slew and capacitance | Liberty and SDC limits | 684 slew pins and 1 capacitance pin over at ss | open |
-| Static IR drop per rail | <= 3% | 0.66% on VPWR, 0.65% on VGND (estimate) | met |
+| Static IR drop per rail | <= 3% | 0.66% on VPWR, 0.65% on VGND at 346 mW (estimate) | met |
 | Highway latency, port to port | <= 4 cycles | 4 | met |
 | Interval between block completions | <= 2,400 cycles | 834 | met |
 
@@ -77,7 +77,7 @@ cells; utilisation with taps and the routed cells is 60.5%.
 
 ## State
 
-The whole sign-off run ended in `SIGNOFF FAIL`: slack is open (listed), electrical fails on the
+The whole sign-off run ended in `SIGNOFF FAIL` (27 checks passed): slack is open (listed), electrical fails on the
 listed slew and capacitance misses, and structure failed on the AXI byte-offset address bits,
 which the configuration now allows with its reason. Every other check passed, among them
 equivalence, the RTL match, gate-level runs from random and all-ones starts, coverage, mutants,
