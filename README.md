@@ -108,7 +108,10 @@ a failing test. The outline of the frozen synthesis is a die of 3,466.56 × 2,48
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
 | `.ci/run` | what continuous integration runs |
 
-`build/` is scratch; a stage runs again only when its inputs' content changes.
+`build/` is scratch; a stage runs again only when its inputs' content changes. Here `make final`
+took about 25 minutes from the RTL and the whole sign-off run 61 minutes at 6 cores; those are the
+two main steps of `make signoff`, which was not itself run end to end. `.ci/run` took 36 to 38
+minutes in a clean clone.
 
 ## Documents
 
