@@ -299,10 +299,16 @@ buffers, used alternately. A request for line l is answered as follows.
      - the block's next sample with ``hw_valid`` high; after the 12th sample the buffer is empty and
        the other buffer is played next
    * - The buffer being played is empty
-     - 0 with ``hw_valid`` low; the line's underrun flag is set, whether or not the line is
-       active; the next request asks for the same sample
+     - 0 with ``hw_valid`` low; the next request asks for the same sample. The line's underrun
+       flag is set only if the line is armed (see below)
    * - Core in reset
      - 0 with ``hw_valid`` low; no flag is set
+
+A line is armed from the moment its first block after the initialisation becomes playable while
+the line is active, until the line is disabled, initialised again or the core is reset. The
+underrun flag therefore reports only a running call that ran dry. An idle line, a line whose first
+block has not yet been produced, and a disabled line that has played out its last block answer
+empty without setting the flag.
 
 Host interface
 --------------
@@ -413,7 +419,7 @@ writing 1 clears it.
    * - 0x0038, 0x003C
      - UNDERRUN_LO, UNDERRUN_HI
      - W1C
-     - a highway request found the line's buffer empty
+     - a highway request found the buffer of an armed line empty (see Codec highway, Answers)
    * - 0x0040, 0x0044
      - CFGERR_LO, CFGERR_HI
      - W1C

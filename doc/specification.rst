@@ -278,8 +278,14 @@ The highway keeps, per line, a read pointer (the buffer parity and the sample in
 full bit per buffer. A request for line l whose buffer at the pointer is full reads that sample,
 answers with ``hw_valid`` high and advances the index; the 12th sample clears the full bit, toggles
 the parity and sets the index to 0. A request that finds the buffer empty answers 0 with
-``hw_valid`` low, leaves the pointer and sets the line's underrun flag, whether or not the line is
-active.
+``hw_valid`` low and leaves the pointer. It sets the line's underrun flag only if the line is
+armed, so that the flag means a running call ran dry and an idle line or a call that has not yet
+produced its first block raises no interrupt.
+
+Each line has an armed bit. It is set when a block of the line becomes playable (its output
+buffer's full bit is set) while the line is active, and it is cleared by a core reset, by the
+line's initialisation and when the line stops being active. A block that finishes after its line
+was disabled can still be played, but it does not arm the line.
 
 The request flop drives the pointer lookup, and the lookup drives ``addr0`` and ``csb0`` of OB0 and
 OB1 directly, ahead of the prefilter engine's writes. The answer leaves on the fourth rising edge
