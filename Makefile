@@ -51,6 +51,14 @@ include $(sort $(wildcard tools/*.mk))
 
 include measure.mk
 
+# Supply feed points of the sign-off configuration, from the floorplan's met5 straps
+.PHONY: power-sources check-power-sources
+power-sources: $(LAYOUT_DIR)/floorplan.odb
+	$(PYTHON) scripts/power_sources.py --write --sources $(LAYOUT_DIR)/power_sources.toml
+
+check-power-sources: $(LAYOUT_DIR)/floorplan.odb
+	$(PYTHON) scripts/power_sources.py --check --sources $(LAYOUT_DIR)/power_sources.toml
+
 # Whole sign-off: every stage to GDS, then the sign-off command and the project's own scripts.
 # Each runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CORES ?= 8

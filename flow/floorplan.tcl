@@ -65,18 +65,8 @@ if {$planned != [llength $macros]} {
   error "floorplan: the plan places $planned macros, the netlist has [llength $macros]"
 }
 
-# Size the core from the areas at the starting utilisation
-# Rows start on multiples of the row height from the die's origin. Among the rows near the
-# target, the core's bottom and top are chosen so that the south row's top edges and the core's
-# top edge land about 0.8 um above a global-route cell boundary, with both macro rows flush.
-# The width then follows the height at the outline's aspect ratio.
-proc gcell_offset {top} {
-  set offset [expr {fmod($top - $::macro_top_offset, $::gcell_pitch)}]
-  if {$offset > $::gcell_pitch / 2} {
-    set offset [expr {$offset - $::gcell_pitch}]
-  }
-  return $offset
-}
+# Lay out the fixed outline
+# Rows start on multiples of the row height from the die's origin.
 proc top_up {value} {
   set step [expr {ceil(($value - $::macro_top_offset) / $::gcell_pitch - 1e-9)}]
   return [snap [expr {$step * $::gcell_pitch + $::macro_top_offset}] $::manufacturing_grid]
@@ -85,43 +75,32 @@ proc top_down {value} {
   set step [expr {floor(($value - $::macro_top_offset) / $::gcell_pitch + 1e-9)}]
   return [snap [expr {$step * $::gcell_pitch + $::macro_top_offset}] $::manufacturing_grid]
 }
-set core_target [expr {($cell_area + $macro_area) / $start_utilisation}]
-set core_width [snap [expr {sqrt($core_target * $core_aspect)}] $site_width]
-set core_height [expr {$core_target / $core_width}]
-set south_height [um [[[macro_of [lindex [dict get $macro_plan south] 0 0]] getMaster] getHeight]]
-set core_lx [snap $core_margin $site_width]
-set first_row [expr {int(ceil($core_margin / $row_height))}]
-set best ""
-for {set row $first_row} {$row < $first_row + 40} {incr row} {
-  set score [expr {abs([gcell_offset [expr {$row * $row_height + $south_height}]])}]
-  if {$best eq "" || $score < [lindex $best 1] - 1e-6} {
-    set best [list $row $score]
-  }
-}
-set core_ly [snap [expr {[lindex $best 0] * $row_height}] $manufacturing_grid]
-set target_rows [expr {int(round($core_height / $row_height))}]
-set best ""
-for {set rows [expr {$target_rows - 25}]} {$rows <= $target_rows + 25} {incr rows} {
-  set offset [expr {abs([gcell_offset [expr {$core_ly + $rows * $row_height}]])}]
-  set score [expr {($offset > 0.1 ? 1000 : 0) + abs($rows - $target_rows)}]
-  if {$best eq "" || $score < [lindex $best 1]} {
-    set best [list $rows $score]
-  }
-}
-set core_uy [snap [expr {$core_ly + [lindex $best 0] * $row_height}] $manufacturing_grid]
-
-# Widen or narrow the core to the aspect ratio of the rows chosen
-set core_ux [expr {$core_lx + [snap [expr {($core_uy - $core_ly) * $core_aspect}] $site_width]}]
-set die_ux [snap [expr {$core_ux + $core_margin}] $site_width]
-set die_uy [snap [expr {$core_uy + $core_margin}] $row_height]
+set core_lx [snap [expr {ceil($core_margin / $site_width) * $site_width}] $manufacturing_grid]
+set core_ly [snap [expr {ceil($core_margin / $row_height) * $row_height}] $manufacturing_grid]
+set core_ux [snap [expr {$core_lx + $core_sites * $site_width}] $manufacturing_grid]
+set core_uy [snap [expr {$core_ly + $core_rows * $row_height}] $manufacturing_grid]
+set die_ux [snap [expr {ceil(($core_ux + $core_margin) / $site_width) * $site_width}] $manufacturing_grid]
+set die_uy [snap [expr {ceil(($core_uy + $core_margin) / $row_height) * $row_height}] $manufacturing_grid]
 initialize_floorplan -site unithd -die_area [list 0 0 $die_ux $die_uy] -core_area [list $core_lx $core_ly $core_ux $core_uy]
 set core [$block getCoreArea]
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
-puts [format "floorplan: core %.2f x %.2f um (%.3f:1) at (%.2f %.2f), die %.2f x %.2f um" \
+puts [format "floorplan: core %.2f x %.2f um (%.3f:1) at (%.2f %.2f), die %.2f x %.2f um, %.0f um2" \
   [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] [expr {($core_ux - $core_lx) / ($core_uy - $core_ly)}] \
-  $core_lx $core_ly $die_ux $die_uy]
-puts [format "floorplan: starting utilisation %.1f%% (cells and macros over the core)" \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  $core_lx $core_ly $die_ux $die_uy [expr {$die_ux * $die_uy}]]
+puts [format "floorplan: starting utilisation %.2f%% (cells %.0f um2 and macros %.0f um2 over the core)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area]
+
+# Put the macro rows' top edges on the routing grid's mark
+# The north row moves down and the south row up from their edges, each by less than one
+# routing cell.
+set north_top [top_down $core_uy]
+set south_height [um [[[macro_of [lindex [dict get $macro_plan south] 0 0]] getMaster] getHeight]]
+set south_bottom [expr {[top_up [expr {$core_ly + $south_height}]] - $south_height}]
+foreach offset [list [expr {$core_uy - $north_top}] [expr {$south_bottom - $core_ly}]] {
+  if {$offset < 0 || $offset >= $gcell_pitch || $offset >= $macro_halo} {
+    error "floorplan: a macro row would sit $offset um from its edge"
+  }
+}
 
 # Make the routing tracks
 foreach {layer x_offset x_pitch y_offset y_pitch} $track_plan {
@@ -153,7 +132,7 @@ foreach {edge groups} $macro_plan {
             set x [expr {$cursor - $width}]
             set cursor [expr {$x - $macro_channel}]
           }
-          set y [expr {$edge eq "north" ? $core_uy - $height : $core_ly}]
+          set y [expr {$edge eq "north" ? $north_top - $height : $south_bottom}]
         }
         west - east {
           set x [expr {$edge eq "west" ? $core_lx : $core_ux - $width}]
@@ -161,7 +140,7 @@ foreach {edge groups} $macro_plan {
             set row [expr {$side eq "first" ? "north" : "south"}]
             set neighbour [macro_of [lindex [dict get $macro_plan $row] [expr {$edge eq "west" ? 0 : 1}] [expr {$edge eq "west" ? 0 : "end"}]]]
             set neighbour_height [um [[$neighbour getMaster] getHeight]]
-            set cursor [expr {$side eq "first" ? $core_uy - $neighbour_height : $core_ly + $neighbour_height}]
+            set cursor [expr {$side eq "first" ? $north_top - $neighbour_height : $south_bottom + $neighbour_height}]
           }
           if {$side eq "first"} {
             set top [top_down [expr {$cursor - $macro_channel}]]
@@ -294,6 +273,42 @@ tapcell -tapcell_master $tap_master -distance $tap_distance -halo_width_x $macro
 
 # Build the power grid
 source [file join [file dirname [info script]] power_grid.tcl]
+
+# Write each supply's feed points at both ends of its met5 straps
+# Sign-off feeds the grid there, as a ring around the block would, and reads them from
+# power.sources in its configuration, which scripts/power_sources.py keeps equal to this file.
+set sources_file $layout_dir/power_sources.toml
+set handle [open $sources_file w]
+puts $handle "\[power\]"
+foreach net_name [list $power_net $ground_net] {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "met5" || [$box getDX] < [$box getDY]} {
+        continue
+      }
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set low [$box xMin]
+      set high [$box xMax]
+      if {[dict exists $straps $y]} {
+        lassign [dict get $straps $y] old_low old_high
+        set low [expr {min($low, $old_low)}]
+        set high [expr {max($high, $old_high)}]
+      }
+      dict set straps $y [list $low $high]
+    }
+  }
+  set points {}
+  foreach y [lsort -integer [dict keys $straps]] {
+    lassign [dict get $straps $y] low high
+    lappend points [format {["met5", %.2f, %.2f], ["met5", %.2f, %.2f]} [expr {[um $low] + 1.0}] [um $y] \
+      [expr {[um $high] - 1.0}] [um $y]]
+  }
+  puts $handle "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
+  puts "floorplan: $net_name fed at both ends of [dict size $straps] met5 straps"
+}
+close $handle
+puts "floorplan: feed points in $sources_file"
 
 # Place the pins in the widest free stretch of each edge
 set placed_ports {}

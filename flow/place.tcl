@@ -33,18 +33,82 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
+  set near [expr {round($gcell_pitch * $dbu)}]
+  set at_south [expr {[$box yMin] - [$core yMin] < $near}]
+  set at_north [expr {[$core yMax] - [$box yMax] < $near}]
   if {[$box xMax] == [$core xMax]} {
     set logic_ux [expr {min($logic_ux, [um [$box xMin]])}]
-  } elseif {[$box xMin] == [$core xMin] && [$box yMin] != [$core yMin] && [$box yMax] != [$core yMax]} {
+  } elseif {[$box xMin] == [$core xMin] && !$at_south && !$at_north} {
     set logic_lx [expr {max($logic_lx, [um [$box xMax]])}]
   }
-  if {[$box yMin] == [$core yMin]} {
+  if {$at_south} {
     set logic_ly [expr {max($logic_ly, [um [$box yMax]])}]
-  } elseif {[$box yMax] == [$core yMax]} {
+  } elseif {$at_north} {
     set logic_uy [expr {min($logic_uy, [um [$box yMin]])}]
   }
 }
 puts [format "place: logic area (%.1f %.1f) to (%.1f %.1f)" $logic_lx $logic_ly $logic_ux $logic_uy]
+
+# Guide the units that serve the ports to their edges
+# Each guide spans the edge's widest stretch between macros and reaches into the core as far as
+# its units' area needs at the guide density. A second group on the same edge starts where the
+# first one ends. A band guide lies beside the west macro column instead, centred on the west
+# opening and twice as tall as it is wide, for the units that work with the input unit.
+set core_lx [um [$core xMin]]
+set core_ux [um [$core xMax]]
+set core_ly [um [$core yMin]]
+set core_uy [um [$core yMax]]
+set insets {left 0.0 right 0.0 bottom 0.0 top 0.0}
+set band_ux $logic_lx
+foreach {edge unit_names} $unit_guides {
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    foreach unit $unit_names {
+      if {[regexp "^${unit}\[./\]" [$inst getName]]} {
+        lappend insts $inst
+        break
+      }
+    }
+  }
+  if {[llength $insts] == 0} {
+    error "place: no cells in $unit_names"
+  }
+  if {$edge eq "left_band"} {
+    lassign [free_stretch left] from to
+    set centre [expr {($from + $to) / 2}]
+    set height [expr {sqrt(2 * [area_of $insts] / $unit_guide_density)}]
+    set low [expr {max($logic_ly, $centre - $height / 2)}]
+    set high [expr {min($logic_uy, $low + $height)}]
+    set width [expr {[area_of $insts] / $unit_guide_density / ($high - $low)}]
+    set box [list $band_ux $low [expr {$band_ux + $width}] $high]
+    set band_ux [expr {$band_ux + $width}]
+  }
+  if {$edge ne "left_band"} {
+    lassign [free_stretch $edge] from to
+    set depth [expr {[area_of $insts] / $unit_guide_density / ($to - $from)}]
+    set inner [dict get $insets $edge]
+    set outer [expr {$inner + $depth}]
+    dict set insets $edge $outer
+  }
+  switch -- $edge {
+    left {set box [list [expr {$core_lx + $inner}] $from [expr {$core_lx + $outer}] $to]}
+    right {set box [list [expr {$core_ux - $outer}] $from [expr {$core_ux - $inner}] $to]}
+    bottom {set box [list $from [expr {$core_ly + $inner}] $to [expr {$core_ly + $outer}]]}
+    top {set box [list $from [expr {$core_uy - $outer}] $to [expr {$core_uy - $inner}]]}
+    left_band {}
+  }
+  set region [odb::dbRegion_create $block [join $unit_names _]]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  foreach inst $insts {
+    $region addInst $inst
+  }
+  puts [format "place: %-20s %6d cells guided to the %s edge, (%.1f %.1f) to (%.1f %.1f)" \
+    [join $unit_names ,] [llength $insts] $edge {*}$box]
+}
 
 # Guide each survivor unit to its place in an array four columns wide
 # State s sits in row s >> 2 from the north and column s & 3 from the west. At 16 states the
@@ -66,7 +130,7 @@ dict for {state insts} $units {
 }
 set side [expr {sqrt($largest / $survivor_guide_density)}]
 set pitch [expr {$side + $survivor_guide_gap}]
-set array_lx [expr {($logic_lx + $logic_ux - $survivor_columns * $pitch + $survivor_guide_gap) / 2}]
+set array_lx [expr {($band_ux + $logic_ux - $survivor_columns * $pitch + $survivor_guide_gap) / 2}]
 set array_uy [expr {($logic_ly + $logic_uy + $survivor_rows * $pitch - $survivor_guide_gap) / 2}]
 dict for {state insts} $units {
   set row [expr {$state / $survivor_columns}]
@@ -82,52 +146,6 @@ dict for {state insts} $units {
 }
 puts [format "place: %d survivor guides of %.1f um, %d cells in the largest, array from (%.1f %.1f)" \
   $unit_count $side [llength [lindex [dict values $units] 0]] $array_lx [expr {$array_uy - $survivor_rows * $pitch + $survivor_guide_gap}]]
-
-# Guide the units that serve the ports to their edges
-# Each guide spans the edge's widest stretch between macros and reaches into the core as far as
-# its units' area needs at the guide density. A second group on the same edge starts where the
-# first one ends.
-set core_lx [um [$core xMin]]
-set core_ux [um [$core xMax]]
-set core_ly [um [$core yMin]]
-set core_uy [um [$core yMax]]
-set insets {left 0.0 right 0.0 bottom 0.0 top 0.0}
-foreach {edge unit_names} $unit_guides {
-  set insts {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-      continue
-    }
-    foreach unit $unit_names {
-      if {[regexp "^${unit}\[./\]" [$inst getName]]} {
-        lappend insts $inst
-        break
-      }
-    }
-  }
-  if {[llength $insts] == 0} {
-    error "place: no cells in $unit_names"
-  }
-  lassign [free_stretch $edge] from to
-  set depth [expr {[area_of $insts] / $unit_guide_density / ($to - $from)}]
-  set inner [dict get $insets $edge]
-  set outer [expr {$inner + $depth}]
-  dict set insets $edge $outer
-  switch -- $edge {
-    left {set box [list [expr {$core_lx + $inner}] $from [expr {$core_lx + $outer}] $to]}
-    right {set box [list [expr {$core_ux - $outer}] $from [expr {$core_ux - $inner}] $to]}
-    bottom {set box [list $from [expr {$core_ly + $inner}] $to [expr {$core_ly + $outer}]]}
-    top {set box [list $from [expr {$core_uy - $outer}] $to [expr {$core_uy - $inner}]]}
-  }
-  set region [odb::dbRegion_create $block [join $unit_names _]]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-  foreach inst $insts {
-    $region addInst $inst
-  }
-  puts [format "place: %-20s %6d cells guided to the %s edge, (%.1f %.1f) to (%.1f %.1f)" \
-    [join $unit_names ,] [llength $insts] $edge {*}$box]
-}
 
 # Place globally for wire length alone
 global_placement -density $place_density -random_seed $place_seed -skip_io

@@ -15,6 +15,7 @@ proc area_of {insts} {
 }
 
 # Find the widest stretch of a core edge that no macro touches
+# A macro touches an edge when it lies within one routing cell of it.
 proc free_stretch {edge} {
   set low [expr {$edge in {top bottom} ? [um [$::core xMin]] : [um [$::core yMin]]}]
   set high [expr {$edge in {top bottom} ? [um [$::core xMax]] : [um [$::core yMax]]}]
@@ -25,10 +26,10 @@ proc free_stretch {edge} {
     }
     set box [$inst getBBox]
     set touches [switch -- $edge {
-      left {expr {[um [$box xMin]] - [um [$::core xMin]] < 1}}
-      right {expr {[um [$::core xMax]] - [um [$box xMax]] < 1}}
-      bottom {expr {[um [$box yMin]] - [um [$::core yMin]] < 1}}
-      top {expr {[um [$::core yMax]] - [um [$box yMax]] < 1}}
+      left {expr {[um [$box xMin]] - [um [$::core xMin]] < $::gcell_pitch}}
+      right {expr {[um [$::core xMax]] - [um [$box xMax]] < $::gcell_pitch}}
+      bottom {expr {[um [$box yMin]] - [um [$::core yMin]] < $::gcell_pitch}}
+      top {expr {[um [$::core yMax]] - [um [$box yMax]] < $::gcell_pitch}}
     }]
     if {$touches} {
       if {$edge in {top bottom}} {

@@ -34,8 +34,13 @@ foreach master $sram_masters {
 }
 
 # Floorplan outline
+# The core was sized once, from the frozen synthesis: 921,775 um2 of cells and 3,605,206 um2 of
+# macros at 55% starting utilisation in a 1.4:1 core, rounded to whole sites and rows. Later
+# netlists keep this outline and report their own utilisation against it.
 set start_utilisation 0.55
 set core_aspect 1.40
+set core_sites 7380
+set core_rows 891
 set core_margin 12.0
 set row_height 2.72
 set site_width 0.46
@@ -52,7 +57,9 @@ set macro_leaf u_macro
 set macro_channel 60.0
 set macro_halo 10.0
 # The global router's cells are 6.9 um tall, and SRAM columns route best with each top edge
-# 0.8 um above a cell boundary.
+# 0.8 um above a cell boundary. On the fixed outline a row of macros cannot be both flush with
+# its core edge and on that mark, so each macro moves off its edge by less than one routing cell,
+# inside its keep-out, where no row can take cells anyway.
 set gcell_pitch 6.9
 set macro_top_offset 0.8
 set port0_pin_pattern {^(addr|din|dout|wmask|csb|web|clk)0(\[|$)}
@@ -119,12 +126,16 @@ set survivor_columns 4
 set survivor_guide_density 0.42
 set survivor_guide_gap 40.0
 # Groups on one edge are stacked inwards in the order given. The prefilter engine stands behind
-# the highway, between the output buffers.
+# the highway, between the output buffers. The input unit, the mapper, the scheduler and the host
+# stand together beside the west opening, which the memories' pins and the data ports already
+# crowd. The scheduler reads the input slots within a cycle, and the mapper reads the host's K
+# file, whose 448 bits crossed the die when the host stood in the north notch.
 set unit_guides {
-  right {u_hwy u_ob0 u_ob1}
-  right {u_pfe}
-  left  {u_din u_ib u_cm}
-  top   {u_axi}
+  right     {u_hwy u_ob0 u_ob1}
+  right     {u_pfe}
+  left      {u_ib u_cm}
+  left_band {u_din u_map u_sched u_host}
+  top       {u_axi}
 }
 set unit_guide_density 0.40
 # The logic needs about 40% of the free core. A target of 0.60 packed it into the west half and

@@ -93,6 +93,13 @@ foreach inst [concat $macros $cells] {
 }
 set aspect [expr {double([$core dx]) / [$core dy]}]
 set utilisation [expr {$used / $core_area}]
+set sites [expr {round([$core dx] / ($site_width * $dbu))}]
+set rows [expr {round([$core dy] / ($row_height * $dbu))}]
+if {$sites != $core_sites || $rows != $core_rows} {
+  fail "core of $sites sites by $rows rows, not the fixed outline's $core_sites by $core_rows"
+} else {
+  pass "core of $sites sites by $rows rows, the fixed outline"
+}
 if {abs($aspect - $core_aspect) > 0.02} {
   fail [format "core aspect %.3f:1, not %.2f:1" $aspect $core_aspect]
 } else {
@@ -133,8 +140,9 @@ foreach inst $macros {
   if {[$box xMin] % $grid || [$box yMin] % $grid} {
     lappend problems "off the manufacturing grid"
   }
-  if {[$box xMin] != [$core xMin] && [$box xMax] != [$core xMax] && [$box yMin] != [$core yMin] && [$box yMax] != [$core yMax]} {
-    lappend problems "not flush with the core's edge"
+  set edge_gap [expr {min([$box xMin] - [$core xMin], [$core xMax] - [$box xMax], [$box yMin] - [$core yMin], [$core yMax] - [$box yMax])}]
+  if {$edge_gap >= round(min($gcell_pitch, $macro_halo) * $dbu)} {
+    lappend problems [format "%.2f um from the core's edge, not within one routing cell inside its keep-out" [um $edge_gap]]
   }
   set offset [expr {fmod([um [$box yMax]] - $macro_top_offset, $gcell_pitch)}]
   if {$offset > $gcell_pitch / 2} {
@@ -168,7 +176,7 @@ foreach inst $macros {
   if {[llength $problems]} {
     fail "$name: [join $problems {, }]"
   } else {
-    pass [format "%-14s %-4s (%.2f %.2f), flush, top edge on the mark" $name $orient [um [$box xMin]] [um [$box yMin]]]
+    pass [format "%-14s %-4s (%.2f %.2f), %.2f um from its edge, top edge on the mark" $name $orient [um [$box xMin]] [um [$box yMin]] [um $edge_gap]]
   }
 }
 
