@@ -156,6 +156,35 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Place again for timing, from the places found
 global_placement -density $place_density -random_seed $place_seed -timing_driven -incremental
 
+# Move each clock gate to the middle of its registers
+# The placer leaves a gate at the edge of its unit's guide, or wherever its enable logic lies,
+# up to 1 mm from its registers, and the tree behind it then grows levels that the rest of the
+# clock tree is padded to match.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [[[$inst findITerm $clock_gate_output] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + [$box xCenter]}]
+    set sum_y [expr {$sum_y + [$box yCenter]}]
+    incr sinks
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  $inst setLocation [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}]
+  incr gates_moved
+}
+puts "place: $gates_moved clock gates moved to the middle of their registers"
+
 # Buffer the ports
 # Every input then drives a single buffer at its pin, and every output is driven by one.
 buffer_ports -inputs -outputs

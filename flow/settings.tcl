@@ -150,6 +150,8 @@ set tie_padding_sites 1
 set max_utilisation_placed 0.68
 
 # Clock tree
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_output GCLK
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.15
