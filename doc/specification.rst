@@ -357,6 +357,23 @@ Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper ``ppe_clkg
 registers that hold still for most of a step. The ``clk`` and ``axi_clk`` ports sit together on the
 north edge, beside the host interface whose registers exchange data between the two domains.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree has about 23,300 sinks: the flops, 26 clock gates and the 13 macros' clock pins.
+Its root is the port in the north notch, and its farthest sinks lie about 1,700 µm across and
+2,000 µm down, at the corners of the survivor array and in the highway channel. A tree of
+``clkbuf_16`` and ``clkbuf_8`` cells at the slow corner covers about 400 µm of met3 and met4 a stage
+at about 0.3 ns, so the trunk takes about 9 stages (2.7 ns). The gates add about 0.5 ns, and the
+leaves behind them two stages (0.6 ns), so the expected insertion delay at ss is about 4.0 ns, in 10
+to 14 levels, with 0.15 ns of skew between registers that exchange data. The tree is built from the
+clock's own port after placement, with each clock gate moved first to the middle of its
+registers. A gate left at the edge of its unit, up to 1 mm from its registers, made the builder
+pad every branch to the depth behind it (15 to 20 levels and 6 ns). The ``axi_clk`` tree is a
+small tree of two levels, delayed by a chain of buffers at its port to the mean latency of the
+``clk`` registers. The macros' clock pins are ordinary sinks of the ``clk`` tree, since their
+typical-only views state no insertion delay of their own.
+
 Resets
 ~~~~~~
 
@@ -405,8 +422,12 @@ estimates.
      - 86,000 cells as placed
      - about 0.95 mm²
    * - Core outline
-     - (3.609 + 0.95) mm² at 55% in a 1.4 : 1 rectangle
-     - 3,400 × 2,430 µm (8.26 mm²), 55.2% starting utilisation
+     - (3.605 + 0.922) mm² of macros and frozen synthesis at 55% in a 1.4 : 1 rectangle, rounded
+       to whole sites (0.46 µm) and rows (2.72 µm)
+     - 7,380 sites × 891 rows, 3,394.80 × 2,423.52 µm, 55.02% starting utilisation
+   * - Die
+     - the core with a margin of 12 µm or more on each side, rounded to sites and rows
+     - 3,419.64 × 2,450.72 µm, 8,380,580 µm² against the bound of 8,400,000 µm²
    * - Channels
      - between macros and between a macro and the logic
      - 60 µm
@@ -482,8 +503,10 @@ with about 0.92 mm² of cell area.
 Floorplan
 ---------
 
-The block is one flat level of 3,400 × 2,430 µm. Data flows from west to east. The ports sit on
-the edges as follows.
+The block is one flat level with a die of 3,419.64 × 2,450.72 µm. The outline was fixed once, from
+the frozen synthesis (921,775 µm² of cells), and does not follow later netlists: the floorplan
+stage reports each netlist's starting utilisation on it. Data flows from west to east. The ports
+sit on the edges as follows.
 
 .. list-table::
    :header-rows: 1
@@ -501,16 +524,22 @@ the edges as follows.
    * - South
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``, between PC4 and PC5
 
-Macros are placed flush with the core edge, 60 µm apart, and are never rotated by 90°. Their
-port-0 pins lie on the bottom edge with the address at the lower left, so each is flipped to face
-the logic or to open into a channel that leads straight to it.
+Macros are placed 60 µm apart and are never rotated by 90°. Their port-0 pins lie on the bottom
+edge with the address at the lower left, so each is flipped to face the logic or to open into a
+channel that leads straight to it. The global router's cells are 6.9 µm tall, and a macro routes
+best with its top edge 0.8 µm above a cell boundary. On the fixed outline a macro row cannot be
+both flush with its core edge and on that mark, so the mark wins: each north and south macro
+stands less than one routing cell (6.9 µm) from its core edge, inside its 10 µm keep-out, where no
+row could take cells anyway (0.62 µm for the north row and 5.36 µm for the south row). The west
+and east columns are flush with their side edges. The floorplan check holds every macro to this
+rule.
 
 .. code-block:: text
 
-   north:  PS0   PC0   [AXI ports, scheduler]   PC1   PC2
-   west:   IB                                             OB0   :east
-           [din ports, mapper]  [ 4x4 survivor array ]    [hw ports, highway, filter]
-           CM                                             OB1
+   north:  PS0   PC0   [AXI ports, AXI unit]   PC1   PC2
+   west:   IB                                                   OB0   :east
+           [din ports]  [input, mapper,  [ 4x3 survivor array ]  [hw ports, highway, filter]
+           CM            scheduler, host]                       OB1
            PS2
    south:  PC3   PC4   [scan ports]   PC5   PS1
 
@@ -533,14 +562,25 @@ the logic or to open into a channel that leads straight to it.
      - OB0 above the highway channel, OB1 below it
      - OB0 unflipped and OB1 flipped about the x axis, facing each other across the channel
 
-The north row uses 4 × 683 = 2,732 µm of the 3,400 µm edge, which leaves two 60 µm channels and
-about 550 µm for the 119 clock, reset and AXI ports. The corner macros take 417 µm of each side
-edge, which leaves 1,596 µm between them. In the west column, IB, CM and PS2 take 1,232 µm and four
-channels 240 µm, so the channel between IB and CM that holds the 40 din ports is about 180 µm
-wide. In the east column, OB0 and OB1 take 834 µm, which leaves about 640 µm for the highway
-channel. The coefficient banks sit above and below the
-survivor array, the input buffer and the mask by the mapper, and the output buffers by the
-highway. The highway's request and sample flops are placed at the east ports.
+The north row uses 4 × 683 = 2,732 µm of the 3,395 µm edge, which leaves two 60 µm channels and
+about 540 µm for the 119 clock, reset and AXI ports. The corner macros take 417 µm of each side
+edge, which leaves about 1,585 µm between them. In the west column, IB, CM and PS2 take 1,232 µm
+and their channels the rest, so the opening between IB and CM that holds the 40 din ports is about
+156 µm wide. In the east column, OB0 and OB1 take 834 µm, which leaves about 620 µm for the highway
+channel. The coefficient banks sit above and below the survivor array, the input buffer and the
+mask by the mapper, and the output buffers by the highway. The highway's request and sample flops
+are placed at the east ports.
+
+Placement guides follow the data flow. The input unit, the mapper, the scheduler and the host
+share one guide beside the west opening, about 500 µm wide and 1,000 µm tall. The scheduler reads
+the input slots within a cycle, and the mapper reads the host's 448-bit K file, so these units
+exchange wide buses every cycle. With the host in the north notch, as first planned, the K file
+and the per-line vectors crossed the die between the north macros and the array, where the router
+took nets at five to seven times their length (see the run records). Only a few dozen nets now
+cross from west to east: the scheduler's start and line signals, the highway's full bits and the
+committed symbols. The AXI unit stays in the north notch by its ports. The prefilter engine and
+the highway share the east opening, the survivor units stand in an array of four columns and three
+rows between the two guides, and the search's own logic is left free.
 
 Power uses met1 rails, met4 straps running vertically over the logic and met5 straps running
 horizontally over everything, joined to the macro rings on met4. Signals route on met1 to met4.
