@@ -70,8 +70,10 @@ proc route_changes {} {
 # A repair's new buffers and the nets that the router moves to make way for them can break a
 # limit again, so each round extracts the new wires and judges them afresh.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
+  lift_test_controls
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
+  restore_test_controls
   set setup [expr {min([sta::worst_slack -max -scene func_slow], [sta::worst_slack -max -scene shift_slow])}]
   set hold [expr {min([sta::worst_slack -min -scene func_fast], [sta::worst_slack -min -scene shift_fast])}]
   puts [format "eco: round %d, %d slew and %d load violations, setup WNS %.3f ns, hold WNS %.3f ns" \
@@ -86,7 +88,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Repair slew, load, setup and hold on the extracted wires
   # Setup repair keeps to upsizing and buffering, since every resized cell moves its nets.
   global_route -start_incremental
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  lift_test_controls
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}$repair_design_options
+  restore_test_controls
   if {$setup < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down -skip_pin_swap -skip_gate_cloning
   }

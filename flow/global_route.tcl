@@ -23,6 +23,7 @@ foreach mode {func shift} {
 }
 source $rc_file
 source $dont_use_file
+source [file join [file dirname [info script]] queries.tcl]
 
 # Route on met1 to met4
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -35,7 +36,9 @@ global_route -congestion_report_file $layout_dir/congestion.rpt
 # The slew and load margins leave room for the detours that the detailed router takes in crowded
 # places, which the global routes do not show.
 estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+lift_test_controls
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin {*}$repair_design_options
+restore_test_controls
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_padding_master -left $tie_padding_sites -right $tie_padding_sites

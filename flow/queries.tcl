@@ -50,3 +50,18 @@ proc free_stretch {edge} {
   }
   return $best
 }
+
+# Lift and restore the case analysis of the test controls
+# The timer holds scan_en and test_mode constant in both modes and gives their nets no slew, while
+# sign-off checks their slew and load like any other net's. Slew and load are therefore counted
+# and repaired with the constants lifted, and the constraints are read again for timing.
+proc lift_test_controls {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $::test_control_ports]
+  }
+}
+proc restore_test_controls {} {
+  read_sdc -mode func $::sdc_file
+  read_sdc -mode shift $::shift_sdc_file
+}

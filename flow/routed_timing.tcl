@@ -7,15 +7,17 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
     [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
     [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
 }
+lift_test_controls
 puts [format "%s: %d slew, %d load and %d fanout violations" $stage [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/${stage}_limits.rpt
+restore_test_controls
 set report_file $layout_dir/${stage}_timing.rpt
 report_checks -path_delay max -scenes {func_slow shift_slow} -group_path_count 5 -sort_by_slack \
   -fields {slew cap fanout} -digits 3 > $report_file
 report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 5 -sort_by_slack \
   -fields {slew cap fanout} -digits 3 >> $report_file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
-puts "$stage: paths in $report_file"
+puts "$stage: paths in $report_file, limits in ${stage}_limits.rpt"
 
 # Count the cells, and the share of hold buffers in the cell area
 set cell_count 0

@@ -115,6 +115,7 @@ set scan_enable_port scan_en
 set scan_head_clock axi_clk
 set scan_sync_first_stage {u_[^./]*sync[^./]*[./](.*[./])?first_stage}
 set scan_max_fanout 16
+set test_control_ports {scan_en test_mode}
 
 # Placement
 # Flat names may keep the backslashes of escaped brackets
@@ -183,7 +184,7 @@ set extraction_rules {slow rules.openrcx.sky130A.max.calibre fast rules.openrcx.
 set antenna_diode sky130_fd_sc_hd__diode_2
 
 # ECO
-set eco_rounds 3
+set eco_rounds 5
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
 set eco_slew_margin 10
