@@ -386,6 +386,17 @@ performed long after a host-only reset.)
 During either reset the AXI ready signals are low, ``din_ready`` is low during a core reset, and a
 highway request during a core reset is not answered (``hw_valid`` stays low).
 
+Host reads. A host read of a window takes exactly as long as the memory wrapper's read, so that a
+read withdrawn by a host reset has ended before the host domain can offer its next access. At the
+grant the host port registers a one-hot select of the macro that answers (PC0 to PC5, PS0, PS1,
+PS2 or CM) and the return edge, two cycles later. At that edge ``h_rdata`` loads the selected
+macro's read data, gated by its ``rvalid``, and the select clears, so no later ``rvalid`` can load
+it. The state machine leaves its read state at the same edge. No decode of the state, the target
+or the bank lies in front of ``h_rdata``, which was the worst setup path of the routed block at
+ss_100C_1v60. A further stage in the return would need the host domain to wait for it to drain,
+because a read withdrawn by a host reset of one cycle would otherwise return after the next access
+was taken and acknowledge it with the old word.
+
 Sizes and margins
 -----------------
 

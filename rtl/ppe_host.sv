@@ -128,9 +128,16 @@ module ppe_host (
 
   logic        go;
   logic        mem_go;
+  logic [5:0]  pc_bank;
   logic        target_gnt;
-  logic        target_rvalid;
-  logic [31:0] target_rdata;
+  logic        read_grant;
+  logic [9:0]  read_source;
+  logic [9:0]  read_select;
+  logic        read_issued;
+  logic        read_load;
+  logic [9:0]  return_valid;
+  logic [31:0] return_data [10];
+  logic [31:0] return_rdata;
   logic        line_busy;
   logic [31:0] byte_mask;
   logic [63:0] write_mask;
@@ -200,39 +207,30 @@ module ppe_host (
   assign mem_go = state == S_MEM && go;
   assign line_busy = busy[line];
 
+  // Select the bank as one-hot; codes 6 and 7 never reach a PC access
+  assign pc_bank = 6'd1 << bank;
+
   always_comb begin
-    target_gnt = 1'b0;
-    target_rvalid = 1'b0;
-    target_rdata = 32'd0;
     case (target)
-      T_PC: begin
-        target_gnt = pc_gnt[bank];
-        target_rvalid = pc_rvalid[bank];
-        target_rdata = pc_rdata[32*bank +: 32];
-      end
-      T_PS0: begin
-        target_gnt = ps0_gnt;
-        target_rvalid = ps0_rvalid;
-        target_rdata = ps0_rdata;
-      end
-      T_PS1: begin
-        target_gnt = ps1_gnt;
-        target_rvalid = ps1_rvalid;
-        target_rdata = ps1_rdata;
-      end
-      T_PS2: begin
-        target_gnt = ps2_gnt;
-        target_rvalid = ps2_rvalid;
-        target_rdata = ps2_rdata;
-      end
-      T_CM: begin
-        target_gnt = cm_gnt;
-        target_rvalid = cm_rvalid;
-        target_rdata = cm_rdata;
-      end
-      default: begin
-        target_gnt = 1'b0;
-      end
+      T_PC: target_gnt = |(pc_gnt & pc_bank);
+      T_PS0: target_gnt = ps0_gnt;
+      T_PS1: target_gnt = ps1_gnt;
+      T_PS2: target_gnt = ps2_gnt;
+      T_CM: target_gnt = cm_gnt;
+      default: target_gnt = 1'b0;
+    endcase
+  end
+
+  // Name the macro that answers the read: PC0 to PC5, PS0, PS1, PS2, CM
+  always_comb begin
+    read_source = 10'd0;
+    case (target)
+      T_PC: read_source[5:0] = pc_bank;
+      T_PS0: read_source[6] = 1'b1;
+      T_PS1: read_source[7] = 1'b1;
+      T_PS2: read_source[8] = 1'b1;
+      T_CM: read_source[9] = 1'b1;
+      default: read_source = 10'd0;
     endcase
   end
 
@@ -290,10 +288,10 @@ module ppe_host (
           end
         end
         S_READ: begin
-          if (target_rvalid && h_req) begin
+          if (read_load && h_req) begin
             h_ack <= 1'b1;
             state <= S_ACK;
-          end else if (target_rvalid) begin
+          end else if (read_load) begin
             state <= S_IDLE;
           end
         end
@@ -323,13 +321,52 @@ module ppe_host (
   assign reg_pair = reg_word[4:1];
   assign reg_high = reg_word[0];
 
+  // Register the read's macro and its return edge at the grant. A macro answers in the second
+  // cycle after the grant, so the load edge is known at the grant and no decode of the state,
+  // target or bank lies before h_rdata. The select clears at the return, so no later rvalid can
+  // load h_rdata.
+  assign read_grant = mem_go && target_gnt && !h_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_select <= 10'd0;
+      read_issued <= 1'b0;
+      read_load <= 1'b0;
+    end else begin
+      read_issued <= read_grant;
+      read_load <= read_issued;
+      if (read_grant) begin
+        read_select <= read_source;
+      end else if (read_load) begin
+        read_select <= 10'd0;
+      end
+    end
+  end
+
+  // Gather the returned word from the selected macro
+  assign return_valid = {cm_rvalid, ps2_rvalid, ps1_rvalid, ps0_rvalid, pc_rvalid};
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      return_data[i] = pc_rdata[32*i +: 32];
+    end
+    return_data[6] = ps0_rdata;
+    return_data[7] = ps1_rdata;
+    return_data[8] = ps2_rdata;
+    return_data[9] = cm_rdata;
+    return_rdata = 32'd0;
+    for (int i = 0; i < 10; i++) begin
+      return_rdata = return_rdata | ({32{read_select[i] & return_valid[i]}} & return_data[i]);
+    end
+  end
+
   // Read data
   always_ff @(posedge clk) begin
     if (state == S_EXEC) begin
       h_rdata <= target == T_K ? {25'd0, k_line} : reg_rdata;
     end
-    if (state == S_READ) begin
-      h_rdata <= target_rdata;
+    if (read_load) begin
+      h_rdata <= return_rdata;
     end
   end
 
@@ -416,12 +453,7 @@ module ppe_host (
   assign host_wait = window && (state == S_WAIT || state == S_EXEC || state == S_MEM || state == S_READ);
   assign host_wait_line = line;
 
-  always_comb begin
-    pc_req = 6'd0;
-    if (mem_go && target == T_PC) begin
-      pc_req[bank] = 1'b1;
-    end
-  end
+  assign pc_req = {6{mem_go && target == T_PC}} & pc_bank;
 
   assign pc_we = {6{h_write}};
   assign pc_wmask = {6{h_wstrb}};
