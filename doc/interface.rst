@@ -635,6 +635,12 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - A highway request and its line's initialisation
      - Samples not played before the initialisation empties the buffers are lost. Until
        LINE_ACTIVE reads 1 a request may get an old sample or an empty answer.
+   * - A highway request and the block that arms its line
+     - The request gets the block's first sample, or an empty answer that leaves the underrun
+       flag as it was.
+   * - A highway request to an empty buffer and its line's disable
+     - A request driven after the disabling write's response sets no flag. Between the write being
+       taken and its response the order is free, and the underrun flag may end set or clear.
    * - A host access and either reset
      - No access is taken during a reset. For an access caught by a reset, see Resets.
    * - A flag set and cleared in the same cycle

@@ -285,7 +285,11 @@ produced its first block raises no interrupt.
 Each line has an armed bit. It is set when a block of the line becomes playable (its output
 buffer's full bit is set) while the line is active, and it is cleared by a core reset, by the
 line's initialisation and when the line stops being active. A block that finishes after its line
-was disabled can still be played, but it does not arm the line.
+was disabled can still be played, but it does not arm the line. The armed bit is set at the same
+edge as the full bit, so a request that meets the line's first block gets either its first sample
+or an empty answer without the flag. A line is never active during its initialisation, so the
+highway clears the bit of every line that is not active, and the initialisation needs no separate
+clear.
 
 The request flop drives the pointer lookup, and the lookup drives ``addr0`` and ``csb0`` of OB0 and
 OB1 directly, ahead of the prefilter engine's writes. The answer leaves on the fourth rising edge

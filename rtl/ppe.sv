@@ -580,6 +580,7 @@ module ppe #(
     .set_buf       (set_buf),
     .line_clear    (line_clear),
     .line_clear_id (line_clear_id),
+    .line_active   (active),
     .full          (ob_full),
     .underrun_set  (underrun_set),
     .underrun_line (underrun_line)

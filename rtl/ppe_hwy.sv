@@ -17,6 +17,7 @@ module ppe_hwy (
   input  logic         set_buf,
   input  logic         line_clear,
   input  logic [5:0]   line_clear_id,
+  input  logic [63:0]  line_active,
   output logic [127:0] full,
   output logic         underrun_set,
   output logic [5:0]   underrun_line
@@ -43,6 +44,10 @@ module ppe_hwy (
   logic [63:0] selected;
   logic [63:0] line_hit;
   logic [63:0] line_wrap;
+
+  // Lines whose underrun is reported
+  logic [63:0] armed;
+  logic [63:0] line_filled;
 
   // Read stage (E2) and data stage (E3)
   logic        read_valid;
@@ -132,13 +137,36 @@ module ppe_hwy (
     end
   end
 
-  // Flag a request that finds its buffer empty
+  // Arm a line when one of its blocks becomes playable while it is active, and disarm it while it
+  // is not active. A line is never active during its initialisation, which therefore needs no
+  // term of its own here.
+  always_comb begin
+    for (int l = 0; l < 64; l++) begin
+      line_filled[l] = set_full & (set_line == 6'(l));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= '0;
+    end else begin
+      for (int l = 0; l < 64; l++) begin
+        if (!line_active[l]) begin
+          armed[l] <= 1'b0;
+        end else if (line_filled[l]) begin
+          armed[l] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Flag a request of an armed line that finds its buffer empty
   always_ff @(posedge clk) begin
     if (rst) begin
       underrun_set <= 1'b0;
       underrun_line <= '0;
     end else begin
-      underrun_set <= request & ~hit;
+      underrun_set <= request & ~hit & armed[slot];
       if (request && !hit) begin
         underrun_line <= slot;
       end
