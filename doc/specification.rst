@@ -285,7 +285,11 @@ produced its first block raises no interrupt.
 Each line has an armed bit. It is set when a block of the line becomes playable (its output
 buffer's full bit is set) while the line is active, and it is cleared by a core reset, by the
 line's initialisation and when the line stops being active. A block that finishes after its line
-was disabled can still be played, but it does not arm the line.
+was disabled can still be played, but it does not arm the line. The armed bit is set at the same
+edge as the full bit, so a request that meets the line's first block gets either its first sample
+or an empty answer without the flag. A line is never active during its initialisation, so the
+highway clears the bit of every line that is not active, and the initialisation needs no separate
+clear.
 
 The request flop drives the pointer lookup, and the lookup drives ``addr0`` and ``csb0`` of OB0 and
 OB1 directly, ahead of the prefilter engine's writes. The answer leaves on the fourth rising edge
@@ -402,6 +406,17 @@ performed long after a host-only reset.)
 
 During either reset the AXI ready signals are low, ``din_ready`` is low during a core reset, and a
 highway request during a core reset is not answered (``hw_valid`` stays low).
+
+Host reads. A host read of a window takes exactly as long as the memory wrapper's read, so that a
+read withdrawn by a host reset has ended before the host domain can offer its next access. At the
+grant the host port registers a one-hot select of the macro that answers (PC0 to PC5, PS0, PS1,
+PS2 or CM) and the return edge, two cycles later. At that edge ``h_rdata`` loads the selected
+macro's read data, gated by its ``rvalid``, and the select clears, so no later ``rvalid`` can load
+it. The state machine leaves its read state at the same edge. No decode of the state, the target
+or the bank lies in front of ``h_rdata``, which was the worst setup path of the routed block at
+ss_100C_1v60. A further stage in the return would need the host domain to wait for it to drain,
+because a read withdrawn by a host reset of one cycle would otherwise return after the next access
+was taken and acknowledge it with the old word.
 
 Sizes and margins
 -----------------
