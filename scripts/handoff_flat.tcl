@@ -1,0 +1,56 @@
+# Hand-off netlist, constraints and parasitics read back by the timer
+set handoff_dir $::env(HANDOFF_DIR)
+set corner $::env(HANDOFF_CORNER)
+set netlist $::env(HANDOFF_NETLIST)
+set spef_file $::env(HANDOFF_SPEF)
+set figures_file $::env(HANDOFF_FIGURES)
+set kit_dir $::env(KIT_DIR)
+
+# Read the corner's libraries and the routed netlist
+set libraries [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib]
+foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+  lappend libraries $kit_dir/${macro}_TT_1p8V_25C.lib
+}
+foreach library $libraries {
+  read_liberty $library
+}
+puts "flat: reading $netlist"
+read_verilog $netlist
+link_design ppe
+
+# Read both modes and the corner's parasitics
+foreach mode {func shift} {
+  read_sdc -mode $mode $handoff_dir/sdc/ppe_$mode.sdc
+}
+puts "flat: reading $spef_file"
+read_spef -name $corner $spef_file
+foreach mode {func shift} {
+  define_scene $mode -mode $mode -liberty $libraries -spef $corner
+}
+report_parasitic_annotation
+
+# Report slack by mode
+set handle [open $figures_file w]
+puts $handle "corner $corner"
+puts $handle "netlist [file tail $netlist]"
+puts $handle "spef [file tail $spef_file]"
+set failed 0
+foreach mode {func shift} {
+  foreach {kind delay} {setup -max hold -min} {
+    set slack [sta::worst_slack $delay -scene $mode]
+    if {abs($slack) > 1e6} {
+      puts "flat: FAIL no $kind path timed in $mode"
+      set failed 1
+      continue
+    }
+    set total [sta::total_negative_slack $delay -scene $mode]
+    puts $handle [format "%s_%s_wns_ns %.3f" $mode $kind $slack]
+    puts $handle [format "%s_%s_tns_ns %.3f" $mode $kind $total]
+    puts [format "flat: %s %s %s WNS %.3f ns, TNS %.3f ns" $corner $mode $kind $slack $total]
+  }
+}
+close $handle
+if {$failed} {
+  exit 1
+}
+puts "flat: $corner read back"
