@@ -12,6 +12,12 @@ KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 FUNC_SDC := constraints/ppe_func.sdc constraints/ppe_common.sdc /opt/signoff/sdc.tcl
 
+# Hand-off views: the routed layout they are made from, and their folder
+# Point HANDOFF_LAYOUT_DIR at another build's layout to make the views from it without
+# touching that build; LAYOUT_DIR would move the layout stages and their stamps too.
+HANDOFF_LAYOUT_DIR ?= build/layout
+HANDOFF_DIR ?= build/handoff
+
 .PHONY: all cells synth check-cells test-cells FORCE
 
 all: synth
@@ -50,6 +56,8 @@ check-cells: $(CHECKED_NETLISTS) cells/approved.txt
 include $(sort $(wildcard tools/*.mk))
 
 include measure.mk
+
+include handoff.mk
 
 # Whole sign-off: every stage to GDS, then the sign-off command and the project's own scripts.
 # Each runs even when an earlier one fails, and the target fails if any did.
