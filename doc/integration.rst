@@ -1,14 +1,91 @@
 Betimes-PPE integration notes
 =============================
 
-Betimes-PPE is hardened as one flat block, ``ppe``, of 3,400 × 2,430 µm on sky130 with thirteen
-SRAM macros. It takes data words from the datapump sequencer on its west edge, answers the codec
-highway's sample requests on its east edge, and is configured over AXI4-Lite on its north edge.
-Its ports and registers are specified in *Betimes-PPE interface*, and its sizes and floorplan in
-*Betimes-PPE specification*.
+Betimes-PPE is hardened as one flat block, ``ppe``, on sky130 with thirteen SRAM macros. It takes
+data words from the datapump sequencer on its west edge, answers the codec highway's sample
+requests on its east edge, and is configured over AXI4-Lite on its north edge. Its ports and
+registers are specified in *Betimes-PPE interface*, and its sizes and floorplan in *Betimes-PPE
+specification*. You receive it as the views that ``make handoff`` builds (see Hand-off views).
 
-All figures that rest on the SRAM macros (timing through them, area and power) are estimates,
-because the macros have typical-only models. The block's timing derates them by 10%.
+The layout figures in these notes were read off the routed layout from which the hand-off views
+were first built, here called the development layout. Its flow timing and cell count (setup WNS
+-1.630 ns at ss_100C_1v60, 132,348 cells) equal those of the layout of the whole sign-off run
+(run record *Run 10: whole sign-off of the routed layout*). A place marked *release run* is filled
+in from the release run, and the figures that come from the layout are then replaced by that run's.
+
+Every figure that rests on the SRAM macros is an estimate, because the macros have typical-only
+models. That covers timing through the macros, the block's power and its IR drop. The block's own
+timing derates the macros by 10%.
+
+Placement and pins
+------------------
+
+The block is 3,466.56 × 2,488.80 µm (development layout), with its origin at the lower left. Place
+it unrotated, with its west edge towards the datapump sequencer and its east edge towards the codec
+serializer. Pin positions are given along the edge, from the lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins lie between
+   * - West
+     - ``din_valid``, ``din_ready``, ``din_data[31:0]``, ``din_tag[5:0]`` (40)
+     - met3
+     - y = 1,485.5 and 1,563.0 µm
+   * - East
+     - ``hw_req``, ``hw_slot[5:0]``, ``hw_sample[15:0]``, ``hw_valid`` (24)
+     - met3
+     - y = 1,524.9 and 1,563.0 µm
+   * - North
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``s_axi_*`` and ``irq`` (119)
+     - met2
+     - x = 1,453.8 and 1,960.8 µm
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` (18)
+     - met2
+     - x = 1,453.8 and 2,013.2 µm
+
+The block uses met1 to met4 for its signals and met4 and met5 for its supplies. The abstract
+obstructs li1 to met4 over the whole outline except within 2 µm of the edges, where the pins are.
+On met5 it obstructs the gaps between the supply straps, so none of your signals crosses them.
+
+Supplies
+--------
+
+The block has one supply, ``VPWR``, and one ground, ``VGND``. The SRAMs' ``vccd1`` and ``vssd1``
+are joined to them inside the block. Each net is a pin of 90 horizontal met5 straps, 1.6 µm wide,
+on a 27.2 µm pitch. The nets alternate every 13.6 µm, from the ``VGND`` strap centred at y =
+32.64 µm to the ``VPWR`` strap centred at y = 2,467.04 µm. Every strap runs from x = 11.96 µm to x =
+3,454.60 µm (development layout).
+
+Your ring must join every strap at both ends. The abstract leaves met5 open in the 11.96 µm margin
+at the west and east edges, so you can run met5 from the ring to each strap end. The block's IR
+drop was analysed with each net fed only 1 µm inside both ends of each strap, as such a ring feeds
+it, so joining the straps anywhere else is not covered by that analysis.
+
+The static IR-drop limit is 3% per rail, shared between the block and the chip, because their
+drops add. The block's share is its drop from the strap ends to its cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's worst drop, whole sign-off run (estimate)
+     - Left for your grid to the strap ends
+     - Release run
+   * - ``VPWR``
+     - 11.9 mV (0.66%)
+     - 42.1 mV (2.34% of 1.8 V)
+     - *release run*
+   * - ``VGND``
+     - 11.8 mV (0.65%)
+     - 42.2 mV (2.34% of 1.8 V)
+     - *release run*
+
+The analysis took 346 mW for the block (estimate), 78 mW of it for the 13 SRAMs at 6 mW each.
 
 Clocks
 ------
@@ -24,104 +101,236 @@ Clocks
      - core clock
    * - ``axi_clk``
      - 54 MHz (18.518 ns)
-     - ``clk`` divided by two in the clock controller, synchronous to it
+     - ``clk`` divided by two in your clock controller, in phase with it
    * - both, scan shift
-     - 25 MHz
-     - ``func`` and ``shift`` are the two modes
+     - 25 MHz (40 ns)
+     - mode ``shift``
 
 You deliver ``axi_clk`` so that each of its rising edges coincides at the block's pins with a
 rising edge of ``clk``. Paths between the two clocks are timed as ordinary synchronous paths, with
-no synchroniser and no exception, so the phase of ``axi_clk`` at the boundary is part of the
-block's timing. Inside the block the ``axi_clk`` tree is balanced to the ``clk`` tree at the
-registers that exchange data. Setup uncertainty is 280 ps and hold uncertainty 50 ps on both
-clocks. Both clock pins are on the north edge.
+no synchroniser and no exception. Inside the block the ``axi_clk`` tree is balanced to the ``clk``
+tree. The block was timed with 280 ps of setup uncertainty and 50 ps of hold uncertainty on both
+clocks, with 5% derates on cells and wires and 10% on the SRAMs.
 
-Resets
-------
-
-``rst_n`` resets the core domain and ``axi_rst_n`` the host domain, both active low and
-synchronised inside the block in their own domain. Both clocks must run during either reset. A low
-on ``rst_n`` over one rising edge of ``clk`` is enough, because the core holds its reset for at
-least four cycles once the host domain is quiet. Either reset may be applied alone. After a core
-reset the software rewrites each line's K register and enables its lines again. The coefficient and
-mask memories keep their contents. ``test_mode`` takes both resets straight from their pins and is
-0 in functional mode.
-
-Port budgets
-------------
-
-Budgets count from the mean clock arrival at the port's registers, for inputs and outputs alike.
+Port budgets count from the mean clock arrival at the block's port registers, not from the clock
+pins. Your tree must therefore reach the block's clock pins earlier than the registers of yours
+that exchange data with the block, by the block's insertion delay. The timing models carry it as
+each clock pin's clock tree path.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Interface
-     - Clock
-     - Input and output delay
-     - Drive and load
-   * - West
-     - ``din_valid``, ``din_ready``, ``din_data[31:0]``, ``din_tag[5:0]``
-     - ``clk``
-     - 4.2 ns
-     - ``sky130_fd_sc_hd__buf_4``, 10 fF
-   * - East
-     - ``hw_req``, ``hw_slot[5:0]``, ``hw_sample[15:0]``, ``hw_valid``
-     - ``clk``
-     - 6.0 ns
-     - ``sky130_fd_sc_hd__buf_4``, 20 fF
-   * - North
-     - ``s_axi_*`` and ``irq``
-     - ``axi_clk``
-     - 8.3 ns
-     - ``sky130_fd_sc_hd__buf_4``, 10 fF
-   * - South
-     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - both, scan shift
-     - 16 ns
-     - ``sky130_fd_sc_hd__buf_4``, 10 fF
+   * - Corner
+     - ``clk`` insertion delay
+     - ``axi_clk`` insertion delay
+     - Minimum period, ``clk`` and ``axi_clk``
+   * - ss_100C_1v60
+     - 3.82 to 4.25 ns
+     - 4.04 to 4.05 ns
+     - 10.889 ns, 7.519 ns
+   * - tt_025C_1v80
+     - 2.10 to 2.34 ns
+     - 2.19 to 2.20 ns
+     - 6.470 ns, 3.917 ns
+   * - ff_n40C_1v95
+     - 1.40 to 1.55 ns
+     - 1.45 to 1.45 ns
+     - 4.746 ns, 2.488 ns
 
-The highway's 6.0 ns covers the wire to the serializer by the codec pads across the die. Inside the
-block this leaves 2.98 ns at each highway port, and a request at the port produces its sample at
-the port within four cycles of ``clk``.
+The delays are the models' rising-edge clock tree paths at the smallest input slew, and the
+minimum periods are the models' own, both from the development layout. The minimum period of
+``clk`` at ss_100C_1v60 is over 9.259 ns because the setup miss inside the block is still open
+(see *Betimes-PPE release 1.0*). In the hand-off test top, whose registers are clocked with no
+tree, the hold check into ``hw_req`` reads -2.166 ns at ss_100C_1v60 and -0.895 ns at
+ff_n40C_1v95, which is what an unbalanced tree gives.
 
-Floorplan edges
----------------
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the host domain. Both are active low and
+asynchronous, and each is synchronised inside the block in its own domain. Both clocks must run
+during either reset.
+
+At power-up you hold both resets low with both clocks running for at least three rising edges of
+``axi_clk``, since each synchroniser takes two or three edges, and release them in either order. The STATUS bit CORE_RESET is then set, and the software clears it,
+writes the coefficients, masks and K registers, and enables its lines. Later, either reset may be
+applied alone, as *Betimes-PPE interface* (section Resets) describes. A low on ``rst_n`` over one
+rising edge of ``clk`` is enough, because the core holds its own reset for at least four cycles.
+
+Each reset pin's wire to its synchroniser is bounded to one ``clk`` period (9.259 ns), counted
+without clock latency, and has no hold requirement. ``test_mode`` takes both resets straight from
+their pins, past the synchronisers. Keep it at 0 in functional mode and in scan shift.
+
+Port budgets
+------------
+
+The budget is the share of the clock period outside the block, counted from the mean clock
+arrival at the block's port registers. For an input it must cover your launching register's
+clock-to-output, your wire and the skew between your register's clock and the block's. For an
+output it must cover your wire, your capturing register's setup time and the same skew. The
+minimum input and output delays are 0 ns. Inside the block the ports kept the slack below on the
+development layout, with the hand-off netlist, constraints and parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
-     - Neighbouring macros
+     - Clock
+     - Budget outside
+     - Drive and load assumed
+     - Slack inside, setup at ss, inputs and outputs
+     - Slack inside, hold at ff, inputs and outputs
    * - West
-     - data input
-     - between IB and CM
+     - ``din_*``
+     - ``clk``
+     - 4.2 ns
+     - ``sky130_fd_sc_hd__buf_4``, 10 fF
+     - +0.987 ns, +0.481 ns
+     - +0.217 ns, +0.367 ns
    * - East
-     - codec highway
-     - in the channel between OB0 and OB1
+     - ``hw_*``
+     - ``clk``
+     - 6.0 ns
+     - ``sky130_fd_sc_hd__buf_4``, 20 fF
+     - +0.621 ns, +1.236 ns
+     - +0.211 ns, +0.352 ns
    * - North
-     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, AXI4-Lite and ``irq``
-     - between PC0 and PC1
-   * - South
-     - scan
-     - between PC4 and PC5
+     - ``s_axi_*``, ``irq``
+     - ``axi_clk``
+     - 8.3 ns
+     - ``sky130_fd_sc_hd__buf_4``, 10 fF
+     - +3.732 ns, +7.452 ns
+     - +0.158 ns, +0.234 ns
+   * - South, functional mode
+     - ``scan_*``
+     - ``clk``, ``scan_in[0]`` on ``axi_clk``
+     - 3.7 ns
+     - ``sky130_fd_sc_hd__buf_4``, 10 fF
+     - +0.91 ns, +1.30 ns
+     - +0.34 ns, +0.52 ns
+   * - Every port, scan shift
+     - all but ``scan_en`` and ``test_mode``
+     - both at 25 MHz
+     - 16 ns
+     - ``sky130_fd_sc_hd__buf_4``, 10 fF
+     -
+     -
 
-Macros sit flush with the block's edges, so the parent should route no signal across the block
-near its edges outside the pin regions. Signals in the block use met1 to met4, and met5 carries
-power only.
+Your wires may use the whole budget. The slack inside is the block's, and is no allowance for
+your side.
 
-Power
------
+Codec highway
+-------------
 
-The block's grid uses met4 straps over the logic and met5 straps over the whole block, and it is fed
-at the west and east ends of its met5 straps. The static IR-drop limit of 3% is shared between the
-block and the parent, since their drops add. The block aims at under 2%, which leaves about 1% for
-the parent's grid to the block's straps. The SRAM power in that analysis is 6 mW for each of the
-13 macros, an estimate.
+A request is answered exactly four cycles of ``clk`` after the edge after which your serializer
+drives it (E0 to E4 in *Betimes-PPE interface*, section Codec highway). The whole sign-off run's
+testbench measured 4. Your serializer must meet these bounds, each counted from the mean clock
+arrival at the block's highway registers:
 
-Hand-off
---------
+- ``hw_req`` and ``hw_slot`` arrive at the block's pins at most 6.0 ns after E0, and change no
+  earlier than E1.
+- ``hw_sample`` and ``hw_valid`` are at the block's pins at most 3.26 ns (T - 6.0 ns) after E4 and
+  hold until after E5, so your serializer samples them at E5 with 6.0 ns for its wire and setup.
 
-The hand-off views of the block are its GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
-by mode, all built by the project's Makefile.
+Port to port the path takes at most 4T - 6.0 + 3.26 = 34.3 ns against the four cycles of 37.04 ns.
+Inside the block it includes a half-cycle SRAM read, so the inside figures rest on the typical-only
+model and are estimates.
+
+Scan
+----
+
+The design has full scan in 8 chains. On the development layout they hold 23,301 flops, 2,912 to
+2,913 each, so a load takes 2,913 shift cycles (116.5 µs at 25 MHz). Both clocks run at 25 MHz in
+shift, with ``scan_en`` at 1 and ``test_mode`` at 0. The SRAMs are deselected while ``scan_en`` is
+high. Chain 0 begins with the ``axi_clk`` flops, so ``scan_in[0]`` is timed against ``axi_clk``
+and the other inputs against ``clk``. Each ``scan_out`` follows the last flop of its chain. The
+chains have no lock-up latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``scan_en``
+     - 1 shifts the chains, 0 in functional mode and capture
+   * - ``test_mode``
+     - 1 takes both resets straight from their pins; 0 in functional mode and in shift
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - chain inputs and outputs, chain i on bit i
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views in ``build/handoff/`` from the final routed layout in
+``build/layout/`` and nothing else, and builds that layout first if it is out of date. To build
+them from another build's layout without touching it, give ``HANDOFF_LAYOUT_DIR``. The sessions
+use ``HANDOFF_THREADS`` threads (4 by default). From the development layout the target took 3.5
+minutes with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Contents
+   * - GDS
+     - ``gds/ppe.gds``
+     - the merged stream with the kit's cells and the SRAMs, as sign-off reads it
+   * - LEF
+     - ``lef/ppe.lef``
+     - the abstract: outline, pins, obstructions on li1 to met4 and between the met5 straps, and
+       the straps as the ``VPWR`` and ``VGND`` pins
+   * - Liberty
+     - ``lib/ppe_ss_100C_1v60.lib``, ``lib/ppe_tt_025C_1v80.lib``, ``lib/ppe_ff_n40C_1v95.lib``
+     - one timing model a corner, each written in a session with that corner alone, from
+       ``sdc/ppe_func_model.sdc`` and the corner's parasitics
+   * - Netlist
+     - ``netlist/ppe.v``, ``netlist/ppe_pg.v``
+     - the routed netlist without and with supply connections
+   * - SPEF
+     - ``spef/ppe.slow.spef``, ``spef/ppe.typical.spef``, ``spef/ppe.fast.spef``
+     - parasitics at maximum, nominal and minimum RC
+   * - SDC
+     - ``sdc/ppe_func.sdc``, ``sdc/ppe_shift.sdc``, ``sdc/ppe_func_model.sdc``
+     - each mode's constraints as the block was timed, and the functional ones without input
+       drivers that the models were written from
+   * - Routed layout
+     - ``layout/ppe.def``, ``layout/ppe.odb``
+     - the final routed database and its DEF
+   * - Cell list
+     - ``cells/approved.txt``, ``cells/cells.tsv``, ``cells/dont_use.txt``, ``cells/dont_use.tcl``,
+       ``cells/cell_list.py``, ``cells/check.txt``
+     - the approved cells, the script that derives them, and the check that the routed netlist
+       holds no cell off the list
+   * - Read-back
+     - ``readback/*.txt``
+     - what each view gave when it was read back
+   * - Manifest
+     - ``manifest.txt``
+     - each view with its commit, the command that made it and its SHA-256, and the layout files
+       it was made from
+
+The constraint files name the driving cell ``sky130_fd_sc_hd__buf_4`` without a library, so it is
+taken from the corner's library that is loaded. The models leave input drivers out, because a
+driver on the clock ports would be counted into every arc. The models were written with the
+block's derates in effect, which raise their input checks and minimum periods, so agree with your
+timing team whether your own derate applies to the block's arcs on top. The models cover the
+functional mode.
+
+The target fails if any view cannot be written or read back. It reads every view back with the
+tool that would use it:
+
+- The abstract and each model are read by OpenROAD into a test top (``tests/handoff/ppe_top.v``)
+  that instantiates the block between two registers. The outline must equal the DEF's die area,
+  every signal pin must lie on its planned edge and layer, the supply pins must be met5 straps
+  clear of every obstruction, and the model and the abstract must hold the same pins. The timer
+  must find timed paths into and out of the block, and the clock-to-output of ``hw_valid`` must
+  fall from ss_100C_1v60 (5.447 ns) through tt_025C_1v80 (2.938 ns) to ff_n40C_1v95 (1.936 ns).
+- The netlists, both constraint files and each corner's parasitics are read by OpenSTA, which
+  times both modes (``netlist/ppe_pg.v`` at the fast corner). On the development layout it
+  reproduced the flow's slack, for example -1.629 ns of setup at ss_100C_1v60 and +0.121 ns of
+  hold at ff_n40C_1v95.
+- The GDS is read by KLayout. Its only top cell must be ``ppe`` and its bounding box must equal
+  the DEF's die area.
+- The routed netlist is held to the approved cell list by ``scripts/check_cells.py``.
