@@ -119,5 +119,6 @@ minutes in a clean clone.
 The documents are in `doc/`, in reStructuredText: *Betimes-PPE specification* (the plan, with
 formats, algorithm, memories, clocking, sizes and floorplan), *Betimes-PPE interface* (ports,
 registers and ordering rules), *Betimes-PPE design review* (findings and the tests that cover
-them) and *Betimes-PPE integration notes*. The runs that decided something are recorded in
+them), *Betimes-PPE integration notes* (placement, supplies, clocks, port budgets and the hand-off
+views) and *Betimes-PPE release 1.0* (the release note). The runs that decided something are recorded in
 `runs/`.
