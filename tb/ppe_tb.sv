@@ -118,6 +118,7 @@ module ppe_tb;
   bit finished = 1'b0;
   bit checks_on = 1'b0;
   int n_states = 16;
+  bit n_states_known = 1'b0;
   int latency_max = -1;
   int latency_probes = 0;
 
@@ -365,6 +366,16 @@ module ppe_tb;
   logic [4:0] irq_enable = '0;
   longint irq_enable_changed = 0;
 
+  // Underrun arming per line. A line is surely armed from armed_from on. A clear (an enable or
+  // disable write, a core reset) runs from disarm_from to disarm_until, NEVER while its end is not
+  // yet seen, and within it a line that was armed, from prior_armed_from, may still be armed.
+  longint armed_from [LINES];
+  longint prior_armed_from [LINES];
+  longint disarm_from [LINES];
+  longint disarm_until [LINES];
+  int empty_unarmed = 0;
+  int empty_armed = 0;
+
   // Expected samples per line, with the block number and the sample index
   logic [15:0] expect_sample [LINES][$];
   int expect_index [LINES][$];
@@ -458,6 +469,44 @@ module ppe_tb;
     if (phase[line] == DISABLED && inactive_from[line] != NEVER && t_start >= inactive_from[line])
       return 0;
     return 2;
+  endfunction
+
+  // Arming: 1 surely armed, 0 surely not, 2 either
+  function automatic int armed_state(input int line, input longint t);
+    if (disarm_from[line] != NEVER && t >= disarm_from[line]) begin
+      if (disarm_until[line] == NEVER || t < disarm_until[line])
+        return (prior_armed_from[line] != NEVER) ? 2 : 0;
+    end else if (disarm_from[line] != NEVER) begin
+      return (prior_armed_from[line] != NEVER && t >= prior_armed_from[line]) ? 1 : 0;
+    end
+    return (armed_from[line] != NEVER && t >= armed_from[line]) ? 1 : 0;
+  endfunction
+
+  function automatic void disarm_start(input int line, input longint t);
+    if (disarm_from[line] != NEVER && disarm_until[line] == NEVER)
+      return;
+    prior_armed_from[line] = armed_from[line];
+    armed_from[line] = NEVER;
+    disarm_from[line] = t;
+    disarm_until[line] = NEVER;
+  endfunction
+
+  function automatic void disarm_end(input int line, input longint t);
+    if (disarm_from[line] != NEVER && disarm_until[line] == NEVER)
+      disarm_until[line] = t;
+  endfunction
+
+  // A block seen first while its line is active arms the line; inside an open clear it only
+  // may have
+  function automatic void block_arms(input int line, input longint t);
+    if (phase[line] != ACTIVE || loose[line] || armed_from[line] != NEVER)
+      return;
+    if (disarm_from[line] != NEVER && disarm_until[line] == NEVER) begin
+      if (prior_armed_from[line] == NEVER)
+        prior_armed_from[line] = t;
+    end else begin
+      armed_from[line] = t;
+    end
   endfunction
 
   // Input
@@ -655,6 +704,7 @@ module ppe_tb;
 
   function automatic void highway_answer(input int line, input longint t);
     bit in_reset;
+    int armed;
     in_reset = core_window(t, t + LATENCY) && !core_running(t);
     if (outstanding[line] > 0)
       outstanding[line]--;
@@ -667,8 +717,11 @@ module ppe_tb;
         fail($sformatf("highway: line %0d block %0d sample %0d is %h, model %h", line,
                        expect_block[line][0], expect_index[line][0], hw_sample,
                        expect_sample[line][0]));
-      if (expect_index[line][0] == 0)
+      if (expect_index[line][0] == 0) begin
         block_seen(line, expect_block[line][0], t);
+        if (!in_reset)
+          block_arms(line, t);
+      end
       remaining[line] = SYMBOLS - 1 - expect_index[line][0];
       void'(expect_sample[line].pop_front());
       void'(expect_index[line].pop_front());
@@ -676,12 +729,19 @@ module ppe_tb;
       return;
     end
 
-    // Empty buffer: the pointer kept and the underrun flag set, active line or not
+    // Empty buffer: the pointer kept, and the underrun flag set only on an armed line
     if (!in_reset && !loose[line] && remaining[line] > 0)
       fail($sformatf("highway: line %0d answered hw_valid low with %0d samples of its block left",
                      line, remaining[line]));
     last_invalid[line] = t;
-    flag_set(flag_id(UNDERRUN, line), t, t + HIGHWAY_MARGIN, !in_reset);
+    armed = armed_state(line, t);
+    if (armed == 0) begin
+      empty_unarmed++;
+      return;
+    end
+    if (armed == 1 && !in_reset)
+      empty_armed++;
+    flag_set(flag_id(UNDERRUN, line), t, t + HIGHWAY_MARGIN, armed == 1 && !in_reset);
   endfunction
 
   function automatic int drain_line();
@@ -908,6 +968,7 @@ module ppe_tb;
       take_ar = s_axi_arvalid && s_axi_arready === 1'b1;
       if (take_aw) begin
         r.t_start = cycle + 1;
+        enable_write_taken(addr, wdata, strb, cycle + 1);
         write_prev_done = write_done;
         write_open_from = cycle + 1;
         write_done = NEVER;
@@ -1113,6 +1174,22 @@ module ppe_tb;
     return {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
   endfunction
 
+  // A LINE_EN write that changes a line's enable starts a clear of its arming at its handshake
+  function automatic void enable_write_taken(input logic [15:0] addr, input logic [31:0] wdata,
+                                             input logic [3:0] strb, input longint t);
+    area_t area;
+    int line;
+    int index;
+    logic [31:0] bytes;
+    area = decode(addr, line, index);
+    if (area != AREA_LINE_EN)
+      return;
+    bytes = byte_mask(strb);
+    for (int i = 0; i < 32; i++)
+      if (bytes[i] && wdata[i] != enable_shadow[32 * index + i])
+        disarm_start(32 * index + i, t);
+  endfunction
+
   function automatic bit state_checkable(input int line);
     return state_known[line] && pending_good[line] == 0 && !loose[line];
   endfunction
@@ -1135,7 +1212,11 @@ module ppe_tb;
     judged = '1;
     case (area)
       AREA_ID: data = ID_VALUE;
-      AREA_CONFIG: data = 32'(n_states);
+      AREA_CONFIG: begin
+        data = 32'(n_states);
+        if (!n_states_known)
+          judged = '0;
+      end
       AREA_STATUS: begin
         state = flag_state(HOST_FLAG, t_start, t_end);
         data[0] = (state == 1);
@@ -1234,12 +1315,15 @@ module ppe_tb;
       unresolved_bad[line] = 0;
       frame_index[line] = 0;
       slots_full[line] = 1'b0;
+      disarm_start(line, t_start);
     end else if (!value && enable_shadow[line]) begin
       phase[line] = DISABLED;
       if (active_until[line] > t_start)
         active_until[line] = t_start;
       inactive_from[line] = t_end;
       loose[line] = 1'b1;
+      disarm_start(line, t_start);
+      disarm_end(line, t_end);
       for (int kind = 0; kind < 4; kind++)
         flag_clear_close(flag_id(kind, line), t_end);
     end
@@ -1252,6 +1336,7 @@ module ppe_tb;
     phase[line] = ACTIVE;
     active_from[line] = t;
     active_until[line] = NEVER;
+    disarm_end(line, t);
     for (int kind = 0; kind < 4; kind++)
       flag_clear_close(flag_id(kind, line), t);
     expect_sample[line].delete();
@@ -1736,6 +1821,10 @@ module ppe_tb;
       frame_index[l] = 0;
       slots_full[l] = 1'b0;
       last_invalid[l] = 0;
+      armed_from[l] = NEVER;
+      prior_armed_from[l] = NEVER;
+      disarm_from[l] = NEVER;
+      disarm_until[l] = NEVER;
     end
     core_assert = 0;
     host_assert = 0;
@@ -1758,6 +1847,7 @@ module ppe_tb;
       fail($sformatf("ID reads %h", data));
     reg_read(ADDR_CONFIG, data);
     n_states = int'(data[7:0]);
+    n_states_known = 1'b1;
     if (!(n_states inside {8, 12, 16}))
       fail($sformatf("CONFIG gives %0d states", n_states));
     note($sformatf("design has %0d states", n_states));
@@ -1778,6 +1868,7 @@ module ppe_tb;
       loose[l] = 1'b1;
       if (active_until[l] > core_assert)
         active_until[l] = core_assert;
+      disarm_start(l, core_assert);
     end
     tick(edges - 1);
     axi_point();
@@ -1809,6 +1900,7 @@ module ppe_tb;
       feed_target[l] = 0;
       feed_sent[l] = 0;
       completed[l] = 0;
+      disarm_end(l, t);
     end
     enable_shadow = '0;
   endfunction
@@ -2084,6 +2176,7 @@ module ppe_tb;
         fail("axi: a read was taken ahead of a waiting write");
       if (take_aw) begin
         w.t_start = cycle + 1;
+        enable_write_taken(addr, value, 4'hF, cycle + 1);
         write_prev_done = write_done;
         write_open_from = cycle + 1;
         write_done = NEVER;
@@ -2212,23 +2305,32 @@ module ppe_tb;
     reg_read(ADDR_LINE_ACTIVE_LO, data);
 
     note("underrun and overrun flags, write 1 to clear, interrupt");
+    poll_lines(64'h5);
+    feed(0, 1);
+    feed(2, 1);
+    wait_drained(64'h5, 40000);
+    poll_lines('0);
+    highway_idle_wait();
     repeat (3) begin
+      highway_request(0);
       highway_request(2);
       highway_request(5);
     end
     highway_idle_wait();
     reg_read(ADDR_UNDERRUN_LO, data);
-    if (data[2] !== 1'b1 || data[5] !== 1'b1)
-      fail("UNDERRUN does not show active line 2 and disabled line 5");
+    if (data[0] !== 1'b1 || data[2] !== 1'b1)
+      fail("UNDERRUN does not show lines 0 and 2, which played a block and ran dry");
+    if (data[5] !== 1'b0)
+      fail("UNDERRUN shows disabled line 5, which never played a block");
     reg_read(ADDR_IRQ_STATUS, data);
     check_irq(1'b1);
     reg_write(ADDR_UNDERRUN_LO, 32'h0);
-    reg_write(ADDR_UNDERRUN_LO, 32'h24, 4'b1110);
+    reg_write(ADDR_UNDERRUN_LO, 32'h05, 4'b1110);
     reg_read(ADDR_UNDERRUN_LO, data);
     reg_write(ADDR_UNDERRUN_LO, 32'h4, 4'b0001);
     reg_read(ADDR_UNDERRUN_LO, data);
     check_irq(1'b1);
-    reg_write(ADDR_UNDERRUN_LO, 32'h20, 4'b0001);
+    reg_write(ADDR_UNDERRUN_LO, 32'h1, 4'b0001);
     reg_read(ADDR_UNDERRUN_LO, data);
     check_irq(1'b0);
     din_push(40, {2'd0, 30'h1234567});
@@ -2391,6 +2493,7 @@ module ppe_tb;
     reg_write(ADDR_OVERRUN_HI, 32'hFFFF_FFFF);
     read_flags();
     check_irq(1'b0);
+
   endtask
 
   // Words that break a line's framing: the flag is set, and once it is cleared the next good
@@ -2450,12 +2553,19 @@ module ppe_tb;
     reg_read(ADDR_OVERRUN_LO + 16'(4 * (line / 32)), data);
   endtask
 
-  // Highway: empty buffers, requests faster than blocks, back-to-back requests and latency
+  // Highway: idle lines, a call's start and end, requests faster than blocks, back-to-back
+  // requests and latency
   task automatic test_highway();
     logic [31:0] data;
-    note("lines 0 and 1 enabled, requests before their first block");
+    logic [31:0] count_data;
+    longint limit;
+    int empty_before;
+    int reads;
+    bit seen;
+    note("idle lines: 0 and 1 enabled without data and 63 never enabled, asked by the highway");
     start_lines(line_set(0, 2));
     reg_write(ADDR_IRQ_ENABLE, 32'h2);
+    empty_before = empty_unarmed;
     repeat (20) begin
       highway_request(0);
       highway_request(1);
@@ -2463,20 +2573,99 @@ module ppe_tb;
       highway_request(-1);
     end
     highway_idle_wait();
+    if (empty_unarmed - empty_before != 60)
+      fail($sformatf("%0d of 60 requests to idle lines were answered empty", empty_unarmed - empty_before));
     reg_read(ADDR_UNDERRUN_LO, data);
-    if (data[1:0] !== 2'b11)
-      fail("UNDERRUN does not show lines 0 and 1");
+    if (data[1:0] !== 2'b00)
+      fail($sformatf("UNDERRUN shows idle lines 0 and 1 as %b", data[1:0]));
     reg_read(ADDR_UNDERRUN_HI, data);
-    if (data[31] !== 1'b1)
-      fail("UNDERRUN does not show disabled line 63");
+    if (data[31] !== 1'b0)
+      fail("UNDERRUN shows line 63, which was never enabled");
     reg_read(ADDR_IRQ_STATUS, data);
-    check_irq(1'b1);
-    reg_write(ADDR_UNDERRUN_LO, 32'h3);
-    reg_read(ADDR_UNDERRUN_LO, data);
-    check_irq(1'b1);
-    reg_write(ADDR_UNDERRUN_HI, 32'h8000_0000);
-    reg_read(ADDR_UNDERRUN_HI, data);
+    if (data[UNDERRUN] !== 1'b0)
+      fail("IRQ_STATUS shows an underrun with only idle lines asked");
     check_irq(1'b0);
+
+    // A flag read while no sample of the line has been seen predates every empty answer that
+    // follows a playable block, because such an answer comes at least 12 requests later
+    note("call start on line 0: requests in every cycle until its first block plays");
+    poll[0] = 1'b1;
+    feed(0, 3);
+    empty_before = empty_unarmed;
+    reads = 0;
+    limit = cycle + 40000;
+    while (completed[0] == 0 && cycle < limit) begin
+      reg_read(ADDR_UNDERRUN_LO, data);
+      if (completed[0] == 0 && data[0] !== 1'b0)
+        fail("UNDERRUN shows line 0 before its first block was played");
+      if (completed[0] == 0 && irq !== 1'b0)
+        fail("irq is high before line 0's first block was played");
+      reads++;
+    end
+    note($sformatf("%0d empty answers and %0d flag reads before the first block",
+                   empty_unarmed - empty_before, reads));
+    if (empty_unarmed - empty_before < 100)
+      fail("line 0 gave too few empty answers before its first block");
+
+    note("line 0 runs dry between its blocks: flag and irq");
+    wait_drained(line_set(0, 1), 40000);
+    tick(2 * LATENCY);
+    reg_read(ADDR_UNDERRUN_LO, data);
+    if (data[0] !== 1'b1)
+      fail("UNDERRUN does not show line 0, which ran dry after its first block");
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (data[UNDERRUN] !== 1'b1)
+      fail("IRQ_STATUS does not show the underrun of line 0");
+    check_irq(1'b1);
+    poll[0] = 1'b0;
+    highway_idle_wait();
+    clear_flag(UNDERRUN, 0);
+    reg_read(ADDR_UNDERRUN_LO, data);
+    check_irq(1'b0);
+
+    note("call end on line 0: disabled with two blocks in its output buffers, which play out");
+    reg_read(state_address(0, OFFSET_PS2), count_data);
+    feed(0, 2);
+    limit = cycle + 40000;
+    do
+      reg_read(state_address(0, OFFSET_PS2), data);
+    while (data[31:16] < count_data[31:16] + 2 && cycle < limit);
+    if (data[31:16] < count_data[31:16] + 2)
+      fail("line 0 did not commit its last two blocks");
+    set_enables(enable_shadow & ~line_set(0, 1));
+    poll[0] = 1'b1;
+    wait_drained(line_set(0, 1), 20000);
+    empty_before = empty_unarmed;
+    tick(400);
+    poll[0] = 1'b0;
+    highway_idle_wait();
+    if (empty_unarmed - empty_before < 100)
+      fail("disabled line 0 gave too few empty answers after its play-out");
+    reg_read(ADDR_UNDERRUN_LO, data);
+    if (data[0] !== 1'b0)
+      fail("UNDERRUN shows line 0 after its disable and play-out");
+    check_irq(1'b0);
+
+    note("line 1 disabled with its first block in flight: the block plays and does not arm it");
+    send_block(1, random_data());
+    din_drain();
+    wait_busy(1, 20000, seen);
+    if (!seen)
+      fail("line 1 never showed BUSY");
+    set_enables(enable_shadow & ~line_set(1, 1));
+    poll[1] = 1'b1;
+    wait_drained(line_set(1, 1), 20000);
+    tick(400);
+    poll[1] = 1'b0;
+    highway_idle_wait();
+    reg_read(ADDR_UNDERRUN_LO, data);
+    if (data[1] !== 1'b0)
+      fail("UNDERRUN shows line 1, whose only block finished after its disable");
+    check_irq(1'b0);
+    read_flags();
+
+    note("lines 0 and 1 enabled again for new calls");
+    enable_lines(line_set(0, 2));
 
     note("line 0 requested every cycle, faster than its blocks");
     poll[0] = 1'b1;
