@@ -60,6 +60,7 @@
       "+test=lines",
       "+test=core_reset",
       "+test=host_reset",
+      "+test=host_grant",
       "+test=busy_writes",
       "+test=config_errors",
       "+test=full_scale"

@@ -3112,6 +3112,284 @@ module ppe_tb;
     check_irq(1'b0);
   endtask
 
+  // Host reset on the grant edge of a window read
+  // One trial offers a read of line 9's word at point 0, pulls axi_rst_n low for one axi_clk edge
+  // at point reset_point (no reset when negative) and offers the next access at the release, or
+  // one cycle after the first read's answer without a reset: a read of line 8's word in the same
+  // PC bank, or a write of a new value to the word that the first read asked for. Points are the
+  // falling edges of clk just before the rising edges of axi_clk.
+  task automatic grant_trial(input bit write_next, input int word, input int reset_point,
+                             output longint length);
+    logic [15:0] first_addr;
+    logic [15:0] next_addr;
+    logic [31:0] old_word;
+    logic [31:0] next_word;
+    logic [31:0] new_word;
+    logic [31:0] data;
+    longint offered;
+    longint reset_edge;
+    longint next_edge;
+    longint answered_edge;
+    longint limit;
+    int point;
+    int first_answers;
+    int next_answers;
+    bit first_taken;
+    bit next_offered;
+    bit next_taken;
+    bit next_done;
+    int settle;
+    string label;
+    first_addr = line_address(9, OFFSET_G + 16'(4 * word));
+    old_word = g_words[9][word];
+    next_word = g_words[8][word];
+    do
+      new_word = $urandom();
+    while (new_word == old_word || new_word == next_word);
+    next_addr = write_next ? first_addr : line_address(8, OFFSET_G + 16'(4 * word));
+    if (write_next)
+      label = "write";
+    else
+      label = "read";
+    label = $sformatf("%s after a reset at point %0d of a read of G word %0d", label, reset_point,
+                      word);
+    length = -1;
+    reset_edge = NEVER;
+    next_edge = NEVER;
+    answered_edge = NEVER;
+    first_answers = 0;
+    next_answers = 0;
+    first_taken = 1'b0;
+    next_offered = 1'b0;
+    next_taken = 1'b0;
+    next_done = 1'b0;
+    settle = 0;
+
+    // Start one axi_clk cycle after the last access, whose response may still be on the bus
+    axi_acquire();
+    axi_point();
+    axi_accesses += 2;
+    s_axi_rready = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = first_addr;
+    offered = cycle + 1;
+    limit = cycle + RESPONSE_LIMIT;
+    point = 0;
+    while (settle < 8 && cycle < limit) begin
+      bit take_first;
+      bit take_next;
+      bit take_r;
+      bit take_b;
+      longint edge_next;
+
+      // Reset and release, with the next access offered in the release's own cycle
+      if (point == reset_point) begin
+        if (!first_taken)
+          s_axi_arvalid = 1'b0;
+        axi_rst_n = 1'b0;
+        host_assert = cycle + 1;
+        host_release = NEVER;
+        reset_edge = cycle + 1;
+        flag_clear(HOST_FLAG, host_assert, NEVER);
+        read_open_from = NEVER;
+        write_open_from = NEVER;
+      end else if (reset_point >= 0 && point == reset_point + 1) begin
+        axi_rst_n = 1'b1;
+        host_release = cycle + 1;
+        flag_clear_close(HOST_FLAG, host_release);
+        irq_enable = '0;
+        irq_enable_changed = host_release;
+      end
+      if (!next_offered && ((reset_point >= 0 && point == reset_point + 1) ||
+                            (reset_point < 0 && answered_edge != NEVER))) begin
+        next_offered = 1'b1;
+        if (write_next) begin
+          s_axi_awvalid = 1'b1;
+          s_axi_awaddr = next_addr;
+          s_axi_wvalid = 1'b1;
+          s_axi_wdata = new_word;
+          s_axi_wstrb = 4'hF;
+        end else begin
+          s_axi_arvalid = 1'b1;
+          s_axi_araddr = next_addr;
+        end
+      end
+
+      // Transfers at the coming edge
+      edge_next = cycle + 1;
+      take_first = !first_taken && !next_offered && s_axi_arvalid && s_axi_arready === 1'b1;
+      take_next = next_offered && !next_taken &&
+                  (write_next ? (s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1)
+                              : (s_axi_arvalid && s_axi_arready === 1'b1));
+      take_r = s_axi_rvalid === 1'b1;
+      take_b = s_axi_bvalid === 1'b1;
+      if (take_first) begin
+        first_taken = 1'b1;
+        read_prev_done = read_done;
+        read_open_from = edge_next;
+        read_done = NEVER;
+      end
+      if (take_next) begin
+        next_taken = 1'b1;
+        next_edge = edge_next;
+        if (write_next) begin
+          write_prev_done = write_done;
+          write_open_from = edge_next;
+          write_done = NEVER;
+        end else begin
+          read_prev_done = read_done;
+          read_open_from = edge_next;
+          read_done = NEVER;
+        end
+      end
+
+      // Responses: the next read's once its address is taken, else the first read's
+      if (take_r) begin
+        read_done = edge_next;
+        if (!write_next && next_edge < edge_next) begin
+          next_answers++;
+          next_done = 1'b1;
+          if (s_axi_rresp !== OKAY || s_axi_rdata !== next_word)
+            fail($sformatf("host_grant: %s: the read gave %h (%b), expected %h%s", label, s_axi_rdata,
+                           s_axi_rresp, next_word, (s_axi_rdata === old_word) ? ", the old word" : ""));
+        end else if (!first_taken) begin
+          fail($sformatf("host_grant: %s: RVALID with no read taken", label));
+        end else begin
+          first_answers++;
+          if (answered_edge == NEVER)
+            answered_edge = edge_next;
+          if (s_axi_rresp !== OKAY || s_axi_rdata !== old_word)
+            fail($sformatf("host_grant: %s: the first read gave %h (%b), expected %h", label,
+                           s_axi_rdata, s_axi_rresp, old_word));
+          if (reset_edge != NEVER && edge_next > reset_edge + 6)
+            fail($sformatf("host_grant: %s: the first read was answered %0d cycles after the reset pin fell",
+                           label, edge_next - reset_edge));
+          if (next_taken)
+            fail($sformatf("host_grant: %s: the first read's word answered the next access", label));
+        end
+      end
+      if (take_b) begin
+        write_done = edge_next;
+        if (write_next && next_edge < edge_next) begin
+          next_answers++;
+          next_done = 1'b1;
+          if (s_axi_bresp !== OKAY)
+            fail($sformatf("host_grant: %s: the write answered %b", label, s_axi_bresp));
+        end else begin
+          fail($sformatf("host_grant: %s: BVALID with no write taken", label));
+        end
+      end
+
+      axi_point();
+      point++;
+      if (take_first && !next_offered)
+        s_axi_arvalid = 1'b0;
+      if (take_next) begin
+        s_axi_arvalid = 1'b0;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      if (next_done)
+        settle++;
+    end
+    s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    axi_release();
+    if (axi_rst_n !== 1'b1) begin
+      axi_rst_n = 1'b1;
+      host_release = cycle + 1;
+    end
+
+    if (!next_taken)
+      fail($sformatf("host_grant: %s: the next access was never taken", label));
+    if (next_answers != 1)
+      fail($sformatf("host_grant: %s: the next access was answered %0d times", label, next_answers));
+    if (first_answers > 1)
+      fail($sformatf("host_grant: %s: the first read was answered %0d times", label, first_answers));
+    if (reset_point < 0 && first_answers != 1)
+      fail($sformatf("host_grant: %s: the first read was not answered", label));
+    if (answered_edge != NEVER)
+      length = answered_edge - offered;
+
+    // The write is performed once: read it back, overwrite it, and read again after a while
+    if (write_next) begin
+      if (next_answers == 1) begin
+        g_words[9][word] = new_word;
+        g_known[9][word] = '1;
+      end else begin
+        g_known[9][word] = '0;
+      end
+      reg_read(first_addr, data);
+      if (data !== new_word)
+        fail($sformatf("host_grant: %s: the word reads %h after the write of %h", label, data, new_word));
+      reg_write(first_addr, ~new_word);
+      tick(100);
+      reg_read(first_addr, data);
+      if (data !== ~new_word)
+        fail($sformatf("host_grant: %s: the word reads %h, the write of %h came again", label, data,
+                       new_word));
+    end else begin
+      reg_read(next_addr, data);
+      reg_read(first_addr, data);
+    end
+  endtask
+
+  task automatic test_host_grant();
+    logic [31:0] data;
+    longint length;
+    longint trial_length;
+    int last_point;
+    int trials;
+    note("lines 8 and 9 hold coefficients, every word of line 8 unlike line 9's");
+    write_line_config(8, normal_config());
+    write_line_config(9, normal_config());
+    for (int i = 0; i < 24; i++)
+      if (g_words[8][i] == g_words[9][i])
+        reg_write(line_address(8, OFFSET_G + 16'(4 * i)), ~g_words[9][i]);
+    while (cycle < core_release + CORE_SETTLE + HOST_SETTLE)
+      tick(1);
+
+    grant_trial(1'b0, 0, -1, length);
+    note($sformatf("a read of a PC bank word is answered %0d cycles after it is offered", length));
+    if (length <= 0)
+      fail("the read without a reset gave no length");
+    last_point = int'(length / 2) + 3;
+    trials = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        note("lines 0 to 3 carry calls, so the search and the prefilter engine contend for the banks");
+        start_lines(line_set(0, 4));
+        poll_lines(line_set(0, 4));
+        for (int l = 0; l < 4; l++)
+          feed(l, 4);
+        wait_completed(0, 1, 40000);
+      end
+      for (int variant = 0; variant < 2; variant++) begin
+        note($sformatf("one-cycle host resets at points 0 to %0d of the read, then a %s", last_point,
+                       variant ? "write" : "read"));
+        for (int reset_point = 0; reset_point <= last_point; reset_point++) begin
+          int word;
+          word = (reset_point % 6) * 4 + (reset_point / 6 + variant + 2 * pass) % 4;
+          grant_trial(variant == 1, word, reset_point, trial_length);
+          trials++;
+          tick($urandom_range(3));
+        end
+      end
+    end
+    note($sformatf("%0d host resets placed over every point of a window read", trials));
+    poll_lines(line_set(0, 4));
+    wait_drained(line_set(0, 4), 60000);
+    read_line_config(8);
+    read_line_config(9);
+    for (int l = 0; l < 4; l++)
+      read_line_state(l);
+    read_flags();
+  endtask
+
   // Host writes to a line with a block in flight
   task automatic test_busy_writes();
     logic [31:0] data;
@@ -3358,6 +3636,14 @@ module ppe_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "host_grant") begin
+      test_host_grant();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "busy_writes") begin
       test_busy_writes();
       test_ended = 1'b1;
@@ -3397,7 +3683,8 @@ module ppe_tb;
     end
     note($sformatf("start, clk period %0.3f ns, seed %0d", period_ns, seed));
     if (!(test_name inside {"workload", "axi", "din_overrun", "highway", "lines", "core_reset",
-                            "host_reset", "busy_writes", "config_errors", "full_scale"})) begin
+                            "host_reset", "host_grant", "busy_writes", "config_errors",
+                            "full_scale"})) begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
