@@ -2494,6 +2494,42 @@ module ppe_tb;
     read_flags();
     check_irq(1'b0);
 
+    note("every line alone refills the input slot that the mapper freed last");
+    refill_freed_slots();
+  endtask
+
+  // A line's block is mapped within the mapper's budget of 1,200 cycles and frees its slot, and
+  // the next waits in the other slot until the first has been searched and filtered. A block sent
+  // in between refills the freed slot while no other line has freed one since. Two such refills
+  // cover both slots of the line.
+  localparam int MAPPER_BUDGET = 1200;
+
+  task automatic refill_freed_slots();
+    logic [63:0] others;
+    others = ~enable_shadow;
+    for (int l = 0; l < LINES; l++)
+      if (others[l])
+        write_line_config(l, normal_config());
+    enable_lines(others);
+    for (int l = 0; l < LINES; l++) begin
+      poll_lines(line_set(l, 1));
+      send_block(l, random_data());
+      send_block(l, random_data());
+      din_drain();
+      tick(MAPPER_BUDGET + 100);
+      send_block(l, random_data());
+      din_drain();
+      wait_completed(l, completed[l] + 1, 20000);
+      tick(MAPPER_BUDGET + 100);
+      send_block(l, random_data());
+      din_drain();
+      wait_drained(line_set(l, 1), 30000);
+      if (l % 16 == 15)
+        note($sformatf("lines 0 to %0d done", l));
+    end
+    poll_lines('0);
+    highway_idle_wait();
+    read_flags();
   endtask
 
   // Words that break a line's framing: the flag is set, and once it is cleared the next good
@@ -3688,7 +3724,7 @@ module ppe_tb;
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
-    watchdog_cycles = (test_name == "workload") ? 800000 : 200000;
+    watchdog_cycles = (test_name inside {"workload", "din_overrun"}) ? 800000 : 200000;
     start_run();
     test_started = 1'b1;
     wait (test_ended);
