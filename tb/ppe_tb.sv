@@ -3403,6 +3403,15 @@ module ppe_tb;
         for (int l = 0; l < 4; l++)
           feed(l, 4);
         wait_completed(0, 1, 40000);
+
+        // Measure the longest read under load, so that the sweep reaches its answer
+        for (int trial = 0; trial < 6; trial++) begin
+          grant_trial(1'b0, 4 * trial, -1, trial_length);
+          if (int'(trial_length / 2) + 3 > last_point)
+            last_point = int'(trial_length / 2) + 3;
+        end
+        note($sformatf("reads under load are answered up to %0d cycles after they are offered",
+                       2 * (last_point - 3)));
       end
       for (int variant = 0; variant < 2; variant++) begin
         note($sformatf("one-cycle host resets at points 0 to %0d of the read, then a %s", last_point,
