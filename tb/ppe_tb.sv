@@ -2683,7 +2683,8 @@ module ppe_tb;
     check_irq(1'b0);
 
     note("line 1 disabled with its first block in flight: the block plays and does not arm it");
-    send_block(1, random_data());
+    feed(1, 1);
+    tick(2);
     din_drain();
     wait_busy(1, 20000, seen);
     if (!seen)
