@@ -18,6 +18,7 @@ module tb_hwy;
   logic         set_buf = 1'b0;
   logic         line_clear = 1'b0;
   logic [5:0]   line_clear_id = '0;
+  logic [63:0]  line_active = '1;
   logic [127:0] full;
   logic         underrun_set;
   logic [5:0]   underrun_line;
@@ -54,6 +55,7 @@ module tb_hwy;
     .set_buf       (set_buf),
     .line_clear    (line_clear),
     .line_clear_id (line_clear_id),
+    .line_active   (line_active),
     .full          (full),
     .underrun_set  (underrun_set),
     .underrun_line (underrun_line)
@@ -88,6 +90,7 @@ module tb_hwy;
   logic         model_parity [64];
   int           model_index [64];
   logic [127:0] model_full;
+  logic [63:0]  model_armed;
   logic         pending_req = 1'b0;
   logic [5:0]   pending_slot = '0;
   int           pending_drive = 0;
@@ -157,6 +160,7 @@ module tb_hwy;
       expect_sample[cycle + 2] = '0;
       expect_underrun[cycle] = 1'b0;
       model_full = '0;
+      model_armed = '0;
       for (int l = 0; l < 64; l++) begin
         model_parity[l] = 1'b0;
         model_index[l] = 0;
@@ -177,8 +181,17 @@ module tb_hwy;
         expect_sample[cycle + 2] = hit ? buffer_sample(buffer, slot, index) : 16'd0;
         expect_drive[cycle + 2] = pending_drive;
       end
-      expect_underrun[cycle] = pending_req & ~hit;
+      expect_underrun[cycle] = pending_req & ~hit & model_armed[slot];
       expect_underrun_line[cycle] = pending_slot;
+
+      // Arm a line when a block becomes playable while it is active
+      for (int l = 0; l < 64; l++) begin
+        if (!line_active[l]) begin
+          model_armed[l] = 1'b0;
+        end else if (set_full && int'(set_line) == l) begin
+          model_armed[l] = 1'b1;
+        end
+      end
 
       // Update pointers, then full bits, then clears
       if (hit) begin
@@ -298,7 +311,7 @@ module tb_hwy;
     set_full <= 1'b0;
     finish_test("reset_quiet");
 
-    // An empty buffer answers zero and flags the line
+    // An empty buffer answers zero, and a line that has played no block raises no flag
     $display("test empty_buffer");
     request(5);
     request(5);
@@ -403,7 +416,39 @@ module tb_hwy;
     end
     finish_test("same_cycle");
 
-    // Random traffic with clears, fills and a reset in mid traffic
+    // Only a line armed by a block filled while it is active flags an empty buffer
+    $display("test arming");
+    request(50);
+    mark_full(50, 0);
+    repeat (13) begin
+      request(50);
+    end
+    next_cycle();
+    hw_req <= 1'b1;
+    line_active[50] <= 1'b0;
+    request(50);
+    line_active[51] <= 1'b0;
+    mark_full(51, 0);
+    repeat (13) begin
+      request(51);
+    end
+    next_cycle();
+    hw_req <= 1'b0;
+    line_active[50] <= 1'b1;
+    line_active[51] <= 1'b1;
+    request(50);
+    request(51);
+    mark_full(50, 1);
+    idle(1);
+    line_active[50] <= 1'b0;
+    idle(1);
+    line_active[50] <= 1'b1;
+    repeat (13) begin
+      request(50);
+    end
+    finish_test("arming");
+
+    // Random traffic with clears, fills, line activity and a reset in mid traffic
     $display("test random");
     for (int i = 0; i < 20000; i++) begin
       int choice;
@@ -428,6 +473,9 @@ module tb_hwy;
       if (choice == 99) begin
         line_clear <= 1'b1;
         line_clear_id <= 6'(line);
+      end
+      if (choice == 98) begin
+        line_active[line] <= ~line_active[line];
       end
       if (i == 10000) begin
         rst <= 1'b1;
