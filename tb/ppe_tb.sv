@@ -118,6 +118,7 @@ module ppe_tb;
   bit finished = 1'b0;
   bit checks_on = 1'b0;
   int n_states = 16;
+  bit n_states_known = 1'b0;
   int latency_max = -1;
   int latency_probes = 0;
 
@@ -365,6 +366,16 @@ module ppe_tb;
   logic [4:0] irq_enable = '0;
   longint irq_enable_changed = 0;
 
+  // Underrun arming per line. A line is surely armed from armed_from on. A clear (an enable or
+  // disable write, a core reset) runs from disarm_from to disarm_until, NEVER while its end is not
+  // yet seen, and within it a line that was armed, from prior_armed_from, may still be armed.
+  longint armed_from [LINES];
+  longint prior_armed_from [LINES];
+  longint disarm_from [LINES];
+  longint disarm_until [LINES];
+  int empty_unarmed = 0;
+  int empty_armed = 0;
+
   // Expected samples per line, with the block number and the sample index
   logic [15:0] expect_sample [LINES][$];
   int expect_index [LINES][$];
@@ -458,6 +469,44 @@ module ppe_tb;
     if (phase[line] == DISABLED && inactive_from[line] != NEVER && t_start >= inactive_from[line])
       return 0;
     return 2;
+  endfunction
+
+  // Arming: 1 surely armed, 0 surely not, 2 either
+  function automatic int armed_state(input int line, input longint t);
+    if (disarm_from[line] != NEVER && t >= disarm_from[line]) begin
+      if (disarm_until[line] == NEVER || t < disarm_until[line])
+        return (prior_armed_from[line] != NEVER) ? 2 : 0;
+    end else if (disarm_from[line] != NEVER) begin
+      return (prior_armed_from[line] != NEVER && t >= prior_armed_from[line]) ? 1 : 0;
+    end
+    return (armed_from[line] != NEVER && t >= armed_from[line]) ? 1 : 0;
+  endfunction
+
+  function automatic void disarm_start(input int line, input longint t);
+    if (disarm_from[line] != NEVER && disarm_until[line] == NEVER)
+      return;
+    prior_armed_from[line] = armed_from[line];
+    armed_from[line] = NEVER;
+    disarm_from[line] = t;
+    disarm_until[line] = NEVER;
+  endfunction
+
+  function automatic void disarm_end(input int line, input longint t);
+    if (disarm_from[line] != NEVER && disarm_until[line] == NEVER)
+      disarm_until[line] = t;
+  endfunction
+
+  // A block seen first while its line is active arms the line; inside an open clear it only
+  // may have
+  function automatic void block_arms(input int line, input longint t);
+    if (phase[line] != ACTIVE || loose[line] || armed_from[line] != NEVER)
+      return;
+    if (disarm_from[line] != NEVER && disarm_until[line] == NEVER) begin
+      if (prior_armed_from[line] == NEVER)
+        prior_armed_from[line] = t;
+    end else begin
+      armed_from[line] = t;
+    end
   endfunction
 
   // Input
@@ -655,6 +704,7 @@ module ppe_tb;
 
   function automatic void highway_answer(input int line, input longint t);
     bit in_reset;
+    int armed;
     in_reset = core_window(t, t + LATENCY) && !core_running(t);
     if (outstanding[line] > 0)
       outstanding[line]--;
@@ -667,8 +717,11 @@ module ppe_tb;
         fail($sformatf("highway: line %0d block %0d sample %0d is %h, model %h", line,
                        expect_block[line][0], expect_index[line][0], hw_sample,
                        expect_sample[line][0]));
-      if (expect_index[line][0] == 0)
+      if (expect_index[line][0] == 0) begin
         block_seen(line, expect_block[line][0], t);
+        if (!in_reset)
+          block_arms(line, t);
+      end
       remaining[line] = SYMBOLS - 1 - expect_index[line][0];
       void'(expect_sample[line].pop_front());
       void'(expect_index[line].pop_front());
@@ -676,12 +729,19 @@ module ppe_tb;
       return;
     end
 
-    // Empty buffer: the pointer kept and the underrun flag set, active line or not
+    // Empty buffer: the pointer kept, and the underrun flag set only on an armed line
     if (!in_reset && !loose[line] && remaining[line] > 0)
       fail($sformatf("highway: line %0d answered hw_valid low with %0d samples of its block left",
                      line, remaining[line]));
     last_invalid[line] = t;
-    flag_set(flag_id(UNDERRUN, line), t, t + HIGHWAY_MARGIN, !in_reset);
+    armed = armed_state(line, t);
+    if (armed == 0) begin
+      empty_unarmed++;
+      return;
+    end
+    if (armed == 1 && !in_reset)
+      empty_armed++;
+    flag_set(flag_id(UNDERRUN, line), t, t + HIGHWAY_MARGIN, armed == 1 && !in_reset);
   endfunction
 
   function automatic int drain_line();
@@ -908,6 +968,7 @@ module ppe_tb;
       take_ar = s_axi_arvalid && s_axi_arready === 1'b1;
       if (take_aw) begin
         r.t_start = cycle + 1;
+        enable_write_taken(addr, wdata, strb, cycle + 1);
         write_prev_done = write_done;
         write_open_from = cycle + 1;
         write_done = NEVER;
@@ -1113,6 +1174,22 @@ module ppe_tb;
     return {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
   endfunction
 
+  // A LINE_EN write that changes a line's enable starts a clear of its arming at its handshake
+  function automatic void enable_write_taken(input logic [15:0] addr, input logic [31:0] wdata,
+                                             input logic [3:0] strb, input longint t);
+    area_t area;
+    int line;
+    int index;
+    logic [31:0] bytes;
+    area = decode(addr, line, index);
+    if (area != AREA_LINE_EN)
+      return;
+    bytes = byte_mask(strb);
+    for (int i = 0; i < 32; i++)
+      if (bytes[i] && wdata[i] != enable_shadow[32 * index + i])
+        disarm_start(32 * index + i, t);
+  endfunction
+
   function automatic bit state_checkable(input int line);
     return state_known[line] && pending_good[line] == 0 && !loose[line];
   endfunction
@@ -1135,7 +1212,11 @@ module ppe_tb;
     judged = '1;
     case (area)
       AREA_ID: data = ID_VALUE;
-      AREA_CONFIG: data = 32'(n_states);
+      AREA_CONFIG: begin
+        data = 32'(n_states);
+        if (!n_states_known)
+          judged = '0;
+      end
       AREA_STATUS: begin
         state = flag_state(HOST_FLAG, t_start, t_end);
         data[0] = (state == 1);
@@ -1234,12 +1315,15 @@ module ppe_tb;
       unresolved_bad[line] = 0;
       frame_index[line] = 0;
       slots_full[line] = 1'b0;
+      disarm_start(line, t_start);
     end else if (!value && enable_shadow[line]) begin
       phase[line] = DISABLED;
       if (active_until[line] > t_start)
         active_until[line] = t_start;
       inactive_from[line] = t_end;
       loose[line] = 1'b1;
+      disarm_start(line, t_start);
+      disarm_end(line, t_end);
       for (int kind = 0; kind < 4; kind++)
         flag_clear_close(flag_id(kind, line), t_end);
     end
@@ -1252,6 +1336,7 @@ module ppe_tb;
     phase[line] = ACTIVE;
     active_from[line] = t;
     active_until[line] = NEVER;
+    disarm_end(line, t);
     for (int kind = 0; kind < 4; kind++)
       flag_clear_close(flag_id(kind, line), t);
     expect_sample[line].delete();
@@ -1736,6 +1821,10 @@ module ppe_tb;
       frame_index[l] = 0;
       slots_full[l] = 1'b0;
       last_invalid[l] = 0;
+      armed_from[l] = NEVER;
+      prior_armed_from[l] = NEVER;
+      disarm_from[l] = NEVER;
+      disarm_until[l] = NEVER;
     end
     core_assert = 0;
     host_assert = 0;
@@ -1758,6 +1847,7 @@ module ppe_tb;
       fail($sformatf("ID reads %h", data));
     reg_read(ADDR_CONFIG, data);
     n_states = int'(data[7:0]);
+    n_states_known = 1'b1;
     if (!(n_states inside {8, 12, 16}))
       fail($sformatf("CONFIG gives %0d states", n_states));
     note($sformatf("design has %0d states", n_states));
@@ -1778,6 +1868,7 @@ module ppe_tb;
       loose[l] = 1'b1;
       if (active_until[l] > core_assert)
         active_until[l] = core_assert;
+      disarm_start(l, core_assert);
     end
     tick(edges - 1);
     axi_point();
@@ -1809,6 +1900,7 @@ module ppe_tb;
       feed_target[l] = 0;
       feed_sent[l] = 0;
       completed[l] = 0;
+      disarm_end(l, t);
     end
     enable_shadow = '0;
   endfunction
@@ -2084,6 +2176,7 @@ module ppe_tb;
         fail("axi: a read was taken ahead of a waiting write");
       if (take_aw) begin
         w.t_start = cycle + 1;
+        enable_write_taken(addr, value, 4'hF, cycle + 1);
         write_prev_done = write_done;
         write_open_from = cycle + 1;
         write_done = NEVER;
@@ -2212,23 +2305,32 @@ module ppe_tb;
     reg_read(ADDR_LINE_ACTIVE_LO, data);
 
     note("underrun and overrun flags, write 1 to clear, interrupt");
+    poll_lines(64'h5);
+    feed(0, 1);
+    feed(2, 1);
+    wait_drained(64'h5, 40000);
+    poll_lines('0);
+    highway_idle_wait();
     repeat (3) begin
+      highway_request(0);
       highway_request(2);
       highway_request(5);
     end
     highway_idle_wait();
     reg_read(ADDR_UNDERRUN_LO, data);
-    if (data[2] !== 1'b1 || data[5] !== 1'b1)
-      fail("UNDERRUN does not show active line 2 and disabled line 5");
+    if (data[0] !== 1'b1 || data[2] !== 1'b1)
+      fail("UNDERRUN does not show lines 0 and 2, which played a block and ran dry");
+    if (data[5] !== 1'b0)
+      fail("UNDERRUN shows disabled line 5, which never played a block");
     reg_read(ADDR_IRQ_STATUS, data);
     check_irq(1'b1);
     reg_write(ADDR_UNDERRUN_LO, 32'h0);
-    reg_write(ADDR_UNDERRUN_LO, 32'h24, 4'b1110);
+    reg_write(ADDR_UNDERRUN_LO, 32'h05, 4'b1110);
     reg_read(ADDR_UNDERRUN_LO, data);
     reg_write(ADDR_UNDERRUN_LO, 32'h4, 4'b0001);
     reg_read(ADDR_UNDERRUN_LO, data);
     check_irq(1'b1);
-    reg_write(ADDR_UNDERRUN_LO, 32'h20, 4'b0001);
+    reg_write(ADDR_UNDERRUN_LO, 32'h1, 4'b0001);
     reg_read(ADDR_UNDERRUN_LO, data);
     check_irq(1'b0);
     din_push(40, {2'd0, 30'h1234567});
@@ -2391,6 +2493,43 @@ module ppe_tb;
     reg_write(ADDR_OVERRUN_HI, 32'hFFFF_FFFF);
     read_flags();
     check_irq(1'b0);
+
+    note("every line alone refills the input slot that the mapper freed last");
+    refill_freed_slots();
+  endtask
+
+  // A line's block is mapped within the mapper's budget of 1,200 cycles and frees its slot, and
+  // the next waits in the other slot until the first has been searched and filtered. A block sent
+  // in between refills the freed slot while no other line has freed one since. Two such refills
+  // cover both slots of the line.
+  localparam int MAPPER_BUDGET = 1200;
+
+  task automatic refill_freed_slots();
+    logic [63:0] others;
+    others = ~enable_shadow;
+    for (int l = 0; l < LINES; l++)
+      if (others[l])
+        write_line_config(l, normal_config());
+    enable_lines(others);
+    for (int l = 0; l < LINES; l++) begin
+      poll_lines(line_set(l, 1));
+      send_block(l, random_data());
+      send_block(l, random_data());
+      din_drain();
+      tick(MAPPER_BUDGET + 100);
+      send_block(l, random_data());
+      din_drain();
+      wait_completed(l, completed[l] + 1, 20000);
+      tick(MAPPER_BUDGET + 100);
+      send_block(l, random_data());
+      din_drain();
+      wait_drained(line_set(l, 1), 30000);
+      if (l % 16 == 15)
+        note($sformatf("lines 0 to %0d done", l));
+    end
+    poll_lines('0);
+    highway_idle_wait();
+    read_flags();
   endtask
 
   // Words that break a line's framing: the flag is set, and once it is cleared the next good
@@ -2450,12 +2589,19 @@ module ppe_tb;
     reg_read(ADDR_OVERRUN_LO + 16'(4 * (line / 32)), data);
   endtask
 
-  // Highway: empty buffers, requests faster than blocks, back-to-back requests and latency
+  // Highway: idle lines, a call's start and end, requests faster than blocks, back-to-back
+  // requests and latency
   task automatic test_highway();
     logic [31:0] data;
-    note("lines 0 and 1 enabled, requests before their first block");
+    logic [31:0] count_data;
+    longint limit;
+    int empty_before;
+    int reads;
+    bit seen;
+    note("idle lines: 0 and 1 enabled without data and 63 never enabled, asked by the highway");
     start_lines(line_set(0, 2));
     reg_write(ADDR_IRQ_ENABLE, 32'h2);
+    empty_before = empty_unarmed;
     repeat (20) begin
       highway_request(0);
       highway_request(1);
@@ -2463,20 +2609,100 @@ module ppe_tb;
       highway_request(-1);
     end
     highway_idle_wait();
+    if (empty_unarmed - empty_before != 60)
+      fail($sformatf("%0d of 60 requests to idle lines were answered empty", empty_unarmed - empty_before));
     reg_read(ADDR_UNDERRUN_LO, data);
-    if (data[1:0] !== 2'b11)
-      fail("UNDERRUN does not show lines 0 and 1");
+    if (data[1:0] !== 2'b00)
+      fail($sformatf("UNDERRUN shows idle lines 0 and 1 as %b", data[1:0]));
     reg_read(ADDR_UNDERRUN_HI, data);
-    if (data[31] !== 1'b1)
-      fail("UNDERRUN does not show disabled line 63");
+    if (data[31] !== 1'b0)
+      fail("UNDERRUN shows line 63, which was never enabled");
     reg_read(ADDR_IRQ_STATUS, data);
-    check_irq(1'b1);
-    reg_write(ADDR_UNDERRUN_LO, 32'h3);
-    reg_read(ADDR_UNDERRUN_LO, data);
-    check_irq(1'b1);
-    reg_write(ADDR_UNDERRUN_HI, 32'h8000_0000);
-    reg_read(ADDR_UNDERRUN_HI, data);
+    if (data[UNDERRUN] !== 1'b0)
+      fail("IRQ_STATUS shows an underrun with only idle lines asked");
     check_irq(1'b0);
+
+    // A flag read while no sample of the line has been seen predates every empty answer that
+    // follows a playable block, because such an answer comes at least 12 requests later
+    note("call start on line 0: requests in every cycle until its first block plays");
+    poll[0] = 1'b1;
+    feed(0, 3);
+    empty_before = empty_unarmed;
+    reads = 0;
+    limit = cycle + 40000;
+    while (completed[0] == 0 && cycle < limit) begin
+      reg_read(ADDR_UNDERRUN_LO, data);
+      if (completed[0] == 0 && data[0] !== 1'b0)
+        fail("UNDERRUN shows line 0 before its first block was played");
+      if (completed[0] == 0 && irq !== 1'b0)
+        fail("irq is high before line 0's first block was played");
+      reads++;
+    end
+    note($sformatf("%0d empty answers and %0d flag reads before the first block",
+                   empty_unarmed - empty_before, reads));
+    if (empty_unarmed - empty_before < 100)
+      fail("line 0 gave too few empty answers before its first block");
+
+    note("line 0 runs dry between its blocks: flag and irq");
+    wait_drained(line_set(0, 1), 40000);
+    tick(2 * LATENCY);
+    reg_read(ADDR_UNDERRUN_LO, data);
+    if (data[0] !== 1'b1)
+      fail("UNDERRUN does not show line 0, which ran dry after its first block");
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (data[UNDERRUN] !== 1'b1)
+      fail("IRQ_STATUS does not show the underrun of line 0");
+    check_irq(1'b1);
+    poll[0] = 1'b0;
+    highway_idle_wait();
+    clear_flag(UNDERRUN, 0);
+    reg_read(ADDR_UNDERRUN_LO, data);
+    check_irq(1'b0);
+
+    note("call end on line 0: disabled with two blocks in its output buffers, which play out");
+    reg_read(state_address(0, OFFSET_PS2), count_data);
+    feed(0, 2);
+    limit = cycle + 40000;
+    do
+      reg_read(state_address(0, OFFSET_PS2), data);
+    while (data[31:16] < count_data[31:16] + 2 && cycle < limit);
+    if (data[31:16] < count_data[31:16] + 2)
+      fail("line 0 did not commit its last two blocks");
+    set_enables(enable_shadow & ~line_set(0, 1));
+    poll[0] = 1'b1;
+    wait_drained(line_set(0, 1), 20000);
+    empty_before = empty_unarmed;
+    tick(400);
+    poll[0] = 1'b0;
+    highway_idle_wait();
+    if (empty_unarmed - empty_before < 100)
+      fail("disabled line 0 gave too few empty answers after its play-out");
+    reg_read(ADDR_UNDERRUN_LO, data);
+    if (data[0] !== 1'b0)
+      fail("UNDERRUN shows line 0 after its disable and play-out");
+    check_irq(1'b0);
+
+    note("line 1 disabled with its first block in flight: the block plays and does not arm it");
+    feed(1, 1);
+    tick(2);
+    din_drain();
+    wait_busy(1, 20000, seen);
+    if (!seen)
+      fail("line 1 never showed BUSY");
+    set_enables(enable_shadow & ~line_set(1, 1));
+    poll[1] = 1'b1;
+    wait_drained(line_set(1, 1), 20000);
+    tick(400);
+    poll[1] = 1'b0;
+    highway_idle_wait();
+    reg_read(ADDR_UNDERRUN_LO, data);
+    if (data[1] !== 1'b0)
+      fail("UNDERRUN shows line 1, whose only block finished after its disable");
+    check_irq(1'b0);
+    read_flags();
+
+    note("lines 0 and 1 enabled again for new calls");
+    enable_lines(line_set(0, 2));
 
     note("line 0 requested every cycle, faster than its blocks");
     poll[0] = 1'b1;
@@ -2923,6 +3149,293 @@ module ppe_tb;
     check_irq(1'b0);
   endtask
 
+  // Host reset on the grant edge of a window read
+  // One trial offers a read of line 9's word at point 0, pulls axi_rst_n low for one axi_clk edge
+  // at point reset_point (no reset when negative) and offers the next access at the release, or
+  // one cycle after the first read's answer without a reset: a read of line 8's word in the same
+  // PC bank, or a write of a new value to the word that the first read asked for. Points are the
+  // falling edges of clk just before the rising edges of axi_clk.
+  task automatic grant_trial(input bit write_next, input int word, input int reset_point,
+                             output longint length);
+    logic [15:0] first_addr;
+    logic [15:0] next_addr;
+    logic [31:0] old_word;
+    logic [31:0] next_word;
+    logic [31:0] new_word;
+    logic [31:0] data;
+    longint offered;
+    longint reset_edge;
+    longint next_edge;
+    longint answered_edge;
+    longint limit;
+    int point;
+    int first_answers;
+    int next_answers;
+    bit first_taken;
+    bit next_offered;
+    bit next_taken;
+    bit next_done;
+    int settle;
+    string label;
+    first_addr = line_address(9, OFFSET_G + 16'(4 * word));
+    old_word = g_words[9][word];
+    next_word = g_words[8][word];
+    do
+      new_word = $urandom();
+    while (new_word == old_word || new_word == next_word);
+    next_addr = write_next ? first_addr : line_address(8, OFFSET_G + 16'(4 * word));
+    if (write_next)
+      label = "write";
+    else
+      label = "read";
+    label = $sformatf("%s after a reset at point %0d of a read of G word %0d", label, reset_point,
+                      word);
+    length = -1;
+    reset_edge = NEVER;
+    next_edge = NEVER;
+    answered_edge = NEVER;
+    first_answers = 0;
+    next_answers = 0;
+    first_taken = 1'b0;
+    next_offered = 1'b0;
+    next_taken = 1'b0;
+    next_done = 1'b0;
+    settle = 0;
+
+    // Start one axi_clk cycle after the last access, whose response may still be on the bus
+    axi_acquire();
+    axi_point();
+    axi_accesses += 2;
+    s_axi_rready = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = first_addr;
+    offered = cycle + 1;
+    limit = cycle + RESPONSE_LIMIT;
+    point = 0;
+    while (settle < 8 && cycle < limit) begin
+      bit take_first;
+      bit take_next;
+      bit take_r;
+      bit take_b;
+      longint edge_next;
+
+      // Reset and release, with the next access offered in the release's own cycle
+      if (point == reset_point) begin
+        if (!first_taken)
+          s_axi_arvalid = 1'b0;
+        axi_rst_n = 1'b0;
+        host_assert = cycle + 1;
+        host_release = NEVER;
+        reset_edge = cycle + 1;
+        flag_clear(HOST_FLAG, host_assert, NEVER);
+        read_open_from = NEVER;
+        write_open_from = NEVER;
+      end else if (reset_point >= 0 && point == reset_point + 1) begin
+        axi_rst_n = 1'b1;
+        host_release = cycle + 1;
+        flag_clear_close(HOST_FLAG, host_release);
+        irq_enable = '0;
+        irq_enable_changed = host_release;
+      end
+      if (!next_offered && ((reset_point >= 0 && point == reset_point + 1) ||
+                            (reset_point < 0 && answered_edge != NEVER))) begin
+        next_offered = 1'b1;
+        if (write_next) begin
+          s_axi_awvalid = 1'b1;
+          s_axi_awaddr = next_addr;
+          s_axi_wvalid = 1'b1;
+          s_axi_wdata = new_word;
+          s_axi_wstrb = 4'hF;
+        end else begin
+          s_axi_arvalid = 1'b1;
+          s_axi_araddr = next_addr;
+        end
+      end
+
+      // Transfers at the coming edge
+      edge_next = cycle + 1;
+      take_first = !first_taken && !next_offered && s_axi_arvalid && s_axi_arready === 1'b1;
+      take_next = next_offered && !next_taken &&
+                  (write_next ? (s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1)
+                              : (s_axi_arvalid && s_axi_arready === 1'b1));
+      take_r = s_axi_rvalid === 1'b1;
+      take_b = s_axi_bvalid === 1'b1;
+      if (take_first) begin
+        first_taken = 1'b1;
+        read_prev_done = read_done;
+        read_open_from = edge_next;
+        read_done = NEVER;
+      end
+      if (take_next) begin
+        next_taken = 1'b1;
+        next_edge = edge_next;
+        if (write_next) begin
+          write_prev_done = write_done;
+          write_open_from = edge_next;
+          write_done = NEVER;
+        end else begin
+          read_prev_done = read_done;
+          read_open_from = edge_next;
+          read_done = NEVER;
+        end
+      end
+
+      // Responses: the next read's once its address is taken, else the first read's
+      if (take_r) begin
+        read_done = edge_next;
+        if (!write_next && next_edge < edge_next) begin
+          next_answers++;
+          next_done = 1'b1;
+          if (s_axi_rresp !== OKAY || s_axi_rdata !== next_word)
+            fail($sformatf("host_grant: %s: the read gave %h (%b), expected %h%s", label, s_axi_rdata,
+                           s_axi_rresp, next_word, (s_axi_rdata === old_word) ? ", the old word" : ""));
+        end else if (!first_taken) begin
+          fail($sformatf("host_grant: %s: RVALID with no read taken", label));
+        end else begin
+          first_answers++;
+          if (answered_edge == NEVER)
+            answered_edge = edge_next;
+          if (s_axi_rresp !== OKAY || s_axi_rdata !== old_word)
+            fail($sformatf("host_grant: %s: the first read gave %h (%b), expected %h", label,
+                           s_axi_rdata, s_axi_rresp, old_word));
+          if (reset_edge != NEVER && edge_next > reset_edge + 6)
+            fail($sformatf("host_grant: %s: the first read was answered %0d cycles after the reset pin fell",
+                           label, edge_next - reset_edge));
+          if (next_taken)
+            fail($sformatf("host_grant: %s: the first read's word answered the next access", label));
+        end
+      end
+      if (take_b) begin
+        write_done = edge_next;
+        if (write_next && next_edge < edge_next) begin
+          next_answers++;
+          next_done = 1'b1;
+          if (s_axi_bresp !== OKAY)
+            fail($sformatf("host_grant: %s: the write answered %b", label, s_axi_bresp));
+        end else begin
+          fail($sformatf("host_grant: %s: BVALID with no write taken", label));
+        end
+      end
+
+      axi_point();
+      point++;
+      if (take_first && !next_offered)
+        s_axi_arvalid = 1'b0;
+      if (take_next) begin
+        s_axi_arvalid = 1'b0;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      if (next_done)
+        settle++;
+    end
+    s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    axi_release();
+    if (axi_rst_n !== 1'b1) begin
+      axi_rst_n = 1'b1;
+      host_release = cycle + 1;
+    end
+
+    if (!next_taken)
+      fail($sformatf("host_grant: %s: the next access was never taken", label));
+    if (next_answers != 1)
+      fail($sformatf("host_grant: %s: the next access was answered %0d times", label, next_answers));
+    if (first_answers > 1)
+      fail($sformatf("host_grant: %s: the first read was answered %0d times", label, first_answers));
+    if (reset_point < 0 && first_answers != 1)
+      fail($sformatf("host_grant: %s: the first read was not answered", label));
+    if (answered_edge != NEVER)
+      length = answered_edge - offered;
+
+    // The write is performed once: read it back, overwrite it, and read again after a while
+    if (write_next) begin
+      if (next_answers == 1) begin
+        g_words[9][word] = new_word;
+        g_known[9][word] = '1;
+      end else begin
+        g_known[9][word] = '0;
+      end
+      reg_read(first_addr, data);
+      if (data !== new_word)
+        fail($sformatf("host_grant: %s: the word reads %h after the write of %h", label, data, new_word));
+      reg_write(first_addr, ~new_word);
+      tick(100);
+      reg_read(first_addr, data);
+      if (data !== ~new_word)
+        fail($sformatf("host_grant: %s: the word reads %h, the write of %h came again", label, data,
+                       new_word));
+    end else begin
+      reg_read(next_addr, data);
+      reg_read(first_addr, data);
+    end
+  endtask
+
+  task automatic test_host_grant();
+    logic [31:0] data;
+    longint length;
+    longint trial_length;
+    int last_point;
+    int trials;
+    note("lines 8 and 9 hold coefficients, every word of line 8 unlike line 9's");
+    write_line_config(8, normal_config());
+    write_line_config(9, normal_config());
+    for (int i = 0; i < 24; i++)
+      if (g_words[8][i] == g_words[9][i])
+        reg_write(line_address(8, OFFSET_G + 16'(4 * i)), ~g_words[9][i]);
+    while (cycle < core_release + CORE_SETTLE + HOST_SETTLE)
+      tick(1);
+
+    grant_trial(1'b0, 0, -1, length);
+    note($sformatf("a read of a PC bank word is answered %0d cycles after it is offered", length));
+    if (length <= 0)
+      fail("the read without a reset gave no length");
+    last_point = int'(length / 2) + 3;
+    trials = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        note("lines 0 to 3 carry calls, so the search and the prefilter engine contend for the banks");
+        start_lines(line_set(0, 4));
+        poll_lines(line_set(0, 4));
+        for (int l = 0; l < 4; l++)
+          feed(l, 4);
+        wait_completed(0, 1, 40000);
+
+        // Measure the longest read under load, so that the sweep reaches its answer
+        for (int trial = 0; trial < 6; trial++) begin
+          grant_trial(1'b0, 4 * trial, -1, trial_length);
+          if (int'(trial_length / 2) + 3 > last_point)
+            last_point = int'(trial_length / 2) + 3;
+        end
+        note($sformatf("reads under load are answered up to %0d cycles after they are offered",
+                       2 * (last_point - 3)));
+      end
+      for (int variant = 0; variant < 2; variant++) begin
+        note($sformatf("one-cycle host resets at points 0 to %0d of the read, then a %s", last_point,
+                       variant ? "write" : "read"));
+        for (int reset_point = 0; reset_point <= last_point; reset_point++) begin
+          int word;
+          word = (reset_point % 6) * 4 + (reset_point / 6 + variant + 2 * pass) % 4;
+          grant_trial(variant == 1, word, reset_point, trial_length);
+          trials++;
+          tick($urandom_range(3));
+        end
+      end
+    end
+    note($sformatf("%0d host resets placed over every point of a window read", trials));
+    poll_lines(line_set(0, 4));
+    wait_drained(line_set(0, 4), 60000);
+    read_line_config(8);
+    read_line_config(9);
+    for (int l = 0; l < 4; l++)
+      read_line_state(l);
+    read_flags();
+  endtask
+
   // Host writes to a line with a block in flight
   task automatic test_busy_writes();
     logic [31:0] data;
@@ -3169,6 +3682,14 @@ module ppe_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "host_grant") begin
+      test_host_grant();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "busy_writes") begin
       test_busy_writes();
       test_ended = 1'b1;
@@ -3208,11 +3729,12 @@ module ppe_tb;
     end
     note($sformatf("start, clk period %0.3f ns, seed %0d", period_ns, seed));
     if (!(test_name inside {"workload", "axi", "din_overrun", "highway", "lines", "core_reset",
-                            "host_reset", "busy_writes", "config_errors", "full_scale"})) begin
+                            "host_reset", "host_grant", "busy_writes", "config_errors",
+                            "full_scale"})) begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
-    watchdog_cycles = (test_name == "workload") ? 800000 : 200000;
+    watchdog_cycles = (test_name inside {"workload", "din_overrun"}) ? 800000 : 200000;
     start_run();
     test_started = 1'b1;
     wait (test_ended);
