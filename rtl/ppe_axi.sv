@@ -218,12 +218,15 @@ module ppe_axi #(
   assign irq_status = {core_reset_flag, flag_any};
 
   // Ports
-  assign s_axi_awready = write_accept;
-  assign s_axi_wready = write_accept;
-  assign s_axi_arready = read_accept;
-  assign s_axi_bvalid = write_response;
+  // The handshakes close at once when the synchronised reset rises, since the registers behind
+  // them are cleared only at the next edge. An access offered just after a short reset pulse
+  // would otherwise be taken in the cycle that the reset clears, and lost.
+  assign s_axi_awready = write_accept & ~axi_rst;
+  assign s_axi_wready = write_accept & ~axi_rst;
+  assign s_axi_arready = read_accept & ~axi_rst;
+  assign s_axi_bvalid = write_response & ~axi_rst;
   assign s_axi_bresp = response;
-  assign s_axi_rvalid = read_response;
+  assign s_axi_rvalid = read_response & ~axi_rst;
   assign s_axi_rresp = response;
   assign s_axi_rdata = read_data;
   assign h_req = core_wait;
