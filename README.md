@@ -102,7 +102,7 @@ a failing test. The outline of the frozen synthesis is a die of 3,466.56 × 2,48
 
 | Command | What it does |
 |---|---|
-| `signoff run signoff/ppe.toml --only lock,design,bench` | the test command: the RTL testbench's ten runs under the sign-off command |
+| `signoff run signoff/ppe.toml --only lock,design,bench,mutants,coverage` | the test command: the RTL testbench's eleven runs, mutants and coverage under the sign-off command |
 | `make synth` | synthesis at full size, with cell counts by unit |
 | `make final` | floorplan, placement, clock tree, routing, ECO and GDS in `build/layout/` |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, cell list) in `build/handoff/`, each read back, with a manifest |
