@@ -65,6 +65,12 @@ power-sources: $(LAYOUT_DIR)/floorplan.odb
 check-power-sources: $(LAYOUT_DIR)/floorplan.odb
 	$(PYTHON) scripts/power_sources.py --check --sources $(LAYOUT_DIR)/power_sources.toml
 
+# Repeaters of the final layout by the class of net that they drive
+.PHONY: repeater-report
+repeater-report: $(LAYOUT_DIR)/final.def
+	LAYOUT_DEF=$(LAYOUT_DIR)/final.def openroad -no_splash -exit scripts/repeater_classes.tcl 2>&1 \
+	  | tee $(LAYOUT_DIR)/repeater_classes.txt
+
 include handoff.mk
 
 # Whole sign-off: every stage to GDS, then the sign-off command and the project's own scripts.

@@ -9,7 +9,8 @@ found six more cases (S1 to S6). Every fix below is in *Betimes-PPE specificatio
 requirement was eased.
 
 Each finding names the test or run that shows its fix. The testbench runs are workload, axi,
-din_overrun, highway, lines, core_reset, host_reset, busy_writes, config_errors and full_scale. The
+din_overrun, highway, lines, core_reset, host_reset, busy_writes, config_errors, full_scale and
+host_grant. The
 model self-test compares the reference model with a plain reference. The state column says how far each check has got, on the RTL testbench runs, the model
 self-test and the layout runs recorded in ``runs/``.
 
@@ -176,6 +177,107 @@ self-test and the layout runs recorded in ``runs/``.
 The model self-test passes on all its 180 cases, and every testbench run passes on the RTL under
 the sign-off command, and on the synthesized and routed netlists from three random starts and from
 all ones in the whole sign-off run recorded in ``runs/``.
+
+Review of the closure direction
+-------------------------------
+
+After the first full pass, the direction of the closure work (outline, floorplan, repeaters and
+slew, clock tree, setup by class, open findings) was reviewed the same way, by reading the
+requirements, the plan and the records of the routed design. Five serious faults (C1 to C5) were
+found and fixed in the direction before the work began. The closure work itself then found the
+faults F1 to F5 by its runs and tests. The runs are recorded in ``runs/``, and host_grant is the
+eleventh testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - C1
+     - Flush macros, the routing grid's mark for their top edges and 55% cannot all hold: sized
+       from 55% and rounded to rows, the south row's tops sit about 1.5 µm off the mark, and
+       moving the outline to the mark gives 53.5% or 57.6%.
+     - serious
+     - The mark wins. Each north and south macro stands less than one routing cell from its core
+       edge, inside its keep-out, and the floorplan check holds every macro to that rule.
+     - floorplan report (55.02%), CI floorplan check
+     - passes: floorplan check
+   * - C2
+     - A looser design slew limit would loosen the SRAM inputs too, since sign-off holds their
+       address and mask pins to the SDC's limit; a 1.5 ns limit passes a 1.2 ns address slew.
+     - serious
+     - The limit stays 0.5 ns. Repeaters were taken down at their causes: the detours of the
+       west-to-east buses and of the K file, and the constant test-control trees that no repair
+       saw.
+     - electrical check of the whole sign-off run
+     - see the release run
+   * - C3
+     - An added read stage breaks the host-reset handshake: with the return three stages long, a
+       read withdrawn by a one-cycle host reset answers the next access with the old word.
+     - serious
+     - The host read return loads from a one-hot select registered at the grant, with no stage
+       that the state machine sees.
+     - host_grant
+     - passes: RTL run
+   * - C4
+     - The die bound can be crossed by later RTL growth: re-deriving the outline from a netlist
+       1% larger moves it to the next row count, 8,401,167 µm².
+     - serious
+     - The outline is fixed once, 7,380 sites by 891 rows, from the frozen synthesis. Later
+       netlists report their own starting utilisation on it.
+     - die-area goal of the whole sign-off run
+     - see the release run
+   * - C5
+     - Underrun masked by the active bit still fires at every call start, since a new line's
+       buffers stay empty until its first block while the highway asks every 125 µs.
+     - serious
+     - Each line's underrun flag is armed when its first block becomes playable while the line is
+       active, and disarmed by its disable, its initialisation and a core reset.
+     - highway, axi
+     - passes: RTL runs
+   * - F1
+     - A mutant of the input unit's slot-free logic (only line 34, slot 1) survived, since no run
+       freed and refilled that slot alone.
+     - minor
+     - The din_overrun run has every line in turn refill both freed slots before any other line
+       frees one.
+     - din_overrun, mutants
+     - passes: RTL run, kills the mutant
+   * - F2
+     - Two mutants of the control draw survived: the mapper's step counter with bit 1 inverted,
+       and the search's window shift reset to 1.
+     - none
+     - Both are equivalent. The step counter is read only as its last value, which it still
+       reaches after 36 steps. The extra shifts happen while the search is idle and every window
+       is loaded again before it is read.
+     - mutants
+     - reasoned, no test
+   * - F3
+     - An AXI access offered in the first cycle after a one-edge host reset was taken in the cycle
+       that the synchronised reset clears, and never answered.
+     - serious
+     - The AXI ready and valid outputs fall with the synchronised reset itself.
+     - host_grant
+     - passes: RTL run
+   * - F4
+     - The buffer tree of ``scan_en`` is constant in both modes, so the timer gave it no slew and
+       no repair saw the weak repeaters left on it; sign-off found 87 pins over 0.5 ns.
+     - serious
+     - The flow counts and repairs slew and load with the test controls' case analysis lifted.
+     - electrical check, runs 14 and 15
+     - passes: sign-off's electrical check
+   * - F5
+     - The AXI byte-offset address bits are unread, which the structure check failed.
+     - minor
+     - They are allowed in the sign-off configuration with their reason: accesses are whole
+       words and the write strobes select the bytes.
+     - structure check of the whole sign-off run
+     - see the release run
 
 Checked and found consistent
 ----------------------------
