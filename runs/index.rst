@@ -63,3 +63,21 @@ the whole sign-off run, written by the sign-off command's ``--record``.
      - none against the tracks
      - 0
      - 1.441
+   * - ``r06_floorplan.rst``, run 13
+     - ``1f3858b``
+     - GDS, 12 states
+     - -0.575
+     - -0.6
+     - +0.121
+     - 5,585 tracks at global route
+     - 0
+     - 1.466
+   * - ``r06_floorplan.rst``, run 15 (sign-off slack and electrical)
+     - ``91f9c52``, three ECO rounds
+     - GDS
+     - +0.111
+     - 0
+     - +0.123
+     - 5 tracks at global route
+     - 0
+     - 1.428

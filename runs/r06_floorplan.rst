@@ -1,5 +1,5 @@
 Runs 11 to 15: fixed outline, floorplan from the data flow, clock gates and test controls
-========================================================================================
+=========================================================================================
 
 These runs took the 12-state netlist of the frozen RTL (commit ``5e18a13``, 81,052 cells after
 synthesis) through the new outline and guides, 8 threads each. Slack is at ss_100C_1v60 in
