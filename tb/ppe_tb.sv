@@ -1993,6 +1993,15 @@ module ppe_tb;
     return lines;
   endfunction
 
+  function automatic string line_list(input logic [63:0] lines);
+    string text;
+    text = "";
+    for (int l = 0; l < LINES; l++)
+      if (lines[l] !== 1'b0)
+        text = (text == "") ? $sformatf("%0d", l) : $sformatf("%s, %0d", text, l);
+    return text;
+  endfunction
+
   task automatic poll_lines(input logic [63:0] lines);
     for (int l = 0; l < LINES; l++)
       poll[l] = lines[l];
@@ -2732,6 +2741,36 @@ module ppe_tb;
     read_flags();
     reg_write(ADDR_UNDERRUN_LO, 32'h3);
     reg_read(ADDR_UNDERRUN_LO, data);
+    check_irq(1'b0);
+
+    // Every other line stays active, unarmed and asked while one line's block becomes playable,
+    // so that a block arming any line but its own shows as a flag on an idle line
+    note("every line in turn: its first block arms that line alone, while all 64 lines are active and asked");
+    set_enables('0);
+    start_lines('1);
+    poll_gap = 0;
+    poll_lines('1);
+    for (int l = 0; l < LINES; l++) begin
+      logic [63:0] shown;
+      feed(l, 1);
+      wait_drained(line_set(l, 1), 40000);
+      tick(2 * LINES + LATENCY + HIGHWAY_MARGIN);
+      reg_read(ADDR_UNDERRUN_LO, data);
+      shown[31:0] = data;
+      reg_read(ADDR_UNDERRUN_HI, data);
+      shown[63:32] = data;
+      if (shown !== line_set(l, 1))
+        fail($sformatf("UNDERRUN shows lines {%s} once line %0d ran dry after its first block, expected {%0d}",
+                       line_list(shown), l, l));
+      poll[l] = 1'b0;
+      tick(LATENCY + HIGHWAY_MARGIN);
+      clear_flag(UNDERRUN, l);
+      if (l % 16 == 15)
+        note($sformatf("lines 0 to %0d done", l));
+    end
+    poll_lines('0);
+    highway_idle_wait();
+    read_flags();
     check_irq(1'b0);
   endtask
 
@@ -3734,7 +3773,12 @@ module ppe_tb;
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
-    watchdog_cycles = (test_name inside {"workload", "din_overrun"}) ? 800000 : 200000;
+    if (test_name inside {"workload", "din_overrun"})
+      watchdog_cycles = 800000;
+    else if (test_name == "highway")
+      watchdog_cycles = 400000;
+    else
+      watchdog_cycles = 200000;
     start_run();
     test_started = 1'b1;
     wait (test_ended);

@@ -448,6 +448,36 @@ module tb_hwy;
     end
     finish_test("arming");
 
+    // Each line's block arms that line and no other. The other lines are active, unarmed and
+    // empty, and each is asked once after the fill.
+    $display("test arming_every_line");
+    next_cycle();
+    hw_req <= 1'b0;
+    line_active <= '0;
+    next_cycle();
+    line_active <= '1;
+    for (int l = 0; l < 64; l++) begin
+      clear_line(l);
+    end
+    for (int l = 0; l < 64; l++) begin
+      mark_full(l, 0);
+      for (int other = 0; other < 64; other++) begin
+        if (other != l) begin
+          request(other);
+        end
+      end
+      repeat (13) begin
+        request(l);
+      end
+      clear_line(l);
+      next_cycle();
+      line_clear <= 1'b0;
+      line_active[l] <= 1'b0;
+      next_cycle();
+      line_active[l] <= 1'b1;
+    end
+    finish_test("arming_every_line");
+
     // Random traffic with clears, fills, line activity and a reset in mid traffic
     $display("test random");
     for (int i = 0; i < 20000; i++) begin
