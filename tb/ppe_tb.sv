@@ -218,8 +218,13 @@ module ppe_tb;
     return (rst_n === 1'b0) && (cycle - core_assert >= RESET_ACTED);
   endfunction
 
-  function automatic bit host_surely_reset();
-    return (axi_rst_n === 1'b0) && (cycle - host_assert >= RESET_ACTED);
+  // The bench moves axi_rst_n at an AXI point, half a clk period ahead of an axi_clk edge. The
+  // synchroniser takes the change at that edge, so the host reset acts from the next axi_clk edge
+  // until the second one after the release. In test mode it follows the pin.
+  function automatic bit host_reset_acting(input longint t);
+    if (test_mode === 1'b1)
+      return t >= host_assert && t < host_release;
+    return t >= host_assert + 2 && t < host_release + 2;
   endfunction
 
   // Flags
@@ -1032,6 +1037,22 @@ module ppe_tb;
   endtask
 
   // AXI monitor
+  function automatic string axi_handshakes_high();
+    string text;
+    text = "";
+    if (s_axi_awready !== 1'b0)
+      text = {text, " AWREADY"};
+    if (s_axi_wready !== 1'b0)
+      text = {text, " WREADY"};
+    if (s_axi_arready !== 1'b0)
+      text = {text, " ARREADY"};
+    if (s_axi_bvalid !== 1'b0)
+      text = {text, " BVALID"};
+    if (s_axi_rvalid !== 1'b0)
+      text = {text, " RVALID"};
+    return (text == "") ? text : text.substr(1, text.len() - 1);
+  endfunction
+
   initial begin
     bit b_waiting;
     bit r_waiting;
@@ -1050,9 +1071,9 @@ module ppe_tb;
       #0.001;
       if (!checks_on)
         continue;
-      if (host_surely_reset() && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 ||
-          s_axi_arready === 1'b1 || s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
-        fail("axi: a ready or valid signal is high during a host reset");
+      if (host_reset_acting(cycle) && axi_handshakes_high() != "")
+        fail($sformatf("axi: %s high while the host reset acts, %0d axi_clk edges after axi_rst_n fell",
+                       axi_handshakes_high(), (cycle - host_assert) / 2 + 1));
       if (core_surely_reset() && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 ||
           s_axi_arready === 1'b1))
         fail("axi: a ready signal is high during a core reset");
@@ -1917,18 +1938,27 @@ module ppe_tb;
   // Host reset: axi_rst_n low for the given number of axi_clk edges
   task automatic host_reset(input int edges);
     axi_point();
+    host_reset_enter();
+    repeat (edges)
+      axi_point();
+    host_reset_leave();
+  endtask
+
+  // Move axi_rst_n at an AXI point
+  function automatic void host_reset_enter();
     axi_rst_n = 1'b0;
     host_assert = cycle + 1;
     host_release = NEVER;
     flag_clear(HOST_FLAG, host_assert, NEVER);
-    repeat (edges)
-      axi_point();
+  endfunction
+
+  function automatic void host_reset_leave();
     axi_rst_n = 1'b1;
     host_release = cycle + 1;
     flag_clear_close(HOST_FLAG, host_release);
     irq_enable = '0;
     irq_enable_changed = host_release;
-  endtask
+  endfunction
 
   // Configure lines with calls of one style and enable them
   task automatic start_lines(input logic [63:0] lines);
@@ -3068,9 +3098,86 @@ module ppe_tb;
                      delay, length, release_first, release_last));
   endtask
 
+  // Host reset with a response up
+  // The master holds the response's ready low until the reset acts and then raises it. The
+  // response must be gone from the cycle in which the reset acts, and must never be taken.
+  task automatic caught_response(input bit write, input logic [15:0] addr, input logic [31:0] wdata);
+    string kind;
+    longint limit;
+    bit given;
+    kind = write ? "write" : "read";
+    axi_acquire();
+    axi_align();
+    axi_accesses++;
+    if (write) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = addr;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = wdata;
+      s_axi_wstrb = 4'hF;
+    end else begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = addr;
+    end
+
+    // Take the access and wait for its response, with the ready signals low
+    limit = cycle + RESPONSE_LIMIT;
+    while ((write ? s_axi_awready : s_axi_arready) !== 1'b1 && cycle < limit)
+      axi_point();
+    if (write) begin
+      write_prev_done = write_done;
+      write_open_from = cycle + 1;
+      write_done = NEVER;
+    end else begin
+      read_prev_done = read_done;
+      read_open_from = cycle + 1;
+      read_done = NEVER;
+    end
+    axi_point();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    while ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1 && cycle < limit)
+      axi_point();
+    if ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1)
+      fail($sformatf("axi: the %s of %h gave no response before the host reset", kind, addr));
+    repeat (2)
+      axi_point();
+
+    // Reset; it acts after the second axi_clk edge
+    host_reset_enter();
+    write_open_from = NEVER;
+    read_open_from = NEVER;
+    repeat (2)
+      axi_point();
+    if ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b0)
+      fail($sformatf("axi: %s of the %s of %h still high once the host reset acts",
+                     write ? "BVALID" : "RVALID", kind, addr));
+
+    // Offer to take the response through the reset and after the release
+    s_axi_bready = write;
+    s_axi_rready = !write;
+    given = 1'b0;
+    for (int point = 0; point < 12; point++) begin
+      if (point == 4)
+        host_reset_leave();
+      if ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b0)
+        given = 1'b1;
+      axi_point();
+    end
+    if (given)
+      fail($sformatf("axi: the %s of %h caught by the host reset was given a response", kind, addr));
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_release();
+    while (cycle < host_release + HOST_SETTLE)
+      tick(1);
+  endtask
+
   // Host reset alone in mid-traffic
   task automatic test_host_reset();
     logic [31:0] data;
+    logic [31:0] new_word;
     logic [31:0] old_word;
     logic [31:0] old_known;
     axi_result_t held;
@@ -3167,6 +3274,22 @@ module ppe_tb;
     end
     read_line_config(8);
     read_line_config(9);
+
+    // A write whose response is up has been performed, so it stays
+    note("host resets with the response of a write, then of a read, up and not yet taken");
+    new_word = ~g_words[9][3];
+    caught_response(1'b1, line_address(9, OFFSET_G + 16'd12), new_word);
+    g_words[9][3] = new_word;
+    g_known[9][3] = '1;
+    reg_read(line_address(9, OFFSET_G + 16'd12), data);
+    if (data !== new_word)
+      fail($sformatf("G word 3 of line 9 reads %h after a host reset caught its write's response, expected %h",
+                     data, new_word));
+    caught_response(1'b1, ADDR_IRQ_ENABLE, {27'd0, irq_enable});
+    caught_response(1'b0, ADDR_ID, '0);
+    caught_response(1'b0, line_address(8, OFFSET_G + 16'd4), '0);
+    reg_read(ADDR_IRQ_ENABLE, data);
+    read_line_config(8);
 
     note("test mode: the host port works, and a host reset is taken straight from the pin");
     tick(1);

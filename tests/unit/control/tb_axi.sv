@@ -236,6 +236,51 @@ module tb_axi;
     arvalid = 1'b0;
   endtask
 
+  // Leave a response up with its ready low, then reset. The response falls with the reset, and
+  // none is given through the reset or after it, although the ready is then high.
+  task automatic caught_response(input bit write, input logic [15:0] a);
+    int guard = 0;
+    bready = 1'b0;
+    rready = 1'b0;
+    awaddr = a;
+    araddr = a;
+    wdata = {16'h0, a};
+    wstrb = 4'hF;
+    awvalid = write;
+    wvalid = write;
+    arvalid = !write;
+    while (!(write ? awready : arready) && guard < 200) begin
+      axi_step();
+      guard++;
+    end
+    axi_step();
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+    while (!(write ? bvalid : rvalid) && guard < 200) begin
+      axi_step();
+      guard++;
+    end
+    axi_step();
+    check((write ? bvalid : rvalid) == 1'b1, $sformatf("response to %h held while its ready is low", a));
+    axi_rst = 1'b1;
+    #0;
+    check(!bvalid && !rvalid, $sformatf("response to %h falls as the host reset rises", a));
+    bready = write;
+    rready = !write;
+    repeat (3) begin
+      axi_step();
+      check(!bvalid && !rvalid, $sformatf("no response to %h during the host reset", a));
+    end
+    axi_rst = 1'b0;
+    repeat (3) begin
+      axi_step();
+      check(!bvalid && !rvalid, $sformatf("no response to %h after the host reset", a));
+    end
+    bready = 1'b0;
+    rready = 1'b0;
+  endtask
+
   logic [31:0] value;
   logic [1:0]  resp;
   int          first_ready;
@@ -527,6 +572,11 @@ module tb_axi;
     axi_rst = 1'b0;
     axi_step();
     expect_read(16'h0008, 32'h0, 2'b00);
+
+    $display("tb_axi: host reset with a write response up, then a read response");
+    caught_response(1'b1, 16'h0180);
+    caught_response(1'b0, 16'h0180);
+    caught_response(1'b0, 16'h0000);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
