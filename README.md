@@ -10,84 +10,90 @@ highway's sample requests. The host configures each call over AXI4-Lite. The blo
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**. Only a `SIGNOFF PASS` from the sign-off command at every level
-counts as signed off; the open items stand in `signoff/pending`.
+The block passes the sign-off command at commit `f02aa1b`: `make signoff` from a clean checkout, at
+8 layout threads and 10 sign-off cores, rebuilt every stage to GDS and ended in `SIGNOFF PASS`, and
+the project's own checks passed. RELEASE_RUN_LINE Release 1.0 is that commit (see *Betimes-PPE
+release 1.0* in `doc/`). Every figure that rests on the SRAM macros (timing through them, their
+area, the block's power and IR drop) is an estimate, because the macros have typical-only models.
 
 ## Targets
 
-Figures from the layout rest on SRAM macros that have typical-only models, so every SRAM-based
-figure (timing through the macros, their area and power) is an estimate. Layout figures come from
-the whole sign-off run on the layout built at commit `ae4f98d` (`make final`, 8 threads; record
-`runs/r05_signoff.rst`), or from the flow's own extraction and the project's measurements on that
-layout where the row says flow; the testbench figures come from the RTL runs under the sign-off
-command in the same run.
+Figures from the release run, the whole sign-off of the layout that `make signoff` built at
+commit `f02aa1b` (record `runs/r07_release.rst`). The flow's own figures on the same layout are in
+parentheses.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup slack, ss_100C_1v60, functional mode | >= 0 ns | -1.516 ns, 53 endpoints (flow: -1.630 ns) | open |
-| Setup slack, ss_100C_1v60, shift mode | >= 0 ns | met (flow: +14.706 ns) | met |
-| Hold slack, every corner, both modes | >= 0 ns | met (flow: +0.121 ns at ff) | met |
-| Hold buffers, share of cell area | < 2% | 0.70%, 2,206 cells (project's measurement) | met |
+| Setup slack, ss_100C_1v60, functional mode | >= 0 ns | +0.161 ns (flow: +0.077 ns), estimate | met |
+| Setup slack, ss_100C_1v60, shift mode | >= 0 ns | +16.704 ns | met |
+| Hold slack, every corner, both modes | >= 0 ns | +0.115 ns at ff_n40C_1v95 (flow: +0.095 ns) | met |
+| Hold buffers, share of cell area | < 2% | 0.81%, 2,666 cells (project's measurement) | met |
 | Cells off the approved list, routed netlist | 0 | 0 (project's check) | met |
-| Slew and capacitance | Liberty and SDC limits | 684 slew pins and 1 capacitance pin over at ss | open |
-| Static IR drop per rail | <= 3% | 0.66% on VPWR, 0.65% on VGND at 346 mW (estimate) | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | no pin over, every corner and mode | met |
+| Static IR drop per rail | <= 3% | 0.68% (12.2 mV) at 348.9 mW, estimate | met |
 | Highway latency, port to port | <= 4 cycles | 4 | met |
 | Interval between block completions | <= 2,400 cycles | 834 | met |
-
-The setup miss and the slew misses share one cause: the router detours nets between the west and
-east edges through the middle rows of the survivor array, where both openings between the macros
-lie, and the ECO's reroutes go the same way (record `runs/r04_closure.rst`).
+| Die area (outline at RTL freeze) | <= 8,400,000 µm² | 8,380,580 µm², 55.0% starting utilisation | met |
 
 ## Size
 
 `N_STATES` is 12. The first synthesis gave 97,504 cells at 16 states and 79,960 at 12, so 12 is the
 value nearest 86,000 cells as placed (see *Betimes-PPE specification*, section Size and the number
-of states). At commit `ae4f98d` synthesis gives 81,065 cells (23,301 flops); the routed layout
-holds 132,348 cells (1.441 mm²), of which 51,238 are buffers and inverters that placement, the
-clock tree and repair added.
+of states). At the release commit synthesis gives 80,011 cells (23,377 flops, 0.918 mm²). The
+routed layout holds 136,607 cells (1.466 mm², without taps and fill), of which 54,396 are
+buffers and inverters that placement, the clock tree, hold repair and the ECO added
+(`make repeater-report`). The design is therefore about 80,000 cells as synthesized and about
+137,000 as routed at 12 states, and it is neither padded nor cut.
 
-| Unit | Cells, routed | Added repeaters |
-|---|---|---|
-| Search array (`u_search`, 12 survivor units of 4,909 to 5,127 cells) | 69,688 | 14,465 |
-| Scheduler (`u_sched`) | 5,832 | 1,652 |
-| Host port, core side (`u_host`) | 6,073 | 1,954 |
-| Prefilter engine (`u_pfe`) | 5,567 | 943 |
-| Mapper (`u_map`) | 5,472 | 1,059 |
-| Input (`u_din`) | 3,702 | 812 |
-| Highway (`u_hwy`) | 2,981 | 468 |
-| AXI slave (`u_axi`), resets | 420 | 117 |
-| Memory wrappers (13) | 4,749 | 3,301 |
-| Top level (port and tree buffers) | 27,751 | 26,467 |
-
-Placement at ss_100C_1v60 with ideal clocks and parasitics from placement (same build):
-
-| Path class | Slack |
+| Repeaters by the net they drive (release run) | Cells |
 |---|---|
-| Whole design | -2.600 ns |
-| Survivor array, register to register | -0.449 ns |
-| SRAM read | +0.403 ns |
-| Highway request to output-buffer address | -2.600 ns |
-| Highway in, out | +1.754 ns, +1.607 ns |
-| AXI | +3.271 ns |
-| Input, output ports | +0.834 ns, +0.972 ns |
+| Inside the survivor units | 13,442 |
+| Survivor unit outputs to other units | 5,962 |
+| Memory wrappers: coefficient broadcast and read data | 5,230 |
+| Search control | 4,394 |
+| Scan enable tree | 3,354 |
+| Mapper, scheduler, highway, prefilter engine, host, input unit, AXI unit | 13,606 |
+| Top-level registers (resets and memory controls) | 3,130 |
+| Hold buffers | 2,666 |
+| Clock trees | 2,217 |
+| Ports, resets and test mode | 395 |
+| All | 54,396 of 136,373 cells (39.9%) |
 
-The die is 3,466.56 × 2,488.80 µm (8,627,575 µm²) with a core of 3,442.64 × 2,458.88 µm
-(1.400 : 1), which the floorplan derives from 53.5% starting utilisation of macros and synthesized
-cells; utilisation with taps and the routed cells is 60.5%.
+## Floorplan and clock
+
+The die is 3,419.64 × 2,450.72 µm with a core of 7,380 sites by 891 rows (3,394.80 × 2,423.52 µm,
+1.40 : 1), fixed once from the frozen synthesis at 55% starting utilisation. The input unit, the
+mapper, the scheduler and the host share a guide beside the west opening, the AXI unit stands in
+the north notch, the prefilter engine and the highway in the east opening, and the twelve survivor
+units in an array of four columns and three rows between them. Each clock gate is moved to the
+middle of its registers before legalisation. `doc/placement.png` shows the release run's placement
+by unit beside its global-route congestion (`scripts/placement_map.py`).
+
+| Clock, release run | Levels | Insertion delay, ss_100C_1v60 | Insertion delay, ff_n40C_1v95 | Skew (sign-off) |
+|---|---|---|---|---|
+| `clk`, 23,302 sinks | 9 to 13 | 3.955 to 4.323 ns, mean 4.133 ns | 0.670 to 0.992 ns | 0.342 ns between registers |
+| `axi_clk`, 101 sinks, delayed to `clk` | 2 | 3.947 to 3.960 ns | 1.120 to 1.125 ns | |
+
+The levels are the tree builder's report; the delays come from the project's clock report
+(`make clock-report`) on extracted wires, and the skew from the sign-off command's clock figures.
+The specification expects about 4.0 ns in 10 to 14 levels at ss.
 
 ## State
 
-The whole sign-off run ended in `SIGNOFF FAIL` (27 checks passed): slack is open (listed), electrical fails on the
-listed slew and capacitance misses, and structure failed on the AXI byte-offset address bits,
-which the configuration now allows with its reason. Every other check passed, among them
-equivalence, the RTL match, gate-level runs from random and all-ones starts, coverage, mutants,
-crossings, clocks, antenna, routing, IR drop, DRC and LVS (the record gives each line). The
-project's own checks pass: the scan flush through all eight chains, the four-state check after
-reset, the hold-buffer share and the cell-list check of the routed netlist.
+Every check of the sign-off command passed in the release run (the record gives each line), among
+them slack and electrical in both modes at every corner, equivalence, the RTL match, gate-level
+runs, coverage, mutants, crossings, clocks, antenna, routing, power, IR drop, DRC and LVS. The
+project's own checks passed: the scan flush through all eight chains, the four-state check after
+reset, the hold-buffer share, the cell-list check of the routed netlist and the layout netlist's
+equivalence. `signoff/pending` is empty.
 
-The RTL is frozen at commit `5e18a13`; a later RTL change needs a reason from a report, a review or
-a failing test. The outline of the frozen synthesis is a die of 3,466.56 × 2,488.80 µm
-(8,627,575 µm²) with a core of 3,442.64 × 2,458.88 µm.
+Open points that no check fails on are listed in `runs/r07_release.rst`: the ECO's intermediate
+rounds swing setup down to -1.6 ns before their last round closes it, two equivalent mutants are
+answered by reasoning only, and the layout's 54,396 repeaters are 40% of its cells.
+
+The RTL was frozen at commit `5e18a13`. Three changes followed, each with its reason: the host read
+return (the setup report of the earlier whole sign-off run), underrun arming (a finding of the
+closure review) and the AXI handshake at a host reset (the host_grant run).
 
 ## What you need
 
@@ -109,10 +115,9 @@ a failing test. The outline of the frozen synthesis is a die of 3,466.56 × 2,48
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
 | `.ci/run` | what continuous integration runs |
 
-`build/` is scratch; a stage runs again only when its inputs' content changes. Here `make final`
-took about 25 minutes from the RTL and the whole sign-off run 61 minutes at 6 cores; those are the
-two main steps of `make signoff`, which was not itself run end to end. `.ci/run` took 36 to 38
-minutes in a clean clone.
+`build/` is scratch; a stage runs again only when its inputs' content changes. In the release run
+`make signoff` took RELEASE_MINUTES minutes from a clean checkout, about 10 of them for synthesis and
+layout; `make handoff` then took about 4 minutes. `.ci/run` took about 21 minutes in a clean clone.
 
 ## Documents
 
