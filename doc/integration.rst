@@ -7,11 +7,11 @@ requests on its east edge, and is configured over AXI4-Lite on its north edge. I
 registers are specified in *Betimes-PPE interface*, and its sizes and floorplan in *Betimes-PPE
 specification*. You receive it as the views that ``make handoff`` builds (see Hand-off views).
 
-The layout figures in these notes were read off the routed layout from which the hand-off views
-were first built, here called the development layout. Its flow timing and cell count (setup WNS
--1.630 ns at ss_100C_1v60, 132,348 cells) equal those of the layout of the whole sign-off run
-(run record *Run 10: whole sign-off of the routed layout*). A place marked *release run* is filled
-in from the release run, and the figures that come from the layout are then replaced by that run's.
+The layout figures in these notes come from the release run of commit ``8d6d085``, which built
+the routed layout from a clean checkout with ``make signoff`` and ran the whole sign-off on it (see
+*Betimes-PPE release 1.0*). Pins, straps, insertion delays and the test top's figures were read off
+the hand-off views that ``make handoff`` then built from that layout. The port slacks were timed
+on the same views.
 
 Every figure that rests on the SRAM macros is an estimate, because the macros have typical-only
 models. That covers timing through the macros, the block's power and its IR drop. The block's own
@@ -20,9 +20,9 @@ timing derates the macros by 10%.
 Placement and pins
 ------------------
 
-The block is 3,466.56 × 2,488.80 µm (development layout), with its origin at the lower left. Place
-it unrotated, with its west edge towards the datapump sequencer and its east edge towards the codec
-serializer. Pin positions are given along the edge, from the lower left corner.
+The block is 3,419.64 × 2,450.72 µm, with its origin at the lower left. Place it unrotated, with
+its west edge towards the datapump sequencer and its east edge towards the codec serializer. Pin
+positions are pin centres along the edge, counted from the lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -34,37 +34,43 @@ serializer. Pin positions are given along the edge, from the lower left corner.
    * - West
      - ``din_valid``, ``din_ready``, ``din_data[31:0]``, ``din_tag[5:0]`` (40)
      - met3
-     - y = 1,485.5 and 1,563.0 µm
+     - y = 1,454.2 and 1,520.8 µm
    * - East
      - ``hw_req``, ``hw_slot[5:0]``, ``hw_sample[15:0]``, ``hw_valid`` (24)
      - met3
-     - y = 1,524.9 and 1,563.0 µm
+     - y = 1,478.7 and 1,520.8 µm
    * - North
      - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``s_axi_*`` and ``irq`` (119)
      - met2
-     - x = 1,453.8 and 1,960.8 µm
+     - x = 1,453.8 and 1,904.6 µm
    * - South
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` (18)
      - met2
-     - x = 1,453.8 and 2,013.2 µm
+     - x = 1,453.8 and 1,965.4 µm
+
+The floorplan places the input unit, the mapper, the scheduler and the host port together beside
+the west opening, and the AXI unit in the north notch beside its ports (see *Betimes-PPE
+specification*, section Floorplan). In earlier layouts the host port stood in the north notch, so
+figures taken from them do not apply to this block.
 
 The block uses met1 to met4 for its signals and met4 and met5 for its supplies. The abstract
 obstructs li1 to met4 over the whole outline except within 2 µm of the edges, where the pins are.
-On met5 it obstructs the gaps between the supply straps, so none of your signals crosses them.
+Inside that margin it obstructs only the block's own wires at its pins. On met5 it obstructs the
+gaps between the supply straps, so none of your signals crosses them.
 
 Supplies
 --------
 
 The block has one supply, ``VPWR``, and one ground, ``VGND``. The SRAMs' ``vccd1`` and ``vssd1``
-are joined to them inside the block. Each net is a pin of 90 horizontal met5 straps, 1.6 µm wide,
+are joined to them inside the block. Each net is a pin of 89 horizontal met5 straps, 1.6 µm wide,
 on a 27.2 µm pitch. The nets alternate every 13.6 µm, from the ``VGND`` strap centred at y =
-32.64 µm to the ``VPWR`` strap centred at y = 2,467.04 µm. Every strap runs from x = 11.96 µm to x =
-3,454.60 µm (development layout).
+27.20 µm to the ``VPWR`` strap centred at y = 2,434.40 µm. Every strap runs from x = 12.42 µm to
+x = 3,407.22 µm.
 
-Your ring must join every strap at both ends. The abstract leaves met5 open in the 11.96 µm margin
+Your ring must join every strap at both ends. The abstract leaves met5 open in the 12.42 µm margin
 at the west and east edges, so you can run met5 from the ring to each strap end. The block's IR
-drop was analysed with each net fed only 1 µm inside both ends of each strap, as such a ring feeds
-it, so joining the straps anywhere else is not covered by that analysis.
+drop was analysed with each net fed only 1 µm inside both ends of each strap (178 points a net),
+as such a ring feeds it, so joining the straps anywhere else is not covered by that analysis.
 
 The static IR-drop limit is 3% per rail, shared between the block and the chip, because their
 drops add. The block's share is its drop from the strap ends to its cells.
@@ -73,19 +79,18 @@ drops add. The block's share is its drop from the strap ends to its cells.
    :header-rows: 1
 
    * - Rail
-     - Block's worst drop, whole sign-off run (estimate)
+     - Block's worst drop (estimate)
      - Left for your grid to the strap ends
-     - Release run
    * - ``VPWR``
-     - 11.9 mV (0.66%)
-     - 42.1 mV (2.34% of 1.8 V)
-     - *release run*
+     - 12.2 mV (0.68%)
+     - 41.8 mV (2.32% of 1.8 V)
    * - ``VGND``
-     - 11.8 mV (0.65%)
+     - 11.8 mV (0.66%)
      - 42.2 mV (2.34% of 1.8 V)
-     - *release run*
 
-The analysis took 346 mW for the block (estimate), 78 mW of it for the 13 SRAMs at 6 mW each.
+The analysis took 349 mW for the block (estimate), with activity from the testbench's sustained
+workload. The 13 SRAMs take 76 mW of it, 6.0 mW for each 512 × 32 macro and 4.2 mW for the
+256 × 32 one, as their typical-only models give it.
 
 Clocks
 ------
@@ -125,24 +130,23 @@ each clock pin's clock tree path.
      - ``axi_clk`` insertion delay
      - Minimum period, ``clk`` and ``axi_clk``
    * - ss_100C_1v60
-     - 3.82 to 4.25 ns
-     - 4.04 to 4.05 ns
-     - 10.889 ns, 7.519 ns
+     - 3.58 to 3.93 ns
+     - 3.66 to 3.67 ns
+     - 9.182 ns, 9.691 ns
    * - tt_025C_1v80
-     - 2.10 to 2.34 ns
-     - 2.19 to 2.20 ns
-     - 6.470 ns, 3.917 ns
+     - 1.96 to 2.14 ns
+     - 1.98 to 1.99 ns
+     - 4.914 ns, 5.125 ns
    * - ff_n40C_1v95
-     - 1.40 to 1.55 ns
-     - 1.45 to 1.45 ns
-     - 4.746 ns, 2.488 ns
+     - 1.30 to 1.41 ns
+     - 1.31 to 1.32 ns
+     - 3.452 ns, 3.307 ns
 
 The delays are the models' rising-edge clock tree paths at the smallest input slew, and the
-minimum periods are the models' own, both from the development layout. The minimum period of
-``clk`` at ss_100C_1v60 is over 9.259 ns because the setup miss inside the block is still open
-(see *Betimes-PPE release 1.0*). In the hand-off test top, whose registers are clocked with no
-tree, the hold check into ``hw_req`` reads -2.166 ns at ss_100C_1v60 and -0.895 ns at
-ff_n40C_1v95, which is what an unbalanced tree gives.
+minimum periods are the models' own. At ss_100C_1v60 the minimum period of ``clk`` lies 77 ps
+under 9.259 ns, which is the setup slack of the model's session. In the hand-off test top, whose
+registers are clocked with no tree, the hold check into ``hw_req`` reads -1.980 ns at
+ss_100C_1v60 and -0.820 ns at ff_n40C_1v95, which is what an unbalanced tree gives.
 
 Resets
 ------
@@ -168,8 +172,9 @@ The budget is the share of the clock period outside the block, counted from the 
 arrival at the block's port registers. For an input it must cover your launching register's
 clock-to-output, your wire and the skew between your register's clock and the block's. For an
 output it must cover your wire, your capturing register's setup time and the same skew. The
-minimum input and output delays are 0 ns. Inside the block the ports kept the slack below on the
-development layout, with the hand-off netlist, constraints and parasitics.
+minimum input and output delays are 0 ns. Inside the block the ports keep the slack below, as the
+timer gives it from the hand-off netlist, the functional constraints and the parasitics at maximum
+RC (setup) and minimum RC (hold).
 
 .. list-table::
    :header-rows: 1
@@ -186,29 +191,29 @@ development layout, with the hand-off netlist, constraints and parasitics.
      - ``clk``
      - 4.2 ns
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
-     - +0.987 ns, +0.481 ns
-     - +0.217 ns, +0.367 ns
+     - +0.611 ns, +2.084 ns
+     - +0.264 ns, +0.685 ns
    * - East
      - ``hw_*``
      - ``clk``
      - 6.0 ns
      - ``sky130_fd_sc_hd__buf_4``, 20 fF
-     - +0.621 ns, +1.236 ns
-     - +0.211 ns, +0.352 ns
+     - +0.801 ns, +1.234 ns
+     - +0.234 ns, +0.342 ns
    * - North
      - ``s_axi_*``, ``irq``
      - ``axi_clk``
      - 8.3 ns
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
-     - +3.732 ns, +7.452 ns
-     - +0.158 ns, +0.234 ns
+     - +4.127 ns, +6.590 ns
+     - +0.137 ns, +0.245 ns
    * - South, functional mode
      - ``scan_*``
      - ``clk``, ``scan_in[0]`` on ``axi_clk``
      - 3.7 ns
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
-     - +0.91 ns, +1.30 ns
-     - +0.34 ns, +0.52 ns
+     - +1.853 ns, +1.334 ns
+     - +0.312 ns, +0.566 ns
    * - Every port, scan shift
      - all but ``scan_en`` and ``test_mode``
      - both at 25 MHz
@@ -224,8 +229,8 @@ Codec highway
 -------------
 
 A request is answered exactly four cycles of ``clk`` after the edge after which your serializer
-drives it (E0 to E4 in *Betimes-PPE interface*, section Codec highway). The whole sign-off run's
-testbench measured 4. Your serializer must meet these bounds, each counted from the mean clock
+drives it (E0 to E4 in *Betimes-PPE interface*, section Codec highway). The testbench measured 4
+in the release run. Your serializer must meet these bounds, each counted from the mean clock
 arrival at the block's highway registers:
 
 - ``hw_req`` and ``hw_slot`` arrive at the block's pins at most 6.0 ns after E0, and change no
@@ -240,12 +245,13 @@ model and are estimates.
 Scan
 ----
 
-The design has full scan in 8 chains. On the development layout they hold 23,301 flops, 2,912 to
-2,913 each, so a load takes 2,913 shift cycles (116.5 µs at 25 MHz). Both clocks run at 25 MHz in
-shift, with ``scan_en`` at 1 and ``test_mode`` at 0. The SRAMs are deselected while ``scan_en`` is
-high. Chain 0 begins with the ``axi_clk`` flops, so ``scan_in[0]`` is timed against ``axi_clk``
-and the other inputs against ``clk``. Each ``scan_out`` follows the last flop of its chain. The
-chains have no lock-up latches.
+The design has full scan in 8 chains. They hold 23,377 flops, 2,922 to 2,923 each, so a load takes
+2,923 shift cycles (116.9 µs at 25 MHz). Both clocks run at 25 MHz in shift, with ``scan_en`` at 1
+and ``test_mode`` at 0. The SRAMs are deselected while ``scan_en`` is high. Chain 0 begins with
+the ``axi_clk`` flops, so ``scan_in[0]`` is timed against ``axi_clk`` and the other inputs against
+``clk``. Each ``scan_out`` follows the last flop of its chain. The chains have no lock-up latches.
+In the release run a shift of every chain through the routed netlist gave each chain's traced
+length.
 
 .. list-table::
    :header-rows: 1
@@ -265,8 +271,8 @@ Hand-off views
 ``make handoff`` builds the views in ``build/handoff/`` from the final routed layout in
 ``build/layout/`` and nothing else, and builds that layout first if it is out of date. To build
 them from another build's layout without touching it, give ``HANDOFF_LAYOUT_DIR``. The sessions
-use ``HANDOFF_THREADS`` threads (4 by default). From the development layout the target took 3.5
-minutes with 4 threads.
+use ``HANDOFF_THREADS`` threads (4 by default). In the release run the target took 214 s with 4
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -326,11 +332,11 @@ tool that would use it:
   every signal pin must lie on its planned edge and layer, the supply pins must be met5 straps
   clear of every obstruction, and the model and the abstract must hold the same pins. The timer
   must find timed paths into and out of the block, and the clock-to-output of ``hw_valid`` must
-  fall from ss_100C_1v60 (5.447 ns) through tt_025C_1v80 (2.938 ns) to ff_n40C_1v95 (1.936 ns).
+  fall from ss_100C_1v60 (5.288 ns) through tt_025C_1v80 (2.835 ns) to ff_n40C_1v95 (1.818 ns).
 - The netlists, both constraint files and each corner's parasitics are read by OpenSTA, which
-  times both modes (``netlist/ppe_pg.v`` at the fast corner). On the development layout it
-  reproduced the flow's slack, for example -1.629 ns of setup at ss_100C_1v60 and +0.121 ns of
-  hold at ff_n40C_1v95.
+  times both modes (``netlist/ppe_pg.v`` at the fast corner). In the release run it reproduced the
+  flow's slack within 1 ps: +0.078 ns of setup at ss_100C_1v60 and +0.094 ns of hold at
+  ff_n40C_1v95, against the flow's +0.077 ns and +0.095 ns.
 - The GDS is read by KLayout. Its only top cell must be ``ppe`` and its bounding box must equal
   the DEF's die area.
 - The routed netlist is held to the approved cell list by ``scripts/check_cells.py``.
