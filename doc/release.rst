@@ -3,8 +3,7 @@ Betimes-PPE release 1.0
 
 Release 1.0 hands Betimes-PPE, the 64-line V.92 upstream precoder and prefilter engine, to chip
 integration as one flat sky130 block with 12 search states and thirteen SRAM macros. It is built
-from one commit and judged by one whole sign-off run of that commit, the release run. A place
-marked *release run* is filled in from that run.
+from one commit and judged by one whole sign-off run of that commit, the release run.
 
 .. list-table::
    :header-rows: 1
@@ -12,11 +11,15 @@ marked *release run* is filled in from that run.
    * - Item
      - Release 1.0
    * - Commit
-     - *release run*
+     - ``8d6d085``
    * - Sign-off verdict
-     - *release run*
+     - ``SIGNOFF FAIL`` (29 checks passed, ``record`` failed), so the block is not signed off
    * - Build
      - ``make signoff`` from a clean checkout of the commit, then ``make handoff``
+   * - ``make signoff``
+     - 4,847 s (81 minutes) with 8 layout threads and 8 sign-off cores, exit status 2
+   * - ``make handoff``
+     - 214 s with 4 threads
 
 Contents
 --------
@@ -32,6 +35,10 @@ commits, commands and hashes. *Betimes-PPE integration notes* describe how you u
 Targets
 -------
 
+Slack, IR drop, the highway latency and the block interval are the sign-off command's figures from
+the release run. The hold-buffer share and the off-list count are the project's own measurement of
+the same routed layout, which ``make signoff`` runs after the sign-off command.
+
 .. list-table::
    :header-rows: 1
 
@@ -40,55 +47,69 @@ Targets
      - Release run
    * - Setup slack, both modes, ss_100C_1v60
      - >= 0 ns
-     - *release run*
+     - +0.161 ns functional, +16.704 ns scan shift
    * - Hold slack, both modes, every corner
      - >= 0 ns
-     - *release run*
+     - +0.115 ns, at ff_n40C_1v95 in both modes
    * - Hold buffers, share of cell area
      - < 2%
-     - *release run*
+     - 0.81% (2,666 cells)
    * - Cells off the approved list, routed netlist
      - 0
-     - *release run*
+     - 0
    * - Static IR drop per rail (estimate)
      - <= 3%
-     - *release run*
+     - 0.68% on ``VPWR`` (12.2 mV), 0.66% on ``VGND`` (11.8 mV), at 349 mW
    * - Highway latency, port to port
      - <= 4 cycles
-     - *release run*
+     - 4
    * - Interval between block completions
      - <= 2,400 cycles
-     - *release run*
+     - 834
+
+Every target is met. Every figure that rests on the SRAM macros is an estimate, because the macros
+have typical-only models. That covers the slack of paths through the macros, the power and the IR
+drop.
+
+Sign-off
+--------
+
+The sign-off command passed 29 checks, among them design, structure, equivalence, the RTL match,
+the testbench, gate-level runs, coverage, mutants, crossings, clocks, slack at every corner,
+electrical limits, antenna, routing, the grid, power, IR drop, DRC, LVS and the planted faults.
+The checks lock, frozen, rebuilt and levels did not apply. It failed one check, ``record``, on 3
+of its 18 items (see Open items). The project's own checks in ``make signoff`` all passed: the
+layout measurements, the clock report, the routed-layout check, the equivalence of the routed
+netlist, the scan shift through all eight chains and the four-state check after reset.
 
 Open items
 ----------
 
-The open items are those of the sign-off command's pending list at the release commit. The last
-whole sign-off run before the release (run record *Run 10: whole sign-off of the routed layout*)
-left the items below, so the release is not signed off unless the release run closes them.
+The sign-off command's pending list is empty at commit ``8d6d085``. The one open item is the
+failed ``record`` check, which holds the run's main figures within 2% of those recorded in
+``runs/signoff.csv``. At the release commit that file still holds the figures of the whole
+sign-off run before the floorplan change (run record *Run 10: whole sign-off of the routed
+layout*), and three of the release run's figures lie outside its window.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Whole sign-off run (Run 10)
+   * - Figure
      - Release run
-   * - Setup slack, functional mode, ss_100C_1v60
-     - -1.516 ns on 53 of 53,890 endpoints (TNS -18.2 ns)
-     - *release run*
-   * - Slew over the 0.5 ns limit, ss_100C_1v60
-     - 684 pins, worst 2.55 ns
-     - *release run*
-   * - Capacitance over the Liberty limit, ss_100C_1v60
-     - 1 pin, 236.8 fF against 198.7 fF
-     - *release run*
-   * - Starting utilisation of the floorplan
-     - 53.5% against 55%
-     - *release run*
+     - Recorded at ``8d6d085``
+     - Window
+   * - ``die_area_um2``
+     - 8,380,580
+     - 8,627,570
+     - ±173,000
+   * - ``core_area_um2``
+     - 8,227,366
+     - 8,465,040
+     - ±169,000
+   * - ``setup_slack_ns``
+     - +0.161
+     - -1.516
+     - ±0.185
 
-All three timing items share one cause: the router detours nets between the west and east edges
-through the middle rows of the survivor array. In the timing models the setup miss shows as a
-minimum period of ``clk`` above 9.259 ns at ss_100C_1v60.
-
-Every figure that rests on the SRAM macros (timing through them, power and IR drop) is an
-estimate, because the macros have typical-only models.
+The item is closed only by a whole sign-off run that passes against a record of this layout's
+figures. That run has not been made.
