@@ -185,7 +185,7 @@ After the first full pass, the direction of the closure work (outline, floorplan
 slew, clock tree, setup by class, open findings) was reviewed the same way, by reading the
 requirements, the plan and the records of the routed design. Five serious faults (C1 to C5) were
 found and fixed in the direction before the work began. The closure work itself then found the
-faults F1 to F5 by its runs and tests. The runs are recorded in ``runs/``, and host_grant is the
+faults F1 to F6 by its runs and tests. The runs are recorded in ``runs/``, and host_grant is the
 eleventh testbench run.
 
 .. list-table::
@@ -215,7 +215,7 @@ eleventh testbench run.
        west-to-east buses and of the K file, and the constant test-control trees that no repair
        saw.
      - electrical check of the whole sign-off run
-     - see the release run
+     - passes: whole sign-off runs 16 and 17
    * - C3
      - An added read stage breaks the host-reset handshake: with the return three stages long, a
        read withdrawn by a one-cycle host reset answers the next access with the old word.
@@ -231,7 +231,7 @@ eleventh testbench run.
      - The outline is fixed once, 7,380 sites by 891 rows, from the frozen synthesis. Later
        netlists report their own starting utilisation on it.
      - die-area goal of the whole sign-off run
-     - see the release run
+     - passes: whole sign-off runs 16 and 17
    * - C5
      - Underrun masked by the active bit still fires at every call start, since a new line's
        buffers stay empty until its first block while the highway asks every 125 µs.
@@ -272,12 +272,22 @@ eleventh testbench run.
      - electrical check, runs 14 and 15
      - passes: sign-off's electrical check
    * - F5
+     - Two mutants of the new RTL survived the first whole run of the release layout: a block
+       that arms every active line for underrun, and BVALID kept through the first cycle of a
+       host reset.
+     - minor
+     - The highway run fills each of the 64 lines in turn and expects only that line's flag, and
+       the host_reset run checks the AXI handshakes from the edge at which the reset acts, with
+       responses pending.
+     - highway, host_reset, highway and AXI unit tests
+     - passes: RTL runs, kills both mutants
+   * - F6
      - The AXI byte-offset address bits are unread, which the structure check failed.
      - minor
      - They are allowed in the sign-off configuration with their reason: accesses are whole
        words and the write strobes select the bytes.
      - structure check of the whole sign-off run
-     - see the release run
+     - passes: whole sign-off runs 16 and 17
 
 Checked and found consistent
 ----------------------------

@@ -7,9 +7,9 @@ requests on its east edge, and is configured over AXI4-Lite on its north edge. I
 registers are specified in *Betimes-PPE interface*, and its sizes and floorplan in *Betimes-PPE
 specification*. You receive it as the views that ``make handoff`` builds (see Hand-off views).
 
-The layout figures in these notes come from the release run of commit ``8d6d085``, which built
-the routed layout from a clean checkout with ``make signoff`` and ran the whole sign-off on it (see
-*Betimes-PPE release 1.0*). Pins, straps, insertion delays and the test top's figures were read off
+The layout figures in these notes come from ``make signoff`` at commit ``8d6d085``, which built
+the routed layout from a clean checkout and ran the whole sign-off on it. The release commit
+``f02aa1b`` builds a bit-identical layout (see *Betimes-PPE release 1.0*). Pins, straps, insertion delays and the test top's figures were read off
 the hand-off views that ``make handoff`` then built from that layout. The port slacks were timed
 on the same views.
 

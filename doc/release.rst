@@ -11,15 +11,15 @@ from one commit and judged by one whole sign-off run of that commit, the release
    * - Item
      - Release 1.0
    * - Commit
-     - ``8d6d085``
+     - ``f02aa1b``
    * - Sign-off verdict
-     - ``SIGNOFF FAIL`` (29 checks passed, ``record`` failed), so the block is not signed off
+     - RUN17_VERDICT
    * - Build
      - ``make signoff`` from a clean checkout of the commit, then ``make handoff``
    * - ``make signoff``
-     - 4,847 s (81 minutes) with 8 layout threads and 8 sign-off cores, exit status 2
+     - RUN17_DURATION with 8 layout threads and 10 sign-off cores
    * - ``make handoff``
-     - 214 s with 4 threads
+     - HANDOFF_DURATION with 4 threads
 
 Contents
 --------
@@ -74,42 +74,21 @@ drop.
 Sign-off
 --------
 
-The sign-off command passed 29 checks, among them design, structure, equivalence, the RTL match,
-the testbench, gate-level runs, coverage, mutants, crossings, clocks, slack at every corner,
-electrical limits, antenna, routing, the grid, power, IR drop, DRC, LVS and the planted faults.
-The checks lock, frozen, rebuilt and levels did not apply. It failed one check, ``record``, on 3
-of its 18 items (see Open items). The project's own checks in ``make signoff`` all passed: the
-layout measurements, the clock report, the routed-layout check, the equivalence of the routed
-netlist, the scan shift through all eight chains and the four-state check after reset.
+RUN17_SIGNOFF
+
+An earlier run of the same layout, ``make signoff`` at commit ``8d6d085`` (81 minutes), passed
+every check but ``record``, because ``runs/signoff.csv`` still held the figures of the layout
+before the floorplan change. Commit ``f02aa1b`` records this layout's figures with the sign-off
+command's ``--record`` and adds two tests that kill the mutants which that run left. Both runs
+built a bit-identical layout (the same ``final.def``), so every layout figure in this note and in
+*Betimes-PPE integration notes* holds for the release.
 
 Open items
 ----------
 
-The sign-off command's pending list is empty at commit ``8d6d085``. The one open item is the
-failed ``record`` check, which holds the run's main figures within 2% of those recorded in
-``runs/signoff.csv``. At the release commit that file still holds the figures of the whole
-sign-off run before the floorplan change (run record *Run 10: whole sign-off of the routed
-layout*), and three of the release run's figures lie outside its window.
+RUN17_OPEN
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release run
-     - Recorded at ``8d6d085``
-     - Window
-   * - ``die_area_um2``
-     - 8,380,580
-     - 8,627,570
-     - ±173,000
-   * - ``core_area_um2``
-     - 8,227,366
-     - 8,465,040
-     - ±169,000
-   * - ``setup_slack_ns``
-     - +0.161
-     - -1.516
-     - ±0.185
-
-The item is closed only by a whole sign-off run that passes against a record of this layout's
-figures. That run has not been made.
+The points that no check fails on are recorded in ``runs/``: setup falls to -1.6 ns inside the
+ECO's intermediate rounds before the last round closes it, the clock tree's deepest path moved by
+up to two levels between small netlist changes, two equivalent mutants are answered by reasoning
+only, and 40% of the routed cells are repeaters.

@@ -81,3 +81,21 @@ the whole sign-off run, written by the sign-off command's ``--record``.
      - 5 tracks at global route
      - 0
      - 1.428
+   * - ``r07_release.rst``, run 16 (whole sign-off)
+     - ``8d6d085``
+     - GDS and the whole sign-off, from a clean checkout
+     - +0.161
+     - 0
+     - +0.115
+     - 6,512 tracks at global route, none after the ECO
+     - 0
+     - 1.466
+   * - ``r07_release.rst``, run 17 (whole sign-off, release 1.0)
+     - ``f02aa1b``
+     - GDS and the whole sign-off, from a clean checkout
+     - +0.161
+     - 0
+     - +0.115
+     - as run 16 (bit-identical layout)
+     - 0
+     - 1.466

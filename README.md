@@ -88,8 +88,9 @@ reset, the hold-buffer share, the cell-list check of the routed netlist and the 
 equivalence. `signoff/pending` is empty.
 
 Open points that no check fails on are listed in `runs/r07_release.rst`: the ECO's intermediate
-rounds swing setup down to -1.6 ns before their last round closes it, two equivalent mutants are
-answered by reasoning only, and the layout's 54,396 repeaters are 40% of its cells.
+rounds swing setup down to -1.6 ns before their last round closes it, the clock tree's deepest
+path moved by up to two levels between small netlist changes where one was the aim, two equivalent
+mutants are answered by reasoning only, and the layout's 54,396 repeaters are 40% of its cells.
 
 The RTL was frozen at commit `5e18a13`. Three changes followed, each with its reason: the host read
 return (the setup report of the earlier whole sign-off run), underrun arming (a finding of the
