@@ -13,13 +13,13 @@ from one commit and judged by one whole sign-off run of that commit, the release
    * - Commit
      - ``f02aa1b``
    * - Sign-off verdict
-     - RUN17_VERDICT
+     - ``SIGNOFF PASS`` (30 checks passed; lock, frozen, rebuilt and levels do not apply), and every project check passed: the block is signed off
    * - Build
      - ``make signoff`` from a clean checkout of the commit, then ``make handoff``
    * - ``make signoff``
-     - RUN17_DURATION with 8 layout threads and 10 sign-off cores
+     - 5,201 s (87 minutes) with 8 layout threads and 10 sign-off cores
    * - ``make handoff``
-     - HANDOFF_DURATION with 4 threads
+     - 232 s with 4 threads
 
 Contents
 --------
@@ -74,7 +74,13 @@ drop.
 Sign-off
 --------
 
-RUN17_SIGNOFF
+The sign-off command passed all 30 checks that apply, among them design, structure, equivalence,
+the RTL match, the testbench, gate-level runs, coverage, mutants, crossings, clocks, slack at every
+corner, electrical limits, antenna, routing, the grid, power, IR drop, DRC, LVS, the goals, the
+planted faults and the record of the main figures. The checks lock, frozen, rebuilt and levels did
+not apply. The project's own checks in ``make signoff`` all passed: the layout measurements, the
+clock report, the routed-layout check, the equivalence of the routed netlist, the scan shift
+through all eight chains and the four-state check after reset.
 
 An earlier run of the same layout, ``make signoff`` at commit ``8d6d085`` (81 minutes), passed
 every check but ``record``, because ``runs/signoff.csv`` still held the figures of the layout
@@ -86,7 +92,8 @@ built a bit-identical layout (the same ``final.def``), so every layout figure in
 Open items
 ----------
 
-RUN17_OPEN
+The sign-off command's pending list is empty at the release commit, and no check failed. The
+block is signed off.
 
 The points that no check fails on are recorded in ``runs/``: setup falls to -1.6 ns inside the
 ECO's intermediate rounds before the last round closes it, the clock tree's deepest path moved by

@@ -513,7 +513,9 @@ cells as placed. Throughput does not depend on it.
      -
 
 The corrected size of the design is therefore about 80,000 cells after synthesis at 12 states,
-with about 0.92 mm² of cell area.
+with about 0.92 mm² of cell area. As routed it holds about 137,000 cells (1.47 mm²), of which about
+54,000 are repeaters that placement, the clock tree, hold repair and the ECO add, most of them
+inside and between the survivor units (see the run records).
 
 Floorplan
 ---------

@@ -24,7 +24,18 @@ layout and committed as ``f02aa1b``, together with two tests that kill the mutan
 left (a block arming another line for underrun, and BVALID kept through the first cycle of a host
 reset). Run 17 is ``make signoff`` at ``f02aa1b``, 10 sign-off cores.
 
-RUN17_RESULT
+Run 17 built a layout bit-identical to run 16's (the same ``final.def``) and ended in ``SIGNOFF
+PASS``: 30 checks passed, and lock, frozen, rebuilt and levels did not apply. The record check
+passed on all 18 items. The mutants check left only survivors 94 and 102, both equivalent. The
+project's own checks passed. It took 5,201 s (87 minutes), and ``make handoff`` then built and read
+back the 29 views in 232 s.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3232 s
+   PASS  faults       3 of 3 items passed, 944 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ppe: 30 passed; not applicable: lock, frozen, rebuilt, levels
 
 .. list-table::
    :header-rows: 1

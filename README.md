@@ -12,7 +12,7 @@ highway's sample requests. The host configures each call over AXI4-Lite. The blo
 
 The block passes the sign-off command at commit `f02aa1b`: `make signoff` from a clean checkout, at
 8 layout threads and 10 sign-off cores, rebuilt every stage to GDS and ended in `SIGNOFF PASS`, and
-the project's own checks passed. RELEASE_RUN_LINE Release 1.0 is that commit (see *Betimes-PPE
+the project's own checks passed. The run took 87 minutes. Release 1.0 is that commit (see *Betimes-PPE
 release 1.0* in `doc/`). Every figure that rests on the SRAM macros (timing through them, their
 area, the block's power and IR drop) is an estimate, because the macros have typical-only models.
 
@@ -117,8 +117,8 @@ closure review) and the AXI handshake at a host reset (the host_grant run).
 | `.ci/run` | what continuous integration runs |
 
 `build/` is scratch; a stage runs again only when its inputs' content changes. In the release run
-`make signoff` took RELEASE_MINUTES minutes from a clean checkout, about 10 of them for synthesis and
-layout; `make handoff` then took about 4 minutes. `.ci/run` took about 21 minutes in a clean clone.
+`make signoff` took 87 minutes (5,201 s) from a clean checkout, about 10 of them for synthesis and
+layout; `make handoff` then built and read back the 29 views in 232 s. `.ci/run` took about 21 minutes in a clean clone.
 
 ## Documents
 
