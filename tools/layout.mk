@@ -10,6 +10,7 @@ LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) KIT_DIR=$(KIT_DIR) LAYOUT_THREADS=$(LAYOU
   LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC))
 LAYOUT_VERSION := $(shell laypnr -version 2>&1 | head -1)
 KIT_VIEWS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/$(macro).lef $(KIT_DIR)/$(macro)_TT_1p8V_25C.lib)
+KIT_POWER_VIEWS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/$(macro)_estimate_power.lib)
 LAYOUT_SETTINGS := flow/settings.tcl tools/layout_options.tcl
 FLOORPLAN_INPUTS := $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/queries.tcl flow/power_grid.tcl flow/scan_swap.tcl \
   $(LAYOUT_NETLIST) $(FUNC_SDC) cells/dont_use.tcl $(KIT_VIEWS)
@@ -30,13 +31,13 @@ LAYOUT_SHIFT_ENV := LAYOUT_SHIFT_SDC=$(abspath constraints/ppe_shift.sdc)
   check-routed clock-report
 
 # Run-time copies of the SRAM views
-kit: $(KIT_VIEWS)
+kit: $(KIT_VIEWS) $(KIT_POWER_VIEWS)
 
 $(KIT_DIR)/inputs.stamp: FORCE
 	@scripts/stamp.sh $@ flow/kit_views.tcl $(LAYOUT_SETTINGS) \
 	  $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lef/$(macro).lef $(KIT_SRAM)/lib/$(macro)_TT_1p8V_25C.lib)
 
-$(KIT_VIEWS) &: $(KIT_DIR)/inputs.stamp
+$(KIT_VIEWS) $(KIT_POWER_VIEWS) &: $(KIT_DIR)/inputs.stamp
 	KIT_DIR=$(KIT_DIR) tclsh flow/kit_views.tcl
 
 # Floorplan: macros, rows, taps, power grid, pins and the scan flop swap
