@@ -77,7 +77,7 @@ include handoff.mk
 # Each runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CORES ?= 8
 .PHONY: signoff
-signoff: final
+signoff: final $(KIT_POWER_VIEWS)
 	@failed=""; \
 	signoff run signoff/ppe.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
 	$(MAKE) measure || failed="$$failed measure"; \

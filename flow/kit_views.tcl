@@ -61,4 +61,33 @@ foreach master $sram_masters {
   }
   write_file $kit_dir/$lib_name [join $lines "\n"]
   puts "kit_views: $lib_name, $dropped pin slew limits removed"
+
+  # Drop the power tables for power analysis
+  # The specification takes 6 mW per SRAM as the estimate of each macro's whole power, and sign-off
+  # adds that figure to each instance. Left in, the view's own clock-pin and leakage power would
+  # count a second time.
+  set lines {}
+  set depth 0
+  set skip_depth -1
+  set removed 0
+  foreach line [split [read_file $sram_root/lib/$lib_name] "\n"] {
+    if {$skip_depth < 0 && [regexp {^\s*internal_power\s*\(\s*\)\s*\{} $line]} {
+      set skip_depth $depth
+      incr removed
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$skip_depth >= 0} {
+      if {$depth <= $skip_depth} {
+        set skip_depth -1
+      }
+      continue
+    }
+    regsub {^(\s*(value|cell_leakage_power)\s*:\s*)[0-9.eE+-]+(\s*;)} $line {\10.0\3} line
+    lappend lines $line
+  }
+  if {$removed == 0 || $depth != 0} {
+    error "no internal power group found in $lib_name, or its braces do not balance"
+  }
+  write_file $kit_dir/${master}_estimate_power.lib [join $lines "\n"]
+  puts "kit_views: ${master}_estimate_power.lib, $removed internal power groups removed, leakage set to 0"
 }
