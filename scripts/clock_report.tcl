@@ -68,6 +68,70 @@ foreach clock $clocks {
   }
 }
 
+# Measure the skew between registers that exchange data
+# report_clock_skew above takes the largest over every check, the clock gates' own enable checks
+# among them, where the gate's clock pin stands early in the tree by design. Here each of the
+# worst paths into a register's data pin counts once, between the clock pins of its launching and
+# capturing registers; paths into clock gates and memories are counted apart.
+set path_count [setting LAYOUT_SKEW_PATHS 20000]
+puts [format "%-9s %-10s %6s %9s %9s %9s %9s" clock scene paths "worst ns" "min ns" "max ns" "gates"]
+foreach clock $clocks {
+  foreach scene {func_slow func_fast} {
+    set side [expr {$scene eq "func_slow" ? "max" : "min"}]
+    set paths [find_timing_paths -path_delay $side -scenes $scene -to [get_clocks $clock] \
+      -group_path_count $path_count -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set skews {}
+    set worst ""
+    set gate_paths 0
+    foreach path $paths {
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      if {[get_property $start direction] ne "output" || [llength [get_cells -quiet -of_objects $start]] != 1} {
+        continue
+      }
+      set start_cell [get_cells -of_objects $start]
+      set end_cell [get_cells -quiet -of_objects $end]
+      if {[llength $end_cell] != 1} {
+        continue
+      }
+      set end_master [get_property $end_cell ref_name]
+      if {[regexp {^sky130_fd_sc_hd__s?dlclkp} $end_master]} {
+        incr gate_paths
+        continue
+      }
+      if {![regexp {^sky130_fd_sc_hd__} [get_property $start_cell ref_name]] || ![regexp {^sky130_fd_sc_hd__} $end_master]} {
+        continue
+      }
+      set launch [get_pins -of_objects $start_cell -filter "is_register_clock == 1"]
+      set capture [get_pins -of_objects $end_cell -filter "is_register_clock == 1"]
+      if {[llength $launch] != 1 || [llength $capture] != 1} {
+        continue
+      }
+      set launch_arrival [get_property $launch arrival_${side}_rise]
+      set capture_arrival [get_property $capture arrival_${side}_rise]
+      if {![string is double -strict $launch_arrival] || ![string is double -strict $capture_arrival]} {
+        puts "clock_report: FAIL no clock arrival on a path to [get_full_name $end] in $scene"
+        incr failures
+        break
+      }
+      set skew [expr {$capture_arrival - $launch_arrival}]
+      lappend skews $skew
+      if {$worst eq ""} {
+        set worst $skew
+      }
+    }
+    if {[llength $skews] == 0} {
+      puts "clock_report: FAIL no register-to-register path of $clock in $scene"
+      incr failures
+      continue
+    }
+    set skews [lsort -real $skews]
+    puts [format "%-9s %-10s %6d %9.3f %9.3f %9.3f %9d" $clock $scene [llength $skews] $worst [lindex $skews 0] \
+      [lindex $skews end] $gate_paths]
+  }
+}
+puts "clock_report: skew is the capture clock pin's arrival less the launch pin's; worst is that of the worst path"
+
 # End with the verdict
 if {$failures} {
   puts "clock_report: $failures measurements failed"
