@@ -10,3 +10,23 @@ measure: cells/approved.txt cells/cells.tsv
 
 test-measure: cells/approved.txt cells/cells.tsv
 	$(PYTHON) tests/measure/test_measure.py
+
+# Power and area breakdown of a signed-off run
+# Point POWER_BUILD and POWER_SIGNOFF at another build to measure it; the tables still go to
+# build/measure/power_report, so that build is only read.
+POWER_BUILD ?= build
+POWER_SIGNOFF ?= $(POWER_BUILD)/signoff/ppe
+POWER_LIMITS ?= signoff/ppe.limits.toml
+POWER_REPORT_DIR := build/measure/power_report
+POWER_SCRIPTS := power_groups enable_flops area_classes
+
+.PHONY: power-report test-power-report
+
+power-report:
+	mkdir -p $(POWER_REPORT_DIR)
+	$(PYTHON) scripts/power_groups.py $(POWER_BUILD) $(POWER_SIGNOFF) --limits $(POWER_LIMITS) --out $(POWER_REPORT_DIR)
+	$(PYTHON) scripts/enable_flops.py $(POWER_BUILD) $(POWER_SIGNOFF) --out $(POWER_REPORT_DIR)
+	$(PYTHON) scripts/area_classes.py $(POWER_BUILD) $(POWER_SIGNOFF) --out $(POWER_REPORT_DIR)
+
+test-power-report:
+	$(PYTHON) tests/measure/test_power_report.py

@@ -35,9 +35,9 @@ def main():
     parser = argparse.ArgumentParser(description="Split the routed cell area into synthesized logic and what layout added.")
     parser.add_argument("build", nargs="?", default="build")
     parser.add_argument("signoff", nargs="?", default="build/signoff/ppe")
-    parser.add_argument("--out", default=None)
+    parser.add_argument("--out", default="build/measure/power_report")
     args = parser.parse_args()
-    out = args.out or os.path.join(args.build, "measure", "power_report")
+    out = args.out
 
     with open(need(os.path.join(args.signoff, "report.json"), "sign-off report")) as handle:
         figures = json.load(handle).get("figures", {})

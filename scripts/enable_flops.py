@@ -93,9 +93,9 @@ def main():
     parser = argparse.ArgumentParser(description="Enable duty and output activity of flops that hold their value.")
     parser.add_argument("build", nargs="?", default="build")
     parser.add_argument("signoff", nargs="?", default="build/signoff/ppe")
-    parser.add_argument("--out", default=None)
+    parser.add_argument("--out", default="build/measure/power_report")
     args = parser.parse_args()
-    out = args.out or os.path.join(args.build, "measure", "power_report")
+    out = args.out
 
     log("reading the workload activity")
     activity = read_activity(os.path.join(args.signoff, "activity", "activity.tcl"))
@@ -114,7 +114,7 @@ def main():
             continue
         count += 1
         held = flops.enable(inst)
-        q_share = flops.pin(inst, "Q")[0] / 2 / flops.cycles
+        q_share = flops.pin(inst, "Q")[0] / flops.cycles
         clocked = flops.pin(inst, "CLK")[0] / 2 / flops.cycles
         milliwatts = power[inst][1][3] if inst in power else 0.0
         kind, duty = held or ("none", 1.0)
@@ -144,7 +144,7 @@ def main():
         handle.write(f"Flops that hold their value, from final.def and {args.signoff}/activity/activity.tcl.\n"
                      f"Shares are of workload cycles ({flops.cycles:.4g} core clock cycles/s); enable share is the\n"
                      "duty of DE, or of the mux select or AND-OR term that takes new data; Q share is Q's toggle\n"
-                     "rate over the cycle rate; clocked is the share of cycles with a clock edge at the flop.\n"
+                     "rate (one change a transition) over the cycle rate; clocked is the share of cycles with a clock edge at the flop.\n"
                      "u_axi and the host-side flops of top run on axi_clk, at half the core rate.\n\n")
         handle.write("By unit\n")
         handle.write(f"{'unit':22s} {'hold':5s} {'flops':>6s} {'enable':>7s} {'Q':>7s} {'clocked':>8s} {'<10% on':>8s} "
@@ -155,13 +155,20 @@ def main():
         handle.write("\nBy register group, enable flops only, most power first\n")
         handle.write(f"{'unit':22s} {'register group':42s} {'kind':16s} {'flops':>6s} {'enable':>7s} {'Q':>7s} "
                      f"{'clocked':>8s} {'<10% on':>8s} {'mW':>8s}\n")
-        for (unit, group, kind), entry in sorted(groups.items(), key=lambda item: -item[1][4]):
+        ranked = sorted(groups.items(), key=lambda item: -item[1][4])
+        for (unit, group, kind), entry in ranked:
             if kind == "none":
                 continue
             number = entry[0]
             handle.write(f"{unit:22s} {group[:42]:42s} {kind:16s} {number:6d} {100 * entry[1] / number:6.2f}% "
                          f"{100 * entry[2] / number:6.2f}% {100 * entry[3] / number:7.2f}% {entry[5]:8d} "
                          f"{entry[4]:8.3f}\n")
+        handle.write("\nBy register group, flops without a hold, 30 of most power\n")
+        handle.write(f"{'unit':22s} {'register group':42s} {'flops':>6s} {'Q':>7s} {'clocked':>8s} {'mW':>8s}\n")
+        for (unit, group, kind), entry in [item for item in ranked if item[0][2] == "none"][:30]:
+            number = entry[0]
+            handle.write(f"{unit:22s} {group[:42]:42s} {number:6d} {100 * entry[2] / number:6.2f}% "
+                         f"{100 * entry[3] / number:7.2f}% {entry[4]:8.3f}\n")
     held = sum(entry[0] for key, entry in groups.items() if key[2] != "none")
     log(f"wrote {path}")
     print(f"enable_flops: figure flops {count}")

@@ -52,9 +52,9 @@ def main():
     parser.add_argument("build", nargs="?", default="build")
     parser.add_argument("signoff", nargs="?", default="build/signoff/ppe")
     parser.add_argument("--limits", default="signoff/ppe.limits.toml")
-    parser.add_argument("--out", default=None)
+    parser.add_argument("--out", default="build/measure/power_report")
     args = parser.parse_args()
-    out = args.out or os.path.join(args.build, "measure", "power_report")
+    out = args.out
 
     # Read sign-off's figures and its per-instance table
     with open(need(os.path.join(args.signoff, "report.json"), "sign-off report")) as handle:
