@@ -170,7 +170,15 @@ def main():
             handle.write(f"{unit:22s} {group[:42]:42s} {number:6d} {100 * entry[2] / number:6.2f}% "
                          f"{100 * entry[3] / number:7.2f}% {entry[4]:8.3f}\n")
     held = sum(entry[0] for key, entry in groups.items() if key[2] != "none")
+    held_mw = sum(entry[4] for key, entry in groups.items() if key[2] != "none")
+    rare = sum(entry[5] for key, entry in groups.items() if key[2] != "none")
+    rare_mw = sum(entry[4] * entry[5] / entry[0] for key, entry in groups.items() if key[2] != "none")
+    with open(path, "a") as handle:
+        handle.write(f"\nEnable flops: {held} of {count}, {held_mw:.3f} mW; enable high in under 10% of cycles: "
+                     f"{rare}, about {rare_mw:.3f} mW (group mean power per flop)\n")
     log(f"wrote {path}")
+    print(f"enable_flops: figure enable_flops_mw {held_mw:.3f}")
+    print(f"enable_flops: figure rare_enable_flops {rare}")
     print(f"enable_flops: figure flops {count}")
     print(f"enable_flops: figure enable_flops {held}")
     return 0
