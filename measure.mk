@@ -18,7 +18,6 @@ POWER_BUILD ?= build
 POWER_SIGNOFF ?= $(POWER_BUILD)/signoff/ppe
 POWER_LIMITS ?= signoff/ppe.limits.toml
 POWER_REPORT_DIR := build/measure/power_report
-POWER_SCRIPTS := power_groups enable_flops area_classes
 
 .PHONY: power-report test-power-report
 
@@ -27,6 +26,8 @@ power-report:
 	$(PYTHON) scripts/power_groups.py $(POWER_BUILD) $(POWER_SIGNOFF) --limits $(POWER_LIMITS) --out $(POWER_REPORT_DIR)
 	$(PYTHON) scripts/enable_flops.py $(POWER_BUILD) $(POWER_SIGNOFF) --out $(POWER_REPORT_DIR)
 	$(PYTHON) scripts/area_classes.py $(POWER_BUILD) $(POWER_SIGNOFF) --out $(POWER_REPORT_DIR)
+	$(PYTHON) scripts/repeater_causes.py $(POWER_BUILD) $(POWER_SIGNOFF) --out $(POWER_REPORT_DIR)
+	$(PYTHON) scripts/wire_detours.py $(POWER_BUILD) $(POWER_SIGNOFF) --out $(POWER_REPORT_DIR)
 
 test-power-report:
 	$(PYTHON) tests/measure/test_power_report.py

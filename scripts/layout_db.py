@@ -430,7 +430,7 @@ class Classes:
 
     def setup_repair(self, inst):
         name = inst.rsplit("/", 1)[-1]
-        return self.first.get(inst) in ("cts", "detail_route") and re.match(r"(rebuffer|remap)\d+$", name)
+        return self.first.get(inst) in ("cts", "detail_route", "eco") and re.match(r"(rebuffer|remap)\d+$", name)
 
     def group(self, inst):
         """Power and area group of one instance."""

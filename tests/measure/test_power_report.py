@@ -64,10 +64,14 @@ def write(path, text):
         handle.write(text)
 
 
-def def_text(nets=NETS):
+ECO_CELLS = CELLS + [("load_slew5", "sky130_fd_sc_hd__buf_2", 300000)]
+ECO_NETS = NETS[:4] + [("net5", "( rebuffer1 X ) ( load_slew5 A )"), ("y", "( load_slew5 X ) ( PIN y )"), NETS[5]]
+
+
+def def_text(cells=CELLS, nets=NETS):
     lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "DESIGN ppe ;", "UNITS DISTANCE MICRONS 1000 ;",
-             "DIEAREA ( 0 0 ) ( 400000 400000 ) ;", f"COMPONENTS {len(CELLS)} ;"]
-    lines += [f"    - {name} {master} + PLACED ( {x} 100000 ) N ;" for name, master, x in CELLS]
+             "DIEAREA ( 0 0 ) ( 400000 400000 ) ;", f"COMPONENTS {len(cells)} ;"]
+    lines += [f"    - {name} {master} + PLACED ( {x} 100000 ) N ;" for name, master, x in cells]
     lines += ["END COMPONENTS", "PINS 3 ;"]
     for port, direction, x in (("clk", "INPUT", 0), ("a", "INPUT", 0), ("y", "OUTPUT", 400000)):
         lines += [f"    - {port} + NET {port} + DIRECTION {direction} + USE SIGNAL",
@@ -81,8 +85,11 @@ def def_text(nets=NETS):
     return "\n".join(lines) + "\n"
 
 
-def make_inputs():
-    """A two-flop layout with its synthesized netlist and a sign-off output that agrees with it."""
+def make_inputs(eco=False):
+    """A two-flop layout with its synthesized netlist and a sign-off output that agrees with it.
+
+    With eco, the ECO adds a buffer on the output net, so that there is a repaired net to compare.
+    """
     shutil.rmtree(WORK, ignore_errors=True)
     build = os.path.join(WORK, "build")
     signoff = os.path.join(build, "signoff", "ppe")
@@ -91,10 +98,17 @@ def make_inputs():
         shutil.copy(os.path.join(KIT_SRAM, f"{macro}.lef"), os.path.join(build, "kit"))
     write(os.path.join(build, "synth", "ppe.v"), SYNTH)
     for stage in ("place", "cts", "detail_route", "eco", "final"):
-        write(os.path.join(build, "layout", f"{stage}.def"), def_text())
+        write(os.path.join(build, "layout", f"{stage}.def"),
+              def_text(ECO_CELLS, ECO_NETS) if eco and stage in ("eco", "final") else def_text())
+    guide = [f"{name}\n(\n100000 100000 200000 106900 met1\n)" for name, _ in NETS]
+    write(os.path.join(build, "layout", "global_route.guide"), "\n".join(guide) + "\n")
+    write(os.path.join(build, "layout", "detail_route_limits.rpt"),
+          "max slew\n\nPin    Limit    Slew   Slack\n------\nrebuffer1/X   0.50   0.60  -0.10 (VIOLATED)\n")
     rows = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"]
     rows += [f"{name}\t{master}\t{POWER[name][0]}\t{POWER[name][1]}\t{POWER[name][2]}\t{sum(POWER[name])}"
              for name, master, _ in CELLS]
+    if eco:
+        rows.append("load_slew5\tsky130_fd_sc_hd__buf_2\t0.0\t0.0\t0.0\t0.0")
     write(os.path.join(signoff, "power", "instances.tsv"), "\n".join(rows) + "\n")
     cells = read_lef(lef_paths(build))
     area = sum(cells[master]["size"][0] * cells[master]["size"][1] for _, master, _ in CELLS[:4])
@@ -223,6 +237,50 @@ def area_fails_without_a_stage():
     os.remove(os.path.join(build, "layout", "cts.def"))
     result = run("area_classes.py", build, signoff)
     check(result.returncode == 2 and "missing DEF" in result.stdout, "a missing stage passed")
+
+
+@test
+def causes_list_the_classes():
+    build, signoff = make_inputs(eco=True)
+    result = run("repeater_causes.py", build, signoff)
+    check(result.returncode == 0, "repeater_causes failed")
+    with open(os.path.join(WORK, "out", "repeater_causes.txt")) as handle:
+        text = handle.read()
+    check("other long nets: 2 repeaters on 1 nets" in text, "the output net's repeaters are missing")
+    check("slew 0.60 of 0.50" in text, "the slew over the limit is missing")
+
+
+@test
+def causes_fail_on_an_unparsed_limit_line():
+    build, signoff = make_inputs(eco=True)
+    edit(os.path.join(build, "layout", "detail_route_limits.rpt"), "0.60  -0.10", "0.60")
+    result = run("repeater_causes.py", build, signoff)
+    check(result.returncode == 2 and "cannot read" in result.stdout, "a damaged limit line passed")
+
+
+@test
+def detours_compare_the_repaired_net():
+    build, signoff = make_inputs(eco=True)
+    result = run("wire_detours.py", build, signoff)
+    check(result.returncode == 0 and "figure repaired_nets 1" in result.stdout, "the repaired net was not found")
+    with open(os.path.join(WORK, "out", "wire_detours.txt")) as handle:
+        text = handle.read()
+    check(re.search(r"^y\s+1\s+260\s+93\s+59\s+0\.23", text, re.M), "the net's lengths are wrong")
+
+
+@test
+def detours_fail_without_an_eco_repeater():
+    build, signoff = make_inputs()
+    result = run("wire_detours.py", build, signoff)
+    check(result.returncode == 2 and "added no repeater" in result.stdout, "a layout without ECO passed")
+
+
+@test
+def detours_fail_on_an_unparsed_guide_line():
+    build, signoff = make_inputs(eco=True)
+    edit(os.path.join(build, "layout", "global_route.guide"), "200000 106900 met1", "200000 met1")
+    result = run("wire_detours.py", build, signoff)
+    check(result.returncode == 2 and "cannot read" in result.stdout, "a damaged guide passed")
 
 
 def main():
