@@ -15,10 +15,6 @@ OUTSIDE = ("taps", "fill", "decap")
 TOLERANCE = 0.001
 
 
-def family(master):
-    return re.sub(r"_\d+$", "", master)
-
-
 def scan_version(master, cells):
     """The scan flop that the floorplan swaps in for a plain one, at the same drive if there is one."""
     match = re.match(r"^(.*__)(e?dfxtp)_(\d+)$", master)

@@ -358,7 +358,7 @@ class Classes:
             if inst != "PIN" and self.kind[inst] in ("buffers", "clock gates"):
                 sinks.extend(n for pin, n in netlist.inputs.get(inst, []) if pin in ("A", "CLK"))
 
-    def _input_net(self, inst):
+    def input_net(self, inst):
         nets = [net for pin, net in self.netlist.inputs.get(inst, []) if pin == "A"]
         return nets[0] if nets else None
 
@@ -367,7 +367,7 @@ class Classes:
             inst, _ = self.netlist.driver.get(net, ("PIN", ""))
             if inst == "PIN" or inst not in self.repeaters or inst in self.clock_tree:
                 return net
-            net = self._input_net(inst)
+            net = self.input_net(inst)
             if net is None:
                 return None
         raise MeasureError(f"repeater chain without end above {net}")
@@ -378,7 +378,7 @@ class Classes:
         self.tree_of = {}
         self.trees = {}
         for inst in sorted(self.repeaters - self.clock_tree):
-            net = self._input_net(inst)
+            net = self.input_net(inst)
             root = self.root_net(net) if net else None
             self.tree_of[inst] = root
             if root is not None and root not in self.trees:

@@ -78,7 +78,7 @@ def main():
     drivers = set()
     for inst in added:
         for _ in range(100):
-            net = classes._input_net(inst)
+            net = classes.input_net(inst)
             inst, pin = final.driver.get(net, ("PIN", net))
             if inst not in added:
                 drivers.add((inst, pin))
