@@ -15,6 +15,7 @@ LAYOUT_SETTINGS := flow/settings.tcl tools/layout_options.tcl
 FLOORPLAN_INPUTS := $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/queries.tcl flow/power_grid.tcl flow/scan_swap.tcl \
   $(LAYOUT_NETLIST) $(FUNC_SDC) cells/dont_use.tcl $(KIT_VIEWS)
 PLACE_INPUTS := $(LAYOUT_SETTINGS) flow/place.tcl flow/queries.tcl flow/scan_stitch.tcl flow/place_report.tcl \
+  flow/fanout_trees.tcl \
   $(LAYOUT_DIR)/floorplan.odb $(FUNC_SDC) cells/dont_use.tcl $(KIT_VIEWS)
 ROUTE_INPUTS := $(LAYOUT_SETTINGS) flow/global_route.tcl $(LAYOUT_DIR)/cts.odb $(FUNC_SDC) \
   constraints/ppe_shift.sdc cells/dont_use.tcl $(KIT_VIEWS)
@@ -23,7 +24,7 @@ CTS_INPUTS := $(LAYOUT_SETTINGS) flow/cts.tcl flow/queries.tcl $(LAYOUT_DIR)/pla
 ROUTED_SCRIPTS := $(LAYOUT_SETTINGS) flow/read_design.tcl flow/queries.tcl flow/extract.tcl flow/routed_timing.tcl \
   $(FUNC_SDC) constraints/ppe_shift.sdc cells/dont_use.tcl $(KIT_VIEWS)
 DETAIL_ROUTE_INPUTS := flow/detail_route.tcl $(LAYOUT_DIR)/global_route.odb $(ROUTED_SCRIPTS)
-ECO_INPUTS := flow/eco.tcl $(LAYOUT_DIR)/detail_route.odb $(ROUTED_SCRIPTS)
+ECO_INPUTS := flow/eco.tcl flow/size_drivers.tcl $(LAYOUT_DIR)/detail_route.odb $(ROUTED_SCRIPTS)
 FINAL_INPUTS := flow/final.tcl tools/write_gds.tcl scripts/gds_pins.py $(LAYOUT_DIR)/eco.odb $(ROUTED_SCRIPTS)
 LAYOUT_SHIFT_ENV := LAYOUT_SHIFT_SDC=$(abspath constraints/ppe_shift.sdc)
 

@@ -9,3 +9,8 @@ set clock_tree_options {-no_timing}
 # Buffer the nets of ports under case analysis too
 # Without it the repair leaves every load of scan_en on the port.
 set repair_design_options {-case_ports}
+
+# Mend setup on the routed layout a few cells at a time, each change timed, and move no cells
+# In release 1.0's ECO the repair resized and moved thousands of cells in one round, 11,500 nets
+# were routed again, and setup fell from -0.25 to -2.1 ns before the last round recovered it.
+set eco_setup_options {-few_cells -skip_cell_moves}
