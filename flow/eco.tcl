@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] read_design.tcl]
 # Time the routed wires
 set stage eco_start
 source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] size_drivers.tcl]
 foreach scene {func_slow func_fast shift_slow shift_fast} {
   puts [format "eco: before, %-10s setup WNS %7.3f ns, hold WNS %7.3f ns" $scene \
     [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
@@ -89,10 +90,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Setup repair keeps to upsizing and buffering, since every resized cell moves its nets.
   global_route -start_incremental
   lift_test_controls
+  size_slew_drivers $sizing_rounds
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}$repair_design_options
   restore_test_controls
   if {$setup < 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down -skip_pin_swap -skip_gate_cloning
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down -skip_pin_swap -skip_gate_cloning \
+      {*}$eco_setup_options
   }
   if {$hold < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin

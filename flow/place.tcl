@@ -153,6 +153,13 @@ global_placement -density $place_density -random_seed $place_seed -skip_io
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Plan the scan enable's tree
+# It reaches every scan flop and clock gate. Left to repair, under a fanout limit, it took some
+# 3,400 small buffers; a planned tree of large ones groups its pins by place. Timing-driven
+# placement then moves its buffers with the rest.
+source [file join [file dirname [info script]] fanout_trees.tcl]
+plan_fanout_tree $scan_enable_port $scan_tree_levels
+
 # Place again for timing, from the places found
 global_placement -density $place_density -random_seed $place_seed -timing_driven -incremental
 
@@ -190,9 +197,6 @@ puts "place: $gates_moved clock gates moved to the middle of their registers"
 buffer_ports -inputs -outputs
 
 # Repair slew, load and fanout
-# The scan enable reaches every scan flop, so it is given a fanout limit here that its repair
-# turns into a buffer tree.
-set_max_fanout $scan_max_fanout [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 

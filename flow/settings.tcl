@@ -114,7 +114,14 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_head_clock axi_clk
 set scan_sync_first_stage {u_[^./]*sync[^./]*[./](.*[./])?first_stage}
-set scan_max_fanout 16
+# Scan enable tree from the leaves up: buffer and most pins that each buffer drives
+# A leaf buffer drives its pins, some 0.15 pF with their local wire, at about 0.2 ns of slew at
+# the slow corner.
+set scan_tree_levels {
+  sky130_fd_sc_hd__buf_8 48
+  sky130_fd_sc_hd__buf_16 16
+  sky130_fd_sc_hd__buf_16 16
+}
 set test_control_ports {scan_en test_mode}
 
 # Placement
@@ -145,6 +152,10 @@ set place_density 0.45
 set port_buffer_master sky130_fd_sc_hd__buf_2
 set port_buffer_pattern {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$}
 set repair_design_options {}
+# Rounds of driver sizing ahead of the ECO's repair of slew and load. On release 1.0's routed
+# layout, three rounds took the slew violations from 847 to 110 without a buffer. Before routing
+# the same sizing added area and saved no buffers, since the repair's margins buffer the nets anyway.
+set sizing_rounds 3
 set place_seed 1
 set tie_padding_master sky130_fd_sc_hd__conb_1
 set tie_padding_sites 1
@@ -189,6 +200,7 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.02
 set eco_slew_margin 10
 set eco_cap_margin 10
+set eco_setup_options {}
 
 # Options of the place-and-route tool itself, kept with its make steps
 set tool_options [file join $repo tools layout_options.tcl]

@@ -540,7 +540,7 @@ foreach flop $scan_flops {
     incr off_enable
   }
 }
-if {$off_enable || $enable_fanout > $scan_max_fanout} {
+if {$off_enable || $enable_fanout > [lindex $scan_tree_levels end]} {
   fail "$off_enable scan flops off $scan_enable_port; the port drives $enable_fanout pins directly"
 } else {
   pass "$scan_enable_port reaches every scan flop through a buffer tree ($enable_fanout pins at its root)"
