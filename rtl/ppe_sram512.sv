@@ -24,6 +24,7 @@ module ppe_sram512 #(
   logic [N_PORTS-1:0]       read_granted;
   logic [N_PORTS-1:0]       read_issued;
   logic                     capture;
+  logic                     capture_clk;
   logic [31:0]              dout;
   logic [31:0]              dout_unused;
 
@@ -80,10 +81,15 @@ module ppe_sram512 #(
   end
 
   // Capture read data at the edge after the macro's read
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      rdata <= dout;
-    end
+  ppe_clkgate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata <= dout;
   end
 
 endmodule

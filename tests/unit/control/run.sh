@@ -8,11 +8,11 @@ here=$root/tests/unit/control
 mkdir -p "$build"
 
 declare -A sources
-sources[tb_sram]="rtl/ppe_sram512.sv rtl/ppe_sram256.sv"
+sources[tb_sram]="rtl/ppe_clkgate.sv rtl/ppe_sram512.sv rtl/ppe_sram256.sv"
 sources[tb_rst]="rtl/ppe_sync.sv rtl/ppe_test_mux.sv rtl/ppe_rst.sv tb/models/sky130_fd_sc_hd__mux2_1.v"
 sources[tb_axi]="rtl/ppe_axi.sv"
-sources[tb_sched]="rtl/ppe_sched.sv"
-sources[tb_host]="rtl/ppe_sync.sv rtl/ppe_test_mux.sv tb/models/sky130_fd_sc_hd__mux2_1.v rtl/ppe_rst.sv rtl/ppe_axi.sv rtl/ppe_host.sv rtl/ppe_sram512.sv rtl/ppe_sram256.sv"
+sources[tb_sched]="rtl/ppe_clkgate.sv rtl/ppe_sched.sv"
+sources[tb_host]="rtl/ppe_sync.sv rtl/ppe_test_mux.sv tb/models/sky130_fd_sc_hd__mux2_1.v rtl/ppe_rst.sv rtl/ppe_axi.sv rtl/ppe_clkgate.sv rtl/ppe_host.sv rtl/ppe_sram512.sv rtl/ppe_sram256.sv"
 sources[tb_clkgate]="rtl/ppe_clkgate.sv"
 tests=${TESTS:-"lint tb_sram tb_rst tb_axi tb_sched tb_host tb_clkgate tb_powerup"}
 
