@@ -472,6 +472,7 @@ module ppe #(
   ppe_map u_map (
     .clk       (clk),
     .rst       (rst_map),
+    .scan_en   (scan_en),
     .start     (map_start),
     .line      (map_line),
     .slot      (map_slot),

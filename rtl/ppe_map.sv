@@ -2,6 +2,7 @@
 module ppe_map (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [5:0]  line,
   input  logic        slot,
@@ -108,6 +109,21 @@ module ppe_map (
   logic [3:0]  store_symbol;
   logic [63:0] store_value;
   logic [63:0] store [2][SYMBOLS];
+
+  // Gated clocks
+  logic        k_mask_clk;
+  logic        threshold_clk;
+  logic        number_clk;
+  logic        modulus_clk;
+  logic        mask_clk;
+  logic        digit_clk;
+  logic        target_clk;
+  logic        distance_clk;
+  logic        code_clk;
+  logic        scaled_clk;
+  logic        value_clk;
+  logic [SYMBOLS-1:0] store_write [2];
+  logic [SYMBOLS-1:0] store_clk [2];
 
   // Start a block and track its phase
   assign reads_done = (cm_received == 3'd4) & (ib_received == 2'd3);
@@ -242,11 +258,16 @@ module ppe_map (
   end
 
   // Keep the data bits below K, with the mask formed while the words are read
-  always_ff @(posedge clk) begin
-    if (phase == READ) begin
-      for (int b = 0; b < 72; b++) begin
-        k_mask[b] <= (7'(b) < k_count);
-      end
+  ppe_clkgate u_k_mask_gate (
+    .clk         (clk),
+    .enable      (phase == READ),
+    .test_enable (scan_en),
+    .gated_clk   (k_mask_clk)
+  );
+
+  always_ff @(posedge k_mask_clk) begin
+    for (int b = 0; b < 72; b++) begin
+      k_mask[b] <= (7'(b) < k_count);
     end
   end
 
@@ -276,24 +297,38 @@ module ppe_map (
   end
 
   // Set the thresholds and the low bits of M, 2M and 3M for the block
-  always_ff @(posedge clk) begin
-    if (phase == PREPARE) begin
-      threshold[1] <= 6'(({1'b0, modulus} + 8'd3) >> 2);
-      threshold[2] <= 6'((modulus2 + 8'd3) >> 2);
-      threshold[3] <= 6'((modulus3 + 8'd3) >> 2);
-      threshold_less[1] <= 6'(({1'b0, modulus} - 8'd1) >> 2);
-      threshold_less[2] <= 6'((modulus2 - 8'd1) >> 2);
-      threshold_less[3] <= 6'((modulus3 - 8'd1) >> 2);
-      threshold_low[1] <= modulus[1:0] - 2'd1;
-      threshold_low[2] <= modulus2[1:0] - 2'd1;
-      threshold_low[3] <= modulus3[1:0] - 2'd1;
-      multiple[1] <= modulus[5:0];
-      multiple[2] <= modulus2[5:0];
-      multiple[3] <= modulus3[5:0];
-    end
+  ppe_clkgate u_threshold_gate (
+    .clk         (clk),
+    .enable      (phase == PREPARE),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
+    threshold[1] <= 6'(({1'b0, modulus} + 8'd3) >> 2);
+    threshold[2] <= 6'((modulus2 + 8'd3) >> 2);
+    threshold[3] <= 6'((modulus3 + 8'd3) >> 2);
+    threshold_less[1] <= 6'(({1'b0, modulus} - 8'd1) >> 2);
+    threshold_less[2] <= 6'((modulus2 - 8'd1) >> 2);
+    threshold_less[3] <= 6'((modulus3 - 8'd1) >> 2);
+    threshold_low[1] <= modulus[1:0] - 2'd1;
+    threshold_low[2] <= modulus2[1:0] - 2'd1;
+    threshold_low[3] <= modulus3[1:0] - 2'd1;
+    multiple[1] <= modulus[5:0];
+    multiple[2] <= modulus2[5:0];
+    multiple[3] <= modulus3[5:0];
   end
 
-  always_ff @(posedge clk) begin
+  // Load, mask and shift the data bits
+  ppe_clkgate u_number_gate (
+    .clk         (clk),
+    .enable      ((phase == READ && ib_rvalid) || phase == CHECK || dividing),
+    .test_enable (scan_en),
+    .gated_clk   (number_clk)
+  );
+
+  // The gate opens only for these three cases, so the last needs no test of its own
+  always_ff @(posedge number_clk) begin
     if (phase == READ && ib_rvalid) begin
       case (ib_received)
         2'd0: number[29:0] <= ib_rdata[29:0];
@@ -302,7 +337,7 @@ module ppe_map (
       endcase
     end else if (phase == CHECK) begin
       number <= number & k_mask;
-    end else if (dividing) begin
+    end else begin
       number <= {number[69:0], quotient_digit};
     end
   end
@@ -322,14 +357,19 @@ module ppe_map (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == CHECK) begin
-      modulus <= rank[7:1];
-      modulus2 <= {rank[7:1], 1'b0};
-      modulus3 <= {rank[7:1], 1'b0} + {1'b0, rank[7:1]};
-      modulus_less <= {1'b0, rank[7:1]} - 8'd1;
-      modulus2_less <= {rank[7:1], 1'b0} - 8'd1;
-    end
+  ppe_clkgate u_modulus_gate (
+    .clk         (clk),
+    .enable      (phase == CHECK),
+    .test_enable (scan_en),
+    .gated_clk   (modulus_clk)
+  );
+
+  always_ff @(posedge modulus_clk) begin
+    modulus <= rank[7:1];
+    modulus2 <= {rank[7:1], 1'b0};
+    modulus3 <= {rank[7:1], 1'b0} + {1'b0, rank[7:1]};
+    modulus_less <= {1'b0, rank[7:1]} - 8'd1;
+    modulus2_less <= {rank[7:1], 1'b0} - 8'd1;
   end
 
   // Count steps and digits
@@ -356,10 +396,17 @@ module ppe_map (
   end
 
   // Shift in the mask and rotate it four bits a cycle
-  always_ff @(posedge clk) begin
+  ppe_clkgate u_mask_gate (
+    .clk         (clk),
+    .enable      ((phase == READ && cm_rvalid) || counting || scanning),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
     if (phase == READ && cm_rvalid) begin
       mask <= {cm_rdata, mask[127:32]};
-    end else if (counting || scanning) begin
+    end else begin
       mask <= {mask[3:0], mask[127:4]};
     end
   end
@@ -415,30 +462,47 @@ module ppe_map (
   end
 
   // Hold the new digit while the previous one is still being expanded
-  always_ff @(posedge clk) begin
-    if (digit_ready) begin
-      digit <= remainder_next;
-      scan_symbol <= symbol;
-    end
+  ppe_clkgate u_digit_gate (
+    .clk         (clk),
+    .enable      (digit_ready),
+    .test_enable (scan_en),
+    .gated_clk   (digit_clk)
+  );
+
+  always_ff @(posedge digit_clk) begin
+    digit <= remainder_next;
+    scan_symbol <= symbol;
   end
 
   // Form the four target ranks of the digit
-  always_ff @(posedge clk) begin
-    if (scan_load) begin
-      target[0] <= modulus2_less - {2'd0, digit};
-      target[1] <= modulus_less - {2'd0, digit};
-      target[2] <= {2'd0, digit};
-      target[3] <= {1'b0, modulus} + {2'd0, digit};
-    end
+  ppe_clkgate u_target_gate (
+    .clk         (clk),
+    .enable      (scan_load),
+    .test_enable (scan_en),
+    .gated_clk   (target_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
+    target[0] <= modulus2_less - {2'd0, digit};
+    target[1] <= modulus_less - {2'd0, digit};
+    target[2] <= {2'd0, digit};
+    target[3] <= {1'b0, modulus} + {2'd0, digit};
   end
 
   // Count down from each target rank. A bit matches when the set bits below it use up the rest.
-  always_ff @(posedge clk) begin
+  ppe_clkgate u_distance_gate (
+    .clk         (clk),
+    .enable      (scan_begin | scanning),
+    .test_enable (scan_en),
+    .gated_clk   (distance_clk)
+  );
+
+  always_ff @(posedge distance_clk) begin
     if (scan_begin) begin
       for (int c = 0; c < 4; c++) begin
         distance[c] <= target[c];
       end
-    end else if (scanning) begin
+    end else begin
       for (int c = 0; c < 4; c++) begin
         distance[c] <= distance[c] - 8'(group_count);
       end
@@ -446,13 +510,18 @@ module ppe_map (
   end
 
   // Record the code of each target rank
-  always_ff @(posedge clk) begin
-    if (scanning) begin
-      for (int c = 0; c < 4; c++) begin
-        for (int p = 0; p < 4; p++) begin
-          if (mask[p] && distance[c] == {6'd0, below[p]}) begin
-            code[c] <= {group, 2'(p)};
-          end
+  ppe_clkgate u_code_gate (
+    .clk         (clk),
+    .enable      (scanning),
+    .test_enable (scan_en),
+    .gated_clk   (code_clk)
+  );
+
+  always_ff @(posedge code_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (mask[p] && distance[c] == {6'd0, below[p]}) begin
+          code[c] <= {group, 2'(p)};
         end
       end
     end
@@ -471,30 +540,61 @@ module ppe_map (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scan_end) begin
-      expand_symbol <= scan_symbol;
-      for (int c = 0; c < 4; c++) begin
-        scaled[c] <= 16'({code[c][3:0], 3'd0} + 8'd132) << code[c][6:4];
-      end
+  ppe_clkgate u_scaled_gate (
+    .clk         (clk),
+    .enable      (scan_end),
+    .test_enable (scan_en),
+    .gated_clk   (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk) begin
+    expand_symbol <= scan_symbol;
+    for (int c = 0; c < 4; c++) begin
+      scaled[c] <= 16'({code[c][3:0], 3'd0} + 8'd132) << code[c][6:4];
     end
   end
 
   // Give the lower two candidates their sign
-  always_ff @(posedge clk) begin
-    if (expand_valid) begin
-      store_symbol <= expand_symbol;
-      store_value[15:0] <= LEVEL_BIAS - scaled[0];
-      store_value[31:16] <= LEVEL_BIAS - scaled[1];
-      store_value[47:32] <= scaled[2] - LEVEL_BIAS;
-      store_value[63:48] <= scaled[3] - LEVEL_BIAS;
+  ppe_clkgate u_value_gate (
+    .clk         (clk),
+    .enable      (expand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    store_symbol <= expand_symbol;
+    store_value[15:0] <= LEVEL_BIAS - scaled[0];
+    store_value[31:16] <= LEVEL_BIAS - scaled[1];
+    store_value[47:32] <= scaled[2] - LEVEL_BIAS;
+    store_value[63:48] <= scaled[3] - LEVEL_BIAS;
+  end
+
+  // Write the candidate store a row at a time, each row on its own gated clock
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int s = 0; s < SYMBOLS; s++) begin
+        store_write[b][s] = store_valid & (bank == 1'(b)) & (store_symbol == 4'(s));
+      end
     end
   end
 
-  // Write the candidate store
-  always_ff @(posedge clk) begin
-    if (store_valid) begin
-      store[bank][store_symbol] <= store_value;
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar s = 0; s < SYMBOLS; s++) begin : g_row
+      logic [63:0] entry;
+
+      ppe_clkgate u_row_gate (
+        .clk         (clk),
+        .enable      (store_write[b][s]),
+        .test_enable (scan_en),
+        .gated_clk   (store_clk[b][s])
+      );
+
+      always_ff @(posedge store_clk[b][s]) begin
+        entry <= store_value;
+      end
+
+      assign store[b][s] = entry;
     end
   end
 

@@ -40,6 +40,7 @@ module tb_map;
   ppe_map dut (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (1'b0),
     .start     (start),
     .line      (line),
     .slot      (slot),
