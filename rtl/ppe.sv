@@ -321,6 +321,7 @@ module ppe #(
   ppe_host u_host (
     .clk            (clk),
     .rst            (rst_host),
+    .scan_en        (scan_en),
     .core_hold      (core_hold),
     .h_req          (h_req),
     .h_write        (h_write),

@@ -2,6 +2,7 @@
 module ppe_host (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         core_hold,
 
   input  logic         h_req,
@@ -152,6 +153,16 @@ module ppe_host (
   logic        flag_write;
   logic [6:0]  k_file [64];
   logic [6:0]  k_line;
+  logic        k_write;
+  logic [63:0] k_row_write;
+
+  // Gated clocks
+  logic        rdata_clk;
+  logic        overrun_clk;
+  logic        underrun_clk;
+  logic        cfgerr_clk;
+  logic        sat_clk;
+  logic [63:0] k_row_clk;
 
   // Decode the host address
   assign window_offset = h_addr[7:0];
@@ -361,12 +372,19 @@ module ppe_host (
   end
 
   // Read data
-  always_ff @(posedge clk) begin
-    if (state == S_EXEC) begin
-      h_rdata <= target == T_K ? {25'd0, k_line} : reg_rdata;
-    end
+  ppe_clkgate u_rdata_gate (
+    .clk         (clk),
+    .enable      (state == S_EXEC || read_load),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  // The gate opens only for these two, so the register word needs no test of its own
+  always_ff @(posedge rdata_clk) begin
     if (read_load) begin
       h_rdata <= return_rdata;
+    end else begin
+      h_rdata <= target == T_K ? {25'd0, k_line} : reg_rdata;
     end
   end
 
@@ -401,26 +419,73 @@ module ppe_host (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock each flag vector only when a reset, a line clear, a host write or a set may change it
+  ppe_clkgate u_overrun_gate (
+    .clk         (clk),
+    .enable      (rst || line_clear || (flag_write && reg_pair == P_OVERRUN) || overrun_set),
+    .test_enable (scan_en),
+    .gated_clk   (overrun_clk)
+  );
+
+  always_ff @(posedge overrun_clk) begin
     if (rst) begin
       overrun <= 64'd0;
-      underrun <= 64'd0;
-      cfgerr <= 64'd0;
-      sat <= 64'd0;
     end else begin
       overrun <= overrun & ~clear_lines & ~({64{flag_write && reg_pair == P_OVERRUN}} & write_mask & en_wdata);
-      underrun <= underrun & ~clear_lines & ~({64{flag_write && reg_pair == P_UNDERRUN}} & write_mask & en_wdata);
-      cfgerr <= cfgerr & ~clear_lines & ~({64{flag_write && reg_pair == P_CFGERR}} & write_mask & en_wdata);
-      sat <= sat & ~clear_lines & ~({64{flag_write && reg_pair == P_SAT}} & write_mask & en_wdata);
       if (overrun_set) begin
         overrun[overrun_line] <= 1'b1;
       end
+    end
+  end
+
+  ppe_clkgate u_underrun_gate (
+    .clk         (clk),
+    .enable      (rst || line_clear || (flag_write && reg_pair == P_UNDERRUN) || underrun_set),
+    .test_enable (scan_en),
+    .gated_clk   (underrun_clk)
+  );
+
+  always_ff @(posedge underrun_clk) begin
+    if (rst) begin
+      underrun <= 64'd0;
+    end else begin
+      underrun <= underrun & ~clear_lines & ~({64{flag_write && reg_pair == P_UNDERRUN}} & write_mask & en_wdata);
       if (underrun_set) begin
         underrun[underrun_line] <= 1'b1;
       end
+    end
+  end
+
+  ppe_clkgate u_cfgerr_gate (
+    .clk         (clk),
+    .enable      (rst || line_clear || (flag_write && reg_pair == P_CFGERR) || cfgerr_set),
+    .test_enable (scan_en),
+    .gated_clk   (cfgerr_clk)
+  );
+
+  always_ff @(posedge cfgerr_clk) begin
+    if (rst) begin
+      cfgerr <= 64'd0;
+    end else begin
+      cfgerr <= cfgerr & ~clear_lines & ~({64{flag_write && reg_pair == P_CFGERR}} & write_mask & en_wdata);
       if (cfgerr_set) begin
         cfgerr[cfgerr_line] <= 1'b1;
       end
+    end
+  end
+
+  ppe_clkgate u_sat_gate (
+    .clk         (clk),
+    .enable      (rst || line_clear || (flag_write && reg_pair == P_SAT) || sat_set),
+    .test_enable (scan_en),
+    .gated_clk   (sat_clk)
+  );
+
+  always_ff @(posedge sat_clk) begin
+    if (rst) begin
+      sat <= 64'd0;
+    end else begin
+      sat <= sat & ~clear_lines & ~({64{flag_write && reg_pair == P_SAT}} & write_mask & en_wdata);
       if (sat_set) begin
         sat[sat_line] <= 1'b1;
       end
@@ -439,14 +504,34 @@ module ppe_host (
   assign k_line = k_file[line];
   assign k_rd_data = k_file[k_rd_line];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int l = 0; l < 64; l++) begin
-        k_file[l] <= 7'd0;
-      end
-    end else if (state == S_EXEC && go && h_write && target == T_K && h_wstrb[0]) begin
-      k_file[line] <= h_wdata[6:0];
+  // Write one line's count, each line on its own gated clock, which a reset also opens
+  assign k_write = state == S_EXEC && go && h_write && target == T_K && h_wstrb[0];
+
+  always_comb begin
+    for (int l = 0; l < 64; l++) begin
+      k_row_write[l] = rst | (k_write & (line == 6'(l)));
     end
+  end
+
+  for (genvar l = 0; l < 64; l++) begin : g_k_row
+    logic [6:0] count;
+
+    ppe_clkgate u_k_gate (
+      .clk         (clk),
+      .enable      (k_row_write[l]),
+      .test_enable (scan_en),
+      .gated_clk   (k_row_clk[l])
+    );
+
+    always_ff @(posedge k_row_clk[l]) begin
+      if (rst) begin
+        count <= 7'd0;
+      end else begin
+        count <= h_wdata[6:0];
+      end
+    end
+
+    assign k_file[l] = count;
   end
 
   // Memory ports, lowest priority on every macro

@@ -6,6 +6,7 @@ module tb_host;
   logic rst_n;
   logic axi_rst_n;
   logic rst;
+  logic scan_en = 1'b0;
   logic core_hold;
   logic host_quiet;
   logic axi_rst;
