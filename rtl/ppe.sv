@@ -567,6 +567,7 @@ module ppe #(
   ppe_hwy u_hwy (
     .clk           (clk),
     .rst           (rst_hwy),
+    .scan_en       (scan_en),
     .hw_req        (hw_req),
     .hw_slot       (hw_slot),
     .hw_sample     (hw_sample),

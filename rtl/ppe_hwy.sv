@@ -2,6 +2,7 @@
 module ppe_hwy (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         hw_req,
   input  logic [5:0]   hw_slot,
   output logic [15:0]  hw_sample,
@@ -48,6 +49,12 @@ module ppe_hwy (
   // Lines whose underrun is reported
   logic [63:0] armed;
   logic [63:0] line_filled;
+  logic        arm_change;
+
+  // Gated clocks
+  logic        pointer_clk;
+  logic        full_clk;
+  logic        armed_clk;
 
   // Read stage (E2) and data stage (E3)
   logic        read_valid;
@@ -100,11 +107,17 @@ module ppe_hwy (
     end
   end
 
-  // Advance pointers and full bits at E2
-  always_ff @(posedge clk) begin
+  // Advance pointers at E2, clocked only by a reset, a clear or a request
+  ppe_clkgate u_pointer_gate (
+    .clk         (clk),
+    .enable      (rst | line_clear | request),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (rst) begin
       parity <= '0;
-      full <= '0;
       for (int l = 0; l < 64; l++) begin
         index[l] <= '0;
       end
@@ -113,15 +126,33 @@ module ppe_hwy (
         if (line_clear && line_clear_id == 6'(l)) begin
           parity[l] <= 1'b0;
           index[l] <= '0;
+        end else if (line_wrap[l]) begin
+          parity[l] <= ~parity[l];
+          index[l] <= '0;
+        end else if (line_hit[l]) begin
+          index[l] <= index[l] + 4'd1;
+        end
+      end
+    end
+  end
+
+  // Set and clear the full bits, clocked also by the prefilter engine's write-back
+  ppe_clkgate u_full_gate (
+    .clk         (clk),
+    .enable      (rst | line_clear | request | set_full),
+    .test_enable (scan_en),
+    .gated_clk   (full_clk)
+  );
+
+  always_ff @(posedge full_clk) begin
+    if (rst) begin
+      full <= '0;
+    end else begin
+      for (int l = 0; l < 64; l++) begin
+        if (line_clear && line_clear_id == 6'(l)) begin
           full[2*l] <= 1'b0;
           full[2*l+1] <= 1'b0;
         end else begin
-          if (line_wrap[l]) begin
-            parity[l] <= ~parity[l];
-            index[l] <= '0;
-          end else if (line_hit[l]) begin
-            index[l] <= index[l] + 4'd1;
-          end
           if (set_full && set_line == 6'(l) && !set_buf) begin
             full[2*l] <= 1'b1;
           end else if (line_wrap[l] && !parity[l]) begin
@@ -146,7 +177,17 @@ module ppe_hwy (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the armed bits when a block is handed over or an armed line is no longer active
+  assign arm_change = |(armed & ~line_active);
+
+  ppe_clkgate u_armed_gate (
+    .clk         (clk),
+    .enable      (rst | set_full | arm_change),
+    .test_enable (scan_en),
+    .gated_clk   (armed_clk)
+  );
+
+  always_ff @(posedge armed_clk) begin
     if (rst) begin
       armed <= '0;
     end else begin

@@ -40,6 +40,7 @@ module tb_hwy;
   ppe_hwy dut (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (1'b0),
     .hw_req        (hw_req),
     .hw_slot       (hw_slot),
     .hw_sample     (hw_sample),
