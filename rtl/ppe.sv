@@ -450,6 +450,7 @@ module ppe #(
   ppe_din u_din (
     .clk           (clk),
     .rst           (rst_din),
+    .scan_en       (scan_en),
     .din_valid     (din_valid),
     .din_ready     (din_ready),
     .din_data      (din_data),

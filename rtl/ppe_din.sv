@@ -2,6 +2,7 @@
 module ppe_din (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         din_valid,
   output logic         din_ready,
   input  logic [31:0]  din_data,
@@ -56,6 +57,12 @@ module ppe_din (
   logic [63:0] write_slot;
   logic [63:0] slot_full;
 
+  // Gated clocks
+  logic        fifo_clk;
+  logic        framing_clk;
+  logic        in_full_clk;
+  logic        write_clk;
+
   // Accept words while the FIFO has room, never in the first cycle of a reset
   assign din_ready = room & ~rst;
   assign push = din_valid & din_ready;
@@ -83,7 +90,14 @@ module ppe_din (
   // Shift the words toward entry 0, so the head needs no read mux
   assign fill_entry = pop ? count - 3'd1 : count;
 
-  always_ff @(posedge clk) begin
+  ppe_clkgate u_fifo_gate (
+    .clk         (clk),
+    .enable      (push | pop),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (push && fill_entry == 3'(i)) begin
         fifo_data[i] <= din_data;
@@ -148,11 +162,17 @@ module ppe_din (
   // A clear of the same line drops the word without a flag
   assign accept = pop & ~head_cleared;
 
-  // Update the framing state
-  always_ff @(posedge clk) begin
+  // Update the framing state, clocked only by a reset, a clear or a word taken
+  ppe_clkgate u_framing_gate (
+    .clk         (clk),
+    .enable      (rst | line_clear | pop),
+    .test_enable (scan_en),
+    .gated_clk   (framing_clk)
+  );
+
+  always_ff @(posedge framing_clk) begin
     if (rst) begin
       write_slot <= '0;
-      in_full <= '0;
       for (int l = 0; l < 64; l++) begin
         expected[l] <= '0;
       end
@@ -161,15 +181,33 @@ module ppe_din (
         if (line_clear && line_clear_id == 6'(l)) begin
           expected[l] <= '0;
           write_slot[l] <= 1'b0;
+        end else if (pop && head_line[l]) begin
+          expected[l] <= line_expected[l];
+          if (line_close[l]) begin
+            write_slot[l] <= ~write_slot[l];
+          end
+        end
+      end
+    end
+  end
+
+  // Set and free the input slots, clocked also by the scheduler's slot release
+  ppe_clkgate u_in_full_gate (
+    .clk         (clk),
+    .enable      (rst | line_clear | pop | slot_free),
+    .test_enable (scan_en),
+    .gated_clk   (in_full_clk)
+  );
+
+  always_ff @(posedge in_full_clk) begin
+    if (rst) begin
+      in_full <= '0;
+    end else begin
+      for (int l = 0; l < 64; l++) begin
+        if (line_clear && line_clear_id == 6'(l)) begin
           in_full[2*l] <= 1'b0;
           in_full[2*l+1] <= 1'b0;
         end else begin
-          if (pop && head_line[l]) begin
-            expected[l] <= line_expected[l];
-            if (line_close[l]) begin
-              write_slot[l] <= ~write_slot[l];
-            end
-          end
           for (int s = 0; s < 2; s++) begin
             if (slot_free && free_line == 6'(l) && free_slot == 1'(s)) begin
               in_full[2*l+s] <= 1'b0;
@@ -194,11 +232,16 @@ module ppe_din (
   end
 
   // Load the write register with every word taken, since it is free then
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      ib_addr <= {head_tag, head_slot, head_index};
-      ib_wdata <= head_data;
-    end
+  ppe_clkgate u_write_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    ib_addr <= {head_tag, head_slot, head_index};
+    ib_wdata <= head_data;
   end
 
   assign ib_we = 1'b1;

@@ -38,6 +38,7 @@ module tb_din;
   ppe_din dut (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (1'b0),
     .din_valid     (din_valid),
     .din_ready     (din_ready),
     .din_data      (din_data),
