@@ -392,6 +392,7 @@ module ppe #(
   ppe_sched u_sched (
     .clk            (clk),
     .rst            (rst_sched),
+    .scan_en        (scan_en),
     .en_wr          (en_wr),
     .en_wdata       (en_wdata),
     .en_wmask       (en_wmask),

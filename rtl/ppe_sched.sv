@@ -2,6 +2,7 @@
 module ppe_sched (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         en_wr,
   input  logic [63:0]  en_wdata,
@@ -125,6 +126,14 @@ module ppe_sched (
   logic [3:0]  ps2_count;
   logic        init_writes_done;
 
+  // Gated clocks
+  logic        enable_update;
+  logic        line_update;
+  logic        enable_clk;
+  logic        ready_clk;
+  logic        group_clk;
+  logic        line_clk;
+
   // Enable writes
   assign en_next = en_wr ? (en & ~en_wmask) | (en_wdata & en_wmask) : en;
   assign en_rise = en_next & ~en;
@@ -141,8 +150,18 @@ module ppe_sched (
     end
   end
 
-  // A line being initialised keeps its pending bit, and so stays busy, until the writes end
-  always_ff @(posedge clk) begin
+  // A line being initialised keeps its pending bit, and so stays busy, until the writes end.
+  // Between enable writes and initialisations every bit holds, since active stays within en.
+  assign enable_update = rst | en_wr | (init_state == INIT_DONE);
+
+  ppe_clkgate u_enable_gate (
+    .clk         (clk),
+    .enable      (enable_update),
+    .test_enable (scan_en),
+    .gated_clk   (enable_clk)
+  );
+
+  always_ff @(posedge enable_clk) begin
     if (rst) begin
       en <= 64'd0;
       active <= 64'd0;
@@ -167,10 +186,15 @@ module ppe_sched (
   end
 
   // Sample the ready lines in the last settling cycle
-  always_ff @(posedge clk) begin
-    if (step_state == STEP_SETTLE) begin
-      ready_sampled <= ready;
-    end
+  ppe_clkgate u_ready_gate (
+    .clk         (clk),
+    .enable      (step_state == STEP_SETTLE),
+    .test_enable (scan_en),
+    .gated_clk   (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk) begin
+    ready_sampled <= ready;
   end
 
   // Find the first ready line per group of eight, above the pointer and overall
@@ -194,14 +218,19 @@ module ppe_sched (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_state == STEP_GROUP) begin
-      group_upper_any_q <= group_upper_any;
-      group_any_q <= group_any;
-      for (int g = 0; g < 8; g++) begin
-        group_upper_first_q[g] <= group_upper_first[g];
-        group_first_q[g] <= group_first[g];
-      end
+  ppe_clkgate u_group_gate (
+    .clk         (clk),
+    .enable      (step_state == STEP_GROUP),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_upper_any_q <= group_upper_any;
+    group_any_q <= group_any;
+    for (int g = 0; g < 8; g++) begin
+      group_upper_first_q[g] <= group_upper_first[g];
+      group_first_q[g] <= group_first[g];
     end
   end
 
@@ -248,9 +277,6 @@ module ppe_sched (
       set_full <= 1'b0;
       cfgerr_set <= 1'b0;
       sat_set <= 1'b0;
-      in_flight <= 64'd0;
-      parity <= 64'd0;
-      read_slot <= 64'd0;
     end else begin
       map_start <= 1'b0;
       search_start <= 1'b0;
@@ -259,12 +285,6 @@ module ppe_sched (
       set_full <= 1'b0;
       cfgerr_set <= 1'b0;
       sat_set <= 1'b0;
-
-      // Initialisation resets the line's parity and read slot
-      if (init_state == INIT_CLEAR) begin
-        parity[init_line] <= 1'b0;
-        read_slot[init_line] <= 1'b0;
-      end
 
       case (step_state)
         STEP_SETTLE: begin
@@ -295,7 +315,6 @@ module ppe_sched (
           if (pick_ok) begin
             map_line <= pick_line;
             map_slot <= read_slot[pick_line];
-            in_flight[pick_line] <= 1'b1;
             pointer <= pick_line + 6'd1;
           end
         end
@@ -326,12 +345,10 @@ module ppe_sched (
             slot_free <= 1'b1;
             free_line <= map_line;
             free_slot <= map_slot;
-            read_slot[map_line] <= ~read_slot[map_line];
             search_line <= map_line;
             if (map_failed) begin
               cfgerr_set <= 1'b1;
               cfgerr_line <= map_line;
-              in_flight[map_line] <= 1'b0;
             end
           end
 
@@ -351,8 +368,6 @@ module ppe_sched (
             set_full <= 1'b1;
             set_line <= pfe_line;
             set_buf <= pfe_parity;
-            parity[pfe_line] <= ~pfe_parity;
-            in_flight[pfe_line] <= 1'b0;
           end
           map_failed <= 1'b0;
           search_saturated <= 1'b0;
@@ -361,6 +376,49 @@ module ppe_sched (
           step_state <= STEP_SETTLE;
         end
       endcase
+    end
+  end
+
+  // Per-line block state, clocked only by a reset, a line initialisation or a start or end step
+  assign line_update = rst | (init_state == INIT_CLEAR) | (step_state == STEP_START) | (step_state == STEP_END);
+
+  ppe_clkgate u_line_gate (
+    .clk         (clk),
+    .enable      (line_update),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (rst) begin
+      in_flight <= 64'd0;
+      parity <= 64'd0;
+      read_slot <= 64'd0;
+    end else begin
+      // Reset the parity and read slot of a line being initialised
+      if (init_state == INIT_CLEAR) begin
+        parity[init_line] <= 1'b0;
+        read_slot[init_line] <= 1'b0;
+      end
+
+      // Mark the picked line's block in flight
+      if (step_state == STEP_START && pick_ok) begin
+        in_flight[pick_line] <= 1'b1;
+      end
+
+      // Advance the read slot and the parity, and end the block
+      if (step_state == STEP_END) begin
+        if (map_valid) begin
+          read_slot[map_line] <= ~read_slot[map_line];
+          if (map_failed) begin
+            in_flight[map_line] <= 1'b0;
+          end
+        end
+        if (pfe_valid) begin
+          parity[pfe_line] <= ~pfe_parity;
+          in_flight[pfe_line] <= 1'b0;
+        end
+      end
     end
   end
 

@@ -3,6 +3,7 @@ module tb_sched;
 
   logic clk;
   logic rst;
+  logic scan_en = 1'b0;
   int passed = 0;
   int failed = 0;
 
