@@ -434,6 +434,25 @@ module tb_host;
     expect_write(16'h003C, 32'hFFFF_FFFF, 4'hF, 2'b00);
     expect_read(16'h004C, 32'h0000_0000, 2'b00);
 
+    $display("tb_host: a line clear and a host write clear each flag vector");
+    for (int kind = 0; kind < 4; kind++) begin
+      pulse_flag(kind, 33);
+      pulse_flag(kind, 34);
+    end
+    for (int kind = 0; kind < 4; kind++) begin
+      expect_read(16'h0034 + 16'(8 * kind), 32'h0000_0006, 2'b00);
+    end
+    @(negedge clk);
+    line_clear = 1'b1;
+    line_clear_id = 6'd33;
+    @(negedge clk);
+    line_clear = 1'b0;
+    for (int kind = 0; kind < 4; kind++) begin
+      expect_read(16'h0034 + 16'(8 * kind), 32'h0000_0004, 2'b00);
+      expect_write(16'h0034 + 16'(8 * kind), 32'h0000_0004, 4'hF, 2'b00);
+      expect_read(16'h0034 + 16'(8 * kind), 32'h0000_0000, 2'b00);
+    end
+
     $display("tb_host: data bit counts");
     expect_write(line_address(9, 16'h90), 32'h0000_00C8, 4'hF, 2'b00);
     expect_write(line_address(10, 16'h90), 32'h0000_0033, 4'hF, 2'b00);
@@ -518,6 +537,9 @@ module tb_host;
     expect_read(16'h0008, 32'h0, 2'b00);
 
     $display("tb_host: core reset with a waiting write");
+    for (int kind = 0; kind < 4; kind++) begin
+      pulse_flag(kind, 21);
+    end
     busy[7] = 1'b1;
     start_write(line_address(7, 16'h1C), 32'hCAFE_0007, 4'hF);
     repeat (10) core_step();
@@ -533,6 +555,9 @@ module tb_host;
     expect_read(16'h0020, 32'h0, 2'b00);
     expect_read(line_address(9, 16'h90), 32'h0, 2'b00);
     expect_read(line_address(6, 16'hA0 + 4*(8 + 1)), 32'h0123_4567, 2'b00);
+    for (int kind = 0; kind < 4; kind++) begin
+      expect_read(16'h0030 + 16'(8 * kind), 32'h0, 2'b00);
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

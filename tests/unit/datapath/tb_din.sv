@@ -442,6 +442,25 @@ module tb_din;
     settle();
     finish_test("back_pressure");
 
+    // A reset with no word moving clears the framing state and the slot flags
+    $display("test reset_idle");
+    send_block(7);
+    send(7, 0);
+    settle();
+    expect_full(7, 0, 1'b1);
+    rst = 1'b1;
+    next_cycle();
+    next_cycle();
+    rst = 1'b0;
+    next_cycle();
+    expect_full(7, 0, 1'b0);
+    send(7, 1);
+    send_block(7);
+    settle();
+    expect_full(7, 0, 1'b1);
+    expect_full(7, 1, 1'b0);
+    finish_test("reset_idle");
+
     // Random traffic with frees, clears, inactive lines and a reset
     $display("test random");
     ib.grant_percent = 60;

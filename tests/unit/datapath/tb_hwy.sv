@@ -479,6 +479,24 @@ module tb_hwy;
     end
     finish_test("arming_every_line");
 
+    // A reset with no request in flight clears the pointers and the full bits
+    $display("test reset_idle");
+    mark_full(50, 0);
+    mark_full(50, 1);
+    repeat (14) begin
+      request(50);
+    end
+    idle(4);
+    rst <= 1'b1;
+    idle(2);
+    rst <= 1'b0;
+    idle(2);
+    mark_full(50, 0);
+    repeat (3) begin
+      request(50);
+    end
+    finish_test("reset_idle");
+
     // Random traffic with clears, fills, line activity and a reset in mid traffic
     $display("test random");
     for (int i = 0; i < 20000; i++) begin

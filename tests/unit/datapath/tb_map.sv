@@ -154,6 +154,17 @@ module tb_map;
     if (!done) begin
       error("no done");
     end
+
+    // Check that the last symbol is stored by the edge that raises done
+    if (done && !expected.cfg_err) begin
+      rd_bank = bank;
+      rd_sym = 4'(SYMBOLS - 1);
+      #1;
+      if (rd_levels !== {expected.cand[SYMBOLS-1][3], expected.cand[SYMBOLS-1][2], expected.cand[SYMBOLS-1][1],
+                         expected.cand[SYMBOLS-1][0]}) begin
+        error($sformatf("bank %0d symbol %0d not stored at done", bank, SYMBOLS - 1));
+      end
+    end
     blocks++;
     total_cycles += cycles;
     if (cycles > longest) begin
@@ -325,6 +336,11 @@ module tb_map;
       next_cycle();
     end
     rst = 1'b0;
+
+    // Check the divider counters directly, since the next block's preparation hides their reset
+    if (dut.step !== '0 || dut.symbol !== '0 || dut.dividing !== 1'b0) begin
+      error("divider counters not cleared by the reset");
+    end
     run_block(12, 0, random_mask(64), 7'd60, random_data(), 1'b1, 0);
     finish_test("reset");
 
