@@ -479,16 +479,24 @@ module tb_sched;
 
     $display("tb_sched: re-enable waits for the block in flight");
     clear_records();
-    while (!(map_start && map_line == 9)) begin
+    for (int i = 0; i < 2; i++) begin
+      while (!(map_start && map_line == 9)) begin
+        step();
+      end
       step();
     end
-    step();
     clear_times[9] = 0;
     full_set_times[9] = 0;
     write_enables(64'h0, 64'h200);
     check(active[9] == 1'b0, "disable clears active at once");
     write_enables(64'h200, 64'h200);
     check(busy[9] == 1'b1, "re-enabled line busy");
+
+    // Take the parity and read slot as the initialisation clears them, which must find one set
+    while (!(u_dut.init_state == 2'd1 && u_dut.init_line == 6'd9)) begin
+      step();
+    end
+    check(u_dut.parity[9] | u_dut.read_slot[9], "line 9 enters its initialisation with parity or read slot set");
     wait_active(64'h200, 20000);
     check(full_set_times[9] != 0, "block in flight finished");
     check(clear_times[9] > full_set_times[9], "line clear only after the block left the filter");
