@@ -321,6 +321,7 @@ module ppe #(
   ppe_host u_host (
     .clk            (clk),
     .rst            (rst_host),
+    .scan_en        (scan_en),
     .core_hold      (core_hold),
     .h_req          (h_req),
     .h_write        (h_write),
@@ -391,6 +392,7 @@ module ppe #(
   ppe_sched u_sched (
     .clk            (clk),
     .rst            (rst_sched),
+    .scan_en        (scan_en),
     .en_wr          (en_wr),
     .en_wdata       (en_wdata),
     .en_wmask       (en_wmask),
@@ -449,6 +451,7 @@ module ppe #(
   ppe_din u_din (
     .clk           (clk),
     .rst           (rst_din),
+    .scan_en       (scan_en),
     .din_valid     (din_valid),
     .din_ready     (din_ready),
     .din_data      (din_data),
@@ -472,6 +475,7 @@ module ppe #(
   ppe_map u_map (
     .clk       (clk),
     .rst       (rst_map),
+    .scan_en   (scan_en),
     .start     (map_start),
     .line      (map_line),
     .slot      (map_slot),
@@ -565,6 +569,7 @@ module ppe #(
   ppe_hwy u_hwy (
     .clk           (clk),
     .rst           (rst_hwy),
+    .scan_en       (scan_en),
     .hw_req        (hw_req),
     .hw_slot       (hw_slot),
     .hw_sample     (hw_sample),

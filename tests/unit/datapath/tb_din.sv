@@ -38,6 +38,7 @@ module tb_din;
   ppe_din dut (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (1'b0),
     .din_valid     (din_valid),
     .din_ready     (din_ready),
     .din_data      (din_data),
@@ -440,6 +441,25 @@ module tb_din;
     ib.grant_percent = 100;
     settle();
     finish_test("back_pressure");
+
+    // A reset with no word moving clears the framing state and the slot flags
+    $display("test reset_idle");
+    send_block(7);
+    send(7, 0);
+    settle();
+    expect_full(7, 0, 1'b1);
+    rst = 1'b1;
+    next_cycle();
+    next_cycle();
+    rst = 1'b0;
+    next_cycle();
+    expect_full(7, 0, 1'b0);
+    send(7, 1);
+    send_block(7);
+    settle();
+    expect_full(7, 0, 1'b1);
+    expect_full(7, 1, 1'b0);
+    finish_test("reset_idle");
 
     // Random traffic with frees, clears, inactive lines and a reset
     $display("test random");
