@@ -104,8 +104,11 @@ module ppe_search #(
   logic         g_high_q;
   logic         b_high_q;
   logic         b_active_q;
+  logic         class_load_q;
+  logic         level_load_q;
   logic [15:0]  bcast_g;
   logic [15:0]  bcast_b;
+  logic         class_clk;
   logic [15:0]  class_level_q [4];
   logic [15:0]  count_q;
   logic [3:0]   end_state_q;
@@ -126,6 +129,7 @@ module ppe_search #(
   logic         g_high_d;
   logic         b_high_d;
   logic         b_active_d;
+  logic         class_load_d;
   logic [2:0]   rx_offset;
   logic [2:0]   acs_offset;
   logic [1:0]   stream_sel_q;
@@ -146,6 +150,13 @@ module ppe_search #(
   logic [1:0]   acs_round_q;
   logic         metric_load_q;
 
+  logic         history_clk;
+  logic         status_clk;
+  logic         ps2_data_clk;
+  logic         ps1_data_clk;
+  logic         hold_clk;
+  logic         scan_clk;
+  logic         best_clk;
   logic [4:0]   scan_count_q;
   logic [3:0]   scan_sel;
   logic         scan_take;
@@ -307,11 +318,18 @@ module ppe_search #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  ppe_clkgate u_history_gate (
+    .clk         (clk),
+    .enable      ((pc_arrival & ~pc_arrive_q[0]) | hist_pending_q),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
     if (pc_arrival && !pc_arrive_q[0]) begin
       bcast_y_q <= pc_word[15:0];
       hist_high_q <= pc_word[31:16];
-    end else if (hist_pending_q) begin
+    end else begin
       bcast_y_q <= hist_high_q;
     end
   end
@@ -410,6 +428,19 @@ module ppe_search #(
     end else if (state_q == S_COMMIT && ps2_free && ps2_count_q != 2'd3) begin
       ps2_we_q <= 1'b1;
       ps2_addr_q <= {line_q, 1'b0, ps2_count_q};
+    end
+  end
+
+  // Clock the write data through the commit, since the grant that frees it is too late for the gate
+  ppe_clkgate u_ps2_data_gate (
+    .clk         (clk),
+    .enable      (state_q == S_COMMIT),
+    .test_enable (scan_en),
+    .gated_clk   (ps2_data_clk)
+  );
+
+  always_ff @(posedge ps2_data_clk) begin
+    if (ps2_free && ps2_count_q != 2'd3) begin
       case (ps2_count_q)
         2'd0:    ps2_wdata_q <= {count_q + 16'd1, 12'd0, winner_q};
         2'd1:    ps2_wdata_q <= best_q[31:0];
@@ -418,11 +449,16 @@ module ppe_search #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ps2_rvalid) begin
-      end_state_q <= ps2_rdata[3:0];
-      count_q <= ps2_rdata[31:16];
-    end
+  ppe_clkgate u_status_gate (
+    .clk         (clk),
+    .enable      (ps2_rvalid),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    end_state_q <= ps2_rdata[3:0];
+    count_q <= ps2_rdata[31:16];
   end
 
   assign ps2_req = ps2_req_q;
@@ -431,12 +467,19 @@ module ppe_search #(
   assign ps2_wdata = ps2_wdata_q;
 
   // Candidate levels, rotated by one class each round
-  always_ff @(posedge clk) begin
-    if (state_q == S_STEP && cycle_q == 6'd40) begin
+  ppe_clkgate u_class_gate (
+    .clk         (clk),
+    .enable      (class_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (class_clk)
+  );
+
+  always_ff @(posedge class_clk) begin
+    if (cycle_q == 6'd40) begin
       for (int j = 0; j < 4; j++) begin
         class_level_q[j] <= cand_levels[16*j +: 16];
       end
-    end else if (state_q == S_STEP && (cycle_q == 6'd47 || cycle_q == 6'd49 || cycle_q == 6'd51)) begin
+    end else begin
       for (int j = 0; j < 4; j++) begin
         class_level_q[j] <= class_level_q[(j + 1) % 4];
       end
@@ -464,6 +507,7 @@ module ppe_search #(
     g_high_d = 1'b0;
     b_high_d = 1'b0;
     b_active_d = 1'b0;
+    class_load_d = 1'b0;
     case (state_d)
       S_LOAD: begin
         stream_sel_d = SEL_BCAST;
@@ -492,6 +536,7 @@ module ppe_search #(
         g_high_d = !cycle_d[0] && cycle_d <= 6'd46;
         b_high_d = cycle_d[0];
         b_active_d = cycle_d <= 6'd15;
+        class_load_d = cycle_d == 6'd40 || cycle_d == 6'd47 || cycle_d == 6'd49 || cycle_d == 6'd51;
       end
       S_SCAN: begin
         stream_sel_d = SEL_NEW;
@@ -529,6 +574,8 @@ module ppe_search #(
       g_high_q <= 1'b0;
       b_high_q <= 1'b0;
       b_active_q <= 1'b0;
+      class_load_q <= 1'b0;
+      level_load_q <= 1'b0;
     end else begin
       stream_sel_q <= stream_sel_d;
       stream_en_q <= shift_d || stream_sel_d != SEL_PRED;
@@ -550,6 +597,8 @@ module ppe_search #(
       g_high_q <= g_high_d;
       b_high_q <= b_high_d;
       b_active_q <= b_active_d;
+      class_load_q <= class_load_d;
+      level_load_q <= class_load_q;
     end
   end
 
@@ -576,6 +625,7 @@ module ppe_search #(
       .bcast_g        (bcast_g),
       .bcast_b        (bcast_b),
       .level          (class_level_q[CLASS]),
+      .level_load     (level_load_q),
       .stream_sel     (stream_sel_q),
       .stream_en      (stream_en_q),
       .shift          (shift_q),
@@ -631,9 +681,26 @@ module ppe_search #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  ppe_clkgate u_scan_gate (
+    .clk         (clk),
+    .enable      (state_q == S_SCAN),
+    .test_enable (scan_en),
+    .gated_clk   (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
     scan_metric_q <= scan_metric;
     scan_index_q <= scan_sel;
+  end
+
+  ppe_clkgate u_best_gate (
+    .clk         (clk),
+    .enable      (scan_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
     if (scan_take) begin
       best_q <= scan_metric_q;
       winner_q <= scan_index_q;
@@ -677,13 +744,25 @@ module ppe_search #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state_q == S_COMMIT && shift_q && !sample_count_q[0]) begin
-      high_hold_q <= commit_sample;
-    end
+  ppe_clkgate u_hold_gate (
+    .clk         (clk),
+    .enable      (state_q == S_COMMIT && shift_q && !sample_count_q[0]),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    high_hold_q <= commit_sample;
   end
 
-  always_ff @(posedge clk) begin
+  ppe_clkgate u_ps1_data_gate (
+    .clk         (clk),
+    .enable      (state_q == S_SCAN || commit_load),
+    .test_enable (scan_en),
+    .gated_clk   (ps1_data_clk)
+  );
+
+  always_ff @(posedge ps1_data_clk) begin
     if (state_q == S_SCAN && ps1_free && zero_count_q != 2'd2) begin
       ps1_addr_q <= {line_q, 2'b11, ~zero_count_q[0]};
       ps1_wdata_q <= '0;

@@ -9,6 +9,7 @@ module ppe_su #(
   input  logic [15:0]  bcast_g,
   input  logic [15:0]  bcast_b,
   input  logic [15:0]  level,
+  input  logic         level_load,
   input  logic [1:0]   stream_sel,
   input  logic         stream_en,
   input  logic         shift,
@@ -48,6 +49,12 @@ module ppe_su #(
   logic               cand;
   logic               window_clk;
   logic               stream_clk;
+  logic               level_clk;
+  logic               feedback_clk;
+  logic               delay_clk;
+  logic               high_clk;
+  logic               low_clk;
+  logic               metric_clk;
   logic [15:0]        window [47];
   logic [15:0]        stream_q;
   logic [15:0]        pred_sample;
@@ -147,7 +154,14 @@ module ppe_su #(
   assign stream = stream_q;
 
   // Candidate y from the class level and the feedback
-  always_ff @(posedge clk) begin
+  ppe_clkgate u_level_gate (
+    .clk         (clk),
+    .enable      (level_load),
+    .test_enable (scan_en),
+    .gated_clk   (level_clk)
+  );
+
+  always_ff @(posedge level_clk) begin
     level_q <= level;
   end
 
@@ -202,10 +216,15 @@ module ppe_su #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fb_load) begin
-      fb_q <= p_acc_q[35:14];
-    end
+  ppe_clkgate u_feedback_gate (
+    .clk         (clk),
+    .enable      (fb_load),
+    .test_enable (scan_en),
+    .gated_clk   (feedback_clk)
+  );
+
+  always_ff @(posedge feedback_clk) begin
+    fb_q <= p_acc_q[35:14];
   end
 
   // Align the saturation flags and y with the branch metric
@@ -216,11 +235,16 @@ module ppe_su #(
     bad_d_q <= bad_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (ydelay_en) begin
-      y_early_q <= stream_q;
-      y_late_q <= y_early_q;
-    end
+  ppe_clkgate u_delay_gate (
+    .clk         (clk),
+    .enable      (ydelay_en),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    y_early_q <= stream_q;
+    y_late_q <= y_early_q;
   end
 
   // Link to the successors: high metric bits, then y and low bits
@@ -241,16 +265,21 @@ module ppe_su #(
   assign high_lt = rx_q < min_high_q;
   assign high_eq = rx_q == min_high_q;
 
-  always_ff @(posedge clk) begin
-    if (acs_high) begin
-      first_q <= acs_first;
-      lt_q <= high_lt;
-      eq_q <= high_eq;
-    end
+  ppe_clkgate u_high_gate (
+    .clk         (clk),
+    .enable      (acs_high),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    first_q <= acs_first;
+    lt_q <= high_lt;
+    eq_q <= high_eq;
   end
 
-  always_ff @(posedge clk) begin
-    if (acs_high & (acs_first | high_lt | high_eq)) begin
+  always_ff @(posedge high_clk) begin
+    if (acs_first | high_lt | high_eq) begin
       min_high_q <= rx_q;
     end
   end
@@ -261,13 +290,21 @@ module ppe_su #(
   assign low_eq = rx_q[9:0] == min_low_q;
   assign take = first_q | lt_q | (eq_q & (low_lt | (low_eq & (acs_pred < min_j_q))));
 
-  always_ff @(posedge clk) begin
+  // Clock the survivor on the low compare, the y_new load and the block start
+  ppe_clkgate u_low_gate (
+    .clk         (clk),
+    .enable      (acs_low | ynew_load | init),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
     if (acs_low & take) begin
       min_low_q <= rx_q[9:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge low_clk) begin
     if (ynew_load) begin
       min_y_q <= stream_q;
     end else if (acs_low & take) begin
@@ -275,7 +312,7 @@ module ppe_su #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge low_clk) begin
     if (init) begin
       min_j_q <= 2'd0;
     end else if (acs_low & take) begin
@@ -284,10 +321,17 @@ module ppe_su #(
   end
 
   // Path metric
-  always_ff @(posedge clk) begin
+  ppe_clkgate u_metric_gate (
+    .clk         (clk),
+    .enable      (init | metric_load),
+    .test_enable (scan_en),
+    .gated_clk   (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk) begin
     if (init) begin
       metric_q <= {(end_state != STATE), 35'd0};
-    end else if (metric_load) begin
+    end else begin
       metric_q <= {min_high_q, min_low_q};
     end
   end
