@@ -534,6 +534,7 @@ module ppe #(
   ppe_pfe u_pfe (
     .clk       (clk),
     .rst       (rst_pfe),
+    .scan_en   (scan_en),
     .start     (pfe_start),
     .line      (pfe_line),
     .parity    (pfe_parity),

@@ -2,6 +2,7 @@
 module ppe_pfe (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [5:0]   line,
   input  logic         parity,
@@ -56,6 +57,18 @@ module ppe_pfe (
   phase_t      phase;
   logic [5:0]  line_id;
   logic        buffer;
+
+  // Gated clocks
+  logic        count_clk;
+  logic        block_clk;
+  logic        product_clk;
+  logic        row_clk;
+  logic        chunk_clk;
+  logic        sum_clk;
+  logic        even_clk;
+  logic        output_clk;
+  logic        history_clk;
+  logic        write_clk;
 
   // Coefficient and history loads
   logic [4:0]  pc_issued [BANKS];
@@ -243,25 +256,15 @@ module ppe_pfe (
   always_ff @(posedge clk) begin
     if (rst) begin
       pc_req <= '0;
-      for (int j = 0; j < BANKS; j++) begin
-        pc_issued[j] <= '0;
-      end
     end else if (phase == IDLE) begin
       pc_req <= '0;
-      for (int j = 0; j < BANKS; j++) begin
-        pc_issued[j] <= '0;
-      end
       if (start) begin
         pc_req <= '1;
-        for (int j = 0; j < BANKS; j++) begin
-          pc_issued[j] <= 5'd1;
-        end
       end
     end else if (phase == LOAD) begin
       for (int j = 0; j < BANKS; j++) begin
         if (!pc_pending[j] && pc_issued[j] != PC_READS) begin
           pc_req[j] <= 1'b1;
-          pc_issued[j] <= pc_issued[j] + 5'd1;
         end else begin
           pc_req[j] <= pc_pending[j];
         end
@@ -270,6 +273,32 @@ module ppe_pfe (
       pc_req <= 6'b1 << wb_bank;
     end else begin
       pc_req <= pc_pending;
+    end
+  end
+
+  // Clock the load counters only while they count or clear
+  ppe_clkgate u_count_gate (
+    .clk         (clk),
+    .enable      (rst | (phase == IDLE) | (phase == LOAD) | (|pc_rvalid)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
+      for (int j = 0; j < BANKS; j++) begin
+        pc_issued[j] <= '0;
+      end
+    end else if (phase == IDLE) begin
+      for (int j = 0; j < BANKS; j++) begin
+        pc_issued[j] <= start ? 5'd1 : 5'd0;
+      end
+    end else if (phase == LOAD) begin
+      for (int j = 0; j < BANKS; j++) begin
+        if (!pc_pending[j] && pc_issued[j] != PC_READS) begin
+          pc_issued[j] <= pc_issued[j] + 5'd1;
+        end
+      end
     end
   end
 
@@ -300,14 +329,30 @@ module ppe_pfe (
       end
     end else if (wb_need && advance) begin
       pc_word[wb_bank] <= {1'b1, wb_word[1:0]};
-      pc_data <= {history_high, w_ring[0]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == RUN && symbol == LAST_SYMBOL && !tap[0] && advance) begin
-      history_high <= w_ring[0];
-    end
+  // Pair the history samples into write-back words
+  ppe_clkgate u_history_gate (
+    .clk         (clk),
+    .enable      ((phase == RUN) & (symbol == LAST_SYMBOL) & ~tap[0] & advance),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history_high <= w_ring[0];
+  end
+
+  ppe_clkgate u_write_gate (
+    .clk         (clk),
+    .enable      (wb_need & advance),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    pc_data <= {history_high, w_ring[0]};
   end
 
   always_comb begin
@@ -320,7 +365,7 @@ module ppe_pfe (
   assign pc_wdata = {BANKS{pc_data}};
 
   // Shift each bank's halves into its ring segment, high half first
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (rst) begin
       for (int j = 0; j < BANKS; j++) begin
         pc_received[j] <= '0;
@@ -350,43 +395,69 @@ module ppe_pfe (
     end
   end
 
-  // Rotate the coefficient ring, or load its segments
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < BANKS; j++) begin
-      for (int i = 40 - 8*j; i < 48 - 8*j; i++) begin
-        if (g_shift[j] || ring_shift) begin
-          if (i != 47 - 8*j) begin
-            g_ring[i] <= g_ring[i+1];
-          end else if (g_shift[j]) begin
-            g_ring[i] <= pc_value[j];
-          end else begin
-            g_ring[i] <= g_ring[(i+1) % TAPS];
-          end
-        end
-      end
-    end
-  end
-
-  // Rotate the window ring, entering y(n) in place of y(n-47)
+  // Rotate both rings, or load each bank's segments, on a gate for each segment
   assign w_tail = (tap == '0) ? block[0] : w_ring[0];
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < BANKS; j++) begin
-      for (int i = 39 - 8*j; i < 47 - 8*j; i++) begin
-        if (i >= 0) begin
-          if (w_shift[j] || ring_shift) begin
-            if (i != 46 - 8*j) begin
-              w_ring[i] <= w_ring[i+1];
-            end else if (w_shift[j]) begin
-              w_ring[i] <= pc_value[j];
-            end else if (j == 0) begin
-              w_ring[i] <= w_tail;
-            end else begin
-              w_ring[i] <= w_ring[i+1];
-            end
-          end
-        end
+  for (genvar j = 0; j < BANKS; j++) begin : g_bank
+    localparam int G_BASE = 40 - 8*j;
+    localparam int W_BASE = (j == BANKS - 1) ? 0 : 39 - 8*j;
+    localparam int W_SIZE = 47 - 8*j - W_BASE;
+
+    logic        g_clk;
+    logic        w_clk;
+    logic [15:0] g_part [8];
+    logic [15:0] w_part [W_SIZE];
+    logic [15:0] w_enter;
+
+    ppe_clkgate u_g_gate (
+      .clk         (clk),
+      .enable      (g_shift[j] | ring_shift),
+      .test_enable (scan_en),
+      .gated_clk   (g_clk)
+    );
+
+    always_ff @(posedge g_clk) begin
+      for (int k = 0; k < 7; k++) begin
+        g_part[k] <= g_part[k+1];
       end
+      if (g_shift[j]) begin
+        g_part[7] <= pc_value[j];
+      end else begin
+        g_part[7] <= g_ring[(G_BASE + 8) % TAPS];
+      end
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : g_tap
+      assign g_ring[G_BASE + k] = g_part[k];
+    end
+
+    // Enter y(n) in place of y(n-47) at the window's tail
+    if (j == 0) begin : g_tail
+      assign w_enter = w_tail;
+    end else begin : g_link
+      assign w_enter = w_ring[W_BASE + W_SIZE];
+    end
+
+    ppe_clkgate u_w_gate (
+      .clk         (clk),
+      .enable      (w_shift[j] | ring_shift),
+      .test_enable (scan_en),
+      .gated_clk   (w_clk)
+    );
+
+    always_ff @(posedge w_clk) begin
+      for (int k = 0; k < W_SIZE - 1; k++) begin
+        w_part[k] <= w_part[k+1];
+      end
+      if (w_shift[j]) begin
+        w_part[W_SIZE-1] <= pc_value[j];
+      end else begin
+        w_part[W_SIZE-1] <= w_enter;
+      end
+    end
+
+    for (genvar k = 0; k < W_SIZE; k++) begin : g_sample
+      assign w_ring[W_BASE + k] = w_part[k];
     end
   end
 
@@ -427,24 +498,34 @@ module ppe_pfe (
 
   assign ps1_value = ps1_received[0] ? ps1_rdata[31:16] : ps1_rdata[15:0];
 
-  always_ff @(posedge clk) begin
-    if ((phase == LOAD && ps1_rvalid) || (ring_shift && tap == '0)) begin
-      for (int n = 0; n < SYMBOLS - 1; n++) begin
-        block[n] <= block[n+1];
-      end
-      block[SYMBOLS-1] <= ps1_value;
+  ppe_clkgate u_block_gate (
+    .clk         (clk),
+    .enable      ((phase == LOAD & ps1_rvalid) | (ring_shift & (tap == '0))),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    for (int n = 0; n < SYMBOLS - 1; n++) begin
+      block[n] <= block[n+1];
     end
+    block[SYMBOLS-1] <= ps1_value;
   end
 
   // Register the coefficient and the Booth digits of the sample
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      operand <= g_ring[0];
-      for (int i = 0; i < 8; i++) begin
-        booth_one[i] <= booth_source[2*i+1] ^ booth_source[2*i];
-        booth_two[i] <= (booth_source[2*i +: 3] == 3'b011) | (booth_source[2*i +: 3] == 3'b100);
-        booth_negative[i] <= booth_source[2*i+2];
-      end
+  ppe_clkgate u_product_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    operand <= g_ring[0];
+    for (int i = 0; i < 8; i++) begin
+      booth_one[i] <= booth_source[2*i+1] ^ booth_source[2*i];
+      booth_two[i] <= (booth_source[2*i +: 3] == 3'b011) | (booth_source[2*i +: 3] == 3'b100);
+      booth_negative[i] <= booth_source[2*i+2];
     end
   end
 
@@ -483,13 +564,11 @@ module ppe_pfe (
     second_carry[1] = majority(first_carry[1], first_sum[2], first_carry[2]) << 1;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      product_row[0] <= second_sum[0];
-      product_row[1] <= second_carry[0];
-      product_row[2] <= second_sum[1];
-      product_row[3] <= second_carry[1];
-    end
+  always_ff @(posedge product_clk) begin
+    product_row[0] <= second_sum[0];
+    product_row[1] <= second_carry[0];
+    product_row[2] <= second_sum[1];
+    product_row[3] <= second_carry[1];
   end
 
   // Accumulate in carry-save form, starting each sum from the rounding constant
@@ -511,11 +590,16 @@ module ppe_pfe (
     fifth_carry = majority(fourth_sum, fourth_carry, third_carry[1]) << 1;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && product_valid) begin
-      sum_row <= fifth_sum;
-      carry_row <= fifth_carry;
-    end
+  ppe_clkgate u_row_gate (
+    .clk         (clk),
+    .enable      (advance & product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    sum_row <= fifth_sum;
+    carry_row <= fifth_carry;
   end
 
   // Resolve bits 39:14 of the finished sum by chunks, each added with and without a carry in
@@ -523,13 +607,18 @@ module ppe_pfe (
   assign wide_sum = {2'd0, sum_row};
   assign wide_carry = {2'd0, carry_row};
 
-  always_ff @(posedge clk) begin
-    if (advance && sum_ready) begin
-      low_carry <= low_total[14];
-      for (int k = 0; k < 4; k++) begin
-        chunk_plain[k] <= {1'b0, wide_sum[14+7*k +: 7]} + {1'b0, wide_carry[14+7*k +: 7]};
-        chunk_plus[k] <= {1'b0, wide_sum[14+7*k +: 7]} + {1'b0, wide_carry[14+7*k +: 7]} + 8'd1;
-      end
+  ppe_clkgate u_chunk_gate (
+    .clk         (clk),
+    .enable      (advance & sum_ready),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    low_carry <= low_total[14];
+    for (int k = 0; k < 4; k++) begin
+      chunk_plain[k] <= {1'b0, wide_sum[14+7*k +: 7]} + {1'b0, wide_carry[14+7*k +: 7]};
+      chunk_plus[k] <= {1'b0, wide_sum[14+7*k +: 7]} + {1'b0, wide_carry[14+7*k +: 7]} + 8'd1;
     end
   end
 
@@ -546,10 +635,15 @@ module ppe_pfe (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && low_ready) begin
-      sum <= {chunk_sum[3][4:0], chunk_sum[2], chunk_sum[1], chunk_sum[0]};
-    end
+  ppe_clkgate u_sum_gate (
+    .clk         (clk),
+    .enable      (advance & low_ready),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum <= {chunk_sum[3][4:0], chunk_sum[2], chunk_sum[1], chunk_sum[0]};
   end
 
   always_ff @(posedge clk) begin
@@ -602,10 +696,15 @@ module ppe_pfe (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && sum_done && !out_count[0]) begin
-      z_even <= z;
-    end
+  ppe_clkgate u_even_gate (
+    .clk         (clk),
+    .enable      (advance & sum_done & ~out_count[0]),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    z_even <= z;
   end
 
   always_ff @(posedge clk) begin
@@ -627,11 +726,18 @@ module ppe_pfe (
     end
   end
 
-  always_ff @(posedge clk) begin
+  ppe_clkgate u_output_gate (
+    .clk         (clk),
+    .enable      ((advance & ob_need) | (phase == FLUSH & ~ob_busy)),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (advance && ob_need) begin
       ob_address <= {line_id, out_count[3:1]};
       ob_data <= {z, z_even};
-    end else if (phase == FLUSH && !ob_busy) begin
+    end else begin
       ob_address <= {line_id, 2'b11, zero_count[0]};
       ob_data <= '0;
     end

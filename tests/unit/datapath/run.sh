@@ -12,7 +12,7 @@ declare -A sources=(
   [tb_hwy]="rtl/ppe_hwy.sv"
   [tb_din]="rtl/ppe_din.sv"
   [tb_map]="model/ppe_model_pkg.sv rtl/ppe_map.sv"
-  [tb_pfe]="model/ppe_model_pkg.sv rtl/ppe_pfe.sv"
+  [tb_pfe]="model/ppe_model_pkg.sv rtl/ppe_clkgate.sv tb/models/sky130_fd_sc_hd__sdlclkp_4.v rtl/ppe_pfe.sv"
 )
 benches=${BENCHES:-"tb_hwy tb_din tb_map tb_pfe"}
 
@@ -22,7 +22,8 @@ total_failed=0
 # Lint the units strictly
 for unit in ppe_hwy ppe_din ppe_map ppe_pfe; do
   echo "datapath: linting $unit"
-  if ! verilator --lint-only -Wall -Wno-UNUSEDSIGNAL "$root/rtl/$unit.sv" > "$work/$unit.lint.log" 2>&1; then
+  if ! verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module "$unit" "$root/rtl/$unit.sv" \
+      "$root/rtl/ppe_clkgate.sv" "$root/tb/models/sky130_fd_sc_hd__sdlclkp_4.v" > "$work/$unit.lint.log" 2>&1; then
     cat "$work/$unit.lint.log"
     echo "datapath: $unit has lint warnings"
     total_failed=$((total_failed + 1))

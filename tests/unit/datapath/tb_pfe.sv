@@ -4,6 +4,7 @@ module tb_pfe;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
+  logic         scan_en = 1'b0;
   logic         start = 1'b0;
   logic [5:0]   line = '0;
   logic         parity = 1'b0;
@@ -51,6 +52,7 @@ module tb_pfe;
   ppe_pfe dut (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .start      (start),
     .line       (line),
     .parity     (parity),
