@@ -237,6 +237,141 @@ module tb_search;
     block_errors++;
   endfunction
 
+  // Watch the gated registers of the units
+  localparam int QUARTER = N_STATES / 4;
+
+  int   gate_checks = 0;
+  int   gate_errors = 0;
+  logic class_changed_q = 1'b0;
+  logic init_seen_q = 1'b0;
+  logic level_armed_q = 1'b0;
+
+  function automatic void gate_error(input string message);
+    if (gate_errors < 8) begin
+      $display("  FAIL %0t: %s", $time, message);
+    end
+    gate_errors++;
+  endfunction
+
+  // Arm the level check at each block's first class load, since a reset can drop a level strobe
+  always @(posedge clk) begin
+    class_changed_q <= dut.class_load_q;
+    init_seen_q <= dut.init_q;
+    if (rst) begin
+      level_armed_q <= 1'b0;
+    end else if (dut.class_load_q && dut.cycle_q == 6'd40) begin
+      level_armed_q <= 1'b1;
+    end
+  end
+
+  // Check that each unit's class level follows the search's one cycle later, and that the
+  // path metric and the predecessor take their start values in the cycle of the init strobe
+  for (genvar t = 0; t < N_STATES; t++) begin : g_unit_check
+    always @(negedge clk) begin
+      if (!rst && level_armed_q && !class_changed_q) begin
+        gate_checks++;
+        if (dut.g_su[t].u_su.level_q !== dut.class_level_q[t / QUARTER]) begin
+          gate_error($sformatf("unit %0d class level %04h, search has %04h", t,
+                               dut.g_su[t].u_su.level_q, dut.class_level_q[t / QUARTER]));
+        end
+      end
+      if (!rst && init_seen_q) begin
+        gate_checks++;
+        if (dut.g_su[t].u_su.metric_q !== {(dut.end_state_q != 4'(t)), 35'd0}) begin
+          gate_error($sformatf("unit %0d start metric %09h with end state %0d", t,
+                               dut.g_su[t].u_su.metric_q, dut.end_state_q));
+        end
+        if (dut.g_su[t].u_su.min_j_q !== 2'd0) begin
+          gate_error($sformatf("unit %0d start predecessor %0d", t, dut.g_su[t].u_su.min_j_q));
+        end
+      end
+    end
+  end
+
+  // Check that every gated clock pulses in exactly the cycles whose enable, latched in the
+  // low phase before the edge, asked for it; an extra pulse costs power and shows nowhere else
+  localparam int UNIT_GATES = 8;
+  localparam int SEARCH_GATES = 10;
+
+  int pulse_checks = 0;
+  int pulse_errors = 0;
+
+  function automatic void pulse_error(input string message);
+    if (pulse_errors < 8) begin
+      $display("  FAIL %0t: %s", $time, message);
+    end
+    pulse_errors++;
+  endfunction
+
+  task automatic check_pulses(input string name, input logic [31:0] pulsed, input logic [31:0] enabled,
+                              input int count);
+    for (int k = 0; k < count; k++) begin
+      pulse_checks++;
+      if (pulsed[k] !== (enabled[k] | scan_en)) begin
+        pulse_error($sformatf("%s gate %0d pulsed %0b with enable %0b", name, k, pulsed[k], enabled[k]));
+      end
+    end
+  endtask
+
+  for (genvar t = 0; t < N_STATES; t++) begin : g_unit_gates
+    wire  [UNIT_GATES-1:0] enable = {
+      dut.g_su[t].u_su.u_window_gate.enable, dut.g_su[t].u_su.u_stream_gate.enable,
+      dut.g_su[t].u_su.u_level_gate.enable, dut.g_su[t].u_su.u_feedback_gate.enable,
+      dut.g_su[t].u_su.u_delay_gate.enable, dut.g_su[t].u_su.u_high_gate.enable,
+      dut.g_su[t].u_su.u_low_gate.enable, dut.g_su[t].u_su.u_metric_gate.enable};
+    wire  [UNIT_GATES-1:0] gated = {
+      dut.g_su[t].u_su.u_window_gate.gated_clk, dut.g_su[t].u_su.u_stream_gate.gated_clk,
+      dut.g_su[t].u_su.u_level_gate.gated_clk, dut.g_su[t].u_su.u_feedback_gate.gated_clk,
+      dut.g_su[t].u_su.u_delay_gate.gated_clk, dut.g_su[t].u_su.u_high_gate.gated_clk,
+      dut.g_su[t].u_su.u_low_gate.gated_clk, dut.g_su[t].u_su.u_metric_gate.gated_clk};
+    logic [UNIT_GATES-1:0] pulsed = '0;
+    logic [UNIT_GATES-1:0] enabled = '0;
+    logic                  armed = 1'b0;
+
+    for (genvar k = 0; k < UNIT_GATES; k++) begin : g_gate
+      always @(posedge gated[k]) begin
+        pulsed[k] = 1'b1;
+      end
+    end
+
+    always @(negedge clk) begin
+      if (armed) begin
+        check_pulses($sformatf("unit %0d", t), 32'(pulsed), 32'(enabled), UNIT_GATES);
+      end
+      pulsed = '0;
+      enabled = enable;
+      armed = 1'b1;
+    end
+  end
+
+  wire  [SEARCH_GATES-1:0] search_enable = {
+    dut.u_ring_g_gate.enable, dut.u_ring_b_gate.enable, dut.u_history_gate.enable,
+    dut.u_ps2_data_gate.enable, dut.u_status_gate.enable, dut.u_class_gate.enable,
+    dut.u_scan_gate.enable, dut.u_best_gate.enable, dut.u_hold_gate.enable, dut.u_ps1_data_gate.enable};
+  wire  [SEARCH_GATES-1:0] search_gated = {
+    dut.u_ring_g_gate.gated_clk, dut.u_ring_b_gate.gated_clk, dut.u_history_gate.gated_clk,
+    dut.u_ps2_data_gate.gated_clk, dut.u_status_gate.gated_clk, dut.u_class_gate.gated_clk,
+    dut.u_scan_gate.gated_clk, dut.u_best_gate.gated_clk, dut.u_hold_gate.gated_clk,
+    dut.u_ps1_data_gate.gated_clk};
+  logic [SEARCH_GATES-1:0] search_pulsed = '0;
+  logic [SEARCH_GATES-1:0] search_enabled = '0;
+  logic                    search_armed = 1'b0;
+
+  for (genvar k = 0; k < SEARCH_GATES; k++) begin : g_search_gate
+    always @(posedge search_gated[k]) begin
+      search_pulsed[k] = 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (search_armed) begin
+      check_pulses("search", 32'(search_pulsed), 32'(search_enabled), SEARCH_GATES);
+    end
+    search_pulsed = '0;
+    search_enabled = search_enable;
+    search_armed = 1'b1;
+  end
+
   function automatic logic signed [15:0] random_range(input int low, input int high);
     return 16'(low + int'($urandom_range(high - low)));
   endfunction
@@ -555,6 +690,20 @@ module tb_search;
              blocks, pred_differs_count, path_differs_count, saturated_count);
     $display("cycles per block at once-granted ports: at most %0d (load %0d, commit %0d)",
              max_cycles, max_load, max_commit);
+    if (gate_errors == 0 && gate_checks > 0) begin
+      $display("PASS gated registers: %0d checks of the units' class levels and start metrics", gate_checks);
+      passed++;
+    end else begin
+      $display("FAIL gated registers: %0d errors in %0d checks", gate_errors, gate_checks);
+      failed++;
+    end
+    if (pulse_errors == 0 && pulse_checks > 0) begin
+      $display("PASS gated clocks: %0d checks of the pulses against the enables", pulse_checks);
+      passed++;
+    end else begin
+      $display("FAIL gated clocks: %0d errors in %0d checks", pulse_errors, pulse_checks);
+      failed++;
+    end
     if (pred_differs_count == 0 || path_differs_count == 0 || saturated_count == 0) begin
       $display("  FAIL the blocks did not cover a differing predecessor, a differing path and saturation");
       failed++;
