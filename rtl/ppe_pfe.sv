@@ -59,7 +59,8 @@ module ppe_pfe (
   logic        buffer;
 
   // Gated clocks
-  logic        count_clk;
+  logic        issue_clk;
+  logic        receive_clk;
   logic        block_clk;
   logic        product_clk;
   logic        row_clk;
@@ -277,14 +278,14 @@ module ppe_pfe (
   end
 
   // Clock the load counters only while they count or clear
-  ppe_clkgate u_count_gate (
+  ppe_clkgate u_issue_gate (
     .clk         (clk),
-    .enable      (rst | (phase == IDLE) | (phase == LOAD) | (|pc_rvalid)),
+    .enable      (rst | (phase == IDLE) | (phase == LOAD)),
     .test_enable (scan_en),
-    .gated_clk   (count_clk)
+    .gated_clk   (issue_clk)
   );
 
-  always_ff @(posedge count_clk) begin
+  always_ff @(posedge issue_clk) begin
     if (rst) begin
       for (int j = 0; j < BANKS; j++) begin
         pc_issued[j] <= '0;
@@ -293,7 +294,7 @@ module ppe_pfe (
       for (int j = 0; j < BANKS; j++) begin
         pc_issued[j] <= start ? 5'd1 : 5'd0;
       end
-    end else if (phase == LOAD) begin
+    end else begin
       for (int j = 0; j < BANKS; j++) begin
         if (!pc_pending[j] && pc_issued[j] != PC_READS) begin
           pc_issued[j] <= pc_issued[j] + 5'd1;
@@ -365,7 +366,14 @@ module ppe_pfe (
   assign pc_wdata = {BANKS{pc_data}};
 
   // Shift each bank's halves into its ring segment, high half first
-  always_ff @(posedge count_clk) begin
+  ppe_clkgate u_receive_gate (
+    .clk         (clk),
+    .enable      (rst | (phase == IDLE) | (|pc_rvalid)),
+    .test_enable (scan_en),
+    .gated_clk   (receive_clk)
+  );
+
+  always_ff @(posedge receive_clk) begin
     if (rst) begin
       for (int j = 0; j < BANKS; j++) begin
         pc_received[j] <= '0;

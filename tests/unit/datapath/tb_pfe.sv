@@ -139,6 +139,57 @@ module tb_pfe;
     end
   endtask
 
+  // Check that every gated clock pulses in exactly the cycles whose enable, latched in the
+  // low phase before the edge, asked for it; an extra pulse costs power and shows nowhere else
+  localparam int GATES = 23;
+
+  wire  [GATES-1:0] gate_enable = {
+    dut.u_issue_gate.enable, dut.u_receive_gate.enable, dut.u_block_gate.enable, dut.u_product_gate.enable, dut.u_row_gate.enable,
+    dut.u_chunk_gate.enable, dut.u_sum_gate.enable, dut.u_even_gate.enable, dut.u_output_gate.enable,
+    dut.u_history_gate.enable, dut.u_write_gate.enable,
+    dut.g_bank[0].u_g_gate.enable, dut.g_bank[1].u_g_gate.enable, dut.g_bank[2].u_g_gate.enable,
+    dut.g_bank[3].u_g_gate.enable, dut.g_bank[4].u_g_gate.enable, dut.g_bank[5].u_g_gate.enable,
+    dut.g_bank[0].u_w_gate.enable, dut.g_bank[1].u_w_gate.enable, dut.g_bank[2].u_w_gate.enable,
+    dut.g_bank[3].u_w_gate.enable, dut.g_bank[4].u_w_gate.enable, dut.g_bank[5].u_w_gate.enable};
+  wire  [GATES-1:0] gate_clock = {
+    dut.u_issue_gate.gated_clk, dut.u_receive_gate.gated_clk, dut.u_block_gate.gated_clk, dut.u_product_gate.gated_clk,
+    dut.u_row_gate.gated_clk, dut.u_chunk_gate.gated_clk, dut.u_sum_gate.gated_clk,
+    dut.u_even_gate.gated_clk, dut.u_output_gate.gated_clk, dut.u_history_gate.gated_clk,
+    dut.u_write_gate.gated_clk,
+    dut.g_bank[0].u_g_gate.gated_clk, dut.g_bank[1].u_g_gate.gated_clk, dut.g_bank[2].u_g_gate.gated_clk,
+    dut.g_bank[3].u_g_gate.gated_clk, dut.g_bank[4].u_g_gate.gated_clk, dut.g_bank[5].u_g_gate.gated_clk,
+    dut.g_bank[0].u_w_gate.gated_clk, dut.g_bank[1].u_w_gate.gated_clk, dut.g_bank[2].u_w_gate.gated_clk,
+    dut.g_bank[3].u_w_gate.gated_clk, dut.g_bank[4].u_w_gate.gated_clk, dut.g_bank[5].u_w_gate.gated_clk};
+  logic [GATES-1:0] gate_pulsed = '0;
+  logic [GATES-1:0] gate_enabled = '0;
+  logic             gate_armed = 1'b0;
+  int               pulse_checks = 0;
+  int               pulse_errors = 0;
+
+  for (genvar k = 0; k < GATES; k++) begin : g_gate
+    always @(posedge gate_clock[k]) begin
+      gate_pulsed[k] = 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (gate_armed) begin
+      for (int k = 0; k < GATES; k++) begin
+        pulse_checks++;
+        if (gate_pulsed[k] !== (gate_enabled[k] | scan_en)) begin
+          pulse_errors++;
+          if (pulse_errors <= 8) begin
+            $display("ERROR: %0t: gate %0d pulsed %0b with enable %0b", $time, GATES - 1 - k,
+                     gate_pulsed[k], gate_enabled[k]);
+          end
+        end
+      end
+    end
+    gate_pulsed = '0;
+    gate_enabled = gate_enable;
+    gate_armed = 1'b1;
+  end
+
   task automatic next_cycle();
     @(posedge clk);
     #1;
@@ -471,6 +522,13 @@ module tb_pfe;
     $display("prefilter: longest block %0d cycles at 50 to 100 percent grants", budget_longest);
     if (budget_longest > 700) begin
       $display("ERROR: a block went over the 700-cycle budget");
+      failed++;
+    end
+    if (pulse_errors == 0 && pulse_checks > 0) begin
+      $display("PASS gated clocks: %0d checks of the pulses against the enables", pulse_checks);
+      passed++;
+    end else begin
+      $display("FAIL gated clocks: %0d errors in %0d checks", pulse_errors, pulse_checks);
       failed++;
     end
     $display("%0d passed, %0d failed", passed, failed);
