@@ -327,6 +327,7 @@ module tb_search;
     logic [UNIT_GATES-1:0] pulsed = '0;
     logic [UNIT_GATES-1:0] enabled = '0;
     logic                  armed = 1'b0;
+    logic                  idle = 1'b0;
 
     for (genvar k = 0; k < UNIT_GATES; k++) begin : g_gate
       always @(posedge gated[k]) begin
@@ -338,9 +339,14 @@ module tb_search;
       if (armed) begin
         check_pulses($sformatf("unit %0d", t), 32'(pulsed), 32'(enabled), UNIT_GATES);
       end
+      // Keep the units' clocks still while the search is idle, reset included
+      if (idle && pulsed != '0) begin
+        pulse_error($sformatf("unit %0d gates %b pulsed while the search was idle", t, pulsed));
+      end
       pulsed = '0;
       enabled = enable;
       armed = 1'b1;
+      idle = int'(dut.state_q) == 0 && !scan_en;
     end
   end
 
@@ -698,7 +704,7 @@ module tb_search;
       failed++;
     end
     if (pulse_errors == 0 && pulse_checks > 0) begin
-      $display("PASS gated clocks: %0d checks of the pulses against the enables", pulse_checks);
+      $display("PASS gated clocks: %0d checks of the pulses against the enables and in idle", pulse_checks);
       passed++;
     end else begin
       $display("FAIL gated clocks: %0d errors in %0d checks", pulse_errors, pulse_checks);
