@@ -14,7 +14,7 @@ declare -A sources=(
   [tb_hwy]="$gate rtl/ppe_hwy.sv"
   [tb_din]="$gate rtl/ppe_din.sv"
   [tb_map]="$gate model/ppe_model_pkg.sv rtl/ppe_map.sv"
-  [tb_pfe]="model/ppe_model_pkg.sv rtl/ppe_pfe.sv"
+  [tb_pfe]="$gate model/ppe_model_pkg.sv rtl/ppe_pfe.sv"
 )
 benches=${BENCHES:-"tb_hwy tb_din tb_map tb_pfe"}
 
