@@ -27,6 +27,8 @@ DETAIL_ROUTE_INPUTS := flow/detail_route.tcl $(LAYOUT_DIR)/global_route.odb $(RO
 ECO_INPUTS := flow/eco.tcl flow/size_drivers.tcl $(LAYOUT_DIR)/detail_route.odb $(ROUTED_SCRIPTS)
 FINAL_INPUTS := flow/final.tcl tools/write_gds.tcl scripts/gds_pins.py $(LAYOUT_DIR)/eco.odb $(ROUTED_SCRIPTS)
 LAYOUT_SHIFT_ENV := LAYOUT_SHIFT_SDC=$(abspath constraints/ppe_shift.sdc)
+# Command that runs a layout Tcl script given after it, for the measurements outside this folder
+LAYOUT_RUN := laypnr -exit
 
 .PHONY: kit floorplan place cts global-route detail-route eco final layout-picture check-floorplan \
   check-routed clock-report
