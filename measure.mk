@@ -31,3 +31,22 @@ power-report:
 
 test-power-report:
 	$(PYTHON) tests/measure/test_power_report.py
+
+# Figures of each saved layout stage, by class of path, unit and clock
+# The stages are only read, never rebuilt. Point LAYOUT_DIR at another build and STAGE_REPORT at a
+# file of your own to measure that build without writing into it.
+STAGE_REPORT ?= $(LAYOUT_DIR)/stage_report.txt
+STAGE_REPORT_STAGES := place cts global_route detail_route eco
+
+.PHONY: stage-report test-stage-report
+
+stage-report:
+	mkdir -p $(dir $(STAGE_REPORT))
+	rm -f $(STAGE_REPORT)
+	for stage in $(STAGE_REPORT_STAGES); do \
+	  $(LAYOUT_ENV) $(LAYOUT_SHIFT_ENV) STAGE_REPORT_STAGE=$$stage STAGE_REPORT=$(abspath $(STAGE_REPORT)) \
+	    $(LAYOUT_RUN) scripts/stage_report.tcl || exit 1; \
+	done
+
+test-stage-report:
+	bash tests/measure/test_stage_report.sh
