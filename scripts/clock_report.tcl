@@ -14,8 +14,11 @@ if {[catch {
   }
   set_thread_count $threads
   source [file join $repo flow read_design.tcl]
+  # Every scene gets its corner's wires: an arrival is the earliest or latest over all scenes
   foreach corner {slow fast} {
-    read_spef -corner func_$corner $layout_dir/$stage.$corner.spef
+    foreach mode {func shift} {
+      read_spef -corner ${mode}_$corner $layout_dir/$stage.$corner.spef
+    }
   }
 } message]} {
   puts "clock_report: FAIL $message"
