@@ -180,11 +180,12 @@ set setup_margin 0.0
 # The adjustments keep met1 and met2 free near the cell pins; they are set only for routing,
 # since the placer reads them too and would swell the cells.
 set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
-# The margins cover the tail of what detailed routing adds to a global route: on release 1.0 the
-# nets that the ECO had to repair routed at up to 1.45 times their guide, so 30% is kept in hand
-# where 20% covered only the 99th percentile (1.18).
-set route_slew_margin 30
-set route_cap_margin 30
+# The margins cover what detailed routing adds to a global route up to its 99th percentile: the
+# nets that release 1.0's ECO repaired routed at 1.18 times their guide there and 1.45 at worst.
+# A margin of 30%, for the worst, put 8,950 buffers on the global routes against 1,100 and still
+# left 542 pins over the slew limit after detailed routing, so the worst cases go to the ECO.
+set route_slew_margin 20
+set route_cap_margin 20
 set antenna_iterations 5
 set antenna_ratio_margin 30
 
