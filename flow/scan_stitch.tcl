@@ -51,7 +51,35 @@ proc snake {entries} {
   }
   return $order
 }
-set order [concat [snake $head] [snake $body]]
+# Keep the flops of each clock gate together
+# A chain hop between registers on different gated branches of the tree crosses up to half a
+# nanosecond of clock skew, and in release 1.0 nine in ten hold buffers sat on such hops into
+# scan inputs. The flops are grouped by the net on their clock pin, each group is walked along the
+# snake, and the groups follow one another in the snake order of their centres.
+set groups {}
+foreach entry $body {
+  set clock_net [[[lindex $entry 0] findITerm CLK] getNet]
+  dict lappend groups [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}] $entry
+}
+set keyed {}
+dict for {name entries} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $entries {
+    set sum_x [expr {$sum_x + [lindex $entry 1]}]
+    set sum_y [expr {$sum_y + [lindex $entry 2]}]
+  }
+  set count [llength $entries]
+  set x [expr {$sum_x / $count}]
+  set strip [expr {min($strip_count - 1, max(0, int(($sum_y / $count - [$core yMin]) / $strip_height)))}]
+  set along [expr {$strip % 2 ? [$core xMax] - $x : $x - [$core xMin]}]
+  lappend keyed [list [expr {$strip * 1e9 + $along}] $entries]
+}
+set order [snake $head]
+foreach item [lsort -real -index 0 $keyed] {
+  lappend order {*}[snake [lindex $item 1]]
+}
+puts "scan: [dict size $groups] groups of flops by clock net"
 
 # Cut the order into chains of equal length
 # A chain may not end on a synchroniser's first stage, so such a flop trades places with the

@@ -202,8 +202,12 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set eco_rounds 5
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
-set eco_slew_margin 10
-set eco_cap_margin 10
+# The ECO sizes drivers first and buffers only the nets still over a limit. With 10% kept in hand
+# it also buffered nets that met their limits, each such net was routed again, and the new routes
+# made new misses: five rounds, with setup down to 0.15 ns below the routed figure. Without a
+# margin the same layout closed in two.
+set eco_slew_margin 0
+set eco_cap_margin 0
 set eco_setup_options {}
 
 # Options of the place-and-route tool itself, kept with its make steps
