@@ -90,7 +90,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Setup repair keeps to upsizing and buffering, since every resized cell moves its nets.
   global_route -start_incremental
   lift_test_controls
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $eco_sizing_slew [current_design]
+  }
   size_slew_drivers $sizing_rounds
+  restore_test_controls
+  lift_test_controls
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}$repair_design_options
   restore_test_controls
   if {$setup < 0} {

@@ -192,6 +192,12 @@ foreach inst [$block getInsts] {
 }
 puts "place: $gates_moved clock gates moved to the middle of their registers"
 
+# Give each constant input a tie cell of its own beside it
+# Synthesis shares a tie cell among pins across a unit, and repair then buffers its net. A
+# constant net has no arrival, so the flow's timer gives it no slew, and sign-off found 18 pins up
+# to 0.57 ns on such a tree.
+repair_tie_fanout -separation $tie_separation
+
 # Buffer the ports
 # Every input then drives a single buffer at its pin, and every output is driven by one.
 buffer_ports -inputs -outputs

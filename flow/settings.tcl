@@ -158,6 +158,7 @@ set repair_design_options {}
 set sizing_rounds 3
 set place_seed 1
 set tie_padding_master sky130_fd_sc_hd__conb_1
+set tie_separation 2.0
 set tie_padding_sites 1
 set max_utilisation_placed 0.68
 
@@ -206,8 +207,11 @@ set eco_hold_margin 0.02
 # it also buffered nets that met their limits, each such net was routed again, and the new routes
 # made new misses: five rounds, with setup down to 0.15 ns below the routed figure. Without a
 # margin the same layout closed in two.
+# Sizing, which routes no net again, aims 10% inside the SDC's 0.5 ns slew limit: with no margin at
+# all, sign-off's extraction found 23 pins up to 0.57 ns that the flow's had put just inside it.
 set eco_slew_margin 0
 set eco_cap_margin 0
+set eco_sizing_slew 0.45
 set eco_setup_options {}
 
 # Options of the place-and-route tool itself, kept with its make steps
