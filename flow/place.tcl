@@ -160,6 +160,12 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] fanout_trees.tcl]
 plan_fanout_tree $scan_enable_port $scan_tree_levels
 
+# Give each constant input a tie cell of its own beside it
+# Synthesis shares a tie cell among pins across a unit, and repair would then buffer its net. A
+# constant net has no arrival, so the flow's timer gives it no slew, and sign-off found 18 pins up
+# to 0.57 ns on such a tree.
+repair_tie_fanout -separation $tie_separation
+
 # Place again for timing, from the places found
 global_placement -density $place_density -random_seed $place_seed -timing_driven -incremental
 
@@ -191,12 +197,6 @@ foreach inst [$block getInsts] {
   incr gates_moved
 }
 puts "place: $gates_moved clock gates moved to the middle of their registers"
-
-# Give each constant input a tie cell of its own beside it
-# Synthesis shares a tie cell among pins across a unit, and repair then buffers its net. A
-# constant net has no arrival, so the flow's timer gives it no slew, and sign-off found 18 pins up
-# to 0.57 ns on such a tree.
-repair_tie_fanout -separation $tie_separation
 
 # Buffer the ports
 # Every input then drives a single buffer at its pin, and every output is driven by one.
