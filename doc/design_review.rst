@@ -252,11 +252,13 @@ eleventh testbench run.
      - Two mutants of the control draw survived: the mapper's step counter with bit 1 inverted,
        and the search's window shift reset to 1.
      - none
-     - Both are equivalent. The step counter is read only as its last value, which it still
-       reaches after 36 steps. The extra shifts happen while the search is idle and every window
-       is loaded again before it is read.
-     - mutants
-     - reasoned, no test
+     - Both are equivalent. The step counter is read only while the divider runs, and the one
+       branch that starts the divider also clears the counter. The extra shifts happen while the
+       search is idle and every window is loaded again before it is read.
+     - mutants, ``tests/mutants/prove.sh``
+     - step counter: proved equivalent by the equivalence checker, from reset at the mapper's
+       ports with every input free; window shift: the checker found no proof in 600 s or
+       900 s, so it stays reasoned, no test
    * - F3
      - An AXI access offered in the first cycle after a one-edge host reset was taken in the cycle
        that the synchronised reset clears, and never answered.
@@ -288,6 +290,67 @@ eleventh testbench run.
        words and the write strobes select the bytes.
      - structure check of the whole sign-off run
      - passes: whole sign-off runs 16 and 17
+
+Review of the release 1.1 plan
+------------------------------
+
+Before the power and area recovery of release 1.1 began, its plan was reviewed once in the same
+way, by reading the requirements, the plan, release 1.0's records and its flow. Five serious faults
+(D1 to D5) were found and fixed in the plan. The runs are recorded in
+``runs/r08_recovery.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - D1
+     - A tighter placement is judged at placement or global route by its repeaters and overflow,
+       before its cost in clock tree depth and hold buffers shows.
+     - serious
+     - Every decisive run goes through the ECO and records clock levels, insertion delay at ss
+       and ff, the hold-buffer share and the slew pins; a change that deepens the tree by more
+       than one level or takes hold buffers over 1.5% of cell area is read before the next run.
+     - run records, hold share in ``make signoff``
+     - STATE_D1
+   * - D2
+     - Lighter wire estimates move the misses to the ECO: fewer buffers go in early, and the
+       slew pins after detailed routing grow.
+     - serious
+     - Estimated and extracted wires are compared net by net, the margins are derived from the
+       tail of the gap (specification, section Repair margins), and the estimate's layers are
+       left as they are.
+     - slew pins after detailed routing and ECO rounds in each run record
+     - STATE_D2
+   * - D3
+     - A reset removal guarded by checks that never reach the registers: the four-state check
+       runs a few hundred cycles with no block in the datapath.
+     - serious
+     - A register loses its reset only with a four-state run of the synthesized netlist that
+       carries a whole block through every stage and a core reset in the middle of a block.
+     - that run, seen to fail once with a needed reset taken away
+     - STATE_D3
+   * - D4
+     - Power on a backlogged workload rewards a slower engine: an added stage stretches the run
+       and lowers the mean power with no energy saved.
+     - serious
+     - The workload's energy (power times the run's length) is a goal of the sign-off
+       configuration, with the block interval beside it.
+     - goals ``logic_energy_nj`` and ``block_interval_cycles``
+     - STATE_D4
+   * - D5
+     - A breakdown by group from the project's own power run repeats sign-off's power check,
+       gives another total and lengthens CI.
+     - serious
+     - Sign-off's own per-instance power is grouped by a short script after ``make signoff``,
+       outside CI (``make power-report``).
+     - the breakdown's total against sign-off's figure of the same run
+     - STATE_D5
 
 Checked and found consistent
 ----------------------------

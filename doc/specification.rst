@@ -361,6 +361,59 @@ Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper ``ppe_clkg
 registers that hold still for most of a step. The ``clk`` and ``axi_clk`` ports sit together on the
 north edge, beside the host interface whose registers exchange data between the two domains.
 
+Clock gating
+~~~~~~~~~~~~
+
+A flop that is clocked every cycle takes about 4.3 µW at the workload even while it holds, and one
+behind a closed gate about 0.7 µW. In release 1.0 the flops took 106 mW and the clock trees 55 mW
+of the 195 mW outside the SRAMs, and 7,742 flops held their value through an enable, 5,337 of them
+with the enable high in under 10% of cycles. Every register group of 8 bits or more whose update
+condition is high in under about 70% of cycles therefore takes a gated clock in place of an
+enable multiplexer. Each gate's enable is high in every cycle in which a register behind it may
+change, the synchronous reset included. Where the enable is the update condition itself the
+register loses its multiplexer. Where it is wider (a per-line vector written one bit at a time, or
+a register that also waits for a wide compare or an arbiter's grant, which would be too late for
+the gate), each bit keeps its own hold. Every enable comes from registers, so it settles early in
+the low phase in which the gate's latch takes it. The test enable of every gate is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Registers behind gates
+   * - Survivor unit (each of 12)
+     - 8
+     - window (752 bits, on each shift), stream, path metric, add-compare-select minima and
+       flags, feedback, y delay line, class level (on a load strobe from the search)
+   * - Search
+     - 10
+     - the two link rings, class levels, scan and best metrics, history, hold word, PS1 and PS2
+       write data
+   * - Prefilter engine
+     - 23
+     - each bank of the coefficient and history rings, the block, the multiplier stages and
+       sums, the output word, the write data and the issue and receive counters
+   * - Mapper
+     - 35
+     - each of the 24 candidate-store rows, the K mask, number, divider, mask, code, distance and
+       target registers
+   * - Host
+     - 69
+     - each of the 64 K-count rows, each flag vector, ``h_rdata``
+   * - Highway, input unit, scheduler
+     - 11
+     - the per-line pointers, full and armed bits, FIFO, framing, slot flags, write register,
+       line enables and line state
+   * - Memory wrappers (13)
+     - 13
+     - each read-data register
+
+The survivor accumulators stay on the free clock (their update is high in about 69% and 88% of
+cycles), and so do the registers without a load strobe (coefficient operands, link registers,
+partial products), the AXI unit's registers that hand data to the core clock, and the highway's
+port register.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -480,7 +533,9 @@ estimates.
        5.2 ns after the rising edge, against about 8.6 ns to the capture flop's setup
      - about 3.4 ns of slack (estimate)
    * - SRAM power
-     - 13 macros × 6 mW
+     - 13 macros × 6 mW, the whole power of each macro; sign-off adds the 6 mW to each instance
+       and reads run-time copies of the SRAM views without their power tables, which would
+       otherwise count the macros' clock-pin power (75.7 mW at the workload) a second time
      - 78 mW (estimate)
 
 Size and the number of states
@@ -604,6 +659,34 @@ horizontally over everything, joined to the macro rings on met4. Signals route o
 Each net is fed at the west and east ends of its met5 straps, and the target is under 2% static
 drop against the limit of 3%.
 
+Repair and margins
+------------------
+
+Slew and load are repaired at placement, on the global routes and on the routed layout. The
+global-route repair keeps 20% of each slew and capacitance limit in hand. The
+margins follow from release 1.0's nets: the nets that the ECO had to repair were already led round
+congested places by the global router, and their routed wire came to 1.04 times their route guide
+at the median, 1.18 times at the 99th percentile and 1.45 times at the worst. A net's load, and
+with it its slew, grows about with its wire, so 20% covers the tail up to the 99th percentile. A
+margin of 30%, which would cover the worst net, was tried: it put 8,950 buffers on the global
+routes where 20% put 1,100, and still left 542 pins over the slew limit after detailed routing, so
+the last few nets are left to the ECO's sizing. Nets into SRAM pins routed within 1.07 of their
+estimate at the 99th percentile and keep the same margins. Placement's
+estimate takes every signal wire as met1, the lowest and most resistive routing layer, and is
+left so, because the router is not held to higher layers.
+
+On the routed layout the ECO first gives each driver of a net over 0.45 ns of slew the next
+larger drive of its family, for up to three rounds, and then buffers only the nets that are still
+over the 0.5 ns limit. On release 1.0's routed layout the sizing alone took the 847 pins over the
+slew limit to 110 without a buffer. The ECO's setup repair then changes a few cells at a time,
+each timed, and moves no cell, so that a round reroutes only the nets whose pins it touched. Every
+buffered net is routed again, and a rerouted net can miss again where it is led round a crowded
+place. With 10% kept in hand for buffering too, the ECO also buffered nets that met their limits,
+and on the first gated layout took five rounds, with setup 0.15 ns below the routed figure in the
+third. With no margin at all it closed in two rounds, but sign-off's extraction then found 23 pins
+up to 0.57 ns that the flow's own had put just inside the limit. Sizing, which routes no net
+again, therefore keeps the 10%.
+
 Test
 ----
 
@@ -611,6 +694,22 @@ The design has full scan in 8 chains, inserted after synthesis, with lengths wit
 other. The scan ports stand in the RTL, with ``scan_out`` tied low. The clock gates' test enable is
 ``scan_en``. Macro chip selects are off while ``scan_en`` is high. No chain ends on a synchroniser's
 first stage.
+
+``scan_en`` reaches about 23,400 pins, every scan flop and clock gate. Its tree is planned after the
+first placement, before timing-driven placement, from the leaves up: the pins are split by place
+into groups of at most 48, each driven by a ``buf_8`` at the group's centre, and the leaf buffers
+into groups of 16 under a ``buf_16``, twice, so that the port's buffer drives two. A leaf group
+loads its buffer with about 0.12 pF of pins and 0.05 pF of local wire, which it drives at about
+0.2 ns of slew at ss, well inside the 0.5 ns limit. The tree has about 520 buffers, where a repair
+under a fanout limit of 16 had built one of 3,354 small ones.
+
+The chains are stitched after the first placement. The flops are grouped by the net on their clock
+pin, so that each clock gate's registers stay together, and each group is walked along a snake of
+two strips per chain over the core. The groups follow each other in the snake order of their
+centres, the ``axi_clk`` flops first. A hop between registers on different gated branches of the
+clock tree crosses their difference in insertion delay, up to about 0.5 ns, and needs hold buffers
+at the fast corner. Walked by place alone, the gated netlist took 2,321 hold buffers at the clock
+tree, nine in ten of them on scan inputs; grouped by clock net it took 233.
 
 Unit contracts
 --------------
