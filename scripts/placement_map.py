@@ -7,6 +7,7 @@ import sys
 import zlib
 
 import numpy
+from PIL import Image, ImageDraw, ImageFont
 
 UNITS = [
     ("input unit and memories", r"^(u_din|u_ib|u_cm)/", (80, 160, 255)),
@@ -42,6 +43,8 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--scale", type=float, default=5.0, help="microns per pixel")
+    parser.add_argument("--legend-width", type=int, default=250, help="pixels")
+    parser.add_argument("--font", default="/usr/share/fonts/truetype/dejavu/DejaVuSans.ttf")
     args = parser.parse_args()
 
     # Read the macro sizes and the placement
@@ -99,13 +102,18 @@ def main():
             panel[y0:y1 + 1, [x0, x1]] = 200
             panel[[y0, y1], x0:x1 + 1] = 200
 
-    # Put the panels side by side, with a legend strip of the unit colours
-    legend = numpy.zeros((height, 24, 3))
+    # Put the panels side by side, with a legend of the units named beside their colours
+    legend = numpy.zeros((height, args.legend_width, 3))
     step = height // len(UNITS)
     for index, (_, _, colour) in enumerate(UNITS):
         legend[index * step:(index + 1) * step - 2, 4:20] = colour
     gap = numpy.full((height, 8, 3), 255)
-    write_png(args.png, numpy.concatenate([legend, placement, gap, heat], axis=1))
+    image = Image.fromarray(numpy.concatenate([legend, placement, gap, heat], axis=1).astype(numpy.uint8))
+    draw = ImageDraw.Draw(image)
+    font = ImageFont.truetype(args.font, max(10, min(16, step // 3)))
+    for index, (label, _, _) in enumerate(UNITS):
+        draw.text((26, index * step + step // 2), label, fill=(255, 255, 255), font=font, anchor="lm")
+    write_png(args.png, numpy.asarray(image))
     print(f"placement_map: {sum(counts)} cells, {len(macros)} macros, {len(entries)} congested routing cells "
           f"(worst overflow {int(congestion.max())} tracks) in {args.png}")
     for (label, _, colour), count in zip(UNITS, counts):
