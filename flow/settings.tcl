@@ -183,8 +183,9 @@ set setup_margin 0.0
 set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 # The margins cover what detailed routing adds to a global route up to its 99th percentile: the
 # nets that release 1.0's ECO repaired routed at 1.18 times their guide there and 1.45 at worst.
-# A margin of 30%, for the worst, put 8,950 buffers on the global routes against 1,100 and still
-# left 542 pins over the slew limit after detailed routing, so the worst cases go to the ECO.
+# On the clock-gated netlist a margin of 30%, for the worst, put 8,954 buffers on the global routes
+# against 5,563 at 20%, and still left 542 pins over the slew limit after detailed routing against
+# 688, so the worst cases go to the ECO.
 set route_slew_margin 20
 set route_cap_margin 20
 set antenna_iterations 5
