@@ -2,7 +2,8 @@
 
 LAYOUT_DIR := build/layout
 KIT_DIR := build/kit
-LAYOUT_THREADS ?= 8
+# The layout repeats exactly at a given thread count; release 1.1 was built at 6
+LAYOUT_THREADS ?= 6
 LAYOUT_NETLIST ?= build/synth/ppe.v
 LAYOUT_SDC ?= constraints/ppe_func.sdc
 LAYOUT_PNG ?= doc/layout.png
