@@ -2,6 +2,7 @@ name,figure,value
 ppe,bench_block_cycles,834
 ppe,bench_cycles,361050
 ppe,bench_highway_latency,4
+ppe,block_interval_cycles,834
 ppe,cell_area_um2,1.35218e+06
 ppe,core_area_um2,8.22737e+06
 ppe,die_area_um2,8.38058e+06
