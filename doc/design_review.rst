@@ -317,7 +317,9 @@ way, by reading the requirements, the plan, release 1.0's records and its flow. 
        and ff, the hold-buffer share and the slew pins; a change that deepens the tree by more
        than one level or takes hold buffers over 1.5% of cell area is read before the next run.
      - run records, hold share in ``make signoff``
-     - STATE_D1
+     - passes: runs 29 to 37 record them; the 1.75% of runs 29 and 30
+       was read before run 33 (hops of the scan chains between gated branches) and fell to
+       0.19%; the tree went from 9 to 13 to 9 to 14 levels
    * - D2
      - Lighter wire estimates move the misses to the ECO: fewer buffers go in early, and the
        slew pins after detailed routing grow.
@@ -326,7 +328,8 @@ way, by reading the requirements, the plan, release 1.0's records and its flow. 
        tail of the gap (specification, section Repair margins), and the estimate's layers are
        left as they are.
      - slew pins after detailed routing and ECO rounds in each run record
-     - STATE_D2
+     - open: 621 slew pins after detailed routing against 100, listed as
+       pending; the ECO closes them in two rounds
    * - D3
      - A reset removal guarded by checks that never reach the registers: the four-state check
        runs a few hundred cycles with no block in the datapath.
@@ -334,7 +337,8 @@ way, by reading the requirements, the plan, release 1.0's records and its flow. 
      - A register loses its reset only with a four-state run of the synthesized netlist that
        carries a whole block through every stage and a core reset in the middle of a block.
      - that run, seen to fail once with a needed reset taken away
-     - STATE_D3
+     - not applicable: no register lost its reset in release 1.1, so the
+       run was not built
    * - D4
      - Power on a backlogged workload rewards a slower engine: an added stage stretches the run
        and lowers the mean power with no energy saved.
@@ -342,7 +346,7 @@ way, by reading the requirements, the plan, release 1.0's records and its flow. 
      - The workload's energy (power times the run's length) is a goal of the sign-off
        configuration, with the block interval beside it.
      - goals ``logic_energy_nj`` and ``block_interval_cycles``
-     - STATE_D4
+     - passes: 456,110 nJ against 534,874 nJ at 834 cycles, run 36
    * - D5
      - A breakdown by group from the project's own power run repeats sign-off's power check,
        gives another total and lengthens CI.
@@ -350,7 +354,8 @@ way, by reading the requirements, the plan, release 1.0's records and its flow. 
      - Sign-off's own per-instance power is grouped by a short script after ``make signoff``,
        outside CI (``make power-report``).
      - the breakdown's total against sign-off's figure of the same run
-     - STATE_D5
+     - passes: 348.906 mW on release 1.0 (run 18) and 214.443 mW on run 36,
+       each equal to sign-off's figure
 
 Checked and found consistent
 ----------------------------

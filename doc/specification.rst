@@ -417,7 +417,7 @@ port register.
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` tree has about 23,300 sinks: the flops, 26 clock gates and the 13 macros' clock pins.
+The ``clk`` tree has about 23,300 sinks: the flops, 257 clock gates and the 13 macros' clock pins.
 Its root is the port in the north notch, and its farthest sinks lie about 1,700 µm across and
 2,000 µm down, at the corners of the survivor array and in the highway channel. A tree of
 ``clkbuf_16`` and ``clkbuf_8`` cells at the slow corner covers about 400 µm of met3 and met4 a stage
@@ -668,9 +668,9 @@ margins follow from release 1.0's nets: the nets that the ECO had to repair were
 congested places by the global router, and their routed wire came to 1.04 times their route guide
 at the median, 1.18 times at the 99th percentile and 1.45 times at the worst. A net's load, and
 with it its slew, grows about with its wire, so 20% covers the tail up to the 99th percentile. A
-margin of 30%, which would cover the worst net, was tried: it put 8,950 buffers on the global
-routes where 20% put 1,100, and still left 542 pins over the slew limit after detailed routing, so
-the last few nets are left to the ECO's sizing. Nets into SRAM pins routed within 1.07 of their
+margin of 30%, which would cover the worst net, was tried on the clock-gated netlist: it put
+8,954 buffers on the global routes where 20% put 5,563, and still left 542 pins over the slew
+limit after detailed routing against 688, so the last few nets are left to the ECO's sizing. Nets into SRAM pins routed within 1.07 of their
 estimate at the 99th percentile and keep the same margins. Placement's
 estimate takes every signal wire as met1, the lowest and most resistive routing layer, and is
 left so, because the router is not held to higher layers.

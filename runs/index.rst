@@ -99,3 +99,30 @@ the whole sign-off run, written by the sign-off command's ``--record``.
      - as run 16 (bit-identical layout)
      - 0
      - 1.466
+   * - ``r08_recovery.rst``, runs 19 to 28 (settings on release 1.0's netlist)
+     - ``1ce6829`` with each run's setting
+     - global route
+     - -1.163 to +0.323
+     -
+     -
+     - runs 19 and 20 overflowed
+     -
+     - 1.429 to 1.473
+   * - ``r08_recovery.rst``, run 36 (clock-gated netlist, sign-off subset)
+     - ``94c8932``
+     - GDS, sign-off slack, electrical, power and goals
+     - +0.245 (sign-off)
+     - 0
+     - +0.132 (sign-off)
+     - none after the ECO
+     - 0
+     - 1.352
+   * - ``r08_recovery.rst``, run 37 (whole sign-off, release 1.1)
+     - ``0c151e3``
+     - GDS and the whole sign-off, from a clean checkout
+     - +0.245 (sign-off)
+     - 0
+     - +0.132 (sign-off)
+     - as run 36 (same layout)
+     - 0
+     - 1.352

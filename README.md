@@ -10,54 +10,79 @@ highway's sample requests. The host configures each call over AXI4-Lite. The blo
 
 ![Routed layout](doc/layout.png)
 
-The block passes the sign-off command at commit `f02aa1b`: `make signoff` from a clean checkout, at
-8 layout threads and 10 sign-off cores, rebuilt every stage to GDS and ended in `SIGNOFF PASS`, and
-the project's own checks passed. The run took 87 minutes. Release 1.0 is that commit (see *Betimes-PPE
-release 1.0* in `doc/`). Every figure that rests on the SRAM macros (timing through them, their
-area, the block's power and IR drop) is an estimate, because the macros have typical-only models.
+Release 1.1 is commit `0c151e3`: `make signoff` from a clean checkout ended in `SIGNOFF FAIL` in 75 minutes (4,492 s, at 6 layout threads and 10
+sign-off cores). 28 checks passed; `record` failed on one figure that `runs/signoff.csv` did not
+yet hold (the new goal `block_interval_cycles`, recorded since at commit `5b73965`), and the goal
+on the routed cell area stayed open in `signoff/pending`. Every project check passed. Release 1.1
+is therefore not signed off: it misses three of its five new targets, and a whole run with the
+figure recorded was not made (see *Betimes-PPE release 1.1* in `doc/`). Release 1.0, commit `f02aa1b`, was signed off with `SIGNOFF PASS` (see *Betimes-PPE
+release 1.0* in `doc/`) and stays buildable: run `make signoff` in a clean checkout of that commit.
+Every figure that rests on the SRAM macros (timing through them, their power, the IR drop) is an
+estimate, because the macros have typical-only models.
 
 ## Targets
 
-Figures from the release run, the whole sign-off of the layout that `make signoff` built at
-commit `f02aa1b` (record `runs/r07_release.rst`). The flow's own figures on the same layout are in
-parentheses.
+Release 1.0 figures come from its release run at commit `f02aa1b` (record `runs/r07_release.rst`),
+release 1.1 figures from the release run at commit `0c151e3` (record `runs/r08_recovery.rst`,
+run 37). Slack, power, IR drop, area and the bench figures are the sign-off command's; repeaters,
+hold buffers, slew pins after routing and the ECO's rounds are the flow's own measurement
+(`make stage-report`, `make power-report`).
 
-| Target | Limit | Measured | State |
-|---|---|---|---|
-| Setup slack, ss_100C_1v60, functional mode | >= 0 ns | +0.161 ns (flow: +0.077 ns), estimate | met |
-| Setup slack, ss_100C_1v60, shift mode | >= 0 ns | +16.704 ns | met |
-| Hold slack, every corner, both modes | >= 0 ns | +0.115 ns at ff_n40C_1v95 (flow: +0.095 ns) | met |
-| Hold buffers, share of cell area | < 2% | 0.81%, 2,666 cells (project's measurement) | met |
-| Cells off the approved list, routed netlist | 0 | 0 (project's check) | met |
-| Slew, capacitance and fanout | Liberty and SDC limits | no pin over, every corner and mode | met |
-| Static IR drop per rail | <= 3% | 0.68% (12.2 mV) at 348.9 mW, estimate | met |
-| Highway latency, port to port | <= 4 cycles | 4 | met |
-| Interval between block completions | <= 2,400 cycles | 834 | met |
-| Die area (outline at RTL freeze) | <= 8,400,000 µm² | 8,380,580 µm², 55.0% starting utilisation | met |
+| Target | Limit | Release 1.0 | Release 1.1 | State |
+|---|---|---|---|---|
+| Setup slack, ss_100C_1v60, functional mode | >= 0 ns | +0.161 ns | +0.245 ns | met |
+| Setup slack, ss_100C_1v60, shift mode | >= 0 ns | +16.704 ns | +17.287 ns | met |
+| Hold slack, every corner, both modes | >= 0 ns | +0.115 ns at ff_n40C_1v95 | +0.132 ns at ff_n40C_1v95 | met |
+| Hold buffers, share of cell area | < 2% | 0.81%, 2,666 cells | 0.19%, 569 cells | met |
+| Cells off the approved list, routed netlist | 0 | 0 | 0 | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | no pin over | no pin over | met |
+| Static IR drop per rail | <= 3% | 0.68% at 348.9 mW | 0.48% (8.7 mV) at 214.4 mW | met |
+| Highway latency, port to port | <= 4 cycles | 4 | 4 | met |
+| Interval between block completions | <= 2,400 cycles, and 834 for release 1.1 | 834 | 834 | met |
+| Die area (outline at RTL freeze) | <= 8,400,000 µm² | 8,380,580 µm² | 8,380,580 µm² | met |
+| Power of everything but the SRAMs, at the workload | <= 160 mW, or 534,874 nJ over the workload | 194.9 mW, 651,700 nJ | 136.4 mW, 456,110 nJ | met |
+| Repeaters besides clock trees and hold buffers | <= 35,000 | 49,553 | 42,518 | missed, pending |
+| Routed cell area, without taps and fill | <= 1.35 mm² | 1.466 mm² | 1.352 mm² | missed by 0.2%, pending |
+| Slew pins over the limit after detailed routing | <= 100 | 847 | 621 | missed, pending |
+| ECO rounds; setup in any round against the routed figure | <= 2; >= routed - 0.1 ns | 5; -1.639 against +0.228 ns | 2; setup +0.230 ns against +0.197 ns | met |
+
+Release 1.0's power is restated here as its own run measured it (sign-off's figure of 348.9 mW
+less its 153.9 mW of SRAMs). That run counted each SRAM twice, at its view's own clock-pin power
+and at the 6 mW that the configuration adds; release 1.1 counts the 6 mW alone, 78.0 mW for the
+13 macros (see *Betimes-PPE specification*, section Sizes and margins). The energy bound and the
+block interval are goals of the sign-off configuration, so that a slower engine cannot pass as a
+saving.
+
+Three release 1.1 targets are missed and stand in `signoff/pending` with their best figures and
+causes; `runs/r08_recovery.rst` records the attempts. The routed cell area came to 1.336 to
+1.339 mm² in three runs whose tie nets then broke the slew limit at sign-off; with a tie cell for
+each constant input it is 1.352 mm², of which the scan enable's repeaters, which placement still
+adds below the planned tree, take 0.020 mm². The repeaters fell from 49,553 to 42,518 and the slew
+pins after routing from 847 to 621; denser guides, no repair inside timing-driven placement, four
+settings of the clock tree's setup repair and wider global-route margins did not bring them
+further.
 
 ## Size
 
 `N_STATES` is 12. The first synthesis gave 97,504 cells at 16 states and 79,960 at 12, so 12 is the
 value nearest 86,000 cells as placed (see *Betimes-PPE specification*, section Size and the number
-of states). At the release commit synthesis gives 80,011 cells (23,377 flops, 0.918 mm²). The
-routed layout holds 136,607 cells (1.466 mm², without taps and fill), of which 54,396 are
-buffers and inverters that placement, the clock tree, hold repair and the ECO added
-(`make repeater-report`). The design is therefore about 80,000 cells as synthesized and about
-137,000 as routed at 12 states, and it is neither padded nor cut.
+of states). At the release 1.1 commit synthesis gives 79,701 cells (23,379 flops, 257 clock gates,
+0.858 mm²). The routed layout holds 125,676 cells (1.352 mm², without taps and fill).
+The design is therefore about 80,000 cells as synthesized and about 126,000 as routed at 12
+states, and it is neither padded nor cut.
 
-| Repeaters by the net they drive (release run) | Cells |
-|---|---|
-| Inside the survivor units | 13,442 |
-| Survivor unit outputs to other units | 5,962 |
-| Memory wrappers: coefficient broadcast and read data | 5,230 |
-| Search control | 4,394 |
-| Scan enable tree | 3,354 |
-| Mapper, scheduler, highway, prefilter engine, host, input unit, AXI unit | 13,606 |
-| Top-level registers (resets and memory controls) | 3,130 |
-| Hold buffers | 2,666 |
-| Clock trees | 2,217 |
-| Ports, resets and test mode | 395 |
-| All | 54,396 of 136,373 cells (39.9%) |
+| Cells by class, release 1.1 run (`make power-report`) | Cells | Area (µm²) |
+|---|---|---|
+| Repeaters: other long nets | 11,377 | 97,193 |
+| Repeaters: local nets | 14,467 | 70,429 |
+| Repeaters: setup repair | 7,168 | 42,163 |
+| Repeaters: survivor exchange | 2,977 | 23,760 |
+| Repeaters: scan enable | 3,298 | 19,872 |
+| Repeaters: broadcast into survivor units | 1,516 | 12,413 |
+| Repeaters: memory inputs, data ports, resets, test mode | 1,715 | 14,847 |
+| Repeaters besides clock trees and hold buffers | 42,518 | 280,677 |
+| Clock trees | 2,351 | 39,179 |
+| Hold buffers | 586 | 2,679 |
 
 ## Floorplan and clock
 
@@ -66,35 +91,25 @@ The die is 3,419.64 × 2,450.72 µm with a core of 7,380 sites by 891 rows (3,39
 mapper, the scheduler and the host share a guide beside the west opening, the AXI unit stands in
 the north notch, the prefilter engine and the highway in the east opening, and the twelve survivor
 units in an array of four columns and three rows between them. Each clock gate is moved to the
-middle of its registers before legalisation. `doc/placement.png` shows the release run's placement
-by unit beside its global-route congestion (`scripts/placement_map.py`).
+middle of its registers before legalisation, the scan enable reaches its 23,400 pins through a
+planned tree of 521 large buffers, and the scan chains keep each clock gate's registers together.
+`doc/placement.png` shows the placement by unit beside its global-route congestion
+(`scripts/placement_map.py`).
 
-| Clock, release run | Levels | Insertion delay, ss_100C_1v60 | Insertion delay, ff_n40C_1v95 | Skew (sign-off) |
+| Clock, release 1.1 run | Levels | Insertion delay, ss_100C_1v60 | Insertion delay, ff_n40C_1v95 | Skew between registers |
 |---|---|---|---|---|
-| `clk`, 23,302 sinks | 9 to 13 | 3.955 to 4.323 ns, mean 4.133 ns | 0.670 to 0.992 ns | 0.342 ns between registers |
-| `axi_clk`, 101 sinks, delayed to `clk` | 2 | 3.947 to 3.960 ns | 1.120 to 1.125 ns | |
+| `clk`, 23,304 sinks | 9 to 14 (release 1.0: 9 to 13) | 4.264 to 4.989 ns, mean 4.734 ns | 1.413 to 1.609 ns | -0.268 to +0.291 ns at ss |
+| `axi_clk`, 101 sinks, delayed to `clk` | 24 | 4.643 to 4.652 ns | 1.506 to 1.509 ns | |
 
-The levels are the tree builder's report; the delays come from the project's clock report
-(`make clock-report`) on extracted wires, and the skew from the sign-off command's clock figures.
-The specification expects about 4.0 ns in 10 to 14 levels at ss.
+The sign-off command's clock figure is 0.483 ns of skew (release 1.0: 0.342 ns). Release 1.0's
+README gave its ff insertion delay as 0.670 to 0.992 ns, read with the shift scenes unextracted;
+on extracted wires it was 1.297 to 1.398 ns.
 
-## State
-
-Every check of the sign-off command passed in the release run (the record gives each line), among
-them slack and electrical in both modes at every corner, equivalence, the RTL match, gate-level
-runs, coverage, mutants, crossings, clocks, antenna, routing, power, IR drop, DRC and LVS. The
-project's own checks passed: the scan flush through all eight chains, the four-state check after
-reset, the hold-buffer share, the cell-list check of the routed netlist and the layout netlist's
-equivalence. `signoff/pending` is empty.
-
-Open points that no check fails on are listed in `runs/r07_release.rst`: the ECO's intermediate
-rounds swing setup down to -1.6 ns before their last round closes it, the clock tree's deepest
-path moved by up to two levels between small netlist changes where one was the aim, two equivalent
-mutants are answered by reasoning only, and the layout's 54,396 repeaters are 40% of its cells.
-
-The RTL was frozen at commit `5e18a13`. Three changes followed, each with its reason: the host read
-return (the setup report of the earlier whole sign-off run), underrun arming (a finding of the
-closure review) and the AXI handshake at a host reset (the host_grant run).
+The levels count the cells from the clock port, clock gates included, and the delays are
+insertion delays at the register clock pins on extracted wires (`make stage-report`,
+`make clock-report`). The skew is that of the registers joined by each endpoint's worst path,
+capture less launch, apart from the clock gates' own enable checks. The specification expects
+about 4.0 ns in 10 to 14 levels at ss.
 
 ## What you need
 
@@ -102,7 +117,8 @@ closure review) and the AXI handshake at a host reset (the host_grant run).
   none of its checks.
 - The synthesis, layout, simulation and equivalence tools, and how each step uses them: see
   [tools/README.rst](tools/README.rst).
-- OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with docutils, and the
+- OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with docutils (and Pillow
+  for the placement picture), and the
   sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` in `$PDK_ROOT`.
 
 ## Use
@@ -114,11 +130,15 @@ closure review) and the AXI handshake at a host reset (the host_grant run).
 | `make final` | floorplan, placement, clock tree, routing, ECO and GDS in `build/layout/` |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, cell list) in `build/handoff/`, each read back, with a manifest |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
+| `make stage-report` | slack by class of path, cells by unit, repeaters, hold buffers and the clock tree of each saved layout stage, in `build/layout/stage_report.txt` |
+| `make power-report` | after `make signoff`: sign-off's power by group, the enable flops, the cell area by class, the repeaters' causes and the ECO's detours, in `build/measure/power_report/` |
+| `tests/mutants/prove.sh` | equivalence proofs of the surviving mutants (one proved, one undecided, so it exits 1) |
 | `.ci/run` | what continuous integration runs |
 
-`build/` is scratch; a stage runs again only when its inputs' content changes. In the release run
-`make signoff` took 87 minutes (5,201 s) from a clean checkout, about 10 of them for synthesis and
-layout; `make handoff` then built and read back the 29 views in 232 s. `.ci/run` took about 21 minutes in a clean clone.
+`build/` is scratch; a stage runs again only when its inputs' content changes. The layout repeats
+exactly at a given thread count (6 by default). In release 1.1's run `make signoff` took
+75 minutes (4,492 s) from a clean checkout, about 20 of them for synthesis and layout, and
+`make handoff` then built and read back the hand-off views in {HANDOFF_S} s.
 
 ## Documents
 
@@ -126,5 +146,5 @@ The documents are in `doc/`, in reStructuredText: *Betimes-PPE specification* (t
 formats, algorithm, memories, clocking, sizes and floorplan), *Betimes-PPE interface* (ports,
 registers and ordering rules), *Betimes-PPE design review* (findings and the tests that cover
 them), *Betimes-PPE integration notes* (placement, supplies, clocks, port budgets and the hand-off
-views) and *Betimes-PPE release 1.0* (the release note). The runs that decided something are recorded in
+views), *Betimes-PPE release 1.0* and *Betimes-PPE release 1.1* (the release notes). The runs that decided something are recorded in
 `runs/`.
