@@ -7,11 +7,10 @@ requests on its east edge, and is configured over AXI4-Lite on its north edge. I
 registers are specified in *Betimes-PPE interface*, and its sizes and floorplan in *Betimes-PPE
 specification*. You receive it as the views that ``make handoff`` builds (see Hand-off views).
 
-The layout figures in these notes come from ``make signoff`` at commit ``8d6d085``, which built
-the routed layout from a clean checkout and ran the whole sign-off on it. The release commit
-``f02aa1b`` builds a bit-identical layout (see *Betimes-PPE release 1.0*). Pins, straps, insertion delays and the test top's figures were read off
-the hand-off views that ``make handoff`` then built from that layout. The port slacks were timed
-on the same views.
+The layout figures in these notes come from release 1.1's run, ``make signoff`` at commit
+``0c151e3`` from a clean checkout, and from the hand-off views that ``make handoff`` then built
+from its layout (see *Betimes-PPE release 1.1*). Pins, straps, insertion delays and the test
+top's figures were read off those views, and the port slacks were timed on them.
 
 Every figure that rests on the SRAM macros is an estimate, because the macros have typical-only
 models. That covers timing through the macros, the block's power and its IR drop. The block's own
@@ -82,15 +81,17 @@ drops add. The block's share is its drop from the strap ends to its cells.
      - Block's worst drop (estimate)
      - Left for your grid to the strap ends
    * - ``VPWR``
-     - 12.2 mV (0.68%)
-     - 41.8 mV (2.32% of 1.8 V)
+     - 8.7 mV (0.48%)
+     - 45.3 mV (2.52% of 1.8 V)
    * - ``VGND``
-     - 11.8 mV (0.66%)
-     - 42.2 mV (2.34% of 1.8 V)
+     - 8.4 mV (0.47%)
+     - 45.6 mV (2.53% of 1.8 V)
 
-The analysis took 349 mW for the block (estimate), with activity from the testbench's sustained
-workload. The 13 SRAMs take 76 mW of it, 6.0 mW for each 512 × 32 macro and 4.2 mW for the
-256 × 32 one, as their typical-only models give it.
+The analysis took 214.4 mW for the block (estimate), with activity from the testbench's sustained
+workload of 361,050 cycles. Of that, 78.0 mW are the 13 SRAMs at the specification's estimate of
+6 mW each, which sign-off adds in place of the macros' own typical-only power tables, and
+136.4 mW are the rest of the block: 39.8 mW of clock trees, 66.1 mW of flops and clock gates, and
+the logic and repeaters. Release 1.0's notes gave 349 mW, which counted each SRAM twice.
 
 Clocks
 ------
@@ -117,6 +118,12 @@ no synchroniser and no exception. Inside the block the ``axi_clk`` tree is balan
 tree. The block was timed with 280 ps of setup uncertainty and 50 ps of hold uncertainty on both
 clocks, with 5% derates on cells and wires and 10% on the SRAMs.
 
+Inside the block, the registers that exchange data see their clocks within -0.268 to +0.291 ns
+of each other at ss_100C_1v60 (capture less launch, over the worst path of each endpoint), and the
+sign-off command reports 0.155 ns of skew among the registers at the ports. What your tree
+must match is the insertion delay in the table below: the block's skew is already inside its own
+timing and its timing models.
+
 Port budgets count from the mean clock arrival at the block's port registers, not from the clock
 pins. Your tree must therefore reach the block's clock pins earlier than the registers of yours
 that exchange data with the block, by the block's insertion delay. The timing models carry it as
@@ -130,23 +137,23 @@ each clock pin's clock tree path.
      - ``axi_clk`` insertion delay
      - Minimum period, ``clk`` and ``axi_clk``
    * - ss_100C_1v60
-     - 3.58 to 3.93 ns
-     - 3.66 to 3.67 ns
-     - 9.182 ns, 9.691 ns
+     - 3.88 to 4.57 ns
+     - 4.32 to 4.32 ns
+     - 9.029 ns, 8.123 ns
    * - tt_025C_1v80
-     - 1.96 to 2.14 ns
-     - 1.98 to 1.99 ns
-     - 4.914 ns, 5.125 ns
+     - 2.14 to 2.49 ns
+     - 2.34 to 2.35 ns
+     - 4.822 ns, 4.132 ns
    * - ff_n40C_1v95
-     - 1.30 to 1.41 ns
-     - 1.31 to 1.32 ns
-     - 3.452 ns, 3.307 ns
+     - 1.43 to 1.63 ns
+     - 1.55 to 1.55 ns
+     - 3.222 ns, 2.622 ns
 
 The delays are the models' rising-edge clock tree paths at the smallest input slew, and the
-minimum periods are the models' own. At ss_100C_1v60 the minimum period of ``clk`` lies 77 ps
+minimum periods are the models' own. At ss_100C_1v60 the minimum period of ``clk`` lies 230 ps
 under 9.259 ns, which is the setup slack of the model's session. In the hand-off test top, whose
-registers are clocked with no tree, the hold check into ``hw_req`` reads -1.980 ns at
-ss_100C_1v60 and -0.820 ns at ff_n40C_1v95, which is what an unbalanced tree gives.
+registers are clocked with no tree, the hold check into ``hw_req`` reads -2.563 ns at
+ss_100C_1v60 and -1.016 ns at ff_n40C_1v95, which is what an unbalanced tree gives.
 
 Resets
 ------
@@ -173,8 +180,8 @@ arrival at the block's port registers. For an input it must cover your launching
 clock-to-output, your wire and the skew between your register's clock and the block's. For an
 output it must cover your wire, your capturing register's setup time and the same skew. The
 minimum input and output delays are 0 ns. Inside the block the ports keep the slack below, as the
-timer gives it from the hand-off netlist, the functional constraints and the parasitics at maximum
-RC (setup) and minimum RC (hold).
+timer gives it from the routed layout's netlist, the functional constraints and its parasitics at
+maximum RC (setup) and minimum RC (hold), from which the hand-off netlist and SPEF are written.
 
 .. list-table::
    :header-rows: 1
@@ -191,29 +198,29 @@ RC (setup) and minimum RC (hold).
      - ``clk``
      - 4.2 ns
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
-     - +0.611 ns, +2.084 ns
-     - +0.264 ns, +0.685 ns
+     - +0.596 ns, +2.307 ns
+     - +0.261 ns, +0.415 ns
    * - East
      - ``hw_*``
      - ``clk``
      - 6.0 ns
      - ``sky130_fd_sc_hd__buf_4``, 20 fF
-     - +0.801 ns, +1.234 ns
-     - +0.234 ns, +0.342 ns
+     - +0.522 ns, +0.926 ns
+     - +0.249 ns, +0.202 ns
    * - North
      - ``s_axi_*``, ``irq``
      - ``axi_clk``
      - 8.3 ns
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
-     - +4.127 ns, +6.590 ns
-     - +0.137 ns, +0.245 ns
+     - +3.408 ns, +7.178 ns
+     - +0.133 ns, +0.223 ns
    * - South, functional mode
      - ``scan_*``
      - ``clk``, ``scan_in[0]`` on ``axi_clk``
      - 3.7 ns
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
-     - +1.853 ns, +1.334 ns
-     - +0.312 ns, +0.566 ns
+     - +1.509 ns, +0.727 ns
+     - +0.353 ns, +0.470 ns
    * - Every port, scan shift
      - all but ``scan_en`` and ``test_mode``
      - both at 25 MHz

@@ -24,7 +24,9 @@ outline and the floorplan are those of release 1.0.
    * - ``make signoff``
      - 4,492 s (75 minutes) with 6 layout threads and 10 sign-off cores
    * - ``make handoff``
-     - {HANDOFF_TIME}
+     - 637 s with 4 threads: the 29 views, each read back. Its manifest marks the commit dirty,
+       because the run that recorded the block interval had rewritten ``runs/signoff.csv`` in the
+       checkout (committed as ``5b73965``)
 
 Release 1.0 stays buildable: check out commit ``f02aa1b`` in a clean folder and run
 ``make signoff`` there, with 8 layout threads, as its release note says.
