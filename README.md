@@ -138,7 +138,8 @@ about 4.0 ns in 10 to 14 levels at ss.
 `build/` is scratch; a stage runs again only when its inputs' content changes. The layout repeats
 exactly at a given thread count (6 by default). In release 1.1's run `make signoff` took
 75 minutes (4,492 s) from a clean checkout, about 20 of them for synthesis and layout, and
-`make handoff` then built and read back the hand-off views in 637 s.
+`make handoff` then built and read back the hand-off views in 637 s. `.ci/run` took 24 minutes
+(1,464 s) in a clean clone of commit `364afb8`.
 
 ## Documents
 
