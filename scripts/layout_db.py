@@ -26,6 +26,7 @@ UNITS = ["u_search", "u_map", "u_pfe", "u_host", "u_hwy", "u_din", "u_sched", "u
 RESET = re.compile(r"(^|/)(rst_\w+\$|u_rst/|u_axi_rst_sync/|u_axi_reset_select/)")
 SRAM_INPUTS = re.compile(r"^(addr|din|wmask|csb|web|spare_wen)[01]")
 LONG_NET_UM = 250.0
+LIMIT_ROW = re.compile(r"^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((VIOLATED|MET)\)$")
 
 
 class MeasureError(Exception):
@@ -137,6 +138,26 @@ def first_stage(layout_dir, log):
         for name in component_names(os.path.join(layout_dir, f"{stage}.def")):
             first.setdefault(name, stage)
     return first
+
+
+def read_limits(path):
+    """Pins over a slew or load limit in a routed stage's limit report, by instance."""
+    pins = {}
+    check = None
+    with open(need(path, "limit report")) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or set(text) == {"-"} or text.startswith("Pin "):
+                continue
+            if text in ("max slew", "max capacitance", "max fanout"):
+                check = text[4:]
+                continue
+            match = LIMIT_ROW.match(text)
+            if not match or check is None:
+                raise MeasureError(f"{path}:{number}: cannot read '{text[:80]}'")
+            inst = match.group(1).rsplit("/", 1)[0]
+            pins.setdefault(inst, []).append((check, float(match.group(2)), float(match.group(3))))
+    return pins
 
 
 POINT = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)")

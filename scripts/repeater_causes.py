@@ -9,33 +9,12 @@ from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_db import (STAGE_NAMES, Classes, Layout, Log, MeasureError, Netlist, first_stage, lef_paths,  # noqa: E402
-                       need, read_lef, synthesized)
+                       read_lef, read_limits, synthesized)
 
 log = Log("repeater_causes")
-LIMIT_ROW = re.compile(r"^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((VIOLATED|MET)\)$")
 ORIGIN = re.compile(r"^(.*?)(\d*)$")
 LOW_LAYERS = ("met1", "met2")
 WORST = 10
-
-
-def read_limits(path):
-    """Pins over a slew or load limit in a routed stage's limit report, by instance."""
-    pins = {}
-    check = None
-    with open(need(path, "limit report")) as handle:
-        for number, line in enumerate(handle, 1):
-            text = line.strip()
-            if not text or set(text) == {"-"} or text.startswith("Pin "):
-                continue
-            if text in ("max slew", "max capacitance", "max fanout"):
-                check = text[4:]
-                continue
-            match = LIMIT_ROW.match(text)
-            if not match or check is None:
-                raise MeasureError(f"{path}:{number}: cannot read '{text[:80]}'")
-            inst = match.group(1).rsplit("/", 1)[0]
-            pins.setdefault(inst, []).append((check, float(match.group(2)), float(match.group(3))))
-    return pins
 
 
 def describe(classes, layout, root, tree, limits, name):
