@@ -67,6 +67,10 @@ proc route_changes {} {
   puts "eco: $violations antenna violations"
 }
 
+# Open the record of the rounds
+set rounds_report [open $layout_dir/eco_rounds.rpt w]
+puts $rounds_report "# each round of repair with the figures before it, then the figures after the last"
+
 # Repair in rounds until the extracted wires meet every limit and slack
 # A repair's new buffers and the nets that the router moves to make way for them can break a
 # limit again, so each round extracts the new wires and judges them afresh.
@@ -82,6 +86,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$slews == 0 && $loads == 0 && $setup >= 0 && $hold >= 0} {
     break
   }
+  puts $rounds_report [format "round %d slew %d load %d setup %.3f hold %.3f" $round $slews $loads $setup $hold]
   set pins_before [net_pins]
   set places_before [cell_places]
   puts "eco: [remove_filler_cells] decap and fill cells taken out"
@@ -153,6 +158,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set stage eco_$round
   source [file join [file dirname [info script]] extract.tcl]
 }
+
+# Record the figures after the last round
+lift_test_controls
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+restore_test_controls
+set setup [expr {min([sta::worst_slack -max -scene func_slow], [sta::worst_slack -max -scene shift_slow])}]
+set hold [expr {min([sta::worst_slack -min -scene func_fast], [sta::worst_slack -min -scene shift_fast])}]
+puts $rounds_report [format "final slew %d load %d setup %.3f hold %.3f" $slews $loads $setup $hold]
+close $rounds_report
 
 # Save
 global_connect
