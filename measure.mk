@@ -11,6 +11,15 @@ measure: cells/approved.txt cells/cells.tsv
 test-measure: cells/approved.txt cells/cells.tsv
 	$(PYTHON) tests/measure/test_measure.py
 
+# Release targets that the sign-off command does not measure, on the layout in build/
+.PHONY: check-targets test-check-targets
+
+check-targets:
+	$(PYTHON) scripts/check_targets.py build --pending signoff/pending
+
+test-check-targets:
+	$(PYTHON) tests/measure/test_check_targets.py
+
 # Power and area breakdown of a signed-off run
 # Point POWER_BUILD and POWER_SIGNOFF at another build to measure it; the tables still go to
 # build/measure/power_report, so that build is only read.
