@@ -83,6 +83,7 @@ signoff: final $(KIT_POWER_VIEWS)
 	$(MAKE) measure || failed="$$failed measure"; \
 	$(MAKE) clock-report || failed="$$failed clock-report"; \
 	$(MAKE) check-routed ROUTED_CHECK_STAGE=eco || failed="$$failed check-routed"; \
+	$(MAKE) check-targets || failed="$$failed check-targets"; \
 	$(MAKE) equivalence || failed="$$failed equivalence"; \
 	$(MAKE) scan-test || failed="$$failed scan-test"; \
 	bash tools/xcheck.sh || failed="$$failed four-state"; \
