@@ -26,7 +26,8 @@ Release 1.0 figures come from its release run at commit `f02aa1b` (record `runs/
 release 1.1 figures from the release run at commit `0c151e3` (record `runs/r08_recovery.rst`,
 run 37). Slack, power, IR drop, area and the bench figures are the sign-off command's; repeaters,
 hold buffers, slew pins after routing and the ECO's rounds are the flow's own measurement
-(`make stage-report`, `make power-report`).
+(`make stage-report`, `make power-report`), and `make check-targets` holds the repeaters, the slew
+pins and the ECO's rounds to their limits.
 
 | Target | Limit | Release 1.0 | Release 1.1 | State |
 |---|---|---|---|---|
@@ -132,6 +133,7 @@ about 4.0 ns in 10 to 14 levels at ss.
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
 | `make stage-report` | slack by class of path, cells by unit, repeaters, hold buffers and the clock tree of each saved layout stage, in `build/layout/stage_report.txt` |
 | `make power-report` | after `make signoff`: sign-off's power by group, the enable flops, the cell area by class, the repeaters' causes and the ECO's detours, in `build/measure/power_report/` |
+| `make check-targets` | after `make final`, and within `make signoff`: the release targets that the sign-off command does not measure, with their limits in `scripts/check_targets.py`. The repeaters besides clock trees and hold buffers are counted in `final.def` as `make power-report` counts them, and the pins over the slew limit after detailed routing are read from `detail_route_limits.rpt`, which must agree with the stage's log. The ECO's rounds of repair and its setup before and after each come from the `eco_rounds.rpt` that the ECO writes. A missed target fails even when `signoff/pending` lists it, and the message says so; a met target that it still lists fails too |
 | `tests/mutants/prove.sh` | equivalence proofs of the surviving mutants (one proved, one undecided, so it exits 1) |
 | `.ci/run` | what continuous integration runs |
 
