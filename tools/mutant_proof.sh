@@ -12,6 +12,8 @@ wall_s=$5
 shift 5
 files=("$@")
 parameter=${MUTANT_PARAMETER:-}
+root=$(cd "$(dirname "$0")/.." && pwd)
+threads=${MUTANT_THREADS:-2}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 rm -rf "$work"
@@ -19,6 +21,7 @@ mkdir -p "$work/in"
 cp "$cells" "$work/in/cells.lib"
 
 # Write the original as the word-level reference
+echo "mutant_proof: writing the reference of $top"
 ref_args=(--top "$top" --lib "$work/in/cells.lib" --findings "$work/in/original.findings")
 [ -z "$parameter" ] || ref_args+=(-G "$parameter")
 gatesyn ref "${ref_args[@]}" -o "$work/in/original.v" "${files[@]/#/$original/}" > "$work/reference.log" 2>&1 || {
@@ -27,39 +30,39 @@ gatesyn ref "${ref_args[@]}" -o "$work/in/original.v" "${files[@]/#/$original/}"
   exit 5
 }
 
-# Lower the mutant to Yosys's gate cells; an x constant becomes 0, as synthesis may choose
-slang_parameter=""
-[ -z "$parameter" ] || slang_parameter="-G $parameter"
-cat > "$work/lower.ys" <<YOSYS
-read_liberty -lib $work/in/cells.lib
-read_slang ${files[*]/#/$mutant/} --top $top $slang_parameter
-hierarchy -top $top
-proc
-flatten
-memory -nomap
-memory_map
-opt_clean
-techmap
-opt_clean
-setundef -zero
-write_verilog -noexpr -noattr $work/in/mutant.v
-YOSYS
-yosys -q -l "$work/lower.log" "$work/lower.ys" > /dev/null || {
+# Synthesize the mutant to the approved cells, keeping every register in the polarity of the RTL.
+# The synthesis stages are not given to the check as hints, since they pair the mutant's registers
+# with its own RTL and not with the original.
+echo "mutant_proof: synthesizing the mutant of $top"
+barred=$(grep -v '^#' "$root/cells/dont_use.txt" | tr '\n' ' ')
+cat > "$work/lower.tcl" <<TCL
+set_thread_count $threads
+read_liberty $work/in/cells.lib
+set_dont_use {$barred}
+read_rtl -top $top ${parameter:+-parameter $parameter} ${files[*]/#/$mutant/}
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_dont_touch [get_cells -of_objects [get_pins -hierarchical */GCLK]]
+synthesize
+write_netlist -flat $work/in/mutant.v
+TCL
+gatesyn --run-record "$work/lower.json" "$work/lower.tcl" > "$work/lower.log" 2>&1 || {
   tail -20 "$work/lower.log"
-  echo "mutant_proof: the mutant could not be lowered"
+  echo "mutant_proof: the mutant could not be synthesized"
   exit 5
 }
+grep -h 'FLOW-040' "$work/lower.log" | sed 's/^.*\] /mutant_proof: /' | cut -c1-120 || true
 
 # Compare both from one reset cycle, with registers that no reset sets powering up alike
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/original.v', 'in/original.v.boxes']
-  - ['in/mutant.v']
+  - ['in/mutant.v', 'in/original.v.boxes']
 verilog_design1_top: $top
 verilog_design2_top: $top
 liberty_files: ['in/cells.lib']
 coarse_cells: true
-fine_cells: both
 mode: reset
 clock: ['clk']
 reset: {rst: 1}
@@ -68,13 +71,14 @@ unset_registers: coupled
 golden_x: free
 report_json: report.json
 log_file: eqcheck.log
-threads: ${EQCHECK_THREADS:-2}
+threads: $threads
 budget_wall_s: $wall_s
 budget_rss_gb: 12
 JOB
 
 # Run in the real folder, since eqcheck refuses a path through a link
 cd "$work"
+echo "mutant_proof: proving on $threads threads, at most $wall_s s"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep 'Verdict:' run.log | sed 's/^.*\[eqcheck\] /mutant_proof: /' || echo "mutant_proof: no verdict printed"
