@@ -71,6 +71,20 @@ repeater-report: $(LAYOUT_DIR)/final.def
 	LAYOUT_DEF=$(LAYOUT_DIR)/final.def openroad -no_splash -exit scripts/repeater_classes.tcl 2>&1 \
 	  | tee $(LAYOUT_DIR)/repeater_classes.txt
 
+# Repeaters on two-pin nets of one stage, a sample of them each removed and timed again
+# The stage (place or cts) is only read and restored after each removal. Point LAYOUT_DIR at
+# another build and REPEATER_SAMPLE_REPORT at a file of your own to leave that build untouched.
+REPEATER_SAMPLE_STAGE ?= place
+REPEATER_SAMPLE_SIZE ?= 200
+REPEATER_SAMPLE_THREADS ?= 2
+REPEATER_SAMPLE_REPORT ?= $(LAYOUT_DIR)/repeater_sample_$(REPEATER_SAMPLE_STAGE).txt
+.PHONY: repeater-sample
+repeater-sample:
+	mkdir -p $(dir $(REPEATER_SAMPLE_REPORT))
+	$(LAYOUT_ENV) $(LAYOUT_SHIFT_ENV) LAYOUT_THREADS=$(REPEATER_SAMPLE_THREADS) \
+	  REPEATER_SAMPLE_STAGE=$(REPEATER_SAMPLE_STAGE) REPEATER_SAMPLE_SIZE=$(REPEATER_SAMPLE_SIZE) \
+	  REPEATER_SAMPLE_REPORT=$(abspath $(REPEATER_SAMPLE_REPORT)) $(LAYOUT_RUN) scripts/repeater_sample.tcl
+
 include handoff.mk
 
 # Whole sign-off: every stage to GDS, then the sign-off command and the project's own scripts.
