@@ -18,9 +18,11 @@ FLOORPLAN_INPUTS := $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/queries.tcl flow/
 PLACE_INPUTS := $(LAYOUT_SETTINGS) flow/place.tcl flow/queries.tcl flow/scan_stitch.tcl flow/place_report.tcl \
   flow/fanout_trees.tcl \
   $(LAYOUT_DIR)/floorplan.odb $(FUNC_SDC) cells/dont_use.tcl $(KIT_VIEWS)
-ROUTE_INPUTS := $(LAYOUT_SETTINGS) flow/global_route.tcl $(LAYOUT_DIR)/cts.odb $(FUNC_SDC) \
+ROUTE_INPUTS := $(LAYOUT_SETTINGS) flow/global_route.tcl flow/queries.tcl flow/recover_area.tcl cells/approved.txt \
+  $(LAYOUT_DIR)/cts.odb $(FUNC_SDC) \
   constraints/ppe_shift.sdc cells/dont_use.tcl $(KIT_VIEWS)
-CTS_INPUTS := $(LAYOUT_SETTINGS) flow/cts.tcl flow/queries.tcl $(LAYOUT_DIR)/place.odb $(FUNC_SDC) \
+CTS_INPUTS := $(LAYOUT_SETTINGS) flow/cts.tcl flow/queries.tcl flow/spare_buffers.tcl $(LAYOUT_DIR)/place.odb \
+  $(FUNC_SDC) \
   constraints/ppe_shift.sdc cells/dont_use.tcl $(KIT_VIEWS)
 ROUTED_SCRIPTS := $(LAYOUT_SETTINGS) flow/read_design.tcl flow/queries.tcl flow/extract.tcl flow/routed_timing.tcl \
   $(FUNC_SDC) constraints/ppe_shift.sdc cells/dont_use.tcl $(KIT_VIEWS)
