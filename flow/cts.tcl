@@ -31,6 +31,7 @@ set core [$block getCoreArea]
 # Build the clock trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster {*}$clock_tree_options
+report_cells "clock trees"
 
 # Read the constraints again behind the tree
 # The port budgets count from the mean clock arrival at the port registers, which the
@@ -41,7 +42,10 @@ read_sdc -mode shift $shift_sdc_file
 estimate_parasitics -placement
 
 # Repair slew and load, the clock nets' too, before the trees are measured
+lift_test_controls
 repair_design -case_ports
+restore_test_controls
+report_cells "repair of limits"
 
 # Delay the axi_clk tree to the mean latency of the clk tree
 # The two clocks exchange data as one synchronous pair, so each buffer at the axi_clk port stands
@@ -95,8 +99,32 @@ report_clock_skew
 # Repair setup and hold in both modes
 # The functional constraints hold scan_en low, so the paths from each flop to the next one's
 # scan input are timed only in shift mode, and get their hold buffers there.
+hold_test_control_trees 1
 repair_timing -setup -setup_margin $setup_margin
+report_cells "setup repair"
+
+# Take out the buffers that neither a limit nor a path needs
+# The setup repair sizes and buffers every net for slack and area together, and leaves many
+# buffers and inverter pairs between one driver and one load on paths with slack to spare. The
+# repair of limits that follows buffers again the nets that need it, and a setup repair of the
+# failing paths alone mends what the removal cost.
+source [file join [file dirname [info script]] spare_buffers.tcl]
+puts "cts: [remove_spare_buffers $spare_buffer_slack] spare buffers taken out"
+estimate_parasitics -placement
+puts "cts: [remove_spare_inverter_pairs $spare_buffer_slack] spare inverter pairs taken out"
+estimate_parasitics -placement
+report_cells "spare buffers"
+hold_test_control_trees 0
+lift_test_controls
+repair_design -case_ports
+restore_test_controls
+report_cells "repair of limits after removal"
+hold_test_control_trees 1
+repair_timing -setup -setup_margin $setup_margin {*}$failing_path_options
+report_cells "setup repair after removal"
 repair_timing -hold -hold_margin $hold_margin
+report_cells "hold repair"
+hold_test_control_trees 0
 
 # Legalise
 set_placement_padding -masters $tie_padding_master -left $tie_padding_sites -right $tie_padding_sites

@@ -24,6 +24,8 @@ foreach mode {func shift} {
 source $rc_file
 source $dont_use_file
 source [file join [file dirname [info script]] queries.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Route on met1 to met4
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -32,23 +34,54 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_report_file $layout_dir/congestion.rpt
 
-# Repair slew, load and timing on the routed estimates, then route again
+# Repair slew, load and timing on the routed estimates, then route the changed nets again
 # The slew and load margins leave room for the detours that the detailed router takes in crowded
-# places, which the global routes do not show.
+# places, which the global routes do not show. Only the nets that a repair changed are routed
+# again: a fresh route of every net led hundreds of repaired nets round new congestion, over the
+# slew limit again. The nets so routed are judged once more in a second round.
+eval $route_estimate_setup
 estimate_parasitics -global_routing
-lift_test_controls
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin {*}$repair_design_options
-restore_test_controls
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters $tie_padding_master -left $tie_padding_sites -right $tie_padding_sites
-detailed_placement
-check_placement -verbose
-global_route -congestion_report_file $layout_dir/congestion.rpt
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  global_route -start_incremental
+  lift_test_controls
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin {*}$repair_design_options
+  restore_test_controls
+  report_cells "repair of limits, round $round"
+  hold_test_control_trees 1
+  repair_timing -setup -setup_margin $setup_margin {*}$failing_path_options
+  report_cells "setup repair, round $round"
+  if {$round == 1} {
+    source [file join [file dirname [info script]] recover_area.tcl]
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  report_cells "hold repair, round $round"
+  hold_test_control_trees 0
+  set_placement_padding -masters $tie_padding_master -left $tie_padding_sites -right $tie_padding_sites
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $layout_dir/congestion.rpt
+  estimate_parasitics -global_routing
+  lift_test_controls
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  restore_test_controls
+  set setup [expr {min([sta::worst_slack -max -scene func_slow], [sta::worst_slack -max -scene shift_slow])}]
+  set hold [expr {min([sta::worst_slack -min -scene func_fast], [sta::worst_slack -min -scene shift_fast])}]
+  puts [format "global_route: round %d, %d slew and %d load violations, setup WNS %.3f ns, hold WNS %.3f ns" \
+    $round $slews $loads $setup $hold]
+  if {$slews == 0 && $loads == 0 && $setup >= 0 && $hold >= 0} {
+    break
+  }
+}
 
 # Protect gate inputs, the SRAMs' too, from long wires
 repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_antennas
+report_cells "antenna repair"
+lift_test_controls
+estimate_parasitics -global_routing
+puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations on the final routes"
+restore_test_controls
 
 # Report and save
 estimate_parasitics -global_routing

@@ -149,6 +149,7 @@ puts [format "place: %d survivor guides of %.1f um, %d cells in the largest, arr
 
 # Place globally for wire length alone
 global_placement -density $place_density -random_seed $place_seed -skip_io
+report_cells "placement for wire length"
 
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -156,18 +157,36 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Plan the scan enable's tree
 # It reaches every scan flop and clock gate. Left to repair, under a fanout limit, it took some
 # 3,400 small buffers; a planned tree of large ones groups its pins by place. Timing-driven
-# placement then moves its buffers with the rest.
+# placement then moves its buffers with the rest, and timing repair leaves them alone. The
+# buffers of synthesis come off the port first: one of them drove the clock gates' test enables
+# and the macros' select gates across the die, 4 pF behind a single cell.
 source [file join [file dirname [info script]] fanout_trees.tcl]
+set synthesized {}
+foreach iterm [[$block findNet $scan_enable_port] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [regexp {__buf_[0-9]+$} [[$inst getMaster] getName]]} {
+    lappend synthesized [$inst getName]
+  }
+}
+if {[llength $synthesized] > 0} {
+  remove_buffers {*}$synthesized
+}
+puts "place: [llength $synthesized] buffers of synthesis taken off $scan_enable_port"
 plan_fanout_tree $scan_enable_port $scan_tree_levels
+report_cells "scan enable tree"
 
 # Give each constant input a tie cell of its own beside it
 # Synthesis shares a tie cell among pins across a unit, and repair would then buffer its net. A
 # constant net has no arrival, so the flow's timer gives it no slew, and sign-off found 18 pins up
 # to 0.57 ns on such a tree.
 repair_tie_fanout -separation $tie_separation
+report_cells "tie cells"
 
 # Place again for timing, from the places found
+hold_test_control_trees 1
 global_placement -density $place_density -random_seed $place_seed -timing_driven -incremental
+report_cells "timing-driven placement"
+hold_test_control_trees 0
 
 # Move each clock gate to the middle of its registers
 # The placer leaves a gate at the edge of its unit's guide, or wherever its enable logic lies,
@@ -201,10 +220,14 @@ puts "place: $gates_moved clock gates moved to the middle of their registers"
 # Buffer the ports
 # Every input then drives a single buffer at its pin, and every output is driven by one.
 buffer_ports -inputs -outputs
+report_cells "port buffers"
 
-# Repair slew, load and fanout
+# Repair slew, load and fanout, with the test controls lifted as in the later stages
 estimate_parasitics -placement
+unset_case_analysis [get_ports $test_control_ports]
 repair_design {*}$repair_design_options
+read_sdc $sdc_file
+report_cells "repair of limits"
 
 # Buffer the inputs that buffer_ports leaves out
 # It skips inputs under case analysis, such as the test controls, which still switch between
@@ -228,6 +251,7 @@ foreach bterm [$block getBTerms] {
     -location [list [um [$box xCenter]] [um [$box yCenter]]]
   puts "place: buffered input [$bterm getName]"
 }
+report_cells "input buffers"
 
 # Drop the guides, then legalise
 # The legaliser treats a region as a fence, and would push the buffers of timing-driven
@@ -237,6 +261,7 @@ foreach region [$block getRegions] {
 }
 set_placement_padding -masters $tie_padding_master -left $tie_padding_sites -right $tie_padding_sites
 detailed_placement
+report_cells "legalisation"
 check_placement -verbose
 
 # Report utilisation

@@ -115,12 +115,15 @@ set scan_enable_port scan_en
 set scan_head_clock axi_clk
 set scan_sync_first_stage {u_[^./]*sync[^./]*[./](.*[./])?first_stage}
 # Scan enable tree from the leaves up: buffer and most pins that each buffer drives
-# A leaf buffer drives its pins, some 0.15 pF with their local wire, at about 0.2 ns of slew at
-# the slow corner.
+# With 48 pins under a buf_8, a leaf reached 0.45 ns of slew at the slow corner once timing-driven
+# placement had moved its flops, and each of the two buffers at the top spanned half the die.
 set scan_tree_levels {
-  sky130_fd_sc_hd__buf_8 48
-  sky130_fd_sc_hd__buf_16 16
-  sky130_fd_sc_hd__buf_16 16
+  sky130_fd_sc_hd__buf_12 24
+  sky130_fd_sc_hd__buf_16 8
+  sky130_fd_sc_hd__buf_16 4
+  sky130_fd_sc_hd__buf_16 4
+  sky130_fd_sc_hd__buf_16 4
+  sky130_fd_sc_hd__buf_16 4
 }
 set test_control_ports {scan_en test_mode}
 
@@ -176,6 +179,9 @@ set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_delay_limit 40
 set hold_margin 0.15
 set setup_margin 0.0
+# Buffers and inverter pairs between one driver and one load go after the clock tree's setup
+# repair where their paths keep this much slack
+set spare_buffer_slack 0.3
 
 # Global route
 # The adjustments keep met1 and met2 free near the cell pins; they are set only for routing,
@@ -188,6 +194,13 @@ set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 # 688, so the worst cases go to the ECO.
 set route_slew_margin 20
 set route_cap_margin 20
+set route_repair_rounds 2
+# Area recovery keeps this setup margin on global routes, where run 16 lost no more than a few
+# picoseconds to detailed routing, against 0.16 ns between the clock tree and global routing. It
+# keeps the slew margin above under the constraints' 0.5 ns limit.
+set recovery_setup_margin 0.1
+set recovery_slack_steps {0.6 0.4 0.25}
+set max_slew_limit 0.5
 set antenna_iterations 5
 set antenna_ratio_margin 30
 
@@ -201,7 +214,7 @@ set extraction_rules {slow rules.openrcx.sky130A.max.calibre fast rules.openrcx.
 set antenna_diode sky130_fd_sc_hd__diode_2
 
 # ECO
-set eco_rounds 5
+set eco_rounds 2
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
 # The ECO sizes drivers first and buffers only the nets still over a limit. With 10% kept in hand
@@ -214,6 +227,8 @@ set eco_slew_margin 0
 set eco_cap_margin 0
 set eco_sizing_slew 0.45
 set eco_setup_options {}
+set failing_path_options {}
+set route_estimate_setup {}
 
 # Options of the place-and-route tool itself, kept with its make steps
 set tool_options [file join $repo tools layout_options.tcl]
