@@ -662,18 +662,54 @@ drop against the limit of 3%.
 Repair and margins
 ------------------
 
-Slew and load are repaired at placement, on the global routes and on the routed layout. The
-global-route repair keeps 20% of each slew and capacitance limit in hand. The
+Slew and load are repaired at placement, after the clock tree, on the global routes and on the
+routed layout, each time with the test controls' case analysis lifted, since the timer gives a
+constant net no slew while sign-off judges it. Setup and hold are repaired after the clock tree,
+on the global routes and on the routed layout. The trees of ``scan_en`` and ``test_mode`` are held
+out of every timing repair (see Test).
+
+Timing-driven placement buffers and sizes the netlist twice while the cells are still spreading,
+at overflows of about 0.3 and 0.18, and keeps what it added: on release 1.1's netlist some 43,500
+buffers and inverters and 0.26 mm² in one command. The clock tree's first setup repair then sizes
+every cell and buffers every net again for slack and area together, taking out about 17,000 of
+those repeaters and putting in 11,000 of its own. Whatever placement had left, fewer repeaters or
+more, that repair came back to about 43,000. After it, every buffer and every pair of inverters
+that alone stands between one driver and one load is taken out where its path keeps 0.3 ns of
+setup slack, some 6,000 buffers and 2,100 pairs. The repair of limits then buffers again the nets
+that need it, about 4,900, and each later setup repair works on the failing paths alone. A
+repair that sizes the whole design again, as the first one does, resized 18,000 cells on the
+global routes for 166 failing endpoints and added 24,000 µm².
+
+On the global routes the repair keeps 20% of each slew and capacitance limit in hand. The
 margins follow from release 1.0's nets: the nets that the ECO had to repair were already led round
 congested places by the global router, and their routed wire came to 1.04 times their route guide
 at the median, 1.18 times at the 99th percentile and 1.45 times at the worst. A net's load, and
 with it its slew, grows about with its wire, so 20% covers the tail up to the 99th percentile. A
-margin of 30%, which would cover the worst net, was tried on the clock-gated netlist: it put
-8,954 buffers on the global routes where 20% put 5,563, and still left 542 pins over the slew
-limit after detailed routing against 688, so the last few nets are left to the ECO's sizing. Nets into SRAM pins routed within 1.07 of their
-estimate at the 99th percentile and keep the same margins. Placement's
-estimate takes every signal wire as met1, the lowest and most resistive routing layer, and is
-left so, because the router is not held to higher layers.
+margin of 30% put 8,954 buffers on the global routes where 20% put 5,563, and still left 542 pins
+over the slew limit after detailed routing against 688. The estimates on the global routes read
+the slow corner's extraction rules, which brought setup there within 5 ps of the detailed route's,
+where it had been 0.12 ns better. Only the nets that a repair changed are routed again, and the
+routes so made are judged in a second round. A fresh global route of every net after the repair
+led hundreds of repaired nets round new congestion: 708 pins were over the slew limit after
+detailed routing, against 307 with the changed nets alone and about 200 with the second round.
+Placement's estimate takes every signal wire as met1, the lowest and most resistive routing layer,
+and is left so, because the router is not held to higher layers.
+
+Area is recovered once, on the global routes, after that stage's first repair of limits and setup
+and before its hold repair. After the clock tree the stage's setup margin is 0.0 ns, and run 16
+lost 0.16 ns from there to global routing, so a path downsized to no slack there would end
+negative. On the routed layout each resized cell changes its master and width and routes its nets
+again, several sky130hd cells keep their width at a lower drive (``inv_2`` and ``inv_1``,
+``mux2_2`` and ``mux2_1``), and touching nets that met their limits took the ECO from two rounds to
+five in runs 33 and 34. On the global routes, after the stage's repair, slack was within a few
+picoseconds of the routed figure in run 16. Recovery gives each cell the strongest narrower cell
+of its family, in three rounds, for cells with 0.6, 0.4 and 0.25 ns of setup slack at their
+outputs and no more than half the slew limit on their nets. After each round it takes back every
+change that leaves a path under 0.1 ns of setup slack, or puts the cell's net or the nets of its
+loads over the slew limit less the 20% margin. The trees of the test controls, tie cells, clock
+gates, the clock trees and hold buffers are left alone. The repair of limits with the test
+controls lifted and a setup repair of the failing paths follow, then the hold repair. On release
+1.1's layout recovery narrowed about 2,750 cells and saved about 7,900 µm².
 
 On the routed layout the ECO first gives each driver of a net over 0.45 ns of slew the next
 larger drive of its family, for up to three rounds, and then buffers only the nets that are still
@@ -685,7 +721,7 @@ place. With 10% kept in hand for buffering too, the ECO also buffered nets that 
 and on the first gated layout took five rounds, with setup 0.15 ns below the routed figure in the
 third. With no margin at all it closed in two rounds, but sign-off's extraction then found 23 pins
 up to 0.57 ns that the flow's own had put just inside the limit. Sizing, which routes no net
-again, therefore keeps the 10%.
+again, therefore keeps the 10%. The ECO runs at most two rounds.
 
 Test
 ----
@@ -695,13 +731,24 @@ other. The scan ports stand in the RTL, with ``scan_out`` tied low. The clock ga
 ``scan_en``. Macro chip selects are off while ``scan_en`` is high. No chain ends on a synchroniser's
 first stage.
 
-``scan_en`` reaches about 23,400 pins, every scan flop and clock gate. Its tree is planned after the
-first placement, before timing-driven placement, from the leaves up: the pins are split by place
-into groups of at most 48, each driven by a ``buf_8`` at the group's centre, and the leaf buffers
-into groups of 16 under a ``buf_16``, twice, so that the port's buffer drives two. A leaf group
-loads its buffer with about 0.12 pF of pins and 0.05 pF of local wire, which it drives at about
-0.2 ns of slew at ss, well inside the 0.5 ns limit. The tree has about 520 buffers, where a repair
-under a fanout limit of 16 had built one of 3,354 small ones.
+``scan_en`` reaches about 23,600 pins, every scan flop, every clock gate's test enable and the
+macros' select gates. Its tree is planned after the first placement, before timing-driven placement,
+from the leaves up. The one buffer that synthesis put on the port, which drove the clock gates and
+select gates across the die (4 pF), is taken out first. The pins are then split by place into groups
+of at most 24, each driven by a ``buf_12`` at the group's centre, the leaf buffers into groups of 8
+under a ``buf_16``, and the groups above into fours under a ``buf_16``, up to the port's buffer,
+which drives two. The tree has about 1,150 buffers. On the global routes a leaf drives about 0.16 pF
+at about 0.3 ns of slew at ss, and each net above the leaves carries two to eight loads. With 48
+pins under a ``buf_8`` a leaf reached 0.45 ns once timing-driven placement had moved its flops, and
+the top levels, 16 loads a net across a quarter of the die or more, reached 2.9 ns on the global
+routes.
+
+The timer holds the test controls constant in both modes, so a timing repair sees no slack on their
+trees and would size them down or buffer them again at will. In release 1.1's first layouts the
+clock tree's setup repair had taken most of the leaf buffers down to ``buf_2`` and ``clkbuf_4`` and
+added 2,300 buffers below them. The trees are therefore held (``set_dont_touch``) through
+timing-driven placement and every timing repair, and only the repair of limits, with the controls
+lifted, may change them.
 
 The chains are stitched after the first placement. The flops are grouped by the net on their clock
 pin, so that each clock gate's registers stay together, and each group is walked along a snake of
