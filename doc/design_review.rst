@@ -328,8 +328,8 @@ way, by reading the requirements, the plan, release 1.0's records and its flow. 
        tail of the gap (specification, section Repair margins), and the estimate's layers are
        left as they are.
      - slew pins after detailed routing and ECO rounds in each run record
-     - open: 621 slew pins after detailed routing against 100, listed as
-       pending; the ECO closes them in two rounds
+     - open: 197 slew pins after detailed routing against 100 (run 48; 621 in run 36),
+       listed as pending; the ECO closes them in two rounds
    * - D3
      - A reset removal guarded by checks that never reach the registers: the four-state check
        runs a few hundred cycles with no block in the datapath.
@@ -356,6 +356,79 @@ way, by reading the requirements, the plan, release 1.0's records and its flow. 
      - the breakdown's total against sign-off's figure of the same run
      - passes: 348.906 mW on release 1.0 (run 18) and 214.443 mW on run 36,
        each equal to sign-off's figure
+
+Review of the release 1.1 sign-off plan
+---------------------------------------
+
+Before the work that finishes release 1.1 began, its plan was reviewed once by reading the
+requirements, the plan, the recovery's run records and the flow, hunting failures against the
+budgets and the sign-off verdict. Five serious faults (E1 to E5) were found and fixed in the plan.
+The runs are recorded in ``runs/r09_release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E1
+     - Release 1.1 could be called signed off with three of its targets missed: ``make signoff``
+       held none of repeaters, slew pins after detailed routing or the ECO's rounds and dip, run
+       37 passed every project check at 42,518 repeaters and 621 slew pins, and the flow allowed
+       five ECO rounds.
+     - serious
+     - ``make signoff`` runs ``make check-targets``, which holds each of these targets from the
+       layout that the run built; a target left in ``signoff/pending`` fails it all the same.
+     - the release run, and the failing inputs of ``make test-check-targets``
+     - open: ``make check-targets`` runs in ``make signoff`` and each of its checks fails on the
+       bad inputs of ``make test-check-targets``; on the release layout it passes the ECO's
+       rounds and fails the repeaters (39,371) and the slew pins after routing (197), so release
+       1.1 is not signed off on those two
+   * - E2
+     - Downsizing would take the nets under case analysis first: the timer gives the scan enable
+       tree no slew, so every cell on it passes a downsizing check, while sign-off found 87 slew
+       pins up to 1.13 ns on that tree in run 14.
+     - serious
+     - Area recovery leaves the test controls' trees, tie cells, clock gates and clock trees
+       alone, and its repair of limits runs with the test controls lifted; the trees are also held
+       out of every timing repair.
+     - sign-off's electrical check on the release run
+     - passes: sign-off's electrical check, 19 of 19 items, on the recorded run (run 49) and
+       the release run (run 50)
+   * - E3
+     - Neither place first offered for area recovery bounds what it spends: after the clock tree
+       the setup margin is 0.0 ns and run 16 lost 0.16 ns from there to global routing, and on
+       the routed layout every resize reroutes its nets and took the ECO to five rounds.
+     - serious
+     - The specification places the recovery on the global routes, after that stage's first
+       repair, with a setup margin of 0.1 ns and the 20% slew margin (section Repair and margins).
+     - the ECO's rounds and dip and the slew pins after detailed routing in the run records
+     - passes: the ECO of run 48 runs two rounds, -0.022 to +0.059 to +0.060 ns, never under
+       the routed figure, with 197 slew pins after detailed routing
+   * - E4
+     - A buffer removal judged at global route looks like a gain that the end of the flow takes
+       back: run 21 did, and carried to the end (run 31) gave 1,337 slew pins, hold buffers at
+       2.31% and an ECO stopped at -1.433 ns.
+     - serious
+     - Each removal is decided on its routed layout through the ECO, by all five targets and by
+       hold at ff in both modes.
+     - the run records
+     - passes: runs 41 to 47 carry each change through the ECO, and runs 43 to 46 record its
+       rounds, slew pins, repeaters and hold at ff in both modes (+0.129 ns after the ECO in
+       run 48)
+   * - E5
+     - The first release run would fail ``record`` again: 7,500 fewer repeaters move the cell area
+       by more than the 2% that ``record`` allows against ``runs/signoff.csv``.
+     - serious
+     - A whole run with ``--record`` on the closed layout, a commit of ``runs/signoff.csv`` alone,
+       then the release run from a clean checkout of that commit.
+     - the release run's ``record`` check
+     - passes: run 49 recorded the figures with SIGNOFF PASS, ``runs/signoff.csv`` was
+       committed alone as ``831921c``, and run 50 is ``make signoff`` of that commit
 
 Checked and found consistent
 ----------------------------

@@ -7,10 +7,14 @@ requests on its east edge, and is configured over AXI4-Lite on its north edge. I
 registers are specified in *Betimes-PPE interface*, and its sizes and floorplan in *Betimes-PPE
 specification*. You receive it as the views that ``make handoff`` builds (see Hand-off views).
 
-The layout figures in these notes come from release 1.1's run, ``make signoff`` at commit
-``0c151e3`` from a clean checkout, and from the hand-off views that ``make handoff`` then built
-from its layout (see *Betimes-PPE release 1.1*). Pins, straps, insertion delays and the test
-top's figures were read off those views, and the port slacks were timed on them.
+The layout figures in these notes come from release 1.1's first release run, ``make signoff`` at
+commit ``0c151e3`` from a clean checkout (run 37), and from the hand-off views that ``make
+handoff`` then built from its layout. Pins, straps, insertion delays and the test top's figures
+were read off those views, and the port slacks were timed on them. Release 1.1 is now commit
+``831921c`` (run 50), with the same outline, pins, straps and macros but a new placement: its
+power and IR drop below are from that run's sign-off, and its ``clk`` tree is three levels and
+about 0.4 ns deeper at ss (4.639 to 5.191 ns after the ECO, 1.531 to 1.697 ns at ff, port skew
+0.174 ns). The view-based figures were not read again from its hand-off views.
 
 Every figure that rests on the SRAM macros is an estimate, because the macros have typical-only
 models. That covers timing through the macros, the block's power and its IR drop. The block's own
@@ -84,13 +88,13 @@ drops add. The block's share is its drop from the strap ends to its cells.
      - 8.7 mV (0.48%)
      - 45.3 mV (2.52% of 1.8 V)
    * - ``VGND``
-     - 8.4 mV (0.47%)
+     - 8.5 mV (0.47%)
      - 45.6 mV (2.53% of 1.8 V)
 
-The analysis took 214.4 mW for the block (estimate), with activity from the testbench's sustained
+The analysis took 213.8 mW for the block (estimate), with activity from the testbench's sustained
 workload of 361,050 cycles. Of that, 78.0 mW are the 13 SRAMs at the specification's estimate of
 6 mW each, which sign-off adds in place of the macros' own typical-only power tables, and
-136.4 mW are the rest of the block: 39.8 mW of clock trees, 66.1 mW of flops and clock gates, and
+135.8 mW are the rest of the block: 40.2 mW of clock trees, 66.0 mW of flops and clock gates, and
 the logic and repeaters. Release 1.0's notes gave 349 mW, which counted each SRAM twice.
 
 Clocks

@@ -3,9 +3,11 @@ Betimes-PPE release 1.1
 
 Release 1.1 recovers power and area on release 1.0's outline. Most registers that hold their value
 for most cycles now take a gated clock in place of an enable multiplexer, the scan enable has a
-planned tree, the scan chains keep each clock gate's registers together, each constant input has
-its own tie cell, and the ECO sizes drivers before it buffers. The function, the ports, the
-outline and the floorplan are those of release 1.0.
+planned tree held out of timing repair, the scan chains keep each clock gate's registers together,
+each constant input has its own tie cell, the repeaters that neither a limit nor a path needs are
+taken out after the clock tree, area is recovered on the global routes, and the ECO sizes drivers
+before it buffers. The function, the ports, the outline and the floorplan are those of release
+1.0.
 
 .. list-table::
    :header-rows: 1
@@ -13,20 +15,18 @@ outline and the floorplan are those of release 1.0.
    * - Item
      - Release 1.1
    * - Commit
-     - ``0c151e3``
+     - ``831921c``
    * - Sign-off verdict
-     - ``SIGNOFF FAIL``: 28 checks passed, ``record`` failed on one figure not yet in
-       ``runs/signoff.csv``, and the routed-area goal is open; every project check passed. Not
-       signed off
+     - ``SIGNOFF PASS`` (30 checks; lock and record included). ``make check-targets`` fails on
+       two of release 1.1's targets, the repeaters and the slew pins after detailed routing, so
+       release 1.1 is not signed off on those two
    * - Build
      - ``make signoff LAYOUT_THREADS=6 SIGNOFF_CORES=10`` from a clean checkout of the commit,
        then ``make handoff``
    * - ``make signoff``
-     - 4,492 s (75 minutes) with 6 layout threads and 10 sign-off cores
+     - 3,909 s (65 minutes) with 6 layout threads and 10 sign-off cores
    * - ``make handoff``
-     - 637 s with 4 threads: the 29 views, each read back. Its manifest marks the commit dirty,
-       because the run that recorded the block interval had rewritten ``runs/signoff.csv`` in the
-       checkout (committed as ``5b73965``)
+     - started on the release checkout after the run (see Open items)
 
 Release 1.0 stays buildable: check out commit ``f02aa1b`` in a clean folder and run
 ``make signoff`` there, with 8 layout threads, as its release note says.
@@ -63,6 +63,24 @@ What changed
    * - Stage report, power report and a register-to-register skew in the clock report
      - Each run's record gives slack by class of path, cells by unit, clock levels and the
        power by group.
+   * - Buffers and inverter pairs between one driver and one load taken out after the clock
+       tree's setup repair where their paths keep 0.3 ns; later setup repairs on failing paths
+       alone (specification, section Repair and margins)
+     - Timing-driven placement and the clock tree's setup repair left 42,518 repeaters, most on
+       paths that no limit or slack needed; 39,371 remain.
+   * - Area recovery on the global routes, with a 0.1 ns setup margin and the 20% slew margin
+     - It narrows 2,752 cells and saves 7,875 µm²; with the repeaters removed the routed cell
+       area is 1.3375 mm² against 1.352.
+   * - Global-route repair routes only the changed nets again, in two rounds, on estimates from
+       the slow corner's extraction rules
+     - A fresh route of every net led repaired nets round new congestion: 621 slew pins after
+       detailed routing, now 197.
+   * - Scan enable tree of 24-pin ``buf_12`` leaves under narrower upper levels, without
+       synthesis's buffer on the port, held out of timing repair (specification, section Test)
+     - The clock tree's setup repair had sized the leaves down and added 2,300 buffers below
+       them; the top levels spanned a quarter of the die.
+   * - ECO capped at two rounds; ``make check-targets`` in ``make signoff``
+     - The targets on repeaters, slew pins and the ECO's rounds are held by the release run.
 
 Targets
 -------
@@ -81,15 +99,15 @@ counted twice.
    * - Setup slack, ss_100C_1v60, functional and shift
      - >= 0 ns
      - +0.161 ns, +16.704 ns
-     - +0.245 ns, +17.287 ns
+     - +0.102 ns, +16.638 ns
    * - Hold slack, every corner, both modes
      - >= 0 ns
      - +0.115 ns
-     - +0.132 ns, at ff_n40C_1v95
+     - +0.136 ns, at ff_n40C_1v95
    * - Hold buffers, share of cell area (project's measurement)
      - < 2%
      - 0.81%
-     - 0.19% (569 cells)
+     - 0.22% (629 cells)
    * - Slew, capacitance and fanout
      - Liberty and SDC limits
      - no pin over
@@ -97,7 +115,7 @@ counted twice.
    * - Static IR drop per rail (estimate)
      - <= 3%
      - 0.68% at 348.9 mW
-     - 0.48% on ``VPWR`` (8.7 mV), 0.47% on ``VGND`` (8.4 mV), at 214.4 mW
+     - 0.48% on ``VPWR`` (8.7 mV), 0.47% on ``VGND`` (8.5 mV), at 213.8 mW
    * - Highway latency; interval between block completions
      - <= 4 cycles; <= 2,400 cycles
      - 4; 834
@@ -105,61 +123,57 @@ counted twice.
    * - Power of everything but the SRAMs, at the workload
      - <= 160 mW, or 534,874 nJ
      - 194.9 mW, 651,700 nJ
-     - 136.4 mW, 456,110 nJ, met
+     - 135.8 mW, 453,949 nJ, met
    * - Repeaters besides clock trees and hold buffers (project's measurement)
      - <= 35,000
      - 49,553
-     - 42,518, missed
+     - 39,371, missed
    * - Routed cell area, without taps and fill
      - <= 1.35 mm²
      - 1.466 mm²
-     - 1.352 mm², missed by 0.2%
+     - 1.3375 mm², met
    * - Slew pins over the limit after detailed routing (flow's measurement)
      - <= 100
      - 847
-     - 621, missed
+     - 197, missed
    * - ECO rounds; setup in any round (flow's measurement)
      - <= 2; >= routed - 0.1 ns
      - 5; -1.639 ns against +0.228 ns
-     - 2; +0.230 ns against +0.197 ns, met
+     - 2; -0.022, +0.059, +0.060 ns, met
 
 The die, the outline and the floorplan are release 1.0's. Synthesis gives 79,701 cells (23,379
-flops, 257 clock gates, 0.858 mm²) and the routed layout 125,676 cells. The ``clk`` tree has 9 to
-14 levels, 4.264 to 4.989 ns of insertion delay at ss and 1.413 to 1.609 ns at ff; registers
-that exchange data see -0.268 to +0.291 ns of skew at ss, and sign-off's clock skew figure is
-0.483 ns.
+flops, 257 clock gates, 0.858 mm²) and the routed layout 122,906 cells. The ``clk`` tree has 12 to
+17 levels, 4.639 to 5.191 ns of insertion delay at ss and 1.531 to 1.697 ns at ff, three levels
+deeper than release 1.1's first layout (run 36) for a cause inside the tree builder that was not
+found; sign-off's clock skew figure is 0.427 ns and the port skew of ``clk`` 0.174 ns.
 
 Sign-off
 --------
 
-The whole run passed design, size, structure, equivalence, the RTL match, the testbench's 15
-items, gate-level runs, coverage (lines 99.18%, branches 98.85%), mutants (survivor 102 left,
-undecided by the equivalence checker), crossings, clocks, slack at every corner, electrical
-limits, antenna, routing, the grid, power, IR drop, DRC, LVS, the planted faults and 20 of the
-21 recorded figures. ``record`` failed because the goal ``block_interval_cycles`` is new and its
-figure was not in ``runs/signoff.csv``; commit ``5b73965`` records it from the same layout. The
-goal ``routed_cell_area_um2`` failed at 1.352 mm² and is listed as pending. The project's own
-checks in ``make signoff`` passed: the layout measurements, the clock report, the routed-layout
-check, the equivalence of the routed netlist, the scan shift through all eight chains and the
-four-state check.
-
-A run of the bench, the goals and the record on the same layout at commit ``5b73965`` then
-passed ``record`` on the five figures that it measured (the bench's and the block interval). No
-whole run was made at that commit, so the verdict above stands for release 1.1.
+The whole run passed every check of the sign-off command: design, size, structure, equivalence,
+the RTL match, the testbench's 15 items, gate-level runs, coverage (lines 99.18%, branches
+98.85%), mutants (survivor 102 left, undecided by the equivalence checker), crossings, clocks,
+slack at every corner, electrical limits, antenna, routing, the grid, power, IR drop, DRC, LVS, the
+planted faults, the goals and the 22 recorded figures. ``lock`` is not applicable in a checkout
+that has no locked copy beside it; the recorded run 49 passed it. Of the project's own checks in
+``make signoff`` the layout measurements, the clock report, the routed-layout check, the
+equivalence of the routed netlist, the scan shift through all eight chains and the four-state
+check passed, and ``make check-targets`` failed on the repeaters and the slew pins after
+detailed routing, so ``make signoff`` exits with an error. The layout is byte for byte run 48's.
 
 Open items
 ----------
 
-Three of the five new targets are missed and stand in ``signoff/pending`` with their best
-figures and causes, after the attempts of ``runs/r08_recovery.rst``: the routed cell area
-(1.352 mm²; three runs reached 1.336 to 1.339 mm² before their shared tie nets were found to
-break the slew limit at sign-off), the repeaters (42,518) and the slew pins after detailed routing
-(621). Because of these, and of the ``record`` failure, release 1.1 is not signed off; release 1.0
-remains the signed-off release.
+Two of the five new targets are missed and stand in ``signoff/pending`` with their best figures
+and causes, after the attempts of ``runs/r08_recovery.rst`` and ``runs/r09_release.rst``: the
+repeaters (39,371 against 35,000) and the slew pins after detailed routing (197 against 100).
+``make check-targets`` fails on both, and release 1.1 is not signed off on them. The routed cell
+area, missed in run 37, is met.
 
 Points that no check fails on: the survivor windows, shifted in 66% of cycles, are the largest
-group of flops (about 51 mW); the flow's timer gives constant nets no slew, so its own slew count
-can miss a net that sign-off sees (the tie nets are mended, other constant nets were not
-audited); the two longest single-cycle paths (the scheduler's line clear to the highway's index,
-and PS1's read data to the host) got no floorplan or RTL answer; the resets and memory controls
-kept their trees from synthesis and repair; mutant 102 is answered by reasoning alone.
+group of flops; the flow's timer gives constant nets no slew, so its own slew count can miss a net
+that sign-off sees (the tie nets and the test controls' trees are mended, other constant nets were
+not audited); the two longest single-cycle paths (the scheduler's line clear to the highway's
+index, and PS1's read data to the host) got no floorplan or RTL answer; the resets and memory
+controls kept their trees from synthesis and repair; mutant 102 is undecided by the equivalence
+checker; the deeper clock tree's cause was not found.

@@ -126,3 +126,40 @@ the whole sign-off run, written by the sign-off command's ``--record``.
      - as run 36 (same layout)
      - 0
      - 1.352
+   * - ``r09_release.rst``, runs 39 to 47 (repeater removal, area recovery, incremental
+       global-route repair, scan enable tree)
+     - ``466fe0f`` with each run's change
+     - placement to the ECO
+     - -0.106 to +0.201 (routed, before the ECO)
+     -
+     -
+     - none
+     - 0
+     - 1.336 to 1.343
+   * - ``r09_release.rst``, run 48 (committed flow)
+     - ``46bf1f2``
+     - GDS
+     - +0.060
+     - 0
+     - +0.129
+     - none after the ECO
+     - 0
+     - 1.338
+   * - ``r09_release.rst``, run 49 (whole sign-off, recorded)
+     - ``faa531b``
+     - the whole sign-off of run 48's layout
+     - +0.102 (sign-off)
+     - 0
+     - +0.136 (sign-off)
+     - as run 48 (same layout)
+     - 0
+     - 1.3375
+   * - ``r09_release.rst``, run 50 (release 1.1)
+     - ``831921c``
+     - GDS and the whole sign-off, from a clean checkout
+     - +0.102 (sign-off)
+     - 0
+     - +0.136 (sign-off)
+     - as run 48
+     - 0
+     - 1.3375

@@ -10,42 +10,43 @@ highway's sample requests. The host configures each call over AXI4-Lite. The blo
 
 ![Routed layout](doc/layout.png)
 
-Release 1.1 is commit `0c151e3`: `make signoff` from a clean checkout ended in `SIGNOFF FAIL` in 75 minutes (4,492 s, at 6 layout threads and 10
-sign-off cores). 28 checks passed; `record` failed on one figure that `runs/signoff.csv` did not
-yet hold (the new goal `block_interval_cycles`, recorded since at commit `5b73965`), and the goal
-on the routed cell area stayed open in `signoff/pending`. Every project check passed. Release 1.1
-is therefore not signed off: it misses three of its five new targets, and a whole run with the
-figure recorded was not made (see *Betimes-PPE release 1.1* in `doc/`). Release 1.0, commit `f02aa1b`, was signed off with `SIGNOFF PASS` (see *Betimes-PPE
-release 1.0* in `doc/`) and stays buildable: run `make signoff` in a clean checkout of that commit.
+Release 1.1 is commit `831921c`. `make signoff` from a clean checkout of it ended in `SIGNOFF PASS` in 65 minutes (3,909 s, at 6 layout threads and 10 sign-off
+cores),
+and `make check-targets` within it failed on two of release 1.1's targets, the repeaters and the
+pins over the slew limit after detailed routing, which stand in `signoff/pending`. Every other
+project check passed. Release 1.1 is therefore not signed off on those two targets (see
+*Betimes-PPE release 1.1* in `doc/`). Release 1.0, commit `f02aa1b`, was signed off with `SIGNOFF
+PASS` (see *Betimes-PPE release 1.0* in `doc/`) and stays buildable: run `make signoff` in a clean
+checkout of that commit.
 Every figure that rests on the SRAM macros (timing through them, their power, the IR drop) is an
 estimate, because the macros have typical-only models.
 
 ## Targets
 
 Release 1.0 figures come from its release run at commit `f02aa1b` (record `runs/r07_release.rst`),
-release 1.1 figures from the release run at commit `0c151e3` (record `runs/r08_recovery.rst`,
-run 37). Slack, power, IR drop, area and the bench figures are the sign-off command's; repeaters,
+release 1.1 figures from the release run at commit `831921c` (record `runs/r09_release.rst`,
+run 50). Slack, power, IR drop, area and the bench figures are the sign-off command's; repeaters,
 hold buffers, slew pins after routing and the ECO's rounds are the flow's own measurement
 (`make stage-report`, `make power-report`), and `make check-targets` holds the repeaters, the slew
 pins and the ECO's rounds to their limits.
 
 | Target | Limit | Release 1.0 | Release 1.1 | State |
 |---|---|---|---|---|
-| Setup slack, ss_100C_1v60, functional mode | >= 0 ns | +0.161 ns | +0.245 ns | met |
-| Setup slack, ss_100C_1v60, shift mode | >= 0 ns | +16.704 ns | +17.287 ns | met |
-| Hold slack, every corner, both modes | >= 0 ns | +0.115 ns at ff_n40C_1v95 | +0.132 ns at ff_n40C_1v95 | met |
-| Hold buffers, share of cell area | < 2% | 0.81%, 2,666 cells | 0.19%, 569 cells | met |
+| Setup slack, ss_100C_1v60, functional mode | >= 0 ns | +0.161 ns | +0.102 ns | met |
+| Setup slack, ss_100C_1v60, shift mode | >= 0 ns | +16.704 ns | +16.638 ns | met |
+| Hold slack, every corner, both modes | >= 0 ns | +0.115 ns at ff_n40C_1v95 | +0.136 ns at ff_n40C_1v95 | met |
+| Hold buffers, share of cell area | < 2% | 0.81%, 2,666 cells | 0.22%, 629 cells | met |
 | Cells off the approved list, routed netlist | 0 | 0 | 0 | met |
 | Slew, capacitance and fanout | Liberty and SDC limits | no pin over | no pin over | met |
-| Static IR drop per rail | <= 3% | 0.68% at 348.9 mW | 0.48% (8.7 mV) at 214.4 mW | met |
+| Static IR drop per rail | <= 3% | 0.68% at 348.9 mW | 0.48% (8.7 mV) at 213.8 mW | met |
 | Highway latency, port to port | <= 4 cycles | 4 | 4 | met |
 | Interval between block completions | <= 2,400 cycles, and 834 for release 1.1 | 834 | 834 | met |
 | Die area (outline at RTL freeze) | <= 8,400,000 µm² | 8,380,580 µm² | 8,380,580 µm² | met |
-| Power of everything but the SRAMs, at the workload | <= 160 mW, or 534,874 nJ over the workload | 194.9 mW, 651,700 nJ | 136.4 mW, 456,110 nJ | met |
-| Repeaters besides clock trees and hold buffers | <= 35,000 | 49,553 | 42,518 | missed, pending |
-| Routed cell area, without taps and fill | <= 1.35 mm² | 1.466 mm² | 1.352 mm² | missed by 0.2%, pending |
-| Slew pins over the limit after detailed routing | <= 100 | 847 | 621 | missed, pending |
-| ECO rounds; setup in any round against the routed figure | <= 2; >= routed - 0.1 ns | 5; -1.639 against +0.228 ns | 2; setup +0.230 ns against +0.197 ns | met |
+| Power of everything but the SRAMs, at the workload | <= 160 mW, or 534,874 nJ over the workload | 194.9 mW, 651,700 nJ | 135.8 mW, 453,949 nJ | met |
+| Repeaters besides clock trees and hold buffers | <= 35,000 | 49,553 | 39,371 | missed, pending |
+| Routed cell area, without taps and fill | <= 1.35 mm² | 1.466 mm² | 1.3375 mm² | met |
+| Slew pins over the limit after detailed routing | <= 100 | 847 | 197 | missed, pending |
+| ECO rounds; setup in any round against the routed figure | <= 2; >= routed - 0.1 ns | 5; -1.639 against +0.228 ns | 2; -0.022, +0.059, +0.060 ns | met |
 
 Release 1.0's power is restated here as its own run measured it (sign-off's figure of 348.9 mW
 less its 153.9 mW of SRAMs). That run counted each SRAM twice, at its view's own clock-pin power
@@ -54,36 +55,43 @@ and at the 6 mW that the configuration adds; release 1.1 counts the 6 mW alone, 
 block interval are goals of the sign-off configuration, so that a slower engine cannot pass as a
 saving.
 
-Three release 1.1 targets are missed and stand in `signoff/pending` with their best figures and
-causes; `runs/r08_recovery.rst` records the attempts. The routed cell area came to 1.336 to
-1.339 mm² in three runs whose tie nets then broke the slew limit at sign-off; with a tie cell for
-each constant input it is 1.352 mm², of which the scan enable's repeaters, which placement still
-adds below the planned tree, take 0.020 mm². The repeaters fell from 49,553 to 42,518 and the slew
-pins after routing from 847 to 621; denser guides, no repair inside timing-driven placement, four
-settings of the clock tree's setup repair and wider global-route margins did not bring them
-further.
+Two release 1.1 targets are missed and stand in `signoff/pending` with their best figures and
+causes; `runs/r08_recovery.rst` and `runs/r09_release.rst` record the attempts. Timing-driven
+placement adds some 43,500 repeaters, and the clock tree's first setup repair, which sizes and
+buffers the whole design for slack and area, comes back to about 42,000 whatever placement left.
+Taking out, after that repair, the buffers and inverter pairs that stand alone between one driver
+and one load on paths with 0.3 ns of slack, with the scan enable's planned tree held out of timing
+repair, took the repeaters from 42,518 to 39,371; the repair of limits puts back about 4,900 of
+those taken out on long nets. Routing again only the nets that a global-route repair changed, in
+two rounds, took the slew pins after detailed routing from 621 to 197; most of the rest are nets
+of 0.6 to 1.9 mm into the survivor units that the router leads round congestion after each
+repair. The ECO mends them in two rounds without a dip. Area recovery on the global routes
+narrowed 2,752 cells (7,875 µm²), and the routed cell area, 1.3375 mm², meets its goal.
 
 ## Size
 
 `N_STATES` is 12. The first synthesis gave 97,504 cells at 16 states and 79,960 at 12, so 12 is the
 value nearest 86,000 cells as placed (see *Betimes-PPE specification*, section Size and the number
 of states). At the release 1.1 commit synthesis gives 79,701 cells (23,379 flops, 257 clock gates,
-0.858 mm²). The routed layout holds 125,676 cells (1.352 mm², without taps and fill).
-The design is therefore about 80,000 cells as synthesized and about 126,000 as routed at 12
+0.858 mm²). The routed layout holds 122,906 cells (1.3375 mm², without taps and fill).
+The design is therefore about 80,000 cells as synthesized and about 123,000 as routed at 12
 states, and it is neither padded nor cut.
 
-| Cells by class, release 1.1 run (`make power-report`) | Cells | Area (µm²) |
+| Cells by class, run 49 (`make power-report`) | Cells | Area (µm²) |
 |---|---|---|
-| Repeaters: other long nets | 11,377 | 97,193 |
-| Repeaters: local nets | 14,467 | 70,429 |
-| Repeaters: setup repair | 7,168 | 42,163 |
-| Repeaters: survivor exchange | 2,977 | 23,760 |
-| Repeaters: scan enable | 3,298 | 19,872 |
-| Repeaters: broadcast into survivor units | 1,516 | 12,413 |
-| Repeaters: memory inputs, data ports, resets, test mode | 1,715 | 14,847 |
-| Repeaters besides clock trees and hold buffers | 42,518 | 280,677 |
-| Clock trees | 2,351 | 39,179 |
-| Hold buffers | 586 | 2,679 |
+| Repeaters: other long nets | 13,056 | 107,964 |
+| Repeaters: local nets | 13,432 | 63,784 |
+| Repeaters: setup repair | 5,387 | 27,717 |
+| Repeaters: survivor exchange | 2,913 | 21,994 |
+| Repeaters: scan enable | 1,596 | 25,715 |
+| Repeaters: broadcast into survivor units | 1,635 | 12,796 |
+| Repeaters: memory inputs, data ports, resets, test mode | 1,352 | 11,905 |
+| Repeaters besides clock trees and hold buffers | 39,371 | 271,873 |
+| Clock trees | 2,423 | 39,992 |
+| Hold buffers | 629 | 2,915 |
+
+The clock trees take 40.2 mW of the 135.8 mW outside the SRAMs (39.8 mW in run 36), and the
+repeaters 16.7 mW.
 
 ## Floorplan and clock
 
@@ -92,17 +100,17 @@ The die is 3,419.64 × 2,450.72 µm with a core of 7,380 sites by 891 rows (3,39
 mapper, the scheduler and the host share a guide beside the west opening, the AXI unit stands in
 the north notch, the prefilter engine and the highway in the east opening, and the twelve survivor
 units in an array of four columns and three rows between them. Each clock gate is moved to the
-middle of its registers before legalisation, the scan enable reaches its 23,400 pins through a
-planned tree of 521 large buffers, and the scan chains keep each clock gate's registers together.
+middle of its registers before legalisation, the scan enable reaches its 23,600 pins through a
+planned tree of 1,147 large buffers, held out of timing repair, and the scan chains keep each clock gate's registers together.
 `doc/placement.png` shows the placement by unit beside its global-route congestion
 (`scripts/placement_map.py`).
 
 | Clock, release 1.1 run | Levels | Insertion delay, ss_100C_1v60 | Insertion delay, ff_n40C_1v95 | Skew between registers |
 |---|---|---|---|---|
-| `clk`, 23,304 sinks | 9 to 14 (release 1.0: 9 to 13) | 4.264 to 4.989 ns, mean 4.734 ns | 1.413 to 1.609 ns | -0.268 to +0.291 ns at ss |
-| `axi_clk`, 101 sinks, delayed to `clk` | 24 | 4.643 to 4.652 ns | 1.506 to 1.509 ns | |
+| `clk`, 23,304 sinks | 12 to 17 (release 1.0: 9 to 13) | 4.639 to 5.191 ns, mean 4.966 ns | 1.531 to 1.697 ns | -0.269 to +0.303 ns at ss |
+| `axi_clk`, 101 sinks, delayed to `clk` | 26 | 4.985 to 4.996 ns | 1.610 to 1.615 ns | |
 
-The sign-off command's clock figure is 0.483 ns of skew (release 1.0: 0.342 ns). Release 1.0's
+The sign-off command's clock figure is 0.427 ns of skew (run 36: 0.483 ns; release 1.0: 0.342 ns). Release 1.0's
 README gave its ff insertion delay as 0.670 to 0.992 ns, read with the shift scenes unextracted;
 on extracted wires it was 1.297 to 1.398 ns.
 
@@ -110,7 +118,9 @@ The levels count the cells from the clock port, clock gates included, and the de
 insertion delays at the register clock pins on extracted wires (`make stage-report`,
 `make clock-report`). The skew is that of the registers joined by each endpoint's worst path,
 capture less launch, apart from the clock gates' own enable checks. The specification expects
-about 4.0 ns in 10 to 14 levels at ss.
+about 4.0 ns in 10 to 14 levels at ss; release 1.1's tree is three levels and about 0.4 ns deeper
+than run 36's on a placement built the same way, for a cause inside the tree builder that was not
+found (see `runs/r09_release.rst`, run 48).
 
 ## What you need
 
@@ -134,14 +144,15 @@ about 4.0 ns in 10 to 14 levels at ss.
 | `make stage-report` | slack by class of path, cells by unit, repeaters, hold buffers and the clock tree of each saved layout stage, in `build/layout/stage_report.txt` |
 | `make power-report` | after `make signoff`: sign-off's power by group, the enable flops, the cell area by class, the repeaters' causes and the ECO's detours, in `build/measure/power_report/` |
 | `make check-targets` | after `make final`, and within `make signoff`: the release targets that the sign-off command does not measure, with their limits in `scripts/check_targets.py`. The repeaters besides clock trees and hold buffers are counted in `final.def` as `make power-report` counts them, and the pins over the slew limit after detailed routing are read from `detail_route_limits.rpt`, which must agree with the stage's log. The ECO's rounds of repair and its setup before and after each come from the `eco_rounds.rpt` that the ECO writes. A missed target fails even when `signoff/pending` lists it, and the message says so; a met target that it still lists fails too |
+| `make repeater-sample` | takes out one repeater at a time from a sample on two-pin nets of a saved stage (`REPEATER_SAMPLE_STAGE=place` or `cts`), times the design without it and restores it, in `build/layout/repeater_sample_STAGE.txt` |
 | `tests/mutants/prove.sh` | equivalence proofs of the surviving mutants (one proved, one undecided, so it exits 1) |
 | `.ci/run` | what continuous integration runs |
 
 `build/` is scratch; a stage runs again only when its inputs' content changes. The layout repeats
 exactly at a given thread count (6 by default). In release 1.1's run `make signoff` took
-75 minutes (4,492 s) from a clean checkout, about 20 of them for synthesis and layout, and
-`make handoff` then built and read back the hand-off views in 637 s. `.ci/run` took 24 minutes
-(1,464 s) in a clean clone of commit `364afb8`.
+65 minutes (3,909 s) from a clean checkout, about 15 of them for synthesis and layout. `.ci/run`
+took 27 minutes (1,630 s) for release 1.1's first tree; it was not run again in a clean clone of
+the release commit.
 
 ## Documents
 
