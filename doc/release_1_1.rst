@@ -26,7 +26,8 @@ before it buffers. The function, the ports, the outline and the floorplan are th
    * - ``make signoff``
      - 3,909 s (65 minutes) with 6 layout threads and 10 sign-off cores
    * - ``make handoff``
-     - started on the release checkout after the run (see Open items)
+     - 175 s with 4 threads on the release checkout: the 29 views, each read back; the manifest
+       names commit ``831921c`` with nothing changed in the checkout
 
 Release 1.0 stays buildable: check out commit ``f02aa1b`` in a clean folder and run
 ``make signoff`` there, with 8 layout threads, as its release note says.

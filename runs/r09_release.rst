@@ -365,8 +365,9 @@ command gave ``SIGNOFF PASS``, its ``record`` check comparing the run with run 4
 Every other project check passed: the hold share (0.218%), the cell list, the routed-layout
 check, the layout netlist's equivalence (15 s), the scan shift through all eight chains and the
 four-state run. The clock report gives -0.269 to +0.303 ns of skew at ss between registers that
-exchange data, over the worst paths of 18,371 endpoints. ``make handoff`` was started on the same
-checkout after the run.
+exchange data, over the worst paths of 18,371 endpoints. ``make handoff`` on the same checkout then
+built and read back the 29 hand-off views in 175 s, with a manifest that names the commit and no
+changed file.
 
 What was not run or not checked
 -------------------------------

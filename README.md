@@ -150,7 +150,8 @@ found (see `runs/r09_release.rst`, run 48).
 
 `build/` is scratch; a stage runs again only when its inputs' content changes. The layout repeats
 exactly at a given thread count (6 by default). In release 1.1's run `make signoff` took
-65 minutes (3,909 s) from a clean checkout, about 15 of them for synthesis and layout. `.ci/run`
+65 minutes (3,909 s) from a clean checkout, about 15 of them for synthesis and layout, and
+`make handoff` then built and read back the hand-off views in 175 s. `.ci/run`
 took 27 minutes (1,630 s) for release 1.1's first tree; it was not run again in a clean clone of
 the release commit.
 
