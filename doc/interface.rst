@@ -672,3 +672,54 @@ Timing bounds
      - 6 cycles
    * - ``din_ready`` low after ``rst_n`` falls
      - 16 cycles
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is a metal-only revision of release 1.2. It changes two behaviours, and everything
+else in this document holds for it unchanged. Where this section restates a rule, the restated
+rule replaces the one above for release 1.2.1 only.
+
+End-of-call marker
+~~~~~~~~~~~~~~~~~~
+
+A word with index 3 marks the end of a call. It is dropped for any line in any state, and it never
+sets the line's overrun flag, so a call's teardown no longer raises the overrun interrupt. The data
+input's framing rules become:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word for line l
+     - Outcome
+   * - Index 3, line l active or not
+     - dropped, overrun flag of l left as it was; an active line waits for index 0
+   * - Line l not active, index 0, 1 or 2
+     - dropped, overrun flag of l set
+   * - Index 0, a free block slot
+     - starts a block; a partial block that was open is discarded and the overrun flag set
+   * - Index 0, both slots full
+     - dropped, overrun flag set
+   * - Index 1 after index 0, or index 2 after index 1
+     - taken; index 2 completes the block
+   * - Index 1 or 2 out of that order
+     - dropped, overrun flag set, and the line waits for index 0
+
+An index-3 word in the middle of a block discards the partial block without setting the flag, and
+the line waits for index 0. The next index-0 word then starts a block in the same slot, also
+without setting the flag. An index-3 word on a line that waits for index 0 leaves it waiting.
+
+OVERRUN_LO and OVERRUN_HI (0x0030, 0x0034) now read: a data word of the line with index 0, 1 or 2
+was dropped, or a partial block was discarded. Bit 0 of IRQ_STATUS follows them as before.
+
+The order rule for a data word and its line's disable becomes: a word with index 0, 1 or 2
+transferred after the disabling write's response is dropped with the overrun flag set, and a word
+with index 3 is dropped with the flag left as it was. Between the write being taken and its
+response the order is free. A block left in an input slot is discarded by the next
+initialisation.
+
+Identification
+~~~~~~~~~~~~~~
+
+The ID register (0x0000) reads 0x5050_4502, so that software can tell release 1.2.1 from release
+1.2, which reads 0x5050_4501.
