@@ -108,12 +108,12 @@ report_cells "setup repair"
 # buffers and inverter pairs between one driver and one load on paths with slack to spare. The
 # repair of limits that follows buffers again the nets that need it, and a setup repair of the
 # failing paths alone mends what the removal cost.
-source [file join [file dirname [info script]] spare_buffers.tcl]
-puts "cts: [remove_spare_buffers $spare_buffer_slack] spare buffers taken out"
+source [file join [file dirname [info script]] surplus_buffers.tcl]
+puts "cts: [remove_surplus_buffers $surplus_buffer_slack] surplus buffers taken out"
 estimate_parasitics -placement
-puts "cts: [remove_spare_inverter_pairs $spare_buffer_slack] spare inverter pairs taken out"
+puts "cts: [remove_surplus_inverter_pairs $surplus_buffer_slack] surplus inverter pairs taken out"
 estimate_parasitics -placement
-report_cells "spare buffers"
+report_cells "surplus buffers"
 hold_test_control_trees 0
 lift_test_controls
 repair_design -case_ports

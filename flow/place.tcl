@@ -182,6 +182,12 @@ report_cells "scan enable tree"
 repair_tie_fanout -separation $tie_separation
 report_cells "tie cells"
 
+# Set out the spare cells for later metal-only changes
+# They go in after the tie repair, which would otherwise split their tie nets, and stand at fixed
+# sites, so that timing-driven placement and legalisation place the logic round them.
+source [file join [file dirname [info script]] spare_cells.tcl]
+report_cells "spare cells"
+
 # Place again for timing, from the places found
 hold_test_control_trees 1
 global_placement -density $place_density -random_seed $place_seed -timing_driven -incremental

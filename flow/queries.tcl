@@ -68,19 +68,26 @@ proc restore_test_controls {} {
 
 # Count the cells and the repeaters that layout steps added
 # Synthesis names its cells _N_, so a buffer or inverter with any other name is a repeater; taps,
-# fill, decap and diodes are left out.
+# fill, decap and diodes are left out, and spare cells are counted apart.
 proc report_cells {step} {
   set cells 0
   set area 0.0
   set repeaters 0
   set repeater_area 0.0
+  set spares 0
+  set spare_area 0.0
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match $::spare_prefix* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $cell_area}]
+      continue
+    }
     if {[$master getType] eq "BLOCK" || [regexp {__(decap|fill|tapvpwrvgnd|diode)} $name]} {
       continue
     }
-    set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     incr cells
     set area [expr {$area + $cell_area}]
     if {[regexp {__(clk)?(buf|inv)_[0-9]+$} $name] && ![regexp {(^|[./])_[0-9]+_$} [$inst getName]]} {
@@ -88,8 +95,8 @@ proc report_cells {step} {
       set repeater_area [expr {$repeater_area + $cell_area}]
     }
   }
-  puts [format "cells: %-28s %7d cells %10.0f um2, %6d repeaters %9.0f um2" $step $cells $area \
-    $repeaters $repeater_area]
+  puts [format "cells: %-28s %7d cells %10.0f um2, %6d repeaters %9.0f um2, %4d spares %6.0f um2" $step $cells \
+    $area $repeaters $repeater_area $spares $spare_area]
 }
 
 # Find the buffers and inverters of the test controls' trees

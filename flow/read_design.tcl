@@ -20,6 +20,12 @@ foreach mode {func shift} {
   define_scene ${mode}_slow -mode $mode -liberty [concat [list $slow_lib] $sram_libs]
   define_scene ${mode}_fast -mode $mode -liberty [concat [list $fast_lib] $sram_libs]
 }
+
+# Read the constraints again now that the scenes stand
+# The port delays count from the mean clock arrival in every scene; read before the scenes alone,
+# they left hold at func_fast 3 ps off the clock tree stage's own figure.
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
 source $rc_file
 source $dont_use_file
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -3,7 +3,8 @@
 # Collect the cells that recovery must leave alone
 # The test controls are held constant in both modes, so the timer gives their trees no slew and
 # every cell on them would pass a downsizing check; sign-off judges those nets all the same. Tie
-# cells drive constant nets for the same reason, and the clock trees were balanced at their sizes.
+# cells drive constant nets for the same reason, the clock trees were balanced at their sizes, and
+# spare cells keep the sizes that the specification lists.
 proc recovery_exclusions {} {
   set held {}
   foreach inst [test_control_cells] {
@@ -11,7 +12,8 @@ proc recovery_exclusions {} {
   }
   foreach inst [$::block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master in [list $::tie_padding_master $::clock_gate_master] || [string match hold* [$inst getName]]} {
+    if {$master in [list $::tie_padding_master $::clock_gate_master] || [string match hold* [$inst getName]]
+        || [string match $::spare_prefix* [$inst getName]]} {
       dict set held [$inst getName] 1
       continue
     }

@@ -165,6 +165,23 @@ set tie_separation 2.0
 set tie_padding_sites 1
 set max_utilisation_placed 0.68
 
+# Spare cells
+# One cluster at each point of a square grid over the core, in two rows of fixed sites; a point on a
+# macro moves to the nearest rows within half a pitch. A tie cell drives at most eight inputs, beside them, and stands one site clear of its
+# neighbours on both sides. A grid of 200 um gives about 1% of the cell area.
+set spare_prefix spare_
+set spare_pitch 250.0
+set spare_search_step 10.0
+set spare_tie_master sky130_fd_sc_hd__conb_1
+set spare_tie_inputs 8
+set spare_rows {
+  {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2
+   sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__diode_2}
+  {sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__o21ai_2 sky130_fd_sc_hd__a21o_2 sky130_fd_sc_hd__o21a_2
+   sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__dfxtp_2}
+}
+set spare_flop_pattern {__dfxtp_[0-9]+$}
+
 # Clock tree
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_output GCLK
@@ -181,7 +198,7 @@ set hold_margin 0.15
 set setup_margin 0.0
 # Buffers and inverter pairs between one driver and one load go after the clock tree's setup
 # repair where their paths keep this much slack
-set spare_buffer_slack 0.3
+set surplus_buffer_slack 0.3
 
 # Global route
 # The adjustments keep met1 and met2 free near the cell pins; they are set only for routing,

@@ -50,6 +50,9 @@ proc size_slew_drivers {rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set count 0
     foreach name [violating_drivers] {
+      if {[string match $::spare_prefix* $name]} {
+        continue
+      }
       set cell [get_cells $name]
       set output [get_pins -of_objects $cell -filter "direction == output"]
       if {[llength $output] != 1 || [[[[ord::get_db_block] findInst $name] findITerm [get_property $output lib_pin_name]] getNet] eq "NULL"} {
