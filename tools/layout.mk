@@ -15,13 +15,13 @@ KIT_POWER_VIEWS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/$(macro)_estimate_p
 LAYOUT_SETTINGS := flow/settings.tcl tools/layout_options.tcl
 FLOORPLAN_INPUTS := $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/queries.tcl flow/power_grid.tcl flow/scan_swap.tcl \
   $(LAYOUT_NETLIST) $(FUNC_SDC) cells/dont_use.tcl $(KIT_VIEWS)
-PLACE_INPUTS := $(LAYOUT_SETTINGS) flow/place.tcl flow/queries.tcl flow/scan_stitch.tcl flow/place_report.tcl \
+PLACE_INPUTS := $(LAYOUT_SETTINGS) flow/place.tcl flow/queries.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/place_report.tcl \
   flow/fanout_trees.tcl \
   $(LAYOUT_DIR)/floorplan.odb $(FUNC_SDC) cells/dont_use.tcl $(KIT_VIEWS)
 ROUTE_INPUTS := $(LAYOUT_SETTINGS) flow/global_route.tcl flow/queries.tcl flow/recover_area.tcl cells/approved.txt \
   $(LAYOUT_DIR)/cts.odb $(FUNC_SDC) \
   constraints/ppe_shift.sdc cells/dont_use.tcl $(KIT_VIEWS)
-CTS_INPUTS := $(LAYOUT_SETTINGS) flow/cts.tcl flow/queries.tcl flow/spare_buffers.tcl $(LAYOUT_DIR)/place.odb \
+CTS_INPUTS := $(LAYOUT_SETTINGS) flow/cts.tcl flow/queries.tcl flow/surplus_buffers.tcl $(LAYOUT_DIR)/place.odb \
   $(FUNC_SDC) \
   constraints/ppe_shift.sdc cells/dont_use.tcl $(KIT_VIEWS)
 ROUTED_SCRIPTS := $(LAYOUT_SETTINGS) flow/read_design.tcl flow/queries.tcl flow/extract.tcl flow/routed_timing.tcl \
