@@ -7,8 +7,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_db import (FLOP, MACRO, Classes, Layout, Log, MeasureError, Netlist, first_stage, lef_paths,  # noqa: E402
-                       need, read_lef, synthesized)
+from layout_db import (FLOP, MACRO, SPARE_CLASS, Classes, Layout, Log, MeasureError, Netlist, first_stage,  # noqa: E402
+                       lef_paths, need, read_lef, synthesized)
 
 log = Log("area_classes")
 OUTSIDE = ("taps", "fill", "decap")
@@ -49,7 +49,7 @@ def main():
         return width * height
 
     # Split each cell's area by what put it there
-    totals = {}
+    totals = {SPARE_CLASS: [0, 0.0]}
 
     def add(name, value, count=1):
         entry = totals.setdefault(name, [0, 0.0])
@@ -58,6 +58,9 @@ def main():
 
     for inst, (master, *_) in layout.components.items():
         if MACRO.match(master):
+            continue
+        if inst in classes.spares:
+            add(SPARE_CLASS, area(master))
             continue
         if inst not in synth:
             add(classes.group(inst).replace("logic", "logic made by repair (rebuilt, cloned)"), area(master))
@@ -87,6 +90,7 @@ def main():
         failed.append(f"cell area without taps, fill and decap {inside:.1f} um2 against sign-off's "
                       f"{figures['cell_area_um2']:.1f} um2")
     repeaters = sum(count for name, (count, _) in totals.items() if name.startswith("repeaters"))
+    spares, spare_area = totals.get(SPARE_CLASS, [0, 0.0])
 
     # Write the table
     os.makedirs(out, exist_ok=True)
@@ -94,7 +98,8 @@ def main():
     with open(path, "w") as handle:
         handle.write(f"Cell area by class, final.def against the synthesized netlist {args.build}/synth/ppe.v.\n"
                      "A synthesized cell counts at its synthesized size; the scan swap and later resizing are\n"
-                     "counted apart. Repeater classes as in repeater_causes.txt.\n\n")
+                     "counted apart. Repeater classes as in repeater_causes.txt. Spare cells are a class of their\n"
+                     "own, whatever their kind.\n\n")
         handle.write(f"{'class':54s} {'cells':>7s} {'area um2':>11s} {'share':>6s}\n")
         for name in sorted(totals, key=lambda n: (n in OUTSIDE, -totals[n][1])):
             count, value = totals[name]
@@ -103,13 +108,15 @@ def main():
             handle.write(f"{name:54s} {counted:>7s} {value:11.1f} {share:>6s}\n")
         handle.write(f"\n{'cell area without taps, fill and decap':54s} {'':7s} {inside:11.1f}\n")
         handle.write(f"{'sign-off cell_area_um2':54s} {'':7s} {figures['cell_area_um2']:11.1f}\n")
-        handle.write(f"{'repeaters besides clock trees and hold buffers':54s} {repeaters:7d}\n")
+        handle.write(f"{'repeaters besides clock trees, hold buffers and spares':54s} {repeaters:7d}\n")
         handle.write(f"{'buffers and inverters that layout added':54s} {len(classes.repeaters):7d}\n")
         handle.write(f"{'synthesized cells no longer in the layout':54s} {len(removed):7d} {removed_area:11.1f}\n")
     log(f"wrote {path}")
     print(f"area_classes: figure cell_area_um2 {inside:.1f}")
     print(f"area_classes: figure repeaters {repeaters}")
     print(f"area_classes: figure layout_buffers {len(classes.repeaters)}")
+    print(f"area_classes: figure spare_cells {spares}")
+    print(f"area_classes: figure spare_area_um2 {spare_area:.1f}")
     for text in failed:
         log(f"FAIL {text}")
     return 1 if failed else 0

@@ -7,8 +7,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_db import (MACRO, Classes, Layout, MeasureError, Netlist, lef_paths, need, read_lef,  # noqa: E402
-                       read_limits, synthesized)
+from layout_db import (MACRO, SPARE_CLASS, SPARE_PREFIX, Classes, Layout, MeasureError, Netlist,  # noqa: E402
+                       lef_paths, need, read_lef, read_limits, synthesized)
 
 # Release 1.1 targets
 REPEATER_LIMIT = 35000
@@ -28,7 +28,7 @@ def progress(text):
     log(f"  {text}")
 
 
-# Repeaters besides clock trees and hold buffers in the final layout
+# Repeaters besides clock trees, hold buffers and spare cells in the final layout
 def repeaters(build):
     layout = Layout(os.path.join(build, "layout", "final.def"), progress)
     synth = synthesized(os.path.join(build, "synth", "ppe.v"), progress)
@@ -40,6 +40,9 @@ def repeaters(build):
     # The stage where each cell first appears only splits setup repair from the other repeaters.
     classes = Classes(Netlist(layout, read_lef(lef_paths(build))), synth, {}, progress)
     count = sum(1 for inst in classes.repeaters if classes.group(inst).startswith("repeaters"))
+    spare_area = sum(classes.area(inst) for inst in classes.spares)
+    log(f"release_repeaters: {SPARE_CLASS} ({SPARE_PREFIX}*) {len(classes.spares)} cells of {spare_area:.1f} um2, "
+        "left out of the repeaters")
     log(f"release_repeaters: figure {count}, limit {REPEATER_LIMIT}")
     return count > REPEATER_LIMIT, f"{count} repeaters against at most {REPEATER_LIMIT}"
 
@@ -97,7 +100,7 @@ def eco_rounds(build):
 
 TARGETS = [
     ("repeaters", "release_repeaters", repeaters,
-     f"repeaters besides clock trees and hold buffers in {{layout}}/final.def, at most {REPEATER_LIMIT}"),
+     f"repeaters besides clock trees, hold buffers and spare cells in {{layout}}/final.def, at most {REPEATER_LIMIT}"),
     ("slew", "release_slew_after_routing", slew_pins,
      f"pins over the slew limit in {{layout}}/detail_route_limits.rpt, at most {SLEW_PIN_LIMIT}"),
     ("eco", "release_eco_rounds", eco_rounds,

@@ -6,7 +6,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_db import FLOP, Layout, Log, MeasureError, Netlist, lef_paths, need, read_lef, unit_of  # noqa: E402
+from layout_db import (FLOP, SPARE_PREFIX, Layout, Log, MeasureError, Netlist, is_spare, lef_paths, need,  # noqa: E402
+                       read_lef, unit_of)
 from power_groups import read_instances  # noqa: E402
 
 log = Log("enable_flops")
@@ -105,12 +106,16 @@ def main():
     netlist = Netlist(layout, read_lef(lef_paths(args.build)))
     flops = Flops(netlist, activity)
 
-    # Measure every flop
+    # Measure every flop but the spares, whose clock and data are tied
     groups = {}
     units = {}
     count = 0
+    spares = 0
     for inst, (master, *_) in sorted(layout.components.items()):
         if not FLOP.search(master):
+            continue
+        if is_spare(inst):
+            spares += 1
             continue
         count += 1
         held = flops.enable(inst)
@@ -135,7 +140,7 @@ def main():
         summary[5] += duty < 0.1
     if not count:
         raise MeasureError("final.def holds no flop")
-    log(f"{count} flops measured")
+    log(f"{count} flops measured, {spares} spare flops ({SPARE_PREFIX}*) left out")
 
     # Write the tables
     os.makedirs(out, exist_ok=True)

@@ -26,6 +26,9 @@ UNITS = ["u_search", "u_map", "u_pfe", "u_host", "u_hwy", "u_din", "u_sched", "u
 RESET = re.compile(r"(^|/)(rst_\w+\$|u_rst/|u_axi_rst_sync/|u_axi_reset_select/)")
 SRAM_INPUTS = re.compile(r"^(addr|din|wmask|csb|web|spare_wen)[01]")
 LONG_NET_UM = 250.0
+# Every spare instance's name begins with this prefix, which alone keeps spares out of the other classes.
+SPARE_PREFIX = "spare_"
+SPARE_CLASS = "spare cells"
 LIMIT_ROW = re.compile(r"^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((VIOLATED|MET)\)$")
 
 
@@ -50,6 +53,10 @@ def need(path, what):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def is_spare(name):
+    return unescape(name).startswith(SPARE_PREFIX)
 
 
 def unit_of(name):
@@ -344,9 +351,10 @@ def synthesized(path, log):
 class Classes:
     """Every instance of a layout sorted into the groups that the power and area reports share.
 
-    A repeater is a buffer or inverter that synthesis did not make. Repeaters are gathered into
-    trees, one for each net that a cell or port drives, and a tree's class follows from its
-    driver, its loads and the units they sit in.
+    A repeater is a buffer or inverter that synthesis did not make and that is not a spare cell.
+    Repeaters are gathered into trees, one for each net that a cell or port drives, and a tree's
+    class follows from its driver, its loads and the units they sit in. Spare cells form a group
+    of their own, whatever their kind.
     """
 
     def __init__(self, netlist, synth, first, log):
@@ -355,7 +363,9 @@ class Classes:
         self.first = first
         masters = netlist.layout.components
         self.kind = {name: cell_kind(master) for name, (master, *_) in masters.items()}
-        self.repeaters = {name for name, kind in self.kind.items() if kind == "buffers" and name not in synth}
+        self.spares = {name for name in masters if is_spare(name)}
+        self.repeaters = {name for name, kind in self.kind.items()
+                          if kind == "buffers" and name not in synth and name not in self.spares}
         for name, kind in self.kind.items():
             if kind == "buffers" and name in synth:
                 self.kind[name] = "logic"
@@ -365,10 +375,11 @@ class Classes:
         self._trees(log)
 
     # Walk up from every clock pin through buffers, inverters and clock gates
+    # A spare flop's clock pin is tied, so it marks no clock net.
     def _clock_nets(self):
         netlist = self.netlist
         sinks = [net for net, loads in netlist.loads.items()
-                 if any(pin in ("CLK", "clk0", "clk1") for _, pin in loads)]
+                 if any(pin in ("CLK", "clk0", "clk1") and inst not in self.spares for inst, pin in loads)]
         self.clock_nets = set()
         while sinks:
             net = sinks.pop()
@@ -407,7 +418,7 @@ class Classes:
         for root, tree in self.trees.items():
             tree["class"] = self._tree_class(root, tree)
         log(f"{len(self.repeaters)} repeaters, {len(self.clock_tree)} of them on clock nets, "
-            f"in {len(self.trees)} driven nets")
+            f"in {len(self.trees)} driven nets; {len(self.spares)} spare cells apart")
 
     def _tree(self, root):
         netlist = self.netlist
@@ -453,8 +464,14 @@ class Classes:
         name = inst.rsplit("/", 1)[-1]
         return self.first.get(inst) in ("cts", "detail_route", "eco") and re.match(r"(rebuffer|remap)\d+$", name)
 
+    def area(self, inst):
+        width, height = self.netlist.cells[self.netlist.master(inst)]["size"]
+        return width * height
+
     def group(self, inst):
         """Power and area group of one instance."""
+        if inst in self.spares:
+            return SPARE_CLASS
         kind = self.kind[inst]
         if kind in ("flops", "logic"):
             return kind

@@ -54,7 +54,16 @@ def edit(path, old, new):
     write(path, text.replace(old, new, 1))
 
 
-def layout_def(repeaters):
+# A tile of spare cells: tie cell, buffer, inverters, a gate and flops, inputs tied and outputs open
+SPARES = [("spare_00_00_tie", "sky130_fd_sc_hd__conb_1", "LO"),
+          ("spare_00_00_buf_0", "sky130_fd_sc_hd__buf_2", "A"),
+          ("spare_00_00_inv_0", "sky130_fd_sc_hd__inv_2", "A"),
+          ("spare_00_00_inv_1", "sky130_fd_sc_hd__clkinv_1", "A"),
+          ("spare_00_00_nand2_0", "sky130_fd_sc_hd__nand2_1", "A"),
+          ("spare_00_00_dfxtp_0", "sky130_fd_sc_hd__dfxtp_1", "CLK")]
+
+
+def layout_def(repeaters, spares=False):
     """A final layout with a clock tree, two hold buffers, a synthesized buffer and the given repeaters."""
     cells = [("_1_", "sky130_fd_sc_hd__dfxtp_1"), ("_2_", "sky130_fd_sc_hd__and2_1"), ("_3_", "sky130_fd_sc_hd__buf_1"),
              ("clkbuf_0_clk", "sky130_fd_sc_hd__clkbuf_8"), ("clkbuf_1_0__f_clk", "sky130_fd_sc_hd__clkbuf_4"),
@@ -69,6 +78,10 @@ def layout_def(repeaters):
             ("y0", " ".join(["( _3_ X )"] + [f"( rebuffer{index} A )" for index in range(repeaters)])),
             ("y", "( rebuffer0 X ) ( PIN y )")]
     nets += [(f"net{index + 10}", f"( rebuffer{index} X )") for index in range(1, repeaters)]
+    if spares:
+        cells += [(name, master) for name, master, _ in SPARES]
+        nets.append(("spare_00_00_lo", " ".join(f"( {name} {pin} )" for name, _, pin in SPARES)
+                     + " ( spare_00_00_dfxtp_0 D ) ( spare_00_00_nand2_0 B )"))
     lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "DESIGN ppe ;", "UNITS DISTANCE MICRONS 1000 ;",
              "DIEAREA ( 0 0 ) ( 400000 400000 ) ;", f"COMPONENTS {len(cells)} ;"]
     lines += [f"    - {name} {master} + PLACED ( {1000 * (index % 300)} {2720 * (index // 300)} ) N ;"
@@ -99,14 +112,14 @@ def limits_report(slew_pins, load_pins=0):
     return ("\n".join(rows) + "\n" if slew_pins or load_pins else ""), "\n".join(log) + "\n"
 
 
-def make_inputs(repeaters=35000, slew_pins=100, load_pins=3, pending=""):
+def make_inputs(repeaters=35000, slew_pins=100, load_pins=3, pending="", spares=False):
     """A build that meets each target exactly at its limit, with the ECO rounds of release 1.1's layout."""
     shutil.rmtree(WORK, ignore_errors=True)
     os.makedirs(os.path.join(BUILD, "kit"))
     for macro in ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"):
         shutil.copy(os.path.join(KIT_SRAM, f"{macro}.lef"), os.path.join(BUILD, "kit"))
     write(os.path.join(BUILD, "synth", "ppe.v"), SYNTH)
-    write(os.path.join(LAYOUT, "final.def"), layout_def(repeaters))
+    write(os.path.join(LAYOUT, "final.def"), layout_def(repeaters, spares))
     report, log = limits_report(slew_pins, load_pins)
     write(os.path.join(LAYOUT, "detail_route_limits.rpt"), report)
     write(os.path.join(LAYOUT, "detail_route.log"), log)
@@ -121,7 +134,7 @@ def run(*only):
     command += [argument for name in only for argument in ("--only", name)]
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=300)
     for line in (result.stdout + result.stderr).splitlines():
-        if "FAIL" in line or "figure" in line or "met" in line or "Error" in line:
+        if "FAIL" in line or "figure" in line or "met" in line or "spare" in line or "Error" in line:
             print(f"  | {line}", flush=True)
     print(f"  exit {result.returncode}", flush=True)
     return result
@@ -155,6 +168,18 @@ def repeaters_fail_one_over_the_limit():
     result = run("repeaters")
     check(failed(result, "release_repeaters", "35001 repeaters against at most 35000, missed$"),
           "35,001 repeaters passed")
+
+
+@test
+def repeaters_leave_spares_out():
+    # Three of the spares are buffers or inverters, which would take the count over the limit.
+    # The six spares are 14.72 um wide in all, so 40.0 um2.
+    make_inputs(spares=True)
+    result = run("repeaters")
+    check(result.returncode == 0 and figure(result, "release_repeaters") == "35000",
+          f"repeaters {figure(result, 'release_repeaters')} with spares, expected 35000")
+    check(re.search(r"release_repeaters: spare cells \(spare_\*\) 6 cells of 40\.0 um2", result.stdout),
+          "the spare cells are not reported as a class of their own")
 
 
 @test

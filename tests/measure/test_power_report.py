@@ -44,6 +44,14 @@ NETS = [("clk", "( PIN clk ) ( clkbuf_0_clk A )"),
         ("u_map/q", "( u_map/_2_ Q ) ( u_map/_2_ D )")]
 POWER = {"u_map/_1_": (2e-4, 1e-5, 1e-9), "u_map/_2_": (3e-4, 2e-5, 1e-9), "rebuffer1": (1e-5, 4e-5, 1e-10),
          "clkbuf_0_clk": (1e-4, 2e-4, 1e-10), "TAP_1": (0.0, 0.0, 0.0), "FILLER_1": (0.0, 0.0, 0.0)}
+# Spares have power but no activity of their own, and their flop counts in no flop group
+SPARE_CELLS = [("spare_00_00_tie", "sky130_fd_sc_hd__conb_1", 200000),
+               ("spare_00_00_buf_0", "sky130_fd_sc_hd__buf_2", 210000),
+               ("spare_00_00_inv_0", "sky130_fd_sc_hd__inv_2", 220000),
+               ("spare_00_00_dfxtp_0", "sky130_fd_sc_hd__dfxtp_1", 230000)]
+SPARE_NETS = [("spare_00_00_lo", "( spare_00_00_tie LO ) ( spare_00_00_buf_0 A ) ( spare_00_00_inv_0 A ) "
+               "( spare_00_00_dfxtp_0 CLK ) ( spare_00_00_dfxtp_0 D )")]
+POWER.update({name: (0.0, 0.0, 2e-9) for name, _, _ in SPARE_CELLS})
 ACTIVITY = {"clk": (2e8, 0.5), "u_map._1_.CLK": (2e8, 0.5), "u_map._1_.Q": (1e6, 0.3),
             "u_map._2_.CLK": (2e8, 0.5), "u_map._2_.Q": (2e5, 0.1), "u_map._2_.DE": (4e5, 0.02)}
 
@@ -85,11 +93,15 @@ def def_text(cells=CELLS, nets=NETS):
     return "\n".join(lines) + "\n"
 
 
-def make_inputs(eco=False):
+def make_inputs(eco=False, spares=False):
     """A two-flop layout with its synthesized netlist and a sign-off output that agrees with it.
 
     With eco, the ECO adds a buffer on the output net, so that there is a repaired net to compare.
+    With spares, every stage holds a tile of spare cells.
     """
+    added = SPARE_CELLS if spares else []
+    cells = CELLS + added
+    nets = NETS + (SPARE_NETS if spares else [])
     shutil.rmtree(WORK, ignore_errors=True)
     build = os.path.join(WORK, "build")
     signoff = os.path.join(build, "signoff", "ppe")
@@ -99,23 +111,24 @@ def make_inputs(eco=False):
     write(os.path.join(build, "synth", "ppe.v"), SYNTH)
     for stage in ("place", "cts", "detail_route", "eco", "final"):
         write(os.path.join(build, "layout", f"{stage}.def"),
-              def_text(ECO_CELLS, ECO_NETS) if eco and stage in ("eco", "final") else def_text())
+              def_text(ECO_CELLS, ECO_NETS) if eco and stage in ("eco", "final") else def_text(cells, nets))
     guide = [f"{name}\n(\n100000 100000 200000 106900 met1\n)" for name, _ in NETS]
     write(os.path.join(build, "layout", "global_route.guide"), "\n".join(guide) + "\n")
     write(os.path.join(build, "layout", "detail_route_limits.rpt"),
           "max slew\n\nPin    Limit    Slew   Slack\n------\nrebuffer1/X   0.50   0.60  -0.10 (VIOLATED)\n")
     rows = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"]
     rows += [f"{name}\t{master}\t{POWER[name][0]}\t{POWER[name][1]}\t{POWER[name][2]}\t{sum(POWER[name])}"
-             for name, master, _ in CELLS]
+             for name, master, _ in cells]
     if eco:
         rows.append("load_slew5\tsky130_fd_sc_hd__buf_2\t0.0\t0.0\t0.0\t0.0")
     write(os.path.join(signoff, "power", "instances.tsv"), "\n".join(rows) + "\n")
-    cells = read_lef(lef_paths(build))
-    area = sum(cells[master]["size"][0] * cells[master]["size"][1] for _, master, _ in CELLS[:4])
-    figures = {"power_mw": 1e3 * sum(sum(values) for values in POWER.values()), "macro_power_mw": 0.0,
-               "internal_power_mw": 1e3 * sum(values[0] for values in POWER.values()),
-               "switching_power_mw": 1e3 * sum(values[1] for values in POWER.values()),
-               "leakage_power_mw": 1e3 * sum(values[2] for values in POWER.values()),
+    views = read_lef(lef_paths(build))
+    area = sum(views[master]["size"][0] * views[master]["size"][1] for _, master, _ in CELLS[:4] + added)
+    power = [POWER[name] for name, _, _ in cells]
+    figures = {"power_mw": 1e3 * sum(sum(values) for values in power), "macro_power_mw": 0.0,
+               "internal_power_mw": 1e3 * sum(values[0] for values in power),
+               "switching_power_mw": 1e3 * sum(values[1] for values in power),
+               "leakage_power_mw": 1e3 * sum(values[2] for values in power),
                "workload_ns": 1000.0, "cell_area_um2": area}
     write(os.path.join(signoff, "report.json"), json.dumps({"figures": figures}))
     lines = [f'set "::so::activity({name})" {{{rate} {duty}}}' for name, (rate, duty) in ACTIVITY.items()]
@@ -158,6 +171,26 @@ def all_three_pass_on_matching_inputs():
     with open(os.path.join(WORK, "out", "power_groups.txt")) as handle:
         text = handle.read()
     check(re.search(r"clock trees\s+1 ", text) and re.search(r"flops: u_map\s+2 ", text), "groups wrong")
+
+
+@test
+def spares_form_a_class_of_their_own():
+    build, signoff = make_inputs(spares=True)
+    result = run("power_groups.py", build, signoff, *LIMITS)
+    check(result.returncode == 0, "power_groups failed with spares")
+    with open(os.path.join(WORK, "out", "power_groups.txt")) as handle:
+        text = handle.read()
+    check(re.search(r"^spare cells\s+4 ", text, re.M) and re.search(r"clock trees\s+1 ", text)
+          and re.search(r"flops: u_map\s+2 ", text) and re.search(r"repeaters: \S.*\s+1 ", text), "groups wrong")
+    result = run("enable_flops.py", build, signoff)
+    check(result.returncode == 0 and "figure flops 2" in result.stdout and "figure enable_flops 1" in result.stdout,
+          "the spare flop was measured")
+    result = run("area_classes.py", build, signoff)
+    figures = dict(re.findall(r"figure (\S+) (\S+)", result.stdout))
+    check(result.returncode == 0 and figures.get("repeaters") == "1" and figures.get("layout_buffers") == "2",
+          f"repeaters {figures.get('repeaters')} and layout buffers {figures.get('layout_buffers')}, expected 1 and 2")
+    check(figures.get("spare_cells") == "4" and figures.get("spare_area_um2") == "32.5",
+          f"spare cells {figures.get('spare_cells')} of {figures.get('spare_area_um2')} um2, expected 4 of 32.5 um2")
 
 
 @test
