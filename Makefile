@@ -65,6 +65,12 @@ power-sources: $(LAYOUT_DIR)/floorplan.odb
 check-power-sources: $(LAYOUT_DIR)/floorplan.odb
 	$(PYTHON) scripts/power_sources.py --check --sources $(LAYOUT_DIR)/power_sources.toml
 
+# Scan rule of the floorplan check on copies of the placed layout with spare cells
+FLOORPLAN_TEST_DEF ?= $(LAYOUT_DIR)/place.def
+.PHONY: test-floorplan
+test-floorplan: $(KIT_VIEWS)
+	KIT_DIR=$(KIT_DIR) bash tests/floorplan/run.sh $(FLOORPLAN_TEST_DEF)
+
 # Repeaters of the final layout by the class of net that they drive
 .PHONY: repeater-report
 repeater-report: $(LAYOUT_DIR)/final.def

@@ -14,6 +14,7 @@ proc pass {text} {
 # Whatever cannot be read ends the check as a failure.
 if {[catch {
   source [file join [file dirname [info script]] .. flow settings.tcl]
+  source [file join [file dirname [info script]] spare_cells.tcl]
   set def_file [setting LAYOUT_DEF $layout_dir/place.def]
   foreach path [concat [list $tech_lef $cell_lef] $sram_lefs [list $def_file]] {
     if {![file readable $path]} {
@@ -44,10 +45,12 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # Split the instances into macros, flops and other cells
+# Spare flops stand in no chain, with their clock and data tied, so the scan rule leaves them out.
 set macros {}
 set cells {}
 set scan_flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "BLOCK"} {
@@ -55,9 +58,14 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend cells $inst
-  if {[regexp {^sky130_fd_sc_hd__se?df} [$master getName]]} {
+  if {![regexp {^sky130_fd_sc_hd__s?e?df} [$master getName]]} {
+    continue
+  }
+  if {[is_spare [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {[regexp {^sky130_fd_sc_hd__se?df} [$master getName]]} {
     lappend scan_flops $inst
-  } elseif {[regexp {^sky130_fd_sc_hd__e?df} [$master getName]]} {
+  } else {
     lappend plain_flops $inst
   }
 }
@@ -499,11 +507,21 @@ if {$shortest == 0 || $longest > $shortest * (1 + $scan_balance)} {
 } else {
   pass "chain lengths $lengths"
 }
-if {[llength $plain_flops] || [dict size $chained] != [llength $scan_flops]} {
-  fail "[llength $plain_flops] flops without scan, [expr {[llength $scan_flops] - [dict size $chained]}] scan flops in no chain"
+set unchained 0
+foreach flop $scan_flops {
+  if {![dict exists $chained $flop]} {
+    incr unchained
+    if {$unchained <= 5} {
+      puts "check_floorplan: [$flop getName] is in no chain"
+    }
+  }
+}
+if {[llength $plain_flops] || $unchained} {
+  fail "[llength $plain_flops] flops without scan, $unchained scan flops in no chain"
 } else {
   pass "all [llength $scan_flops] flops are scan flops in a chain"
 }
+puts "check_floorplan: [llength $spare_flops] spare flops ($spare_prefix*) left out of the scan rule"
 set head_count 0
 foreach flop $scan_flops {
   if {[clock_root [[$flop findITerm CLK] getNet]] eq $scan_head_clock} {
