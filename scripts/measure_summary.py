@@ -117,7 +117,7 @@ def main():
         run(summary, "utilisation", openroad + [os.path.join(SCRIPTS, "measure_utilisation.tcl")],
             os.path.join(args.out, "utilisation.log"), ["utilisation_pct", "cell_area_um2", "macro_area_um2"], layout)
         run(summary, "hold", openroad + [os.path.join(SCRIPTS, "measure_hold.tcl")],
-            os.path.join(args.out, "hold.log"), ["hold_share_pct", "hold_buffers"],
+            os.path.join(args.out, "hold.log"), ["hold_share_pct", "hold_buffers", "hold_base_area_um2"],
             dict(layout, HOLD_PREFIX=args.hold_prefix, HOLD_LIMIT_PCT=str(args.hold_limit),
                  HOLD_REPAIRED="1" if repaired else "0"))
 
@@ -133,7 +133,7 @@ def main():
             units = [sys.executable, os.path.join(SCRIPTS, "measure_units.py"), def_netlist, "--synthesis",
                      args.synthesis, "-o", os.path.join(args.out, "units.txt")]
             run(summary, "units", units + (["--states", str(args.states)] if args.states else []),
-                os.path.join(args.out, "units.log"), ["unit_cells", "flow_repeaters", "survivor_units"])
+                os.path.join(args.out, "units.log"), ["unit_cells", "flow_repeaters", "spare_cells", "survivor_units"])
         else:
             summary.errors.append(f"no netlist written from {def_file}")
         if netlist:

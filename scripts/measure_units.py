@@ -10,6 +10,7 @@ from collections import Counter, defaultdict
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cell_counts import natural, read_kinds  # noqa: E402
 from check_cells import MACROS, NetlistError, instances  # noqa: E402
+from layout_db import SPARE_CLASS, SPARE_PREFIX, is_spare  # noqa: E402
 
 NAME = "measure_units"
 PHYSICAL = r"__(tap|tapvgnd|tapvgnd2|tapvpwrvgnd|fill|decap|lpflow_decapkapwr|diode)_"
@@ -87,10 +88,11 @@ def main():
         log(f"ERROR {error}")
         return 2
 
-    # Sort each instance: macro, physical, synthesized, or added by the flow
+    # Sort each instance: macro, physical, spare, synthesized, or added by the flow
     groups = defaultdict(Tally)
     units = defaultdict(Tally)
     whole = Tally()
+    spares = Tally()
     physical = Counter()
     added_kinds = Counter()
     unknown = set()
@@ -107,6 +109,11 @@ def main():
             unknown.add(cell)
             continue
         area = kinds[cell][1]
+        if is_spare(name):
+            for tally in (whole, spares):
+                tally.cells += 1
+                tally.area += area
+            continue
         added = name not in synthesized
         repeater = added and re.search(REPEATER, cell) is not None
         kept += not added
@@ -142,8 +149,9 @@ def main():
     # Write the table
     lines = [f"Cells of {args.netlist} by unit (made by scripts/measure_units.py)",
              f"Repeaters are buffers and inverters that are not in {args.synthesis}; new_logic counts its other "
-             f"new cells. Fill, decap, tap and diode cells and macros are left out.", "", HEADER,
-             whole.row("all standard cells"), "", "By top-level instance"]
+             f"new cells. Spare cells ({SPARE_PREFIX}*) are counted apart, in no unit. Fill, decap, tap and diode "
+             f"cells and macros are left out.", "", HEADER,
+             whole.row("all standard cells"), spares.row(SPARE_CLASS), "", "By top-level instance"]
     for group in sorted(groups, key=natural):
         lines.append(groups[group].row(group))
     lines += ["", f"By survivor unit ({len(units)})"]
@@ -168,6 +176,7 @@ def main():
     survivor_cells = [tally.cells for tally in units.values()]
     figures = [("unit_cells", whole.cells), ("flow_repeaters", whole.repeaters),
                ("flow_repeater_area_um2", f"{whole.repeater_area:.1f}"), ("flow_new_logic", whole.other_added),
+               ("spare_cells", spares.cells), ("spare_area_um2", f"{spares.area:.1f}"),
                ("survivor_units", len(units)), ("survivor_cells_mean", f"{sum(survivor_cells) / len(units):.0f}"),
                ("survivor_cells_max", max(survivor_cells)), ("survivor_cells_min", min(survivor_cells))]
     figures += [(f"cells_{re.sub(r'[^A-Za-z0-9]+', '_', group).strip('_') or 'top'}", groups[group].cells)

@@ -12,6 +12,10 @@ SCRIPTS = os.path.join(ROOT, "scripts")
 WORK = os.path.join(ROOT, "build", "measure", "tests")
 LAYOUT = os.environ.get("MEASURE_TEST_DEF", os.path.join(ROOT, "build", "layout", "place.def"))
 OPENROAD = ["openroad", "-no_splash", "-threads", "1", "-exit"]
+sys.path.insert(0, SCRIPTS)
+sys.path.insert(0, os.path.join(ROOT, "tests", "floorplan"))
+from cell_counts import read_kinds  # noqa: E402
+from spare_layout import add_spares  # noqa: E402
 results = []
 
 
@@ -92,24 +96,47 @@ def utilisation_fails_without_a_layout():
 
 
 # Hold share
-@test
-def hold_share_fails_over_the_limit():
-    # Rename every plain buffer of the layout as a hold buffer, which puts the share far over 2%
-    text = layout_text()
+def hold_buffers_in(text, count=None):
+    """Rename plain buffers of a layout as hold buffers, every one or the first few."""
     names = {}
     for match in re.finditer(r"\n\s*- (\S+) sky130_fd_sc_hd__(buf|clkbuf)_\d+ ", text):
-        names[match.group(1)] = f"hold{90000000 + len(names)}"
+        if count is None or len(names) < count:
+            names[match.group(1)] = f"hold{90000000 + len(names)}"
     check(names, "the layout has no buffer to rename")
     text = re.sub(r"(\n\s*- )(\S+)( )", lambda match: match.group(1) + names.get(match.group(2), match.group(2))
                   + match.group(3), text)
     text = re.sub(r"\( (\S+) (\S+) \)", lambda match: f"( {names.get(match.group(1), match.group(1))} {match.group(2)} )",
                   text)
-    path = write("hold_heavy.def", text)
     print(f"  {len(names)} buffers renamed", flush=True)
+    return text
+
+
+@test
+def hold_share_fails_over_the_limit():
+    # Rename every plain buffer of the layout as a hold buffer, which puts the share far over 2%
+    path = write("hold_heavy.def", hold_buffers_in(layout_text()))
     result = run(OPENROAD + [os.path.join(SCRIPTS, "measure_hold.tcl")], LAYOUT_DEF=path)
     check(result.returncode == 1, f"exit {result.returncode}, expected 1")
     check("over the 2.0% limit" in result.stdout, "no report of the limit")
     check(float(figures(result)["hold_share_pct"]) > 2.0, "share not over 2%")
+
+
+@test
+def hold_share_leaves_spares_out():
+    # Add 300 tiles of spares, buffers and inverters among them, to a layout with 500 hold buffers.
+    # Counted in the base, their area (about 2% of the cells') would lower the share.
+    text = hold_buffers_in(layout_text(), 500)
+    plain = write("hold_plain.def", text)
+    text, count = add_spares(text, [(index // 20, index % 20) for index in range(300)])
+    spared = write("hold_spares.def", text)
+    without = run(OPENROAD + [os.path.join(SCRIPTS, "measure_hold.tcl")], LAYOUT_DEF=plain, HOLD_REPAIRED="1")
+    spares = run(OPENROAD + [os.path.join(SCRIPTS, "measure_hold.tcl")], LAYOUT_DEF=spared, HOLD_REPAIRED="1")
+    check(without.returncode == 0 and spares.returncode == 0, "the hold share was not measured")
+    check(f"{count} spare cells (spare_*)" in spares.stdout, f"no report of the {count} spare cells")
+    for name in ("hold_buffers", "hold_area_um2", "hold_base_area_um2", "hold_share_pct"):
+        check(figures(spares)[name] == figures(without)[name],
+              f"{name} {figures(spares)[name]} with spares, {figures(without)[name]} without")
+    check(figures(spares)["hold_buffers"] == "500", f"hold buffers {figures(spares)['hold_buffers']}, expected 500")
 
 
 @test
@@ -215,6 +242,31 @@ def units_count_a_small_layout():
     values = figures(result)
     expected = {"unit_cells": "8", "flow_repeaters": "2", "flow_new_logic": "1", "survivor_units": "2",
                 "cells_top_level": "2", "cells_u_search": "5", "cells_u_hwy": "1"}
+    wrong = {name: values.get(name) for name, value in expected.items() if values.get(name) != value}
+    check(not wrong, f"figures {wrong}, expected {expected}")
+
+
+SPARES = """  sky130_fd_sc_hd__conb_1 spare_00_00_tie  (.HI(spare_00_00_hi), .LO(spare_00_00_lo));
+  sky130_fd_sc_hd__inv_2 spare_00_00_inv_0  (.A(spare_00_00_lo));
+  sky130_fd_sc_hd__buf_2 spare_00_00_buf_0  (.A(spare_00_00_lo));
+  sky130_fd_sc_hd__nand2_1 spare_00_00_nand2_0  (.A(spare_00_00_lo), .B(spare_00_00_lo));
+  sky130_fd_sc_hd__dfrtp_1 spare_00_00_dfrtp_0  (.CLK(spare_00_00_lo), .D(spare_00_00_lo), .RESET_B(spare_00_00_hi));
+endmodule
+"""
+
+
+@test
+def units_count_spares_apart():
+    synthesis = write("units_synth.v", SYNTHESIS)
+    routed = write("units_spares.v", ROUTED.replace("endmodule\n", SPARES))
+    result = run([sys.executable, os.path.join(SCRIPTS, "measure_units.py"), routed, "--synthesis", synthesis,
+                  "--states", "2"])
+    check(result.returncode == 0, f"exit {result.returncode}, expected 0")
+    values = figures(result)
+    kinds = read_kinds(os.path.join(ROOT, "cells", "cells.tsv"))
+    area = sum(kinds[f"sky130_fd_sc_hd__{cell}"][1] for cell in ("conb_1", "inv_2", "buf_2", "nand2_1", "dfrtp_1"))
+    expected = {"unit_cells": "13", "flow_repeaters": "2", "flow_new_logic": "1", "spare_cells": "5",
+                "spare_area_um2": f"{area:.1f}", "cells_top_level": "2", "cells_u_search": "5"}
     wrong = {name: values.get(name) for name, value in expected.items() if values.get(name) != value}
     check(not wrong, f"figures {wrong}, expected {expected}")
 
