@@ -57,5 +57,6 @@ stage-report:
 	    $(LAYOUT_RUN) scripts/stage_report.tcl || exit 1; \
 	done
 
-test-stage-report:
-	bash tests/measure/test_stage_report.sh
+STAGE_TEST_DEF ?= $(LAYOUT_DIR)/place.def
+test-stage-report: $(KIT_VIEWS)
+	LAYOUT_RUN="$(LAYOUT_RUN)" STAGE_TEST_DEF=$(STAGE_TEST_DEF) bash tests/measure/test_stage_report.sh

@@ -1,6 +1,7 @@
 # Repeaters by net class
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 set def_file [setting LAYOUT_DEF $layout_dir/final.def]
 foreach path [concat [list $tech_lef $cell_lef] $sram_lefs [list $def_file]] {
   if {![file readable $path]} {
@@ -16,12 +17,12 @@ foreach lef $sram_lefs {
 read_def $def_file
 set block [ord::get_db_block]
 
-# Tell repeaters from the netlist's own cells
+# Tell repeaters from the netlist's own cells and the spares
 # Synthesis names its cells _N_, so a buffer or inverter with any other name was put in by a
-# layout step.
+# layout step, unless it is a spare.
 proc is_repeater {inst} {
   set master [[$inst getMaster] getName]
-  if {![regexp {__(buf|clkbuf|inv|clkinv|bufinv|clkinvlp)_[0-9]+$} $master]} {
+  if {![regexp {__(buf|clkbuf|inv|clkinv|bufinv|clkinvlp)_[0-9]+$} $master] || [is_spare [$inst getName]]} {
     return 0
   }
   return [expr {![regexp {(^|[./])_[0-9]+_$} [$inst getName]]}]
@@ -129,14 +130,21 @@ foreach inst [$block getInsts] {
 
 # Report
 set cells 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "BLOCK" && ![regexp {__(decap|fill|tapvpwrvgnd|diode)} [$master getName]]} {
+  if {[$master getType] eq "BLOCK" || [regexp {__(decap|fill|tapvpwrvgnd|diode)} [$master getName]]} {
+    continue
+  }
+  if {[is_spare [$inst getName]]} {
+    incr spares
+  } else {
     incr cells
   }
 }
-puts [format "repeater_classes: %s, %d cells without taps, fill and diodes, %d of them repeaters (%.1f%%)" \
+puts [format "repeater_classes: %s, %d cells without taps, fill, diodes and spares, %d of them repeaters (%.1f%%)" \
   [file tail $def_file] $cells $total [expr {100.0 * $total / $cells}]]
+puts [format "repeater_classes: %d spare cells (%s*) apart" $spares $spare_prefix]
 foreach {class count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
   puts [format "repeater_classes: %7d  %s" $count $class]
 }

@@ -21,6 +21,7 @@ set report_text ""
 set stage ""
 if {[catch {
   source [file join [file dirname [info script]] .. flow settings.tcl]
+  source [file join [file dirname [info script]] spare_cells.tcl]
   set stage [setting REPEATER_SAMPLE_STAGE place]
   set sample_size [setting REPEATER_SAMPLE_SIZE 200]
   set report_file [setting REPEATER_SAMPLE_REPORT $layout_dir/repeater_sample_$stage.txt]
@@ -213,8 +214,9 @@ proc chain_span {inst} {
 set local_span 250.0
 
 # Choose the repeaters that the layout added on two-pin nets between cells
-# Synthesis names its cells _N_, hold repair names its buffers hold*, and the test controls'
-# trees are left out with the clock nets, since they answer to other needs than the data paths.
+# Synthesis names its cells _N_, hold repair names its buffers hold*, spares carry their own
+# prefix, and the test controls' trees are left out with the clock nets, since they answer to
+# other needs than the data paths.
 set candidates {}
 set counts [dict create]
 foreach inst [$block getInsts] {
@@ -230,6 +232,10 @@ foreach inst [$block getInsts] {
   }
   if {[string match hold* $name]} {
     dict incr counts "hold buffers"
+    continue
+  }
+  if {[is_spare $name]} {
+    dict incr counts "spare cells"
     continue
   }
   set input [iterm_net $inst INPUT]

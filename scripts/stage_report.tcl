@@ -20,6 +20,7 @@ set start_time [clock seconds]
 set report_text ""
 if {[catch {
   source [file join [file dirname [info script]] .. flow settings.tcl]
+  source [file join [file dirname [info script]] spare_cells.tcl]
   set stage [setting STAGE_REPORT_STAGE eco]
   set report_file [setting STAGE_REPORT $layout_dir/stage_report.txt]
   set stage_input $stage
@@ -212,6 +213,7 @@ emit [format "shift mode: setup WNS %s ns at shift_slow, hold WNS %s ns at shift
 progress "slack by class"
 
 # Count cells by unit, and the repeaters among them
+# Spare cells form a unit of their own and are neither repeaters nor hold buffers.
 set units [dict create]
 set total_count 0
 set total_area 0.0
@@ -220,6 +222,8 @@ set hold_area 0.0
 set repeater_count 0
 set repeater_area 0.0
 set clock_cells 0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
@@ -232,6 +236,12 @@ foreach inst [$block getInsts] {
   set unit [expr {[string first / $name] < 0 ? "(top level)" : [lindex [split $name /] 0]}]
   if {[dict exists $survivor_of $name]} {
     set unit "survivor [dict get $survivor_of $name]"
+  }
+  if {[is_spare $name]} {
+    set unit "spare cells"
+    set is_repeater 0
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
   }
   if {![dict exists $units $unit]} {
     dict set units $unit {0 0.0 0 0.0}
@@ -279,12 +289,16 @@ emit [format $row "  largest per unit" {*}$survivor_max]
 emit [format "%-24s %8d %12.0f" "total" $total_count $total_area]
 emit "(standard cells without taps, fill and decap; survivor units are counted apart from u_search)"
 
-# Print the repeaters, hold buffers and clock tree cells
+# Print the repeaters, hold buffers, clock tree cells and spares
+# Shares are of the cells besides spares, as the hold share is measured.
+set base_area [expr {$total_area - $spare_area}]
 emit ""
 emit [format "%-24s %8s %12s %8s" cells count "area um2" "% area"]
-emit [format "%-24s %8d %12.0f %8.2f" "repeaters" $repeater_count $repeater_area [expr {100 * $repeater_area / $total_area}]]
-emit [format "%-24s %8d %12.0f %8.2f" "hold buffers" $hold_count $hold_area [expr {100 * $hold_area / $total_area}]]
+emit [format "%-24s %8d %12.0f %8.2f" "repeaters" $repeater_count $repeater_area [expr {100 * $repeater_area / $base_area}]]
+emit [format "%-24s %8d %12.0f %8.2f" "hold buffers" $hold_count $hold_area [expr {100 * $hold_area / $base_area}]]
 emit [format "%-24s %8d" "clock buf/inv" $clock_cells]
+emit [format "%-24s %8d %12.0f %8.2f" "spare cells" $spare_count $spare_area [expr {100 * $spare_area / $base_area}]]
+emit "(shares of the standard-cell area besides spare cells, $spare_prefix*)"
 progress "cells by unit"
 
 # Walk each clock from its port, counting buffers, inverters and gates as levels
