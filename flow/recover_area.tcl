@@ -151,8 +151,12 @@ puts [format "recover_area: %d cells narrowed, %.0f um2 recovered" $recovered [e
 report_cells "area recovery"
 
 # Repair the limits that downsizing broke, with the test controls lifted
+# Recovery narrowed the drivers of most nets now over a limit, so each is given back a larger drive
+# first, as in the ECO, and only what that leaves is buffered.
 lift_test_controls
 puts "recover_area: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
+source [file join [file dirname [info script]] size_drivers.tcl]
+puts "recover_area: [size_slew_drivers $sizing_rounds] drivers sized up"
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin {*}$repair_design_options
 restore_test_controls
 report_cells "repair of limits after recovery"

@@ -50,7 +50,7 @@ proc size_slew_drivers {rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set count 0
     foreach name [violating_drivers] {
-      if {[string match $::spare_prefix* $name]} {
+      if {[string match $::spare_prefix* $name] || [[[ord::get_db_block] findInst $name] isDoNotTouch]} {
         continue
       }
       set cell [get_cells $name]
