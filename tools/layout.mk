@@ -18,7 +18,7 @@ FLOORPLAN_INPUTS := $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/queries.tcl flow/
 PLACE_INPUTS := $(LAYOUT_SETTINGS) flow/place.tcl flow/queries.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/place_report.tcl \
   flow/fanout_trees.tcl \
   $(LAYOUT_DIR)/floorplan.odb $(FUNC_SDC) cells/dont_use.tcl $(KIT_VIEWS)
-ROUTE_INPUTS := $(LAYOUT_SETTINGS) flow/global_route.tcl flow/queries.tcl flow/recover_area.tcl cells/approved.txt \
+ROUTE_INPUTS := $(LAYOUT_SETTINGS) flow/global_route.tcl flow/queries.tcl flow/recover_area.tcl flow/size_drivers.tcl cells/approved.txt \
   $(LAYOUT_DIR)/cts.odb $(FUNC_SDC) \
   constraints/ppe_shift.sdc cells/dont_use.tcl $(KIT_VIEWS)
 CTS_INPUTS := $(LAYOUT_SETTINGS) flow/cts.tcl flow/queries.tcl flow/surplus_buffers.tcl $(LAYOUT_DIR)/place.odb \
