@@ -16,6 +16,14 @@ SLEW_PIN_LIMIT = 100
 ECO_ROUND_LIMIT = 2
 ECO_SETUP_DROP_NS = 0.1
 
+# Release 1.2 rises over release 1.1's 39,371 repeaters and 197 slew pins
+RELEASE_1_1_REPEATERS = 39371
+RELEASE_1_1_SLEW_PINS = 197
+REPEATER_RISE_PERCENT = 2
+SLEW_RISE_PERCENT = 10
+REPEATER_RISE_LIMIT = RELEASE_1_1_REPEATERS * (100 + REPEATER_RISE_PERCENT) // 100
+SLEW_RISE_LIMIT = RELEASE_1_1_SLEW_PINS * (100 + SLEW_RISE_PERCENT) // 100
+
 STAGE_LIMITS = re.compile(r"^detail_route: (\d+) slew, (\d+) load and (\d+) fanout violations$")
 ECO_ROUND = re.compile(r"^(?:round (\d+)|final) slew (\d+) load (\d+) setup (-?\d+\.\d+) hold (-?\d+\.\d+)$")
 
@@ -43,8 +51,7 @@ def repeaters(build):
     spare_area = sum(classes.area(inst) for inst in classes.spares)
     log(f"release_repeaters: {SPARE_CLASS} ({SPARE_PREFIX}*) {len(classes.spares)} cells of {spare_area:.1f} um2, "
         "left out of the repeaters")
-    log(f"release_repeaters: figure {count}, limit {REPEATER_LIMIT}")
-    return count > REPEATER_LIMIT, f"{count} repeaters against at most {REPEATER_LIMIT}"
+    return count
 
 
 # Pins over the slew limit after detailed routing, with the test controls' case analysis lifted
@@ -59,8 +66,7 @@ def slew_pins(build):
     # An empty report means no violation, so the stage's own count must confirm it.
     if counts[0] != listed:
         raise MeasureError(f"{stage_log} counts {counts[0]} pins over the slew limit, {report} lists {listed}")
-    log(f"release_slew_after_routing: figure {listed}, limit {SLEW_PIN_LIMIT}")
-    return listed > SLEW_PIN_LIMIT, f"{listed} pins over the slew limit against at most {SLEW_PIN_LIMIT}"
+    return listed
 
 
 # Rounds of repair in the ECO, and its setup in each against the routed figure
@@ -84,13 +90,24 @@ def eco_rounds(build):
                 rounds.append(float(match.group(4)))
     if final is None:
         raise MeasureError(f"{path} has no final line")
+    return rounds + [final]
 
-    # The first figure is the routed layout's, taken before the first round
-    setups = rounds + [final]
+
+# Bound on a count
+def at_most(limit, noun):
+    def bound(key, figure):
+        log(f"{key}: figure {figure}, limit {limit}")
+        return figure > limit, f"{figure} {noun} against at most {limit}"
+    return bound
+
+
+# Bounds on the ECO, whose first setup is the routed layout's, taken before the first round
+def eco_bounds(key, setups):
+    rounds = setups[:-1]
     lowest = round(min(setups), 3)
     bound = round(setups[0] - ECO_SETUP_DROP_NS, 3)
     trail = " -> ".join(f"{setup:+.3f}" for setup in setups)
-    log(f"release_eco_rounds: figure {len(rounds)} rounds, limit {ECO_ROUND_LIMIT}; "
+    log(f"{key}: figure {len(rounds)} rounds, limit {ECO_ROUND_LIMIT}; "
         f"figure lowest setup {lowest:+.3f} ns, limit {bound:+.3f} ns (routed {setups[0]:+.3f} ns "
         f"less {ECO_SETUP_DROP_NS} ns)")
     return (len(rounds) > ECO_ROUND_LIMIT or lowest < bound,
@@ -98,14 +115,28 @@ def eco_rounds(build):
             f"against at least {bound:+.3f} ns")
 
 
+# Targets by measurement, each measured once
 TARGETS = [
-    ("repeaters", "release_repeaters", repeaters,
-     f"repeaters besides clock trees, hold buffers and spare cells in {{layout}}/final.def, at most {REPEATER_LIMIT}"),
-    ("slew", "release_slew_after_routing", slew_pins,
-     f"pins over the slew limit in {{layout}}/detail_route_limits.rpt, at most {SLEW_PIN_LIMIT}"),
-    ("eco", "release_eco_rounds", eco_rounds,
-     f"rounds of repair in {{layout}}/eco_rounds.rpt, at most {ECO_ROUND_LIMIT}, with setup never more than "
-     f"{ECO_SETUP_DROP_NS} ns below the routed figure"),
+    ("repeaters", repeaters, [
+        ("release_repeaters", at_most(REPEATER_LIMIT, "repeaters"),
+         "repeaters besides clock trees, hold buffers and spare cells in {layout}/final.def, "
+         f"at most {REPEATER_LIMIT}"),
+        ("release_repeaters_rise", at_most(REPEATER_RISE_LIMIT, "repeaters"),
+         f"the same repeaters, at most {REPEATER_RISE_LIMIT}, which is {REPEATER_RISE_PERCENT}% over "
+         f"release 1.1's {RELEASE_1_1_REPEATERS}"),
+    ]),
+    ("slew", slew_pins, [
+        ("release_slew_after_routing", at_most(SLEW_PIN_LIMIT, "pins over the slew limit"),
+         f"pins over the slew limit in {{layout}}/detail_route_limits.rpt, at most {SLEW_PIN_LIMIT}"),
+        ("release_slew_rise_after_routing", at_most(SLEW_RISE_LIMIT, "pins over the slew limit"),
+         f"the same pins, at most {SLEW_RISE_LIMIT}, which is {SLEW_RISE_PERCENT}% over "
+         f"release 1.1's {RELEASE_1_1_SLEW_PINS}"),
+    ]),
+    ("eco", eco_rounds, [
+        ("release_eco_rounds", eco_bounds,
+         f"rounds of repair in {{layout}}/eco_rounds.rpt, at most {ECO_ROUND_LIMIT}, with setup never more than "
+         f"{ECO_SETUP_DROP_NS} ns below the routed figure"),
+    ]),
 ]
 
 
@@ -134,23 +165,28 @@ def main():
     parser.add_argument("build", nargs="?", default="build")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--only", action="append", choices=[name for name, *_ in TARGETS],
-                        help="run this check alone (may be given more than once)")
+                        help="run this measurement's targets alone (may be given more than once)")
     args = parser.parse_args()
     pending = read_pending(args.pending)
 
     # Run every check, even after one has failed
     failed = []
-    checks = [target for target in TARGETS if not args.only or target[0] in args.only]
-    for _, key, measure, what in checks:
-        log(f"{key}: {what.format(layout=os.path.join(args.build, 'layout'))}")
+    groups = [group for group in TARGETS if not args.only or group[0] in args.only]
+    checks = [key for *_, targets in groups for key, *_ in targets]
+    for _, measure, targets in groups:
+        for key, _, what in targets:
+            log(f"{key}: {what.format(layout=os.path.join(args.build, 'layout'))}")
         try:
-            missed, text = measure(args.build)
+            figure = measure(args.build)
         except Exception as error:
-            log(f"FAIL {key}: cannot measure, {error}")
-            failed.append(key)
+            for key, *_ in targets:
+                log(f"FAIL {key}: cannot measure, {error}")
+                failed.append(key)
             continue
-        if judge(key, missed, text, pending, args.pending):
-            failed.append(key)
+        for key, bound, _ in targets:
+            missed, text = bound(key, figure)
+            if judge(key, missed, text, pending, args.pending):
+                failed.append(key)
 
     if failed:
         log(f"FAIL {len(failed)} of {len(checks)} targets: {', '.join(failed)}")

@@ -151,12 +151,14 @@ def failed(result, key, text):
 
 # Every target at its limit
 @test
-def all_three_pass_at_their_limits():
+def all_targets_pass_at_the_release_1_1_limits():
     make_inputs()
     result = run()
-    check(result.returncode == 0 and "all 3 targets met" in result.stdout, "targets at their limits failed")
+    check(result.returncode == 0 and "all 5 targets met" in result.stdout, "targets at their limits failed")
     check(figure(result, "release_repeaters") == "35000", f"repeaters {figure(result, 'release_repeaters')}")
+    check(figure(result, "release_repeaters_rise") == "35000", "repeaters against the rise not 35000")
     check(figure(result, "release_slew_after_routing") == "100", "slew pins not 100")
+    check(figure(result, "release_slew_rise_after_routing") == "100", "slew pins against the rise not 100")
     check(figure(result, "release_eco_rounds") == "2", "ECO rounds not 2")
     check("setup +0.197 -> +0.230 -> +0.230 ns against at least +0.097 ns" in result.stdout, "ECO setup not shown")
 
@@ -214,6 +216,7 @@ def repeaters_fail_without_the_layout():
     os.remove(os.path.join(LAYOUT, "final.def"))
     result = run("repeaters")
     check(failed(result, "release_repeaters", "cannot measure, missing DEF"), "a missing DEF passed")
+    check(failed(result, "release_repeaters_rise", "cannot measure, missing DEF"), "a missing DEF passed the rise")
 
 
 @test
@@ -223,6 +226,44 @@ def repeaters_fail_on_another_synthesis():
     edit(os.path.join(BUILD, "synth", "ppe.v"), "_2_ (", "_8_ (")
     result = run("repeaters")
     check(failed(result, "release_repeaters", "does not come from this synthesis"), "a foreign synthesis passed")
+
+
+# Rise of the repeaters over release 1.1
+@test
+def repeaters_rise_passes_at_its_limit():
+    make_inputs(repeaters=40158)
+    result = run("repeaters")
+    check(re.search(r"^check_targets: release_repeaters_rise: 40158 repeaters against at most 40158, met$",
+                    result.stdout, re.M), "40,158 repeaters missed the rise")
+    check(result.returncode == 1 and "FAIL 1 of 2 targets: release_repeaters" in result.stdout,
+          "the release 1.1 target did not fail alone")
+    check(result.stdout.count("release_repeaters: spare cells") == 1, "the repeaters were measured more than once")
+
+
+@test
+def repeaters_rise_fails_one_over_its_limit():
+    make_inputs(repeaters=40159)
+    result = run("repeaters")
+    check(failed(result, "release_repeaters_rise", "40159 repeaters against at most 40158, missed$"),
+          "40,159 repeaters passed the rise")
+
+
+@test
+def repeaters_rise_fails_when_listed_as_pending():
+    make_inputs(repeaters=40159, pending="release_repeaters_rise  40,159 repeaters\n")
+    result = run("repeaters")
+    check(failed(result, "release_repeaters_rise", "40159 repeaters .*listed in .*pending, so the target stays open"),
+          "a pending rise passed or was not named as pending")
+
+
+@test
+def repeaters_rise_fails_when_met_but_still_pending():
+    make_inputs(pending="release_repeaters_rise  40,159 repeaters\n")
+    result = run("repeaters")
+    check(failed(result, "release_repeaters_rise", "35000 repeaters against at most 40158, met, but still listed"),
+          "a stale row of the rise passed")
+    check("FAIL 1 of 2 targets: release_repeaters_rise" in result.stdout,
+          "the row of the rise was taken for the release 1.1 target")
 
 
 # Slew pins after detailed routing
@@ -274,6 +315,45 @@ def slew_fails_without_the_report():
     os.remove(os.path.join(LAYOUT, "detail_route_limits.rpt"))
     result = run("slew")
     check(failed(result, "release_slew_after_routing", "missing limit report"), "a missing report passed")
+    check(failed(result, "release_slew_rise_after_routing", "missing limit report"),
+          "a missing report passed the rise")
+
+
+# Rise of the slew pins over release 1.1
+@test
+def slew_rise_passes_at_its_limit():
+    make_inputs(slew_pins=216)
+    result = run("slew")
+    check(re.search(r"^check_targets: release_slew_rise_after_routing: 216 pins over the slew limit against at most "
+                    r"216, met$", result.stdout, re.M), "216 slew pins missed the rise")
+    check(result.returncode == 1 and "FAIL 1 of 2 targets: release_slew_after_routing" in result.stdout,
+          "the release 1.1 target did not fail alone")
+
+
+@test
+def slew_rise_fails_one_over_its_limit():
+    make_inputs(slew_pins=217)
+    result = run("slew")
+    check(failed(result, "release_slew_rise_after_routing",
+                 "217 pins over the slew limit against at most 216, missed$"), "217 slew pins passed the rise")
+
+
+@test
+def slew_rise_fails_when_listed_as_pending():
+    make_inputs(slew_pins=217, pending="release_slew_rise_after_routing  217 pins\n")
+    result = run("slew")
+    check(failed(result, "release_slew_rise_after_routing", "217 pins .*listed in .*pending, so the target stays open"),
+          "a pending rise passed or was not named as pending")
+
+
+@test
+def slew_rise_fails_when_met_but_still_pending():
+    make_inputs(pending="release_slew_rise_after_routing  217 pins\n")
+    result = run("slew")
+    check(failed(result, "release_slew_rise_after_routing", "100 pins .* at most 216, met, but still listed"),
+          "a stale row of the rise passed")
+    check("FAIL 1 of 2 targets: release_slew_rise_after_routing" in result.stdout,
+          "the row of the rise was taken for the release 1.1 target")
 
 
 # ECO rounds
@@ -340,7 +420,7 @@ def eco_fails_without_the_report():
 def one_missed_target_fails_the_run():
     make_inputs(slew_pins=101)
     result = run()
-    check(result.returncode == 1 and "FAIL 1 of 3 targets: release_slew_after_routing" in result.stdout,
+    check(result.returncode == 1 and "FAIL 1 of 5 targets: release_slew_after_routing" in result.stdout,
           "the run did not fail on the one missed target")
     check(figure(result, "release_repeaters") == "35000" and "release_eco_rounds: 2 rounds" in result.stdout,
           "the other targets were not checked")
