@@ -44,7 +44,7 @@ global_route -congestion_report_file $layout_dir/congestion.rpt
 # The slew and load margins leave room for the detours that the detailed router takes in crowded
 # places, which the global routes do not show. Only the nets that a repair changed are routed
 # again: a fresh route of every net led hundreds of repaired nets round new congestion, over the
-# slew limit again. The nets so routed are judged once more in a second round.
+# slew limit again.
 eval $route_estimate_setup
 estimate_parasitics -global_routing
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {

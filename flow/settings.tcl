@@ -211,7 +211,11 @@ set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 # 688, so the worst cases go to the ECO.
 set route_slew_margin 20
 set route_cap_margin 20
-set route_repair_rounds 2
+# One round of repair on the global routes. On release 1.1's placement a second round, on the
+# routes of the nets that the first had changed, took the slew pins from 261 to 164; on release
+# 1.2's it took them from 160 to 341 and the detailed route then had 391, against 160 with one
+# round, and the ECO closed from there in two rounds without a dip.
+set route_repair_rounds 1
 # Area recovery keeps this setup margin on global routes, where run 16 lost no more than a few
 # picoseconds to detailed routing, against 0.16 ns between the clock tree and global routing. It
 # keeps the slew margin above under the constraints' 0.5 ns limit.
