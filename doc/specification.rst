@@ -758,6 +758,84 @@ clock tree crosses their difference in insertion delay, up to about 0.5 ns, and 
 at the fast corner. Walked by place alone, the gated netlist took 2,321 hold buffers at the clock
 tree, nine in ten of them on scan inputs; grouped by clock net it took 233.
 
+Spare cells
+-----------
+
+The layout holds spare cells, so that a later change of function can be made in the metal layers
+alone. They stand in clusters, one for each point of a 250 µm grid over the core, 14 columns by 10
+rows. A point on a macro or its keep-out moves to the nearest place within half a pitch where both
+rows of a cluster fit, so that the channels between macros are in reach too, and the 26 points
+with no such place get no cluster. That leaves 114 clusters over every unit's region. On release
+1.2's placement the farthest logic cell lies 181 µm from the centre of its nearest cluster (an
+input buffer at the north edge), and most lie within 130 µm.
+
+Each cluster holds the same generic mix of approved cells, in two rows of fixed sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``inv_2``
+     - 2
+     - inversion
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - two-input gates
+   * - ``a21oi_2``, ``a21o_2``
+     - 1 each
+     - AND-OR gates, and an AND or an OR with one input tied
+   * - ``o21ai_2``, ``o21a_2``
+     - 1 each
+     - OR-AND gates
+   * - ``mux2_2``
+     - 1
+     - a multiplexer, or a register's enable
+   * - ``buf_4``
+     - 1
+     - a buffer for a longer new wire
+   * - ``dfxtp_2``
+     - 1
+     - a flip-flop
+   * - ``diode_2``
+     - 1
+     - an antenna diode for a new wire
+   * - ``conb_1``
+     - 5
+     - tie cells, each driving at most 8 spare inputs
+
+A cluster is 19 cells and about 129 µm², so the 114 clusters hold 2,166 cells and 14,692 µm²,
+1.1% of release 1.1's routed cell area, close to the usual 1%. A 200 µm grid would have brought
+the farthest cell to 136 µm for 1.5% of the area. At 250 µm a new connection needs at most about
+200 µm of wire to reach a cluster, which a spare of drive 2 drives well inside the 0.5 ns slew
+limit and within a few hundred picoseconds at the slow corner. The spares' area is counted apart
+from the cell area, and the sign-off goal on the routed cell area is raised by this figure alone.
+
+Every spare instance is named with the prefix ``spare_``, then the cluster's grid column and row
+and the cell's kind and number (``spare_05_05_nand2_1``). Every input of a spare hangs on a tie
+cell of its own cluster (``spare_05_05_lo_2``), and every output is left open. The tie cells stand
+one site clear of their neighbours, as every tie cell does.
+
+The clusters are set out after the first global placement and after its tie-cell repair, which
+would otherwise split their tie nets. They stand at fixed sites, so that timing-driven placement,
+legalisation and every later step place the logic round them and never move them. Spare gates and
+tie cells are ``dont_touch``, so that no repair sizes or buffers them. Spare flip-flops are not,
+because a ``dont_touch`` flip-flop stops the clock tree builder, so their clock and data pins are
+tied low instead. The flow's own passes that remove buffers, recover area and size drivers skip
+every instance named ``spare_``. Spare flip-flops are in no scan chain and on no clock tree. The
+project's own counts leave spares out of the repeaters, the cell-area classes and the hold share,
+report them as a class of their own, and the floorplan check's scan rule passes a spare flip-flop
+that is in no chain.
+
+A metal-only change uses spares by rewiring their pins: it clears ``dont_touch`` on each spare
+that it uses, takes each used input off its tie net, joins it to the new signal, and joins the
+spare's output to its loads. No cell is added, removed, moved or resized. A change that uses a
+spare flip-flop must also take its clock pin off the tie net and join it to a leaf net of the
+right clock tree near the cluster. That adds one sink to a built tree, so the change must list the
+leaf under the frozen check's exceptions and show hold and skew at that flop at every corner. The
+flop is not a scan flop, so it stays out of the chains and its logic is not tested by scan.
+
 Unit contracts
 --------------
 
