@@ -60,3 +60,20 @@ stage-report:
 STAGE_TEST_DEF ?= $(LAYOUT_DIR)/place.def
 test-stage-report: $(KIT_VIEWS)
 	LAYOUT_RUN="$(LAYOUT_RUN)" STAGE_TEST_DEF=$(STAGE_TEST_DEF) bash tests/measure/test_stage_report.sh
+
+# Spare cells of a layout, by cluster and unit region
+# Point SPARE_REPORT_DEF at place.def or at an ECO's final.def to report that layout instead. The
+# specification puts every logic cell within 181 um of a cluster, and the report fails above 200 um.
+SPARE_REPORT_DEF ?= $(LAYOUT_DIR)/final.def
+SPARE_REPORT_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SPARE_REPORT_REACH := 200
+
+.PHONY: spare-report test-spare-report
+
+spare-report:
+	mkdir -p $(MEASURE_DIR)
+	$(PYTHON) scripts/spare_report.py $(SPARE_REPORT_DEF) --lef $(SPARE_REPORT_LEF) --reach $(SPARE_REPORT_REACH) 2>&1 \
+	  | tee $(MEASURE_DIR)/spare_report.txt
+
+test-spare-report:
+	$(PYTHON) tests/measure/test_spare_report.py
