@@ -140,6 +140,8 @@ def main():
         unit = UNIT.match(name)
         if unit and best[0] < 60.0:
             near_units[best[1]][unit.group(1)] += 1
+    if farthest[1] is None:
+        sys.exit("spare_report: no logic cell to measure the reach from")
 
     # Find the spares in use: an input off its tie net, or a connected output
     pins_of = collections.defaultdict(list)

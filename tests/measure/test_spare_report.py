@@ -140,6 +140,14 @@ def a_cell_beyond_reach_fails():
 
 
 @test
+def a_layout_without_logic_cells_fails():
+    logic = [cell for cell in LOGIC if not cell[0].startswith("u_")]
+    path = write_def("spares_only", *layout(logic=logic))
+    result = run(path, "--reach", "200")
+    check(result.returncode != 0 and "no logic cell" in result.stderr, "a layout of spares alone passed its reach")
+
+
+@test
 def an_unknown_near_cell_fails():
     path = write_def("two_clusters", *layout())
     result = run(path, "--reach", "200", "--near", "u_map/_9_")
