@@ -104,6 +104,7 @@ signoff: final $(KIT_POWER_VIEWS)
 	$(MAKE) clock-report || failed="$$failed clock-report"; \
 	$(MAKE) check-routed ROUTED_CHECK_STAGE=eco || failed="$$failed check-routed"; \
 	$(MAKE) check-targets || failed="$$failed check-targets"; \
+	$(MAKE) spare-report || failed="$$failed spare-report"; \
 	$(MAKE) equivalence || failed="$$failed equivalence"; \
 	$(MAKE) scan-test || failed="$$failed scan-test"; \
 	bash tools/xcheck.sh || failed="$$failed four-state"; \
