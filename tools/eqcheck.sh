@@ -10,6 +10,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 threads=${EQCHECK_THREADS:-4}
 wall_s=${EQCHECK_WALL_S:-1800}
 n_states=${N_STATES:-12}
+synth_dir=${EQCHECK_SYNTH_DIR:-build/synth}
+design=${EQCHECK_DESIGN:-design.json}
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
 srams="sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8"
 cd "$root"
@@ -18,10 +20,11 @@ cd "$root"
 # working folder; the inputs go one folder below.
 work=$(realpath -m "${EQCHECK_BUILD:-build/eqcheck}/$kind")
 [ -f "$netlist" ] || { echo "eqcheck: no netlist $netlist"; echo "EQUIVALENCE FAIL: $kind"; exit 1; }
-[ -d build/synth/stages ] || { echo "eqcheck: no build/synth/stages; run make synth"; echo "EQUIVALENCE FAIL: $kind"; exit 1; }
+[ -d "$synth_dir/stages" ] || { echo "eqcheck: no $synth_dir/stages; run its synthesis"; echo "EQUIVALENCE FAIL: $kind"; exit 1; }
+[ -f "$design" ] || { echo "eqcheck: no design file $design"; echo "EQUIVALENCE FAIL: $kind"; exit 1; }
 rm -rf "$work"
 mkdir -p "$work/in"
-echo "eqcheck: $kind netlist $netlist in $work"
+echo "eqcheck: $kind netlist $netlist in $work, RTL of $design"
 
 # List the slow corner, then the SRAMs' typical views
 libraries=("$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib")
@@ -33,12 +36,12 @@ liberty=${liberty%, }
 
 # Take the reference and netlist; the layout's scan outputs come off both
 if [ "$kind" = synth ]; then
-  cp build/synth/reference.v build/synth/reference.v.boxes "$work/in/"
+  cp "$synth_dir/reference.v" "$synth_dir/reference.v.boxes" "$work/in/"
   cp "$netlist" "$work/in/netlist.v"
   constants=""
 else
   echo "eqcheck: writing the reference without scan_out"
-  mapfile -t rtl < <(${PYTHON:-python3} -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  mapfile -t rtl < <(${PYTHON:-python3} -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
   gatesyn ref --top ppe -G "N_STATES=$n_states" $(printf -- "--lib %s " "${libraries[@]}") --remove-port scan_out \
     --findings "$work/in/reference.findings" -o "$work/in/reference.v" "${rtl[@]}" > "$work/reference.log" 2>&1 || {
     cat "$work/reference.log"
@@ -57,7 +60,7 @@ else
 fi
 
 # Link the synthesis stages in as hints
-cp -al build/synth/stages "$work/in/stages" 2>/dev/null || cp -r build/synth/stages "$work/in/stages"
+cp -al "$synth_dir/stages" "$work/in/stages" 2>/dev/null || cp -r "$synth_dir/stages" "$work/in/stages"
 
 # Write the job
 sed -e "s#@LIBERTY@#$liberty#" -e "s#@THREADS@#$threads#" -e "s#@WALL@#$wall_s#" \
