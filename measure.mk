@@ -1,21 +1,28 @@
 # Layout measurements
 
-MEASURE_DIR := build/measure
+# Point MEASURE_LAYOUT_DIR and MEASURE_DIR at another build's layout and a folder of its own to
+# measure that build, such as the functional ECO's
+MEASURE_LAYOUT_DIR ?= build/layout
+MEASURE_DIR ?= build/measure
 
 .PHONY: measure test-measure
 
 # Measure the latest layout, final.def once it stands
 measure: cells/approved.txt cells/cells.tsv
-	$(PYTHON) scripts/measure_summary.py --out $(MEASURE_DIR) --states $(N_STATES)
+	$(PYTHON) scripts/measure_summary.py --layout-dir $(MEASURE_LAYOUT_DIR) --out $(MEASURE_DIR) --states $(N_STATES)
 
 test-measure: cells/approved.txt cells/cells.tsv
 	$(PYTHON) tests/measure/test_measure.py
 
 # Release targets that the sign-off command does not measure, on the layout in build/
+# CHECK_TARGETS_BUILD names another build folder, with layout/, synth/ and kit/ in it, and
+# CHECK_TARGETS_ONLY the targets to check there (repeaters, slew or eco; all by default).
+CHECK_TARGETS_BUILD ?= build
+CHECK_TARGETS_ONLY ?=
 .PHONY: check-targets test-check-targets
 
 check-targets:
-	$(PYTHON) scripts/check_targets.py build --pending signoff/pending
+	$(PYTHON) scripts/check_targets.py $(CHECK_TARGETS_BUILD) --pending signoff/pending $(addprefix --only ,$(CHECK_TARGETS_ONLY))
 
 test-check-targets:
 	$(PYTHON) tests/measure/test_check_targets.py
