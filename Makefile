@@ -87,6 +87,8 @@ repeater-sample:
 
 include handoff.mk
 
+include eco.mk
+
 # Whole sign-off: every stage to GDS, then the sign-off command and the project's own scripts.
 # Each runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CORES ?= 8
