@@ -46,8 +46,9 @@ eco1-scan-test:
 	$(MAKE) --no-print-directory scan-test SCAN_LAYOUT=$(ECO1_LAYOUT_DIR)/final.v SCAN_BUILD=$(ECO1_DIR)/scan
 
 eco1-equivalence:
-	$(MAKE) --no-print-directory equivalence EQCHECK_LAYOUT=$(ECO1_LAYOUT_DIR)/final.v \
-	  EQCHECK_SYNTH_DIR=$(ECO1_DIR)/synth EQCHECK_DESIGN=$(ECO1_SOURCE)/design.json EQCHECK_BUILD=$(ECO1_DIR)/eqcheck
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_LAYOUT=$(ECO1_LAYOUT_DIR)/final.v \
+	  EQUIVALENCE_SYNTH_DIR=$(ECO1_DIR)/synth EQUIVALENCE_DESIGN=$(ECO1_SOURCE)/design.json \
+	  EQUIVALENCE_BUILD=$(ECO1_DIR)/equivalence
 
 eco1-four-state:
 	XCHECK_DESIGN=$(ECO1_SOURCE)/design.json XCHECK_MODELS=$(ECO1_SOURCE)/tb/models \
