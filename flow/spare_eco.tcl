@@ -34,6 +34,7 @@ set created_nets {}
 set touched_nets {}
 set changed_pins {}
 set bared_nets {}
+set freed_nets {}
 
 proc is_spare {name} {
   return [string match spare_* $name]
@@ -84,6 +85,7 @@ proc find_net {name} {
       error "net $name is dont_touch"
     }
     $net setDoNotTouch 0
+    dict set ::freed_nets $name $net
     puts "eco1:   net $name, a spare's net, freed of dont_touch"
   }
   return $net
@@ -481,7 +483,10 @@ if {$antennas_after > $antennas_before || [llength $antenna_nets] > 0} {
   error "eco1: new antenna violations on [join $antenna_nets {, }]: a spare diode is needed on each, in the edit list"
 }
 
-# Save the layout
+# Save the layout, with dont_touch back on the spares' nets that the edit freed
+dict for {name net} $freed_nets {
+  $net setDoNotTouch 1
+}
 write_db $eco_layout_dir/final.odb
 write_def $eco_layout_dir/final.def
 write_verilog $eco_layout_dir/final.v
