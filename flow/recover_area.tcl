@@ -3,7 +3,8 @@
 # Collect the cells that recovery must leave alone
 # The test controls are held constant in both modes, so the timer gives their trees no slew and
 # every cell on them would pass a downsizing check; sign-off judges those nets all the same. Tie
-# cells drive constant nets for the same reason, and the clock trees were balanced at their sizes.
+# cells drive constant nets for the same reason, the clock trees were balanced at their sizes, and
+# spare cells keep the sizes that the specification lists.
 proc recovery_exclusions {} {
   set held {}
   foreach inst [test_control_cells] {
@@ -11,7 +12,8 @@ proc recovery_exclusions {} {
   }
   foreach inst [$::block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master in [list $::tie_padding_master $::clock_gate_master] || [string match hold* [$inst getName]]} {
+    if {$master in [list $::tie_padding_master $::clock_gate_master] || [string match hold* [$inst getName]]
+        || [string match $::spare_prefix* [$inst getName]]} {
       dict set held [$inst getName] 1
       continue
     }
@@ -149,8 +151,12 @@ puts [format "recover_area: %d cells narrowed, %.0f um2 recovered" $recovered [e
 report_cells "area recovery"
 
 # Repair the limits that downsizing broke, with the test controls lifted
+# Recovery narrowed the drivers of most nets now over a limit, so each is given back a larger drive
+# first, as in the ECO, and only what that leaves is buffered.
 lift_test_controls
 puts "recover_area: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
+source [file join [file dirname [info script]] size_drivers.tcl]
+puts "recover_area: [size_slew_drivers $sizing_rounds] drivers sized up"
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin {*}$repair_design_options
 restore_test_controls
 report_cells "repair of limits after recovery"

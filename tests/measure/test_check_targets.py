@@ -54,7 +54,16 @@ def edit(path, old, new):
     write(path, text.replace(old, new, 1))
 
 
-def layout_def(repeaters):
+# A tile of spare cells: tie cell, buffer, inverters, a gate and flops, inputs tied and outputs open
+SPARES = [("spare_00_00_tie", "sky130_fd_sc_hd__conb_1", "LO"),
+          ("spare_00_00_buf_0", "sky130_fd_sc_hd__buf_2", "A"),
+          ("spare_00_00_inv_0", "sky130_fd_sc_hd__inv_2", "A"),
+          ("spare_00_00_inv_1", "sky130_fd_sc_hd__clkinv_1", "A"),
+          ("spare_00_00_nand2_0", "sky130_fd_sc_hd__nand2_1", "A"),
+          ("spare_00_00_dfxtp_0", "sky130_fd_sc_hd__dfxtp_1", "CLK")]
+
+
+def layout_def(repeaters, spares=False):
     """A final layout with a clock tree, two hold buffers, a synthesized buffer and the given repeaters."""
     cells = [("_1_", "sky130_fd_sc_hd__dfxtp_1"), ("_2_", "sky130_fd_sc_hd__and2_1"), ("_3_", "sky130_fd_sc_hd__buf_1"),
              ("clkbuf_0_clk", "sky130_fd_sc_hd__clkbuf_8"), ("clkbuf_1_0__f_clk", "sky130_fd_sc_hd__clkbuf_4"),
@@ -69,6 +78,10 @@ def layout_def(repeaters):
             ("y0", " ".join(["( _3_ X )"] + [f"( rebuffer{index} A )" for index in range(repeaters)])),
             ("y", "( rebuffer0 X ) ( PIN y )")]
     nets += [(f"net{index + 10}", f"( rebuffer{index} X )") for index in range(1, repeaters)]
+    if spares:
+        cells += [(name, master) for name, master, _ in SPARES]
+        nets.append(("spare_00_00_lo", " ".join(f"( {name} {pin} )" for name, _, pin in SPARES)
+                     + " ( spare_00_00_dfxtp_0 D ) ( spare_00_00_nand2_0 B )"))
     lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "DESIGN ppe ;", "UNITS DISTANCE MICRONS 1000 ;",
              "DIEAREA ( 0 0 ) ( 400000 400000 ) ;", f"COMPONENTS {len(cells)} ;"]
     lines += [f"    - {name} {master} + PLACED ( {1000 * (index % 300)} {2720 * (index // 300)} ) N ;"
@@ -99,14 +112,14 @@ def limits_report(slew_pins, load_pins=0):
     return ("\n".join(rows) + "\n" if slew_pins or load_pins else ""), "\n".join(log) + "\n"
 
 
-def make_inputs(repeaters=35000, slew_pins=100, load_pins=3, pending=""):
+def make_inputs(repeaters=35000, slew_pins=100, load_pins=3, pending="", spares=False):
     """A build that meets each target exactly at its limit, with the ECO rounds of release 1.1's layout."""
     shutil.rmtree(WORK, ignore_errors=True)
     os.makedirs(os.path.join(BUILD, "kit"))
     for macro in ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"):
         shutil.copy(os.path.join(KIT_SRAM, f"{macro}.lef"), os.path.join(BUILD, "kit"))
     write(os.path.join(BUILD, "synth", "ppe.v"), SYNTH)
-    write(os.path.join(LAYOUT, "final.def"), layout_def(repeaters))
+    write(os.path.join(LAYOUT, "final.def"), layout_def(repeaters, spares))
     report, log = limits_report(slew_pins, load_pins)
     write(os.path.join(LAYOUT, "detail_route_limits.rpt"), report)
     write(os.path.join(LAYOUT, "detail_route.log"), log)
@@ -121,7 +134,7 @@ def run(*only):
     command += [argument for name in only for argument in ("--only", name)]
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=300)
     for line in (result.stdout + result.stderr).splitlines():
-        if "FAIL" in line or "figure" in line or "met" in line or "Error" in line:
+        if "FAIL" in line or "figure" in line or "met" in line or "spare" in line or "Error" in line:
             print(f"  | {line}", flush=True)
     print(f"  exit {result.returncode}", flush=True)
     return result
@@ -138,12 +151,14 @@ def failed(result, key, text):
 
 # Every target at its limit
 @test
-def all_three_pass_at_their_limits():
+def all_targets_pass_at_the_release_1_1_limits():
     make_inputs()
     result = run()
-    check(result.returncode == 0 and "all 3 targets met" in result.stdout, "targets at their limits failed")
+    check(result.returncode == 0 and "all 5 targets met" in result.stdout, "targets at their limits failed")
     check(figure(result, "release_repeaters") == "35000", f"repeaters {figure(result, 'release_repeaters')}")
+    check(figure(result, "release_repeaters_rise") == "35000", "repeaters against the rise not 35000")
     check(figure(result, "release_slew_after_routing") == "100", "slew pins not 100")
+    check(figure(result, "release_slew_rise_after_routing") == "100", "slew pins against the rise not 100")
     check(figure(result, "release_eco_rounds") == "2", "ECO rounds not 2")
     check("setup +0.197 -> +0.230 -> +0.230 ns against at least +0.097 ns" in result.stdout, "ECO setup not shown")
 
@@ -155,6 +170,18 @@ def repeaters_fail_one_over_the_limit():
     result = run("repeaters")
     check(failed(result, "release_repeaters", "35001 repeaters against at most 35000, missed$"),
           "35,001 repeaters passed")
+
+
+@test
+def repeaters_leave_spares_out():
+    # Three of the spares are buffers or inverters, which would take the count over the limit.
+    # The six spares are 14.72 um wide in all, so 40.0 um2.
+    make_inputs(spares=True)
+    result = run("repeaters")
+    check(result.returncode == 0 and figure(result, "release_repeaters") == "35000",
+          f"repeaters {figure(result, 'release_repeaters')} with spares, expected 35000")
+    check(re.search(r"release_repeaters: spare cells \(spare_\*\) 6 cells of 40\.0 um2", result.stdout),
+          "the spare cells are not reported as a class of their own")
 
 
 @test
@@ -189,6 +216,7 @@ def repeaters_fail_without_the_layout():
     os.remove(os.path.join(LAYOUT, "final.def"))
     result = run("repeaters")
     check(failed(result, "release_repeaters", "cannot measure, missing DEF"), "a missing DEF passed")
+    check(failed(result, "release_repeaters_rise", "cannot measure, missing DEF"), "a missing DEF passed the rise")
 
 
 @test
@@ -198,6 +226,44 @@ def repeaters_fail_on_another_synthesis():
     edit(os.path.join(BUILD, "synth", "ppe.v"), "_2_ (", "_8_ (")
     result = run("repeaters")
     check(failed(result, "release_repeaters", "does not come from this synthesis"), "a foreign synthesis passed")
+
+
+# Rise of the repeaters over release 1.1
+@test
+def repeaters_rise_passes_at_its_limit():
+    make_inputs(repeaters=40158)
+    result = run("repeaters")
+    check(re.search(r"^check_targets: release_repeaters_rise: 40158 repeaters against at most 40158, met$",
+                    result.stdout, re.M), "40,158 repeaters missed the rise")
+    check(result.returncode == 1 and "FAIL 1 of 2 targets: release_repeaters" in result.stdout,
+          "the release 1.1 target did not fail alone")
+    check(result.stdout.count("release_repeaters: spare cells") == 1, "the repeaters were measured more than once")
+
+
+@test
+def repeaters_rise_fails_one_over_its_limit():
+    make_inputs(repeaters=40159)
+    result = run("repeaters")
+    check(failed(result, "release_repeaters_rise", "40159 repeaters against at most 40158, missed$"),
+          "40,159 repeaters passed the rise")
+
+
+@test
+def repeaters_rise_fails_when_listed_as_pending():
+    make_inputs(repeaters=40159, pending="release_repeaters_rise  40,159 repeaters\n")
+    result = run("repeaters")
+    check(failed(result, "release_repeaters_rise", "40159 repeaters .*listed in .*pending, so the target stays open"),
+          "a pending rise passed or was not named as pending")
+
+
+@test
+def repeaters_rise_fails_when_met_but_still_pending():
+    make_inputs(pending="release_repeaters_rise  40,159 repeaters\n")
+    result = run("repeaters")
+    check(failed(result, "release_repeaters_rise", "35000 repeaters against at most 40158, met, but still listed"),
+          "a stale row of the rise passed")
+    check("FAIL 1 of 2 targets: release_repeaters_rise" in result.stdout,
+          "the row of the rise was taken for the release 1.1 target")
 
 
 # Slew pins after detailed routing
@@ -249,6 +315,45 @@ def slew_fails_without_the_report():
     os.remove(os.path.join(LAYOUT, "detail_route_limits.rpt"))
     result = run("slew")
     check(failed(result, "release_slew_after_routing", "missing limit report"), "a missing report passed")
+    check(failed(result, "release_slew_rise_after_routing", "missing limit report"),
+          "a missing report passed the rise")
+
+
+# Rise of the slew pins over release 1.1
+@test
+def slew_rise_passes_at_its_limit():
+    make_inputs(slew_pins=216)
+    result = run("slew")
+    check(re.search(r"^check_targets: release_slew_rise_after_routing: 216 pins over the slew limit against at most "
+                    r"216, met$", result.stdout, re.M), "216 slew pins missed the rise")
+    check(result.returncode == 1 and "FAIL 1 of 2 targets: release_slew_after_routing" in result.stdout,
+          "the release 1.1 target did not fail alone")
+
+
+@test
+def slew_rise_fails_one_over_its_limit():
+    make_inputs(slew_pins=217)
+    result = run("slew")
+    check(failed(result, "release_slew_rise_after_routing",
+                 "217 pins over the slew limit against at most 216, missed$"), "217 slew pins passed the rise")
+
+
+@test
+def slew_rise_fails_when_listed_as_pending():
+    make_inputs(slew_pins=217, pending="release_slew_rise_after_routing  217 pins\n")
+    result = run("slew")
+    check(failed(result, "release_slew_rise_after_routing", "217 pins .*listed in .*pending, so the target stays open"),
+          "a pending rise passed or was not named as pending")
+
+
+@test
+def slew_rise_fails_when_met_but_still_pending():
+    make_inputs(pending="release_slew_rise_after_routing  217 pins\n")
+    result = run("slew")
+    check(failed(result, "release_slew_rise_after_routing", "100 pins .* at most 216, met, but still listed"),
+          "a stale row of the rise passed")
+    check("FAIL 1 of 2 targets: release_slew_rise_after_routing" in result.stdout,
+          "the row of the rise was taken for the release 1.1 target")
 
 
 # ECO rounds
@@ -315,7 +420,7 @@ def eco_fails_without_the_report():
 def one_missed_target_fails_the_run():
     make_inputs(slew_pins=101)
     result = run()
-    check(result.returncode == 1 and "FAIL 1 of 3 targets: release_slew_after_routing" in result.stdout,
+    check(result.returncode == 1 and "FAIL 1 of 5 targets: release_slew_after_routing" in result.stdout,
           "the run did not fail on the one missed target")
     check(figure(result, "release_repeaters") == "35000" and "release_eco_rounds: 2 rounds" in result.stdout,
           "the other targets were not checked")

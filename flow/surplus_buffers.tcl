@@ -4,12 +4,13 @@
 # Timing-driven placement and setup repair buffer nets by estimate and by a price of area against
 # period, and many of their buffers end on a short net between two cells where no limit applies.
 # The repair of limits that follows buffers again what it must.
-proc remove_spare_buffers {min_slack} {
+proc remove_surplus_buffers {min_slack} {
   set removable {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {![regexp {__buf_[0-9]+$} [[$inst getMaster] getName]] || [regexp {(^|[./])_[0-9]+_$} $name]
-        || [$inst isDoNotTouch] || [regexp {^(hold|scan_en_tree|input|output)|_port$} $name]} {
+        || [$inst isDoNotTouch] || [regexp {^(hold|scan_en_tree|input|output)|_port$} $name]
+        || [string match $::spare_prefix* $name]} {
       continue
     }
     set input [[$inst findITerm A] getNet]
@@ -32,7 +33,7 @@ proc remove_spare_buffers {min_slack} {
 # Take out each pair of inverters that alone stands between one driver and one load with slack to spare
 # Repair builds many of its repeaters as two inverters, which remove_buffers leaves. The load is
 # joined to the first inverter's input net, and both inverters and the nets between them go.
-proc remove_spare_inverter_pairs {min_slack} {
+proc remove_surplus_inverter_pairs {min_slack} {
   set removed 0
   set taken {}
   foreach first [$::block getInsts] {
@@ -41,7 +42,8 @@ proc remove_spare_inverter_pairs {min_slack} {
     }
     set name [$first getName]
     if {![regexp {__(clk)?inv_[0-9]+$} [[$first getMaster] getName]]
-        || [regexp {(^|[./])_[0-9]+_$} $name] || [$first isDoNotTouch] || [regexp {^(hold|scan_en_tree)|_port$} $name]} {
+        || [regexp {(^|[./])_[0-9]+_$} $name] || [$first isDoNotTouch] || [regexp {^(hold|scan_en_tree)|_port$} $name]
+        || [string match $::spare_prefix* $name]} {
       continue
     }
     set input [[$first findITerm A] getNet]
@@ -60,7 +62,8 @@ proc remove_spare_inverter_pairs {min_slack} {
     set second_name [$second getName]
     if {![regexp {__(clk)?inv_[0-9]+$} [[$second getMaster] getName]]
         || [regexp {(^|[./])_[0-9]+_$} $second_name] || [$second isDoNotTouch]
-        || [regexp {^(hold|scan_en_tree)|_port$} $second_name]} {
+        || [regexp {^(hold|scan_en_tree)|_port$} $second_name]
+        || [string match $::spare_prefix* $second_name]} {
       continue
     }
     set output [[$second findITerm Y] getNet]
