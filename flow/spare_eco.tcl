@@ -33,11 +33,10 @@ set used_spares {}
 set created_nets {}
 set touched_nets {}
 set changed_pins {}
-set bared_nets {}
 set freed_nets {}
 
 proc is_spare {name} {
-  return [string match spare_* $name]
+  return [string match $::spare_prefix* $name]
 }
 
 # Find an instance or net by its name in the database, or with its brackets escaped as there
@@ -130,7 +129,6 @@ proc edit_disconnect {inst_name pin_name} {
   find_net [$net getName]
   $iterm disconnect
   mark_touched $net
-  dict set ::bared_nets [$net getName] 1
   lappend ::changed_pins $iterm
   puts "eco1:   disconnect $inst_name/$pin_name from [$net getName]"
 }
@@ -149,7 +147,6 @@ proc edit_connect {inst_name pin_name net_name} {
     find_net [$old getName]
     $iterm disconnect
     mark_touched $old
-    dict set ::bared_nets [$old getName] 1
   }
   $iterm connect $net
   mark_touched $net
@@ -303,25 +300,21 @@ if {[setting ECO_CHECK_ONLY 0]} {
   exit 0
 }
 
-# Drop the wires of each net that lost a pin, and write the patched layout
-# Such a wire still lands on the pin that left the net, a short once the pin joins another net.
-# A net that only gained pins keeps its wire.
+# Drop the touched nets' wires and write the patched layout
+# Every touched net is routed anew whole. A net that kept its wire and only gained pins got no
+# global route, and the detailed router laid the new branches of two such nets over each other
+# (144 shorts); routed whole, the same nets came out clean.
 set route_list $route_dir/touched_nets.txt
 set handle [open $route_list w]
-set kept 0
 foreach {name net} $touched_nets {
   if {[$net getWire] ne "NULL"} {
-    if {[dict exists $bared_nets $name]} {
-      odb::dbWire_destroy [$net getWire]
-    } else {
-      incr kept
-    }
+    odb::dbWire_destroy [$net getWire]
   }
   puts $handle $name
 }
 close $handle
 write_def $route_dir/patched.def
-puts "eco1: wrote $route_dir/patched.def, $route_count touched nets to route, $kept of them on their wires"
+puts "eco1: wrote $route_dir/patched.def, $route_count touched nets to route"
 
 # Route the touched nets in a scratch session, every other net held
 set route_started [clock milliseconds]
@@ -333,7 +326,8 @@ set ::env(LAYOUT_THREADS) $threads
 exec [info nameofexecutable] -exit [file join $repo flow spare_eco_route.tcl] >@ stdout 2>@ stderr
 puts [format "eco1: scratch routing took %.0f s" [expr {([clock milliseconds] - $route_started) / 1000.0}]]
 
-# Count the router's violations
+# Count the router's violations, and stop on any
+# Spliced in, wires with shorts left the extraction without parasitics (RCX-0577).
 set handle [open $eco_layout_dir/eco1_drc.rpt r]
 set drc_count 0
 set drc_lines 0
@@ -348,6 +342,10 @@ if {$drc_lines > 0 && $drc_count == 0} {
   error "eco1: eco1_drc.rpt has $drc_lines lines and no violation that could be read"
 }
 puts "eco1: $drc_count router violations after routing the touched nets"
+if {$drc_count > 0} {
+  error "eco1: the router left $drc_count violations on the touched nets (eco1_drc.rpt); their wires in\
+    $route_dir/routed.def are not spliced"
+}
 
 # Splice the routed nets into the patched DEF
 exec $python [file join $repo scripts def_splice.py] splice --patched $route_dir/patched.def \

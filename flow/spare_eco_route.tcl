@@ -28,6 +28,9 @@ foreach name $route_names {
   if {$net eq "NULL"} {
     error "spare_eco_route: no net $name in $patched_def"
   }
+  if {[$net getWire] ne "NULL"} {
+    error "spare_eco_route: net $name still has wires"
+  }
   dict set routed_nets $name $net
 }
 puts "spare_eco_route: [dict size $routed_nets] touched nets"
@@ -69,7 +72,6 @@ foreach net [$block getNets] {
 puts "spare_eco_route: $held nets held with $held_shapes shapes"
 
 # Route the touched nets on met1 to met4
-# A net that only gained pins keeps its wires, and the router adds the branches to the new pins.
 # Antenna violations are cured with metal alone, since no cell may be added; check_antennas in the
 # edit session judges what is left.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
