@@ -154,6 +154,16 @@ proc edit_connect {inst_name pin_name net_name} {
   puts "eco1:   connect $inst_name/$pin_name to $net_name[expr {$old eq "NULL" ? "" : ", from [$old getName]"}]"
 }
 
+proc edit_reroute {net_name} {
+  set net [find_net $net_name]
+  if {[$net getSigType] eq "CLOCK"} {
+    error "[$net getName] is a clock net"
+  }
+  mark_touched $net
+  dict set ::bared_nets [$net getName] 1
+  puts "eco1:   reroute [$net getName], whose pins stay as they are"
+}
+
 # Read the edit list into steps, each with the comment above it
 set handle [open $edit_list r]
 set edit_lines [split [read $handle] "\n"]
@@ -190,14 +200,14 @@ if {$command ne ""} {
   error "eco1: [file tail $edit_list]: the last step is incomplete"
 }
 
-# Run each step in an interpreter that knows only the four edit procedures
+# Run each step in an interpreter that knows only the edit procedures
 # Any other command, an instance's creation, move or resizing among them, stops the ECO there.
 set sandbox [interp create]
 foreach name [$sandbox eval {info commands}] {
   $sandbox hide $name
 }
 foreach {name target} {use_spare edit_use_spare create_net edit_create_net disconnect edit_disconnect
-                       connect edit_connect} {
+                       connect edit_connect reroute edit_reroute} {
   $sandbox alias $name $target
 }
 puts "eco1: [llength $steps] steps in [file tail $edit_list]"

@@ -89,6 +89,27 @@ min = -0.05
 figure = "nets_rerouted"
 max = 100
 
+# Release 1.2's budgets, which the change keeps: energy of the workload outside the SRAMs, the
+# block interval, and the routed cell area with the spares' 14,692 um2
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+
+[[goal]]
+figure = "logic_energy_nj"
+value = "(power_mw - macro_power_mw) * workload_ns / 1000"
+max = 534874
+
+[[goal]]
+figure = "block_interval_cycles"
+value = "bench_max_block_cycles"
+max = 834
+
+[[goal]]
+figure = "routed_cell_area_um2"
+value = "cell_area_um2"
+max = 1364692
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
