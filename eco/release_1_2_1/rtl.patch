@@ -1,26 +1,15 @@
 --- a/rtl/ppe_din.sv
 +++ b/rtl/ppe_din.sv
-@@ -124,6 +124,7 @@
-   assign head_slot = write_slot[head_tag];
+@@ -157,7 +157,8 @@
+   end
  
-   // Apply the framing rules for every line at once, so the update needs no lookup
-+  // Index 3 ends a call, so its word is dropped without a flag and an active line waits for index 0
-   always_comb begin
-     for (int l = 0; l < 64; l++) begin
-       head_line[l] = (head_tag == 6'(l));
-@@ -131,7 +132,11 @@
-       line_flag[l] = 1'b0;
-       line_close[l] = 1'b0;
-       line_expected[l] = expected[l];
--      if (!line_active[l]) begin
-+      if (head_index == 2'd3) begin
-+        if (line_active[l]) begin
-+          line_expected[l] = 2'd0;
-+        end
-+      end else if (!line_active[l]) begin
-         line_flag[l] = 1'b1;
-       end else if (head_index == 2'd0) begin
-         if (slot_full[l]) begin
+   assign write_word = |(line_write & head_line);
+-  assign flag_overrun = |(line_flag & head_line);
++  // Index 3 ends a call, so its word is dropped without a flag
++  assign flag_overrun = |(line_flag & head_line) & (head_index != 2'd3);
+ 
+   // A clear of the same line drops the word without a flag
+   assign accept = pop & ~head_cleared;
 --- a/rtl/ppe_axi.sv
 +++ b/rtl/ppe_axi.sv
 @@ -37,7 +37,7 @@
