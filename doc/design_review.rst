@@ -430,6 +430,103 @@ The runs are recorded in ``runs/r09_release.rst``.
      - passes: run 49 recorded the figures with SIGNOFF PASS, ``runs/signoff.csv`` was
        committed alone as ``831921c``, and run 50 is ``make signoff`` of that commit
 
+Review of the release 1.2 and ECO plan
+--------------------------------------
+
+Before the work on release 1.2, which adds spare cells, and release 1.2.1, a metal-only change of
+function made on them, its plan was reviewed once by reading the requirements, the plan, the
+interface, the RTL where the overrun flag and the ID are made, the testbench, the flow and the
+sign-off command's notes on ECOs. Five serious faults (F1 to F5) were found and fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - F1
+     - Every spare set ``dont_touch`` after global placement: a ``dont_touch`` flip-flop stops
+       the clock tree builder, the placement's tie repair meets thousands of spare pins, and the
+       ECO cannot connect a pin of a ``dont_touch`` instance.
+     - serious
+     - Spare gates ``dont_touch``, spare flip-flops free with their clock pins tied and skipped by
+       prefix in the flow's own passes; spares set out after the tie repair; the ECO clears
+       ``dont_touch`` on each spare that it uses, as its edit list says.
+     - release 1.2's layout through the clock tree, and the ECO's log
+     - passes: release 1.2's layout built its clock trees with the 114 spare flip-flops free and
+       their clocks tied, and its whole sign-off passed (run 57); the ECO's log clears
+       ``dont_touch`` on each of the 4 spares it uses and holds the spares' tie nets again
+   * - F2
+     - An incremental reroute of the edited nets also moves neighbours and the clock trunks, which
+       breaks the 100-net bound and can take the 0.05 ns margin; the base ECO's routing repairs
+       antennas with new diodes and places fill again, which breaks ``base_layers``.
+     - serious
+     - The edited nets are routed alone in a scratch session from the DEF with every other net
+       held as special wiring, and their wiring is spliced into the patched DEF; no antenna repair,
+       and any diode needed is a spare of the mix.
+     - the ECO configuration's ``frozen`` check and its ``nets_rerouted`` figure, and its slack
+       against release 1.2's
+     - open: the ECO routed its 17 nets alone, 15 edited and 2 neighbours named in the edit list,
+       with every other net held, and a partial sign-off run of its configuration passed
+       ``frozen`` (9 of 9) with setup and hold within 0.001 ns of release 1.2's; no whole run of
+       that configuration was made
+   * - F3
+     - The floorplan check fails on any flip-flop outside a scan chain, so spare flip-flops fail
+       both release commits; the repeater count takes every buffer or inverter that synthesis did
+       not make, so the spare inverters and buffers exceed the 2% that release 1.2 may add.
+     - serious
+     - One instance prefix (``spare_``) for every spare, left out of the repeaters, the area
+       classes, the hold share and the floorplan check's scan rule, and reported as a class of its
+       own; the changed scan rule is seen to fail once on a functional flip-flop outside a chain.
+     - ``.ci/run`` on both release commits (``make test-floorplan``), and the release runs'
+       target checks
+     - passes: ``make test-floorplan`` in ``.ci/run`` passes a spare flip-flop in no chain and
+       fails a functional one; release 1.2 counts 38,449 repeaters with its 2,166 spares apart
+   * - F4
+     - The base testbench's one index-3 word follows a word that already sets the overrun flag,
+       and its initialisation trial accepts either outcome, so on release 1.2.1's netlist it can
+       fail only at the ID; a testbench patch written by the RTL patch's author tests the author's
+       reading; the interface changes in three more statements than the plan named.
+     - serious
+     - The testbench and model patches are written first, from the interface's section Release
+       1.2.1, by someone who writes no part of the RTL patch; the base testbench's blind spot at
+       index 3 is recorded as weakness W1 below; that section restates the framing table, the row
+       for a line that is not active, OVERRUN_LO and OVERRUN_HI, and the order rule for a word and
+       its line's disable.
+     - the patched testbench on release 1.2's netlist (fails at the new checks) and on release
+       1.2.1's RTL and netlists (passes)
+     - open: the patched testbench failed on release 1.2's RTL at the ID and index-3 checks alone,
+       and passed on the patched RTL (bench, 16 runs, in the partial sign-off run of the ECO's
+       configuration); it has not been run on the netlists, nor the base testbench on release
+       1.2.1's netlist
+   * - F5
+     - ``make signoff`` at the ECO's commit would rebuild and sign off release 1.2 alone, so the
+       scan shift, the four-state run, the layout equivalence and the target checks never run on
+       the ECO's netlist; ``make eco`` already names the base flow's timing ECO; nothing compares
+       the rebuilt start with release 1.2; both configurations write into one record file.
+     - serious
+     - At the ECO's commit ``make signoff`` rebuilds and signs off release 1.2, checks its
+       database against a digest that release 1.2's records hold, runs the ECO, signs it off under
+       its own configuration and runs the project's scripts on its build; the ECO's stages are
+       ``eco1-*``; its faults are planted in its own build; its record rows go under its own name.
+     - the release run of release 1.2.1 and the digest check's failing input
+     - open: ``make signoff`` at the ECO's commit runs ``eco1-signoff`` after release 1.2's
+       steps, and ``make test-base-digest`` fails on each of its changed inputs; no such run has
+       been made
+
+Weaknesses found on the way:
+
+- W1. The base testbench cannot see the end-of-call marker. In the ``din_overrun`` run the one
+  index-3 word follows an index-1 word on a line that waits for index 0, which already sets the
+  overrun flag, and the check only asks that the flag be set. In the ``lines`` run an index-3 word
+  is sent during an initialisation, where the testbench takes the flag as either value, and the
+  flag is cleared before the next word is judged. On release 1.2.1 the unpatched testbench can
+  therefore fail only at the ID.
+
 Checked and found consistent
 ----------------------------
 
