@@ -57,6 +57,8 @@ include $(sort $(wildcard tools/*.mk))
 
 include measure.mk
 
+include pictures.mk
+
 # Supply feed points of the sign-off configuration, from the floorplan's met5 straps
 .PHONY: power-sources check-power-sources
 power-sources: $(LAYOUT_DIR)/floorplan.odb
