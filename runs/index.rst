@@ -163,3 +163,57 @@ the whole sign-off run, written by the sign-off command's ``--record``.
      - as run 48
      - 0
      - 1.3375
+   * - ``r10_spares.rst``, runs 51 to 55 (spare cells, closure)
+     - working trees before ``c9b5dbd`` (runs 51 to 54), ``c9b5dbd`` (run 55)
+     - GDS
+     - -0.004 to +0.133
+     - 0
+     - +0.128 to +0.132
+     - global routes, 225 to 514 slew pins
+     - 0
+     - 1.358 to 1.389 with spares
+   * - ``r10_spares.rst``, run 56 (release 1.2 layout)
+     - ``1711e8d``
+     - GDS
+     - +0.045
+     - 0
+     - +0.130
+     - 160 slew pins after detailed routing
+     - 0
+     - 1.355 with spares
+   * - ``r10_spares.rst``, run 57 (release 1.2, recorded)
+     - ``d199035``
+     - the whole sign-off with ``--record``, ``SIGNOFF PASS``
+     - +0.048 (sign-off)
+     - 0
+     - +0.136 (sign-off)
+     - as run 56
+     - 0
+     - 1.3549 with spares
+   * - ``r10_spares.rst``, run 58 (release 1.2)
+     - ``c4222ef``
+     - GDS and the whole sign-off, from a clean checkout
+     - +0.048 (sign-off)
+     - 0
+     - +0.136 (sign-off)
+     - as run 56
+     - 0
+     - 1.3549 with spares
+   * - ``r11_eco.rst``, runs 59 to 65 (release 1.2.1)
+     - working trees of the ECO's branches; the last edit list is ``f731401``
+     - metal-only ECO on run 56
+     - -1.948 to +0.045
+     - 0
+     - +0.128
+     - 17 to 21 nets routed again
+     - 0 (run 60: 1)
+     - as run 56
+   * - ``r11_eco.rst``, run 63 (release 1.2.1, partial sign-off)
+     - ``f731401``
+     - eight checks of ``signoff/ppe_eco1.toml``; electrical failed
+     - +0.048 (sign-off)
+     - 0
+     - +0.136 (sign-off)
+     - as run 56
+     - 0
+     - as run 56

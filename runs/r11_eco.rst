@@ -32,6 +32,16 @@ Each run below applies an edit list to release 1.2's routed database (run 56's l
      - clean
      - +0.045
      - equal to the patched RTL; 16 slew pins over the limit
+   * - 64
+     - B1's OR built again on spares from the or3's inputs; the ID gated from ``u_axi/_182_``
+     - clean
+     - +0.045
+     - equal to the patched RTL; 16 slew pins, worst 0.69 ns
+   * - 65
+     - as run 64 with buffered copies beside cluster 04_05 for the or3's inputs and the index bits
+     - clean
+     - +0.045
+     - equal to the patched RTL; 9 slew pins on three nets, worst 0.71 ns
 
 Run 59 showed that the a21oi that makes the pulse has about 0.6 ns of setup to spare and cannot
 drive a wire to a cluster, so the index must enter on an input that arrives early. In run 60 the
@@ -60,3 +70,14 @@ The pins lie on five nets whose weak drivers now reach a cluster about 100 µm a
 ``u_din/_1181_``, the nand3_1 ``u_axi/_065_``, the buf_2 ``u_din/_0008_`` and the o2bb2ai_1 that
 drives ``u_axi/read_data[1]``. The goals on power and area could not be judged without the power
 and placement checks. No whole run was made.
+
+Runs 64 and 65 went after those pins after run 63. Taken to a cluster about 100 µm away, the or3_1
+and the nand3_1 could not hold the slew limit, so the overrun change builds the or3's OR again on
+four spares beside the pulse register, from buffered copies of its inputs and of the index bits'
+complements (``u_din/_3544_`` keeps its other load), and the ID change gates bit 0's D and bit 1's
+B2 input with the or2_4 ``u_axi/_182_``, which is low exactly when the ID is loaded. Run 65 is the
+edit list in ``eco/release_1_2_1/edits.tcl``: 6 spares, 21 nets, no router violation, 86 s, setup
++0.045 ns and hold +0.128 ns, proved equal to the patched RTL in 24 s, and its GDS differs from
+release 1.2's in met1 to met4, via to via3 (598.6 µm²) and mcon (0.82 µm²). Nine pins on three nets
+stay over the slew limit: the a221oi_2 that makes bit 1's old B2 (0.71 ns), the buf_2 of the or3's
+third input (0.67 ns) and the inv_2 of its second (0.57 ns). No sign-off run was made on run 65.

@@ -10,14 +10,21 @@ highway's sample requests. The host configures each call over AXI4-Lite. The blo
 
 ![Routed layout](doc/layout.png)
 
-Release 1.1 is commit `831921c`. `make signoff` from a clean checkout of it ended in `SIGNOFF PASS` in 65 minutes (3,909 s, at 6 layout threads and 10 sign-off
-cores),
-and `make check-targets` within it failed on two of release 1.1's targets, the repeaters and the
-pins over the slew limit after detailed routing, which stand in `signoff/pending`. Every other
-project check passed. Release 1.1 is therefore not signed off on those two targets (see
-*Betimes-PPE release 1.1* in `doc/`). Release 1.0, commit `f02aa1b`, was signed off with `SIGNOFF
-PASS` (see *Betimes-PPE release 1.0* in `doc/`) and stays buildable: run `make signoff` in a clean
-checkout of that commit.
+The picture is release 1.2's routed layout; `doc/layout_spares.png` marks its 114 spare clusters and
+`doc/eco_zoom.png` shows the wires that release 1.2.1 adds.
+
+Release 1.2 is commit `c4222ef`: release 1.1's RTL laid out with 114 clusters of spare cells for
+metal-only changes. Its whole sign-off run with `--record` (run 57) and `make signoff` from a clean
+checkout (run 58) ended in `SIGNOFF PASS`; `make check-targets` within it fails on the two targets
+that release 1.1 also missed, the repeaters and the pins over the slew limit after detailed
+routing, which stand in `signoff/pending`, so release 1.2 is not signed off on those two (see
+*Betimes-PPE release 1.2* in `doc/`). Release 1.2.1, the metal-only change on it that makes index 3
+the end-of-call marker and the ID 0x5050_4502, is built at the head of this repository and is not
+signed off: its layout netlist is proved equal to the patched RTL and meets timing, but 9 pins
+on its new wires are over the slew limit and no whole sign-off run of it has been made (see
+*Betimes-PPE release 1.2.1*). Releases 1.1 (`831921c`) and 1.0 (`f02aa1b`) stay buildable: run
+`make signoff` in a clean checkout of the commit. Release 1.0 was signed off, and release 1.1 was
+not signed off on the same two targets as release 1.2.
 Every figure that rests on the SRAM macros (timing through them, their power, the IR drop) is an
 estimate, because the macros have typical-only models.
 
@@ -25,28 +32,33 @@ estimate, because the macros have typical-only models.
 
 Release 1.0 figures come from its release run at commit `f02aa1b` (record `runs/r07_release.rst`),
 release 1.1 figures from the release run at commit `831921c` (record `runs/r09_release.rst`,
-run 50). Slack, power, IR drop, area and the bench figures are the sign-off command's; repeaters,
+run 50), release 1.2 figures from the recorded run 57 at commit `d199035`, whose layout the release
+run 58 of `c4222ef` rebuilt (record `runs/r10_spares.rst`), and release 1.2.1 figures from the
+ECO's own log and a partial sign-off run on it (record `runs/r11_eco.rst`). Slack, power, IR drop, area and the bench figures are the sign-off command's; repeaters,
 hold buffers, slew pins after routing and the ECO's rounds are the flow's own measurement
 (`make stage-report`, `make power-report`), and `make check-targets` holds the repeaters, the slew
 pins and the ECO's rounds to their limits.
 
-| Target | Limit | Release 1.0 | Release 1.1 | State |
-|---|---|---|---|---|
-| Setup slack, ss_100C_1v60, functional mode | >= 0 ns | +0.161 ns | +0.102 ns | met |
-| Setup slack, ss_100C_1v60, shift mode | >= 0 ns | +16.704 ns | +16.638 ns | met |
-| Hold slack, every corner, both modes | >= 0 ns | +0.115 ns at ff_n40C_1v95 | +0.136 ns at ff_n40C_1v95 | met |
-| Hold buffers, share of cell area | < 2% | 0.81%, 2,666 cells | 0.22%, 629 cells | met |
-| Cells off the approved list, routed netlist | 0 | 0 | 0 | met |
-| Slew, capacitance and fanout | Liberty and SDC limits | no pin over | no pin over | met |
-| Static IR drop per rail | <= 3% | 0.68% at 348.9 mW | 0.48% (8.7 mV) at 213.8 mW | met |
-| Highway latency, port to port | <= 4 cycles | 4 | 4 | met |
-| Interval between block completions | <= 2,400 cycles, and 834 for release 1.1 | 834 | 834 | met |
-| Die area (outline at RTL freeze) | <= 8,400,000 µm² | 8,380,580 µm² | 8,380,580 µm² | met |
-| Power of everything but the SRAMs, at the workload | <= 160 mW, or 534,874 nJ over the workload | 194.9 mW, 651,700 nJ | 135.8 mW, 453,949 nJ | met |
-| Repeaters besides clock trees and hold buffers | <= 35,000 | 49,553 | 39,371 | missed, pending |
-| Routed cell area, without taps and fill | <= 1.35 mm² | 1.466 mm² | 1.3375 mm² | met |
-| Slew pins over the limit after detailed routing | <= 100 | 847 | 197 | missed, pending |
-| ECO rounds; setup in any round against the routed figure | <= 2; >= routed - 0.1 ns | 5; -1.639 against +0.228 ns | 2; -0.022, +0.059, +0.060 ns | met |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.2.1 | State |
+|---|---|---|---|---|---|---|
+| Setup slack, ss_100C_1v60, functional mode | >= 0 ns | +0.161 ns | +0.102 ns | +0.048 ns | +0.048 ns (partial run) | met |
+| Setup slack, ss_100C_1v60, shift mode | >= 0 ns | +16.704 ns | +16.638 ns | +16.717 ns | | met |
+| Hold slack, every corner, both modes | >= 0 ns | +0.115 ns at ff_n40C_1v95 | +0.136 ns at ff_n40C_1v95 | +0.136 ns at ff_n40C_1v95 | +0.136 ns (partial run) | met |
+| Hold buffers, share of cell area | < 2% | 0.81%, 2,666 cells | 0.22%, 629 cells | 0.17%, 534 cells | as 1.2 | met |
+| Cells off the approved list, routed netlist | 0 | 0 | 0 | 0 | 0 | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | 9 slew pins over (flow) | 1.2.1 missed |
+| Static IR drop per rail | <= 3% | 0.68% at 348.9 mW | 0.48% (8.7 mV) at 213.8 mW | 0.48% (8.7 mV) at 215.2 mW | not run | met to 1.2 |
+| Highway latency, port to port | <= 4 cycles | 4 | 4 | 4 | 4 | met |
+| Interval between block completions | <= 2,400 cycles, and 834 from release 1.1 | 834 | 834 | 834 | 834 | met |
+| Die area (outline at RTL freeze) | <= 8,400,000 µm² | 8,380,580 µm² | 8,380,580 µm² | 8,380,580 µm² | same outline | met |
+| Power of everything but the SRAMs, at the workload | <= 160 mW, or 534,874 nJ over the workload | 194.9 mW, 651,700 nJ | 135.8 mW, 453,949 nJ | 137.2 mW, 458,493 nJ | not run | met to 1.2 |
+| Repeaters besides clock trees, hold buffers and spares | <= 35,000; from 1.2 at most 2% over 1.1 | 49,553 | 39,371 | 38,449 | as 1.2 | 35,000 missed, pending |
+| Routed cell area, without taps, fill and spares | <= 1.35 mm² | 1.466 mm² | 1.3375 mm² | 1.3402 mm² (+0.0147 spares) | as 1.2 | met |
+| Slew pins over the limit after detailed routing | <= 100; from 1.2 at most 10% over 1.1 | 847 | 197 | 160 | as 1.2 | 100 missed, pending |
+| ECO rounds; setup in any round against the routed figure | <= 2; >= routed - 0.1 ns | 5; -1.639 against +0.228 ns | 2; -0.022, +0.059, +0.060 ns | 2; -0.185, +0.047, +0.045 ns | as 1.2 | met |
+| Metal-only change: cells added, removed, moved or resized; nets routed again | 0; <= 100 | | | | 0; 21 (`frozen` passed on run 62's 17) | met |
+| Metal-only change: setup and hold against release 1.2 | >= 0 and no more than 0.05 ns below | | | | -0.0001 ns each (partial run) | met |
+| Masks that change in the metal-only change | routing layers and their vias | | | | met1 to met4, via to via3, and mcon | see the release note |
 
 Release 1.0's power is restated here as its own run measured it (sign-off's figure of 348.9 mW
 less its 153.9 mW of SRAMs). That run counted each SRAM twice, at its view's own clock-pin power
@@ -55,8 +67,9 @@ and at the 6 mW that the configuration adds; release 1.1 counts the 6 mW alone, 
 block interval are goals of the sign-off configuration, so that a slower engine cannot pass as a
 saving.
 
-Two release 1.1 targets are missed and stand in `signoff/pending` with their best figures and
-causes; `runs/r08_recovery.rst` and `runs/r09_release.rst` record the attempts. Timing-driven
+Release 1.2 lowered both open figures, to 38,449 repeaters and 160 slew pins, with one round of
+repair on the global routes where release 1.1 had two (`runs/r10_spares.rst`). Two release 1.1
+targets are missed and stand in `signoff/pending` with their best figures and causes; `runs/r08_recovery.rst` and `runs/r09_release.rst` record the attempts. Timing-driven
 placement adds some 43,500 repeaters, and the clock tree's first setup repair, which sizes and
 buffers the whole design for slack and area, comes back to about 42,000 whatever placement left.
 Taking out, after that repair, the buffers and inverter pairs that stand alone between one driver
@@ -144,16 +157,19 @@ found (see `runs/r09_release.rst`, run 48).
 | `make stage-report` | slack by class of path, cells by unit, repeaters, hold buffers and the clock tree of each saved layout stage, in `build/layout/stage_report.txt` |
 | `make power-report` | after `make signoff`: sign-off's power by group, the enable flops, the cell area by class, the repeaters' causes and the ECO's detours, in `build/measure/power_report/` |
 | `make check-targets` | after `make final`, and within `make signoff`: the release targets that the sign-off command does not measure, with their limits in `scripts/check_targets.py`. The repeaters besides clock trees and hold buffers are counted in `final.def` as `make power-report` counts them, and the pins over the slew limit after detailed routing are read from `detail_route_limits.rpt`, which must agree with the stage's log. The ECO's rounds of repair and its setup before and after each come from the `eco_rounds.rpt` that the ECO writes. A missed target fails even when `signoff/pending` lists it, and the message says so; a met target that it still lists fails too |
+| `make spare-report` | the spare clusters of `final.def` (or `SPARE_REPORT_DEF`), their cells and area, the farthest logic cell from a cluster (at most 200 µm), and the spares used and left by unit, in `build/measure/spare_report.txt` |
+| `make eco1-layout` | release 1.2.1's patched copies, the synthesis of the patched RTL and the metal-only change on release 1.2's routed database, in `build/eco1/`; `make eco1-signoff` adds its sign-off and the project's scripts on its build, `make eco1-gds-compare` the GDS layer comparison |
 | `make repeater-sample` | takes out one repeater at a time from a sample on two-pin nets of a saved stage (`REPEATER_SAMPLE_STAGE=place` or `cts`), times the design without it and restores it, in `build/layout/repeater_sample_STAGE.txt` |
 | `tests/mutants/prove.sh` | equivalence proofs of the surviving mutants (one proved, one undecided, so it exits 1) |
 | `.ci/run` | what continuous integration runs |
 
 `build/` is scratch; a stage runs again only when its inputs' content changes. The layout repeats
-exactly at a given thread count (6 by default). In release 1.1's run `make signoff` took
-65 minutes (3,909 s) from a clean checkout, about 15 of them for synthesis and layout, and
-`make handoff` then built and read back the hand-off views in 175 s. `.ci/run`
-took 27 minutes (1,630 s) for release 1.1's first tree; it was not run again in a clean clone of
-the release commit.
+exactly at a given thread count (6 by default). In release 1.2's run `make signoff` took
+82 minutes (4,896 s) from a clean checkout, and `make handoff` then built and read back the
+hand-off views in 284 s (release 1.1: 65 minutes and 175 s). At the head, `make signoff` goes on
+to release 1.2.1; no such run has been made. `.ci/run` took 27 minutes (1,630 s) for release
+1.1's first tree and 18 minutes (1,089 s) on release 1.1's last records; it has not been run in a
+clean clone of release 1.2's commit or of the head, whose new steps were each run alone.
 
 ## Documents
 
@@ -161,5 +177,5 @@ The documents are in `doc/`, in reStructuredText: *Betimes-PPE specification* (t
 formats, algorithm, memories, clocking, sizes and floorplan), *Betimes-PPE interface* (ports,
 registers and ordering rules), *Betimes-PPE design review* (findings and the tests that cover
 them), *Betimes-PPE integration notes* (placement, supplies, clocks, port budgets and the hand-off
-views), *Betimes-PPE release 1.0* and *Betimes-PPE release 1.1* (the release notes). The runs that decided something are recorded in
+views), *Betimes-PPE release 1.0*, *1.1*, *1.2* and *1.2.1* (the release notes). The runs that decided something are recorded in
 `runs/`.
