@@ -470,10 +470,10 @@ sign-off command's notes on ECOs. Five serious faults (F1 to F5) were found and 
        and any diode needed is a spare of the mix.
      - the ECO configuration's ``frozen`` check and its ``nets_rerouted`` figure, and its slack
        against release 1.2's
-     - open: the ECO routed its 17 nets alone, 15 edited and 2 neighbours named in the edit list,
-       with every other net held, and a partial sign-off run of its configuration passed
-       ``frozen`` (9 of 9) with setup and hold within 0.001 ns of release 1.2's; no whole run of
-       that configuration was made
+     - open: the ECO routes its nets alone (21 in the present edit list, 2 of them neighbours
+       that it names) with every other net held; on the previous list's 17 nets a partial
+       sign-off run of its configuration passed ``frozen`` (9 of 9) with setup and hold within
+       0.001 ns of release 1.2's; no whole run of that configuration was made
    * - F3
      - The floorplan check fails on any flip-flop outside a scan chain, so spare flip-flops fail
        both release commits; the repeater count takes every buffer or inverter that synthesis did
@@ -501,7 +501,7 @@ sign-off command's notes on ECOs. Five serious faults (F1 to F5) were found and 
        1.2.1's RTL and netlists (passes)
      - open: the patched testbench failed on release 1.2's RTL at the ID and index-3 checks alone,
        and passed on the patched RTL (bench, 16 runs, in the partial sign-off run of the ECO's
-       configuration); it has not been run on the netlists, nor the base testbench on release
+       configuration); it has not been run on the netlists in ``gatesim``, nor the base testbench on release
        1.2.1's netlist
    * - F5
      - ``make signoff`` at the ECO's commit would rebuild and sign off release 1.2 alone, so the
