@@ -46,18 +46,18 @@ expect() {
 echo "test_floorplan: copies of $layout in $work"
 python3 tests/floorplan/spare_layout.py "$layout" "$work/spares.def" || failed=$((failed + 1))
 python3 tests/floorplan/spare_layout.py "$layout" "$work/unchained.def" --unchain u_search/ || failed=$((failed + 1))
-python3 tests/floorplan/spare_layout.py "$layout" "$work/unprefixed.def" --rename spare_01_01_dfxtp_0 u_extra_dfxtp \
+python3 tests/floorplan/spare_layout.py "$layout" "$work/unprefixed.def" --rename spare_91_91_dfxtp_0 u_extra_dfxtp \
   || failed=$((failed + 1))
 
 # Spare flops in no chain pass the scan rule
-expect spares 0 "ok   all [0-9]+ flops are scan flops in a chain" "4 spare flops \(spare_\*\) left out" \
+expect spares 0 "ok   all [0-9]+ flops are scan flops in a chain" "[0-9]+ spare flops \(spare_\*\) left out" \
   "all checks passed"
 
 # A functional scan flop out of its chain fails it
 expect unchained 1 "FAIL 0 flops without scan, 1 scan flops in no chain" "is in no chain"
 
 # So does a flop without scan that lacks the spare prefix
-expect unprefixed 1 "FAIL 1 flops without scan, 0 scan flops in no chain" "3 spare flops"
+expect unprefixed 1 "FAIL 1 flops without scan, 0 scan flops in no chain" "[0-9]+ spare flops"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -104,7 +104,8 @@ def main():
     print(f"spare layout: reading {args.layout}", flush=True)
     with open(args.layout) as handle:
         text = handle.read()
-    text, count = add_spares(text, [(index, index) for index in range(args.tiles)])
+    # Tiles 90 and up, clear of the grid names that a layout with spares already holds
+    text, count = add_spares(text, [(90 + index, 90 + index) for index in range(args.tiles)])
     print(f"spare layout: {count} spare cells in {args.tiles} tiles, {SPARE_FLOPS * args.tiles} of them flops",
           flush=True)
     if args.unchain:
