@@ -34,6 +34,7 @@ set created_nets {}
 set touched_nets {}
 set changed_pins {}
 set freed_nets {}
+set first_nets {}
 
 proc is_spare {name} {
   return [string match $::spare_prefix* $name]
@@ -164,6 +165,16 @@ proc edit_reroute {net_name} {
   puts "eco1:   reroute [$net getName], whose pins stay as they are"
 }
 
+proc edit_route_first {net_name} {
+  set net [find_net $net_name]
+  set name [$net getName]
+  if {[lsearch -exact $::first_nets $name] >= 0} {
+    error "$name is routed first already"
+  }
+  lappend ::first_nets $name
+  puts "eco1:   route_first $name, before the other touched nets"
+}
+
 # Read the edit list into steps, each with the comment above it
 set handle [open $edit_list r]
 set edit_lines [split [read $handle] "\n"]
@@ -207,7 +218,7 @@ foreach name [$sandbox eval {info commands}] {
   $sandbox hide $name
 }
 foreach {name target} {use_spare edit_use_spare create_net edit_create_net disconnect edit_disconnect
-                       connect edit_connect reroute edit_reroute} {
+                       connect edit_connect reroute edit_reroute route_first edit_route_first} {
   $sandbox alias $name $target
 }
 puts "eco1: [llength $steps] steps in [file tail $edit_list]"
@@ -282,6 +293,11 @@ foreach {name net} $touched_nets {
 if {[llength [$block getInsts]] != $cells_before} {
   lappend faults "the cell count changed from $cells_before to [llength [$block getInsts]]"
 }
+foreach name $first_nets {
+  if {![dict exists $touched_nets $name]} {
+    lappend faults "net $name is to be routed first, but the edit does not touch it"
+  }
+}
 foreach fault $faults {
   puts "eco1: FAIL $fault"
 }
@@ -327,40 +343,82 @@ write_def $route_dir/patched.def
 puts "eco1: wrote $route_dir/patched.def, $route_count touched nets to route"
 
 # Route the touched nets in a scratch session, every other net held
-set route_started [clock milliseconds]
-set ::env(ECO_PATCHED_DEF) $route_dir/patched.def
-set ::env(ECO_ROUTED_DEF) $route_dir/routed.def
-set ::env(ECO_ROUTE_NETS) $route_list
-set ::env(ECO_DRC_REPORT) $eco_layout_dir/eco1_drc.rpt
-set ::env(LAYOUT_THREADS) $threads
-exec [info nameofexecutable] -exit [file join $repo flow spare_eco_route.tcl] >@ stdout 2>@ stderr
-puts [format "eco1: scratch routing took %.0f s" [expr {([clock milliseconds] - $route_started) / 1000.0}]]
-
-# Count the router's violations, and stop on any
-# Spliced in, wires with shorts left the extraction without parasitics (RCX-0577).
-set handle [open $eco_layout_dir/eco1_drc.rpt r]
-set drc_count 0
-set drc_lines 0
-while {[gets $handle line] >= 0} {
-  incr drc_lines
-  if {[regexp {^violation type:} $line]} {
-    incr drc_count
+# Nets that the edit list names with route_first are routed in a session of their own before the
+# rest, which then see their wires as held. A weak driver's long net, routed together with the
+# other touched nets, came out 10% longer and over the slew limit; routed alone, it met it.
+proc count_router_violations {path} {
+  set handle [open $path r]
+  set count 0
+  set lines 0
+  while {[gets $handle line] >= 0} {
+    incr lines
+    if {[regexp {^violation type:} $line]} {
+      incr count
+    }
   }
-}
-close $handle
-if {$drc_lines > 0 && $drc_count == 0} {
-  error "eco1: eco1_drc.rpt has $drc_lines lines and no violation that could be read"
-}
-puts "eco1: $drc_count router violations after routing the touched nets"
-if {$drc_count > 0} {
-  error "eco1: the router left $drc_count violations on the touched nets (eco1_drc.rpt); their wires in\
-    $route_dir/routed.def are not spliced"
+  close $handle
+  if {$lines > 0 && $count == 0} {
+    error "eco1: [file tail $path] has $lines lines and no violation that could be read"
+  }
+  return $count
 }
 
-# Splice the routed nets into the patched DEF
-exec $python [file join $repo scripts def_splice.py] splice --patched $route_dir/patched.def \
-  --routed $route_dir/routed.def --nets $route_list --output $route_dir/spliced.def >@ stdout 2>@ stderr
-exec $python [file join $repo scripts def_splice.py] extract --source $route_dir/spliced.def --nets $route_list \
+proc route_pass {label patched_def nets_file routed_def drc_report} {
+  set started [clock milliseconds]
+  set ::env(ECO_PATCHED_DEF) $patched_def
+  set ::env(ECO_ROUTED_DEF) $routed_def
+  set ::env(ECO_ROUTE_NETS) $nets_file
+  set ::env(ECO_DRC_REPORT) $drc_report
+  set ::env(LAYOUT_THREADS) $::threads
+  exec [info nameofexecutable] -exit [file join $::repo flow spare_eco_route.tcl] >@ stdout 2>@ stderr
+  puts [format "eco1: scratch routing of the %s took %.0f s" $label \
+    [expr {([clock milliseconds] - $started) / 1000.0}]]
+  # Spliced in, wires with shorts left the extraction without parasitics (RCX-0577).
+  set count [count_router_violations $drc_report]
+  puts "eco1: $count router violations after routing the $label"
+  if {$count > 0} {
+    error "eco1: the router left $count violations on the $label ([file tail $drc_report]); their wires in\
+      $routed_def are not spliced"
+  }
+  return $count
+}
+
+proc write_net_list {path names} {
+  set handle [open $path w]
+  foreach name $names {
+    puts $handle $name
+  }
+  close $handle
+}
+
+set splice_script [file join $repo scripts def_splice.py]
+set drc_count 0
+if {[llength $first_nets] > 0} {
+  set rest_nets {}
+  foreach {name net} $touched_nets {
+    if {[lsearch -exact $first_nets $name] < 0} {
+      lappend rest_nets $name
+    }
+  }
+  write_net_list $route_dir/first_nets.txt $first_nets
+  write_net_list $route_dir/rest_nets.txt $rest_nets
+  puts "eco1: [llength $first_nets] nets routed first: $first_nets"
+  incr drc_count [route_pass "nets routed first" $route_dir/patched.def $route_dir/first_nets.txt \
+    $route_dir/routed_first.def $eco_layout_dir/eco1_drc_first.rpt]
+  exec $python $splice_script splice --patched $route_dir/patched.def --routed $route_dir/routed_first.def \
+    --nets $route_dir/first_nets.txt --output $route_dir/patched_rest.def >@ stdout 2>@ stderr
+  incr drc_count [route_pass "other touched nets" $route_dir/patched_rest.def $route_dir/rest_nets.txt \
+    $route_dir/routed.def $eco_layout_dir/eco1_drc.rpt]
+  exec $python $splice_script splice --patched $route_dir/patched_rest.def --routed $route_dir/routed.def \
+    --nets $route_dir/rest_nets.txt --output $route_dir/spliced.def >@ stdout 2>@ stderr
+} else {
+  file delete $eco_layout_dir/eco1_drc_first.rpt
+  incr drc_count [route_pass "touched nets" $route_dir/patched.def $route_list $route_dir/routed.def \
+    $eco_layout_dir/eco1_drc.rpt]
+  exec $python $splice_script splice --patched $route_dir/patched.def --routed $route_dir/routed.def \
+    --nets $route_list --output $route_dir/spliced.def >@ stdout 2>@ stderr
+}
+exec $python $splice_script extract --source $route_dir/spliced.def --nets $route_list \
   --output $route_dir/touched_wires.def >@ stdout 2>@ stderr
 
 # Take the spliced wiring into the database
