@@ -81,7 +81,7 @@ eco1-gds-compare:
 # base-digest is run once on release 1.2's own build after its release run, and its file committed;
 # check-base-digest holds a rebuilt database to it before the ECO starts from that database.
 BASE_DIGEST ?= runs/release_1_2.sha256
-.PHONY: base-digest check-base-digest test-base-digest test-gds-layer-diff
+.PHONY: base-digest check-base-digest test-base-digest test-gds-layer-diff test-edit-rules
 
 base-digest:
 	$(PYTHON) scripts/base_digest.py write $(BASE_DIGEST) --layout-dir $(LAYOUT_DIR)
@@ -91,6 +91,10 @@ check-base-digest:
 
 test-base-digest:
 	$(PYTHON) tests/eco/test_base_digest.py
+
+# Edit lists that break a rule of the spare ECO are refused, on release 1.2's layout
+test-edit-rules: final
+	LAYOUT_RUN="$(LAYOUT_RUN)" ECO_TEST_BASE_DIR=$(LAYOUT_DIR) KIT_DIR=$(KIT_DIR) $(PYTHON) tests/eco/test_edit_rules.py
 
 test-gds-layer-diff:
 	$${PYTHON_EXE:-python3} tests/eco/test_gds_layer_diff.py

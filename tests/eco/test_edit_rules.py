@@ -196,6 +196,29 @@ def declared_spare_connects():
           f"the declared spare was refused: {output[-600:]}")
 
 
+@test
+def route_first_of_untouched_net_is_refused():
+    first, second, spare = NAMES["ties"]
+    refused("route_first_untouched", f"# Route a net first that the edit does not touch\nroute_first {{{first[0]}}}\n",
+            "the edit does not touch it")
+
+
+@test
+def route_first_twice_is_refused():
+    first, second, spare = NAMES["ties"]
+    refused("route_first_twice", f"# Route a net first\nreroute {{{first[0]}}}\nroute_first {{{first[0]}}}\n\n"
+            f"# Route it first again\nroute_first {{{first[0]}}}\n", "is routed first already")
+
+
+@test
+def route_first_of_touched_net_is_taken():
+    first, second, spare = NAMES["ties"]
+    status, output = run("route_first", f"# Route a net again, before the rest\nreroute {{{first[0]}}}\n"
+                         f"route_first {{{first[0]}}}\n")
+    check(status == 0 and "passes its checks" in output and "before the other touched nets" in output,
+          f"the route_first edit was refused: {output[-600:]}")
+
+
 def main():
     shutil.rmtree(WORK, ignore_errors=True)
     os.makedirs(WORK)
