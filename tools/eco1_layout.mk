@@ -15,6 +15,8 @@ ECO1_INPUTS = flow/spare_eco.tcl flow/spare_eco_route.tcl scripts/def_splice.py 
 .PHONY: eco1-layout
 
 # Connect the spares as the edit list says, route the touched nets alone and write the GDS
+# The parasitics are copied under the base layout's names, so that make handoff HANDOFF_LAYOUT_DIR=
+# build/eco1/layout HANDOFF_DIR=build/eco1/handoff writes release 1.2.1's views.
 # The release build never lets pins of ordinary cells move onto nets that no spare drives.
 eco1-layout: $(ECO1_LAYOUT_DIR)/final.gds
 
@@ -25,6 +27,8 @@ $(ECO1_LAYOUT_DIR)/final.odb $(ECO1_LAYOUT_DIR)/final.def $(ECO1_LAYOUT_DIR)/fin
   $(ECO1_LAYOUT_DIR)/inputs.stamp
 	$(LAYOUT_ENV) $(LAYOUT_SHIFT_ENV) LAYOUT_DIR=$(ECO1_BASE_DIR) LAYOUT_THREADS=$(ECO1_THREADS) \
 	  ECO_DIR=$(ECO1_DIR) ECO_EDITS=$(ECO1_EDITS) ECO_ANY_PIN=0 laypnr -exit flow/spare_eco.tcl 2>&1 | tee $(ECO1_LAYOUT_DIR)/eco1.log
+	cp $(ECO1_LAYOUT_DIR)/eco1.slow.spef $(ECO1_LAYOUT_DIR)/final.slow.spef
+	cp $(ECO1_LAYOUT_DIR)/eco1.fast.spef $(ECO1_LAYOUT_DIR)/final.fast.spef
 	LAYOUT_DIR=$(ECO1_LAYOUT_DIR) KIT_DIR=$(KIT_DIR) laypnr -exit tools/write_gds.tcl 2>&1 \
 	  | tee $(ECO1_LAYOUT_DIR)/write_gds.log
 	$$PYTHON_EXE scripts/gds_pins.py $(ECO1_LAYOUT_DIR)/final_raw.gds $(ECO1_LAYOUT_DIR)/final.gds 2>&1 \
