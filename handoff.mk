@@ -79,6 +79,15 @@ $(HANDOFF_DIR)/readback/flat_%.txt: $(HANDOFF_DIR)/sdc/ppe_func.sdc $(HANDOFF_DI
 	  | tee $(HANDOFF_DIR)/logs/readback_flat_$*.log
 	@$(HANDOFF_RECORD) $(HANDOFF_DIR)/records/readback_flat_$*.txt "$(HANDOFF_FLAT_READBACK_COMMAND)" $@
 
+# Insertion delays and minimum periods of the clock pins, from the three timing models
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/ppe_$(corner).lib)
+HANDOFF_CLOCKS_COMMAND := $(PYTHON) scripts/handoff_clocks.py $(HANDOFF_MODELS) --out $(HANDOFF_DIR)/readback/clocks.txt
+
+$(HANDOFF_DIR)/readback/clocks.txt: $(HANDOFF_MODELS) scripts/handoff_clocks.py
+	@mkdir -p $(@D)
+	$(HANDOFF_CLOCKS_COMMAND)
+	@$(HANDOFF_RECORD) $(HANDOFF_DIR)/records/readback_clocks.txt "$(HANDOFF_CLOCKS_COMMAND)" $@
+
 # Read the GDS back and hold its top cell and outline to the DEF's die area
 HANDOFF_GDS_COMMAND := $${PYTHON_EXE:-python3} scripts/handoff_gds.py $(HANDOFF_DIR)/gds/ppe.gds \
   $(HANDOFF_DIR)/layout/ppe.def --top ppe --out $(HANDOFF_DIR)/readback/gds.txt
@@ -91,7 +100,8 @@ $(HANDOFF_DIR)/readback/gds.txt: $(HANDOFF_DIR)/gds/ppe.gds $(HANDOFF_DIR)/layou
 # Every view, its checks and read-back, then the manifest
 HANDOFF_ALL := $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/ppe_$(corner).lib) \
   $(HANDOFF_COPIED) $(HANDOFF_CELLS) $(HANDOFF_DIR)/cells/check.txt \
-  $(HANDOFF_DIR)/readback/corners.txt $(HANDOFF_FLAT_READBACK) $(HANDOFF_DIR)/readback/gds.txt
+  $(HANDOFF_DIR)/readback/corners.txt $(HANDOFF_DIR)/readback/clocks.txt $(HANDOFF_FLAT_READBACK) \
+  $(HANDOFF_DIR)/readback/gds.txt
 
 .PHONY: handoff
 handoff: $(HANDOFF_ALL)

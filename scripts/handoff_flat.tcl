@@ -49,6 +49,34 @@ foreach mode {func shift} {
     puts [format "flat: %s %s %s WNS %.3f ns, TNS %.3f ns" $corner $mode $kind $slack $total]
   }
 }
+
+# Worst slack of each port group in functional mode, into the block from its inputs and out of it
+# to its outputs, as the integration notes give it: setup from the slow corner, hold from the fast
+foreach {group patterns} {din {din_*} hw {hw_*} axi {s_axi_* irq} scan {scan_*}} {
+  set inputs [get_ports -quiet $patterns -filter "direction == input"]
+  set outputs [get_ports -quiet $patterns -filter "direction == output"]
+  foreach {side ports option} [list in $inputs -from out $outputs -to] {
+    if {[llength $ports] == 0} {
+      puts "flat: FAIL no $side ports in group $group"
+      set failed 1
+      continue
+    }
+    foreach {kind delay} {setup max hold min} {
+      # One path for each clock's group, so the worst is the least of them
+      set paths [find_timing_paths $option $ports -path_delay $delay -scene func -group_path_count 1]
+      if {[llength $paths] == 0} {
+        puts "flat: FAIL no $kind path $option the $group ports"
+        set failed 1
+        continue
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      foreach path $paths {
+        set slack [expr {min($slack, [get_property $path slack])}]
+      }
+      puts $handle [format "port_%s_%s_%s_ns %.3f" $group $side $kind $slack]
+    }
+  }
+}
 close $handle
 if {$failed} {
   exit 1

@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+# Insertion delays and minimum periods of the clock pins in the hand-off timing models
+import argparse
+import re
+import sys
+
+CLOCKS = ["clk", "axi_clk"]
+
+
+def pin_block(text, pin):
+    """The text of one pin group of the cell."""
+    start = re.search(r'pin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(pin), text)
+    if not start:
+        return None
+    depth = 0
+    for index in range(start.end() - 1, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[start.end():index]
+    return None
+
+
+def timing_groups(block):
+    """Each timing group of a pin, as its text."""
+    groups = []
+    for match in re.finditer(r"timing\s*\(\s*\)\s*\{", block):
+        depth = 0
+        for index in range(match.end() - 1, len(block)):
+            if block[index] == "{":
+                depth += 1
+            elif block[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    groups.append(block[match.end():index])
+                    break
+    return groups
+
+
+def first_value(group, table):
+    match = re.search(table + r'\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([^"]+)"', group)
+    if not match:
+        return None
+    return float(match.group(1).split(",")[0])
+
+
+parser = argparse.ArgumentParser(description="Clock figures of the hand-off timing models")
+parser.add_argument("models", nargs="+", help="ppe_CORNER.lib files")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+lines = []
+for path in args.models:
+    corner = re.search(r"ppe_(\w+)\.lib$", path)
+    if not corner:
+        sys.exit(f"clocks: FAIL {path} is not named ppe_CORNER.lib")
+    with open(path) as handle:
+        text = handle.read()
+    for clock in CLOCKS:
+        block = pin_block(text, clock)
+        if block is None:
+            sys.exit(f"clocks: FAIL no pin {clock} in {path}")
+        figures = {}
+        for group in timing_groups(block):
+            kind = re.search(r"timing_type\s*:\s*(\w+)", group)
+            if not kind:
+                continue
+            kind = kind.group(1)
+            if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                figures[kind] = first_value(group, "cell_rise")
+            elif kind == "minimum_period":
+                figures[kind] = first_value(group, "rise_constraint")
+        missing = [kind for kind in ("min_clock_tree_path", "max_clock_tree_path", "minimum_period")
+                   if figures.get(kind) is None]
+        if missing:
+            sys.exit(f"clocks: FAIL {path} pin {clock} has no {', '.join(missing)}")
+        # The clock tree paths at the table's smallest input slew, rising edge
+        lines.append(f"{corner.group(1)} {clock} insertion_ns {figures['min_clock_tree_path']:.3f} "
+                     f"{figures['max_clock_tree_path']:.3f} minimum_period_ns {figures['minimum_period']:.3f}")
+with open(args.out, "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+for line in lines:
+    print(f"clocks: {line}")
