@@ -459,7 +459,7 @@ sign-off command's notes on ECOs. Five serious faults (F1 to F5) were found and 
      - release 1.2's layout through the clock tree, and the ECO's log
      - passes: release 1.2's layout built its clock trees with the 114 spare flip-flops free and
        their clocks tied, and its whole sign-off passed (run 57); the ECO's log clears
-       ``dont_touch`` on each of the 4 spares it uses and holds the spares' tie nets again
+       ``dont_touch`` on each of the 11 spares it uses and holds the spares' tie nets again
    * - F2
      - An incremental reroute of the edited nets also moves neighbours and the clock trunks, which
        breaks the 100-net bound and can take the 0.05 ns margin; the base ECO's routing repairs
@@ -470,10 +470,10 @@ sign-off command's notes on ECOs. Five serious faults (F1 to F5) were found and 
        and any diode needed is a spare of the mix.
      - the ECO configuration's ``frozen`` check and its ``nets_rerouted`` figure, and its slack
        against release 1.2's
-     - open: the ECO routes its nets alone (21 in the present edit list, 2 of them neighbours
-       that it names) with every other net held; on the previous list's 17 nets a partial
-       sign-off run of its configuration passed ``frozen`` (9 of 9) with setup and hold within
-       0.001 ns of release 1.2's; no whole run of that configuration was made
+     - passes: the ECO routes its 28 nets alone (one neighbour that it names among them) with
+       every other net held; the whole sign-off run of its configuration (run 71) passed
+       ``frozen`` (9 of 9, 28 nets routed again) with setup and hold 0.0006 and 0.0003 ns below
+       release 1.2's
    * - F3
      - The floorplan check fails on any flip-flop outside a scan chain, so spare flip-flops fail
        both release commits; the repeater count takes every buffer or inverter that synthesis did
@@ -526,6 +526,21 @@ Weaknesses found on the way:
   is sent during an initialisation, where the testbench takes the flag as either value, and the
   flag is cleared before the next word is judged. On release 1.2.1 the unpatched testbench can
   therefore fail only at the ID.
+- W2. Mutant 97 of the sign-off command's control draw survives, on release 1.2's sources (a
+  run of the mutants check alone, 726 s) and on release 1.2.1's patched copies (the ECO's whole
+  sign-off run): ``store_valid`` inverted in the mapper's row-write enables (``rtl/ppe_map.sv``,
+  ``store_write``). It is not named in release 1.1's or 1.2's notes, which name 94 and 102 alone;
+  no record says whether it survived there. Reasoned, not proved, to be equivalent at the block's
+  ports: the candidate value and symbol registers load only on the pulse before ``store_valid``
+  and then hold, and ``store_valid`` is high one cycle in each symbol's scan of several groups, so
+  the mutant writes each row with the same value one cycle later and rewrites rows with the values
+  they already hold. The one row it writes late is the block's last, one edge after the mapper's
+  ``done``; the scheduler swaps the banks no earlier than three edges after ``done``, at the end
+  of its step (``rtl/ppe_sched.sv``, ``STEP_END``), and the mapper's bank is always the one that the
+  search does not read. A new job's first cycles rewrite the
+  previous job's last row into the new bank, which that job writes again before the bank is
+  handed over. A proof on the mapper alone cannot hold, since its read bank is then a free input
+  that may read the bank being written; no test kills it and none is listed.
 
 Checked and found consistent
 ----------------------------

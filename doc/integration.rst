@@ -7,14 +7,16 @@ requests on its east edge, and is configured over AXI4-Lite on its north edge. I
 registers are specified in *Betimes-PPE interface*, and its sizes and floorplan in *Betimes-PPE
 specification*. You receive it as the views that ``make handoff`` builds (see Hand-off views).
 
-The layout figures in these notes come from release 1.1's first release run, ``make signoff`` at
-commit ``0c151e3`` from a clean checkout (run 37), and from the hand-off views that ``make
-handoff`` then built from its layout. Pins, straps, insertion delays and the test top's figures
-were read off those views, and the port slacks were timed on them. Release 1.1 is now commit
-``831921c`` (run 50), with the same outline, pins, straps and macros but a new placement: its
-power and IR drop below are from that run's sign-off, and its ``clk`` tree is three levels and
-about 0.4 ns deeper at ss (4.639 to 5.191 ns after the ECO, 1.531 to 1.697 ns at ff, port skew
-0.174 ns). The view-based figures were not read again from its hand-off views.
+The pins, insertion delays, minimum periods, the test top's figures and the port slacks in these
+notes are read from the hand-off views of release 1.2 (commit ``c4222ef``), which ``make handoff``
+built from a layout equal to that release's digest (``make check-base-digest``), and, where they
+differ, from release 1.2.1's (``make handoff HANDOFF_LAYOUT_DIR=build/eco1/layout
+HANDOFF_DIR=build/eco1/handoff``): ``readback/clocks.txt``, ``readback/model_*.txt`` and
+``readback/flat_*.txt`` of each, and the pins of its DEF. The power and IR drop below are release
+1.1's sign-off figures (run 50); release 1.2's are within 1.5 mW of them (see *Betimes-PPE release
+1.2*). These figures were read from release 1.1's first release run (run 37) before; the west and
+east pin ranges and every clock and port figure have changed since, and the table values below
+replace them.
 
 Every figure that rests on the SRAM macros is an estimate, because the macros have typical-only
 models. That covers timing through the macros, the block's power and its IR drop. The block's own
@@ -37,11 +39,11 @@ positions are pin centres along the edge, counted from the lower left corner.
    * - West
      - ``din_valid``, ``din_ready``, ``din_data[31:0]``, ``din_tag[5:0]`` (40)
      - met3
-     - y = 1,454.2 and 1,520.8 µm
+     - y = 1,467.8 and 1,520.8 µm
    * - East
      - ``hw_req``, ``hw_slot[5:0]``, ``hw_sample[15:0]``, ``hw_valid`` (24)
      - met3
-     - y = 1,478.7 and 1,520.8 µm
+     - y = 1,489.5 and 1,520.8 µm
    * - North
      - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``s_axi_*`` and ``irq`` (119)
      - met2
@@ -123,8 +125,9 @@ tree. The block was timed with 280 ps of setup uncertainty and 50 ps of hold unc
 clocks, with 5% derates on cells and wires and 10% on the SRAMs.
 
 Inside the block, the registers that exchange data see their clocks within -0.268 to +0.291 ns
-of each other at ss_100C_1v60 (capture less launch, over the worst path of each endpoint), and the
-sign-off command reports 0.155 ns of skew among the registers at the ports. What your tree
+of each other at ss_100C_1v60 (capture less launch, over the worst path of each endpoint; the
+project's clock report on an earlier layout, not read again for release 1.2), and the sign-off
+command reports 0.153 ns of skew among the registers at the ports (release 1.2, run 57). What your tree
 must match is the insertion delay in the table below: the block's skew is already inside its own
 timing and its timing models.
 
@@ -141,23 +144,26 @@ each clock pin's clock tree path.
      - ``axi_clk`` insertion delay
      - Minimum period, ``clk`` and ``axi_clk``
    * - ss_100C_1v60
-     - 3.88 to 4.57 ns
-     - 4.32 to 4.32 ns
-     - 9.029 ns, 8.123 ns
+     - 4.33 to 4.82 ns
+     - 4.61 to 4.62 ns
+     - 9.214 ns, 6.746 ns (release 1.2.1: 7.241 ns)
    * - tt_025C_1v80
-     - 2.14 to 2.49 ns
-     - 2.34 to 2.35 ns
-     - 4.822 ns, 4.132 ns
+     - 2.38 to 2.61 ns
+     - 2.50 to 2.50 ns
+     - 5.086 ns, 3.540 ns (release 1.2.1: 3.776 ns)
    * - ff_n40C_1v95
-     - 1.43 to 1.63 ns
-     - 1.55 to 1.55 ns
-     - 3.222 ns, 2.622 ns
+     - 1.57 to 1.71 ns
+     - 1.65 to 1.65 ns
+     - 3.441 ns, 2.275 ns (release 1.2.1: 2.411 ns)
 
 The delays are the models' rising-edge clock tree paths at the smallest input slew, and the
-minimum periods are the models' own. At ss_100C_1v60 the minimum period of ``clk`` lies 230 ps
-under 9.259 ns, which is the setup slack of the model's session. In the hand-off test top, whose
-registers are clocked with no tree, the hold check into ``hw_req`` reads -2.563 ns at
-ss_100C_1v60 and -1.016 ns at ff_n40C_1v95, which is what an unbalanced tree gives.
+minimum periods are the models' own; release 1.2.1's delays are up to 0.01 ns longer, from its own
+extraction. At ss_100C_1v60 the minimum period of ``clk`` lies 45 ps under 9.259 ns, which is the
+setup slack of the model's session. Release 1.2.1's ``axi_clk`` minimum period is longer because
+its ID change adds gates and wire before two bits of the read data register. In the hand-off test top, whose
+registers are clocked with no tree, the hold check into ``hw_req`` reads -2.985 ns at
+ss_100C_1v60 and -1.154 ns at ff_n40C_1v95 (release 1.2.1: -2.995 and -1.157 ns), which is what
+an unbalanced tree gives.
 
 Resets
 ------
@@ -202,29 +208,29 @@ maximum RC (setup) and minimum RC (hold), from which the hand-off netlist and SP
      - ``clk``
      - 4.2 ns
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
-     - +0.596 ns, +2.307 ns
-     - +0.261 ns, +0.415 ns
+     - +0.688 ns, +1.644 ns
+     - +0.190 ns, +0.771 ns
    * - East
      - ``hw_*``
      - ``clk``
      - 6.0 ns
      - ``sky130_fd_sc_hd__buf_4``, 20 fF
-     - +0.522 ns, +0.926 ns
-     - +0.249 ns, +0.202 ns
+     - +0.891 ns, +1.517 ns
+     - +0.150 ns, +0.298 ns
    * - North
      - ``s_axi_*``, ``irq``
      - ``axi_clk``
      - 8.3 ns
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
-     - +3.408 ns, +7.178 ns
-     - +0.133 ns, +0.223 ns
+     - +3.969 ns (release 1.2.1: +3.473 ns), +6.954 ns
+     - +0.128 ns, +0.210 ns
    * - South, functional mode
      - ``scan_*``
      - ``clk``, ``scan_in[0]`` on ``axi_clk``
      - 3.7 ns
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
-     - +1.509 ns, +0.727 ns
-     - +0.353 ns, +0.470 ns
+     - +0.870 ns, +0.693 ns
+     - +0.156 ns, +0.578 ns
    * - Every port, scan shift
      - all but ``scan_en`` and ``test_mode``
      - both at 25 MHz
@@ -234,7 +240,8 @@ maximum RC (setup) and minimum RC (hold), from which the hand-off netlist and SP
      -
 
 Your wires may use the whole budget. The slack inside is the block's, and is no allowance for
-your side.
+your side. Release 1.2.1's port slacks are within 0.001 ns of release 1.2's above, but for its AXI
+inputs' setup, +3.473 ns.
 
 Codec highway
 -------------

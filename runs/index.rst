@@ -217,3 +217,21 @@ the whole sign-off run, written by the sign-off command's ``--record``.
      - as run 56
      - 0
      - as run 56
+   * - ``r11_eco.rst``, runs 66 to 70 (release 1.2.1)
+     - ``40baf7d`` (run 70's edit list)
+     - metal-only ECO on a rebuilt release 1.2 database
+     - +0.045
+     - 0
+     - +0.128
+     - 27 to 28 nets routed again
+     - 0
+     - as run 56
+   * - ``r11_eco.rst``, run 71 (release 1.2.1, whole sign-off, recorded)
+     - ``d365d0f``, recorded as ``18d43cf``
+     - ``SIGNOFF PASS`` under ``signoff/ppe_eco1.toml``
+     - +0.047 (sign-off)
+     - 0
+     - +0.136 (sign-off)
+     - 28 nets routed again
+     - 0
+     - 1.3549 with spares

@@ -2,7 +2,9 @@ Release 1.2.1: the metal-only change
 ====================================
 
 Each run below applies an edit list to release 1.2's routed database (run 56's layout) with
-``make eco1-layout`` at 4 threads. The edit list in ``eco/release_1_2_1/edits.tcl`` is the last one.
+``make eco1-layout`` at 4 threads. The edit list in ``eco/release_1_2_1/edits.tcl`` is the last one
+(run 70). Runs 66 to 70 were made on a rebuilt release 1.2 database, equal to
+``runs/release_1_2.sha256`` (``make check-base-digest``).
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +44,34 @@ Each run below applies an edit list to release 1.2's routed database (run 56's l
      - clean
      - +0.045
      - equal to the patched RTL; 9 slew pins on three nets, worst 0.71 ns
+   * - 66
+     - as run 65, the third term through the cluster's buffer, the second from an inv_4 copy; ID bit 1
+       on both A inputs of its o2bb2ai
+     - clean
+     - +0.045
+     - 2 slew pins, on the buf_2 of the third term (248 µm of wire, 0.57 ns)
+   * - 67
+     - the third term through two inverters at the cluster's west end, the marker and the term
+       joined in an o21a
+     - clean
+     - +0.045
+     - 2 slew pins on the same net (231 µm, 0.55 ns)
+   * - 68
+     - probe: run 67's first step alone
+     - clean
+     - not compared
+     - the third term's net routes in 210 µm and meets the limit
+   * - 69
+     - run 67 with that net routed first (``route_first``)
+     - clean
+     - +0.045
+     - no slew pin; worst 0.47 ns (the inv_4 copy of the second term) and 0.46 ns (the NAND's
+       175 µm wire to the pulse's a21oi)
+   * - 70
+     - run 69 with the second term from a buf_2 copy and the cluster's buffer after the NAND
+     - clean
+     - +0.045
+     - no slew pin, worst 0.44 ns; equal to the patched RTL
 
 Run 59 showed that the a21oi that makes the pulse has about 0.6 ns of setup to spare and cannot
 drive a wire to a cluster, so the index must enter on an input that arrives early. In run 60 the
@@ -81,3 +111,49 @@ edit list in ``eco/release_1_2_1/edits.tcl``: 6 spares, 21 nets, no router viola
 release 1.2's in met1 to met4, via to via3 (598.6 µm²) and mcon (0.82 µm²). Nine pins on three nets
 stay over the slew limit: the a221oi_2 that makes bit 1's old B2 (0.71 ns), the buf_2 of the or3's
 third input (0.67 ns) and the inv_2 of its second (0.57 ns). No sign-off run was made on run 65.
+
+Runs 66 to 70 took the remaining slew pins off. A weak gate's wire to the cluster had to go, so
+each input of a spare now comes from a copy of its signal whose driver keeps the 0.5 ns limit with
+the added wire. ID bit 1 no longer gates B2 of ``u_axi/_337_``, whose a221oi_2 cannot drive the
+100 µm to cluster 07_09: each A input of that o2bb2ai becomes A_N | not ``_182_``, a NAND of
+``_182_`` and the inverted A input, fed from the inv_6 ``rebuffer8556`` (whose wire from the host
+already passes the cluster) and from ``net21951``, a buf_4 copy of A2_N. The or3's second term
+comes from ``net13442``, a buf_2 copy of the data input's reset 58 µm from cluster 04_05. The third
+term has no other copy (a one-off random simulation of the netlist, 16,384 states with the
+registers free, found no net equal to it or between it and the or3's output), so its buf_2 must
+reach the cluster 180 µm away: routed with the other touched nets, which cross the same ground,
+its net detoured to 231 to 248 µm (0.55 to 0.57 ns); routed alone it took 210 µm and met the limit
+(run 68). The ECO script therefore routes the nets that the edit list names with ``route_first``
+in a scratch session of their own, splices them in and holds them while the rest are routed (run
+69). Run 70 adds the cluster's buffer between the NAND and the pulse's a21oi and takes the second
+term from the buf_2 copy, which leaves 0.06 ns or more on every pin of the touched nets.
+
+Run 70 in figures: 11 spares used (two inverters, a NOR, the o21a, a NAND and the buffer of
+cluster 04_05; the a21o, two inverters and two NANDs of cluster 07_09),
+28 nets touched and routed again, no router violation, no antenna violation, 124 s of script time
+(two scratch routing passes of 15 s each), setup +0.045 ns and hold +0.128 ns in the flow, no
+slew, load or fanout pin over its limit, proved equal to the patched RTL (``make
+eco1-equivalence``, 19 s). A second neighbour that runs 62 to 65 released, ``net74670``, came back
+on its old wires in run 70, which the splice check refuses for a touched net; it is held now.
+
+Run 71 is the whole sign-off of ``signoff/ppe_eco1.toml`` on run 70's layout, with ``--record``
+(``signoff run signoff/ppe_eco1.toml --record -j 10 --out build/eco1/signoff -D
+release_setup_ns=0.047851 -D release_hold_ns=0.136451``, 73 minutes; the release figures are the
+rows of ``ppe`` in ``runs/signoff.csv``)::
+
+   PASS  frozen       9 of 9 items passed (nets_rerouted 28, no cell added, removed, resized or moved)
+   PASS  electrical   19 of 19 items passed (worst slew 0.4211 ns, an SRAM address pin)
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      every run on the synthesis and on the layout netlist, end_marker among them
+   PASS  mutants      2 of 2 items passed (survivors 94, 97 and 102 of the control draw)
+   PASS  drc          3 of 3 items passed, 4043 s
+   PASS  goals        9 of 9 items passed
+   PASS  faults       3 of 3 items passed
+   SIGNOFF PASS ppe_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+Figures: setup +0.04723 ns (change -0.000621 ns), hold +0.13617 ns (change -0.000281 ns), 215.16 mW,
+137.15 mW outside the SRAMs, 458,502 nJ, 834 cycles, cell area 1,354,890 µm². The rows of
+``ppe_eco1`` in ``runs/signoff.csv`` were committed alone as ``18d43cf``, release 1.2.1's commit.
+A run of the mutants check alone on release 1.2's sources (``signoff run signoff/ppe.toml --only
+mutants -j 4``, 726 s) left the same three survivors, so mutant 97 is not the patch's doing
+(design review, W2).

@@ -18,11 +18,11 @@ metal-only changes. Its whole sign-off run with `--record` (run 57) and `make si
 checkout (run 58) ended in `SIGNOFF PASS`; `make check-targets` within it fails on the two targets
 that release 1.1 also missed, the repeaters and the pins over the slew limit after detailed
 routing, which stand in `signoff/pending`, so release 1.2 is not signed off on those two (see
-*Betimes-PPE release 1.2* in `doc/`). Release 1.2.1, the metal-only change on it that makes index 3
-the end-of-call marker and the ID 0x5050_4502, is built at the head of this repository and is not
-signed off: its layout netlist is proved equal to the patched RTL and meets timing, but 9 pins
-on its new wires are over the slew limit and no whole sign-off run of it has been made (see
-*Betimes-PPE release 1.2.1*). Releases 1.1 (`831921c`) and 1.0 (`f02aa1b`) stay buildable: run
+*Betimes-PPE release 1.2* in `doc/`). Release 1.2.1 is commit `18d43cf`: the metal-only change on
+release 1.2's routed database that makes index 3 the end-of-call marker and the ID 0x5050_4502, made
+by connecting 11 of its spare cells and routing 28 nets. Its whole sign-off run with `--record`
+(run 71) ended in `SIGNOFF PASS` under its own configuration, `signoff/ppe_eco1.toml`; RELEASE_121_SENTENCE
+(see *Betimes-PPE release 1.2.1*). Releases 1.1 (`831921c`) and 1.0 (`f02aa1b`) stay buildable: run
 `make signoff` in a clean checkout of the commit. Release 1.0 was signed off, and release 1.1 was
 not signed off on the same two targets as release 1.2.
 Every figure that rests on the SRAM macros (timing through them, their power, the IR drop) is an
@@ -33,31 +33,31 @@ estimate, because the macros have typical-only models.
 Release 1.0 figures come from its release run at commit `f02aa1b` (record `runs/r07_release.rst`),
 release 1.1 figures from the release run at commit `831921c` (record `runs/r09_release.rst`,
 run 50), release 1.2 figures from the recorded run 57 at commit `d199035`, whose layout the release
-run 58 of `c4222ef` rebuilt (record `runs/r10_spares.rst`), and release 1.2.1 figures from the
-ECO's own log and a partial sign-off run on it (record `runs/r11_eco.rst`). Slack, power, IR drop, area and the bench figures are the sign-off command's; repeaters,
+run 58 of `c4222ef` rebuilt (record `runs/r10_spares.rst`), and release 1.2.1 figures from its recorded run 71 at
+the layout of commit `d365d0f`, recorded as `18d43cf` (record `runs/r11_eco.rst`). Slack, power, IR drop, area and the bench figures are the sign-off command's; repeaters,
 hold buffers, slew pins after routing and the ECO's rounds are the flow's own measurement
 (`make stage-report`, `make power-report`), and `make check-targets` holds the repeaters, the slew
 pins and the ECO's rounds to their limits.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.2.1 | State |
 |---|---|---|---|---|---|---|
-| Setup slack, ss_100C_1v60, functional mode | >= 0 ns | +0.161 ns | +0.102 ns | +0.048 ns | +0.048 ns (partial run) | met |
-| Setup slack, ss_100C_1v60, shift mode | >= 0 ns | +16.704 ns | +16.638 ns | +16.717 ns | | met |
-| Hold slack, every corner, both modes | >= 0 ns | +0.115 ns at ff_n40C_1v95 | +0.136 ns at ff_n40C_1v95 | +0.136 ns at ff_n40C_1v95 | +0.136 ns (partial run) | met |
+| Setup slack, ss_100C_1v60, functional mode | >= 0 ns | +0.161 ns | +0.102 ns | +0.048 ns | +0.047 ns | met |
+| Setup slack, ss_100C_1v60, shift mode | >= 0 ns | +16.704 ns | +16.638 ns | +16.717 ns | +16.720 ns | met |
+| Hold slack, every corner, both modes | >= 0 ns | +0.115 ns at ff_n40C_1v95 | +0.136 ns at ff_n40C_1v95 | +0.136 ns at ff_n40C_1v95 | +0.136 ns at ff_n40C_1v95 | met |
 | Hold buffers, share of cell area | < 2% | 0.81%, 2,666 cells | 0.22%, 629 cells | 0.17%, 534 cells | as 1.2 | met |
 | Cells off the approved list, routed netlist | 0 | 0 | 0 | 0 | 0 | met |
-| Slew, capacitance and fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | 9 slew pins over (flow) | 1.2.1 missed |
-| Static IR drop per rail | <= 3% | 0.68% at 348.9 mW | 0.48% (8.7 mV) at 213.8 mW | 0.48% (8.7 mV) at 215.2 mW | not run | met to 1.2 |
+| Slew, capacitance and fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over | met |
+| Static IR drop per rail | <= 3% | 0.68% at 348.9 mW | 0.48% (8.7 mV) at 213.8 mW | 0.48% (8.7 mV) at 215.2 mW | passed (`ir`) | met |
 | Highway latency, port to port | <= 4 cycles | 4 | 4 | 4 | 4 | met |
 | Interval between block completions | <= 2,400 cycles, and 834 from release 1.1 | 834 | 834 | 834 | 834 | met |
 | Die area (outline at RTL freeze) | <= 8,400,000 µm² | 8,380,580 µm² | 8,380,580 µm² | 8,380,580 µm² | same outline | met |
-| Power of everything but the SRAMs, at the workload | <= 160 mW, or 534,874 nJ over the workload | 194.9 mW, 651,700 nJ | 135.8 mW, 453,949 nJ | 137.2 mW, 458,493 nJ | not run | met to 1.2 |
+| Power of everything but the SRAMs, at the workload | <= 160 mW, or 534,874 nJ over the workload | 194.9 mW, 651,700 nJ | 135.8 mW, 453,949 nJ | 137.2 mW, 458,493 nJ | 137.2 mW, 458,502 nJ | met |
 | Repeaters besides clock trees, hold buffers and spares | <= 35,000; from 1.2 at most 2% over 1.1 | 49,553 | 39,371 | 38,449 | as 1.2 | 35,000 missed, pending |
 | Routed cell area, without taps, fill and spares | <= 1.35 mm² | 1.466 mm² | 1.3375 mm² | 1.3402 mm² (+0.0147 spares) | as 1.2 | met |
 | Slew pins over the limit after detailed routing | <= 100; from 1.2 at most 10% over 1.1 | 847 | 197 | 160 | as 1.2 | 100 missed, pending |
 | ECO rounds; setup in any round against the routed figure | <= 2; >= routed - 0.1 ns | 5; -1.639 against +0.228 ns | 2; -0.022, +0.059, +0.060 ns | 2; -0.185, +0.047, +0.045 ns | as 1.2 | met |
-| Metal-only change: cells added, removed, moved or resized; nets routed again | 0; <= 100 | | | | 0; 21 (`frozen` passed on run 62's 17) | met |
-| Metal-only change: setup and hold against release 1.2 | >= 0 and no more than 0.05 ns below | | | | -0.0001 ns each (partial run) | met |
+| Metal-only change: cells added, removed, moved or resized; nets routed again | 0; <= 100 | | | | 0; 28 | met |
+| Metal-only change: setup and hold against release 1.2 | >= 0 and no more than 0.05 ns below | | | | -0.0006 and -0.0003 ns | met |
 | Masks that change in the metal-only change | routing layers and their vias | | | | met1 to met4, via to via3, and mcon | see the release note |
 
 Release 1.0's power is restated here as its own run measured it (sign-off's figure of 348.9 mW
