@@ -499,10 +499,10 @@ sign-off command's notes on ECOs. Five serious faults (F1 to F5) were found and 
        its line's disable.
      - the patched testbench on release 1.2's netlist (fails at the new checks) and on release
        1.2.1's RTL and netlists (passes)
-     - open: the patched testbench failed on release 1.2's RTL at the ID and index-3 checks alone,
-       and passed on the patched RTL (bench, 16 runs, in the partial sign-off run of the ECO's
-       configuration); it has not been run on the netlists in ``gatesim``, nor the base testbench on release
-       1.2.1's netlist
+     - passes: the patched testbench fails on release 1.2's layout netlist at the ID, the
+       ``end_marker`` cases and the ``lines`` run's index-3 trial alone, and passes on release
+       1.2.1's RTL (``bench``, 12 runs) and on both of its netlists (``gatesim``, run 71); the
+       base testbench fails on release 1.2.1's layout netlist at the ID alone (run 73)
    * - F5
      - ``make signoff`` at the ECO's commit would rebuild and sign off release 1.2 alone, so the
        scan shift, the four-state run, the layout equivalence and the target checks never run on

@@ -121,7 +121,9 @@ log of run 70.
    * - Patched testbench
      - ``bench``: 12 runs on the patched RTL, ``end_marker`` among them; ``gatesim``: every run on
        the patched RTL's synthesis and on the ECO's layout netlist, from three random starts and
-       from all ones
+       from all ones; on release 1.2's layout netlist it fails at the ID in every run and at the
+       index-3 checks of ``end_marker`` and ``lines`` alone, and the base testbench fails on
+       release 1.2.1's layout netlist at the ID alone (run 73 in the run records)
    * - Power, energy, interval, area
      - 215.2 mW (137.2 mW outside the SRAMs), 458,502 nJ over the workload (limit 534,874), 834
        cycles, routed cell area 1,354,890 µm² (goal 1,364,692)

@@ -157,3 +157,17 @@ Figures: setup +0.04723 ns (change -0.000621 ns), hold +0.13617 ns (change -0.00
 A run of the mutants check alone on release 1.2's sources (``signoff run signoff/ppe.toml --only
 mutants -j 4``, 726 s) left the same three survivors, so mutant 97 is not the patch's doing
 (design review, W2).
+
+Run 73 shows once each that the testbenches tell the two releases apart at gate level. Each takes
+the sign-off command's own gate-level build command (``gatesim/final/build.log.cmd`` of run 71),
+with the flattened netlist, the cell models and the testbench and model folders swapped, builds
+it and runs each of the bench's runs from seed 1:
+
+- The patched testbench on release 1.2's layout netlist (the flattened netlist of the base
+  sign-off in run 72): all 12 runs fail, every one at the ID (reads 0x5050_4501, expected
+  0x5050_4502), ``end_marker`` also at its index-3 cases (OVERRUN_LO bit, IRQ_STATUS bit 0 and
+  ``irq`` set where the marker must leave them clear), and ``lines`` also at the index-3 word sent
+  during line 5's initialisation (8 trials). No other check fails.
+- The base testbench on release 1.2.1's layout netlist (run 71's): all 11 runs fail at the ID
+  alone (reads 0x5050_4502, expected 0x5050_4501), as weakness W1 of the design review says it
+  must; it has no ``end_marker`` run.
