@@ -514,9 +514,9 @@ sign-off command's notes on ECOs. Five serious faults (F1 to F5) were found and 
        its own configuration and runs the project's scripts on its build; the ECO's stages are
        ``eco1-*``; its faults are planted in its own build; its record rows go under its own name.
      - the release run of release 1.2.1 and the digest check's failing input
-     - open: ``make signoff`` at the ECO's commit runs ``eco1-signoff`` after release 1.2's
-       steps, and ``make test-base-digest`` fails on each of its changed inputs; no such run has
-       been made
+     - passes: ``make signoff`` in a clean clone of ``18d43cf`` (run 72) rebuilt release 1.2 equal
+       to its digest, signed both releases off and ran the project's scripts on both builds; ``make
+       test-base-digest`` fails on each of its changed inputs
 
 Weaknesses found on the way:
 

@@ -186,7 +186,20 @@ own drawing, but mcon is a mask of its own, so release 1.2.1 changes eight masks
 Release run
 -----------
 
-RELEASE_RUN_TEXT
+Run 72 is ``make signoff LAYOUT_THREADS=6 SIGNOFF_CORES=10`` in a clean clone of ``18d43cf``. It
+rebuilt release 1.2's database, which ``make check-base-digest`` found equal to
+``runs/release_1_2.sha256``; signed it off under ``signoff/ppe.toml`` (``SIGNOFF PASS``, 30 checks;
+``lock`` not applicable in a clone); ran the project's scripts on it, all passing but ``make
+check-targets`` on release 1.2's two pending rows (38,449 repeaters, 160 slew pins after detailed
+routing); then patched the copies, synthesized them, ran the ECO and signed release 1.2.1 off under
+``signoff/ppe_eco1.toml`` (``SIGNOFF PASS``, 31 checks; ``lock`` not applicable in a clone). On the
+ECO's build ``make eco1-check-targets`` fails on the repeater row alone, which the ECO inherits from
+release 1.2 and does not change. The other scripts on the ECO's build passed: the cell list,
+the measurements, the layout netlist's equivalence with the patched RTL (21 s), the scan shift
+through all 8 chains, the four-state run and the GDS layer comparison, whose list of changed
+layers equals the one above. The rebuilt ECO's DEF and netlist are byte-equal to run 70's. The
+run took 194 minutes; ``make signoff`` ends ``failed: check-targets eco1-signoff`` on those
+pending rows alone, as release 1.2's own release run did.
 
 What is open
 ------------

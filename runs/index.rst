@@ -235,3 +235,12 @@ the whole sign-off run, written by the sign-off command's ``--record``.
      - 28 nets routed again
      - 0
      - 1.3549 with spares
+   * - ``r11_eco.rst``, run 72 (release 1.2.1, release run)
+     - ``18d43cf``
+     - ``make signoff`` from a clean clone: both configurations ``SIGNOFF PASS``
+     - +0.047 (sign-off)
+     - 0
+     - +0.136 (sign-off)
+     - as run 71
+     - 0
+     - as run 71

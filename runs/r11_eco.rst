@@ -171,3 +171,14 @@ it and runs each of the bench's runs from seed 1:
 - The base testbench on release 1.2.1's layout netlist (run 71's): all 11 runs fail at the ID
   alone (reads 0x5050_4502, expected 0x5050_4501), as weakness W1 of the design review says it
   must; it has no ``end_marker`` run.
+
+Run 72 is the release run of ``18d43cf``: ``make signoff LAYOUT_THREADS=6 SIGNOFF_CORES=10`` in a
+clean clone, 194 minutes (a CI dry run shared the machine for its first 42). Release 1.2's database
+came out equal to ``runs/release_1_2.sha256``; ``SIGNOFF PASS ppe`` (30 checks); measure, clock
+report, routed check, spare report, layout equivalence (24 s), scan shift of 8 chains and the
+four-state run passed, ``check-targets`` failed on the repeaters (38,449) and the slew pins after
+detailed routing (160), both pending; then ``SIGNOFF PASS ppe_eco1`` (31 checks), and on the ECO's
+build the cell list, measurements, equivalence (21 s), scan shift, four-state run and GDS
+comparison passed and ``eco1-check-targets`` failed on the inherited repeater row alone. The ECO's
+DEF, netlist and GDS layer list equal run 70's. ``make signoff`` ended ``failed: check-targets
+eco1-signoff``.

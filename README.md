@@ -21,7 +21,9 @@ routing, which stand in `signoff/pending`, so release 1.2 is not signed off on t
 *Betimes-PPE release 1.2* in `doc/`). Release 1.2.1 is commit `18d43cf`: the metal-only change on
 release 1.2's routed database that makes index 3 the end-of-call marker and the ID 0x5050_4502, made
 by connecting 11 of its spare cells and routing 28 nets. Its whole sign-off run with `--record`
-(run 71) ended in `SIGNOFF PASS` under its own configuration, `signoff/ppe_eco1.toml`; RELEASE_121_SENTENCE
+(run 71) ended in `SIGNOFF PASS` under its own configuration, `signoff/ppe_eco1.toml`; `make signoff` from a clean checkout of that commit (run 72,
+194 minutes) rebuilt release 1.2 equal to its digest, signed both releases off (`SIGNOFF PASS` each)
+and passed every project check but release 1.2's two pending targets, which release 1.2.1 inherits
 (see *Betimes-PPE release 1.2.1*). Releases 1.1 (`831921c`) and 1.0 (`f02aa1b`) stay buildable: run
 `make signoff` in a clean checkout of the commit. Release 1.0 was signed off, and release 1.1 was
 not signed off on the same two targets as release 1.2.
@@ -166,10 +168,16 @@ found (see `runs/r09_release.rst`, run 48).
 `build/` is scratch; a stage runs again only when its inputs' content changes. The layout repeats
 exactly at a given thread count (6 by default). In release 1.2's run `make signoff` took
 82 minutes (4,896 s) from a clean checkout, and `make handoff` then built and read back the
-hand-off views in 284 s (release 1.1: 65 minutes and 175 s). At the head, `make signoff` goes on
-to release 1.2.1; no such run has been made. `.ci/run` took 27 minutes (1,630 s) for release
-1.1's first tree and 18 minutes (1,089 s) on release 1.1's last records; it has not been run in a
-clean clone of release 1.2's commit or of the head, whose new steps were each run alone.
+hand-off views in 284 s (release 1.1: 65 minutes and 175 s). At release 1.2.1's commit `make signoff` goes on to
+release 1.2.1 and took 194 minutes (run 72). `.ci/run` took 27 minutes (1,630 s) for release
+1.1's first tree and 18 minutes (1,089 s) on release 1.1's last records. In a clean clone with an
+empty home folder and the system's search path it failed on release 1.2's commit `c4222ef` at
+once, where pip refused to install into the distribution's Python (PEP 668), and, with the
+pyenv Python on the path, at `make test-floorplan` after 17 minutes: the test's added spare
+cells took names that release 1.2's own spares already hold (ODB-0421), which `e58faf1` fixed.
+Release 1.2.1's commit `18d43cf` failed the same install step; `f5d8e36`, which adds only the
+fallback to `--break-system-packages` to it, passed every step in 42 minutes (2,549 s) while a
+release run shared the machine.
 
 ## Documents
 
