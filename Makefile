@@ -112,6 +112,5 @@ signoff: final $(KIT_POWER_VIEWS)
 	$(MAKE) equivalence || failed="$$failed equivalence"; \
 	$(MAKE) scan-test || failed="$$failed scan-test"; \
 	bash tools/xcheck.sh || failed="$$failed four-state"; \
-	$(MAKE) eco1-signoff || failed="$$failed eco1-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

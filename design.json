@@ -63,7 +63,8 @@
       "+test=host_grant",
       "+test=busy_writes",
       "+test=config_errors",
-      "+test=full_scale"
+      "+test=full_scale",
+      "+test=end_marker"
     ]
   },
   "spec": "doc/specification.rst",

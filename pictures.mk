@@ -17,6 +17,7 @@ spares-picture:
 	  openroad -no_splash -threads 2 -exit scripts/render_spares.tcl
 
 # Zoom of release 1.2.1 on each spare cluster that it uses, the panels side by side
+# Release 1.2.1 is built at its own commit: point PICTURE_BUILD at that build folder.
 eco1-picture:
 	$(PICTURE_ENV) ECO_DEF=$(ECO1_PICTURE_DEF) ECO_PANEL_DIR=$(ECO1_PICTURE_PANELS) \
 	  openroad -no_splash -threads 2 -exit scripts/render_eco.tcl

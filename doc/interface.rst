@@ -58,7 +58,7 @@ edges of ``axi_clk``.
      - in
      - 32
      - ``clk``
-     - bits 31:30 the word's index in its block (0, 1 or 2), bits 29:0 data
+     - bits 31:30 the word's index in its block (0, 1 or 2, or 3 to end the call), bits 29:0 data
    * - ``din_tag``
      - in
      - 6
@@ -216,14 +216,19 @@ each word in transfer order, a few cycles later, against the state of its line.
 
 A block of a line is three words with indices 0, 1 and 2, in that order. Words of different lines
 may be interleaved freely. Word i carries data bits 30·i to 30·i+29 of the block in its bits 29:0.
-Each line holds up to two complete blocks that wait for processing.
+Each line holds up to two complete blocks that wait for processing. A word with index 3 marks the
+end of a call. Its bits 29:0 are ignored, and it never sets the overrun flag, so the teardown of a
+call raises no overrun interrupt.
 
 .. list-table::
    :header-rows: 1
 
    * - Word for line l
      - Outcome
-   * - Line l not active (see Line life cycle)
+   * - Index 3, line l active or not
+     - dropped, overrun flag of l left as it was; on an active line a partial block that was open
+       is discarded, and the line waits for index 0
+   * - Index 0, 1 or 2, line l not active (see Line life cycle)
      - dropped, overrun flag of l set
    * - Index 0, a free block slot
      - starts a block; a partial block that was open is discarded and the overrun flag set
@@ -231,8 +236,11 @@ Each line holds up to two complete blocks that wait for processing.
      - dropped, overrun flag set
    * - Index 1 after index 0, or index 2 after index 1
      - taken; index 2 completes the block
-   * - Any other index (including 3)
+   * - Index 1 or 2 out of that order
      - dropped, overrun flag set, and the line waits for index 0
+
+After an index-3 word in the middle of a block, the next index-0 word starts a block in the same
+slot without setting the flag, because no partial block is open any more.
 
 Codec highway
 -------------
@@ -361,7 +369,7 @@ Host-domain registers
    * - 0x0000
      - ID
      - RO
-     - 0x5050_4501
+     - 0x5050_4502
      - identification
    * - 0x0004
      - CONFIG
@@ -415,7 +423,8 @@ writing 1 clears it.
    * - 0x0030, 0x0034
      - OVERRUN_LO, OVERRUN_HI
      - W1C
-     - a data word of the line was dropped or a partial block discarded
+     - a data word of the line with index 0, 1 or 2 was dropped, or an index-0 word discarded a
+       partial block
    * - 0x0038, 0x003C
      - UNDERRUN_LO, UNDERRUN_HI
      - W1C
@@ -626,12 +635,13 @@ Where two requests can meet on one address or resource, the outcome is as follow
        of a whole block or an empty answer.
    * - A data word and its line's enable
      - A word transferred before the enabling write is taken is dropped. A word transferred after
-       LINE_ACTIVE reads 1 is framed as usual. Between the two the order is free: the word is
-       dropped or framed, and the overrun flag may end set or clear.
+       LINE_ACTIVE reads 1 is framed as usual. Between the two the order is free: a word with
+       index 0, 1 or 2 is dropped or framed, and the overrun flag may end set or clear.
    * - A data word and its line's disable
-     - A word transferred after the disabling write's response is dropped with the overrun flag
-       set. Between the write being taken and its response the order is free. A block left in an
-       input slot is discarded by the next initialisation.
+     - A word with index 0, 1 or 2 transferred after the disabling write's response is dropped
+       with the overrun flag set, and a word with index 3 is dropped with the flag left as it was.
+       Between the write being taken and its response the order is free. A block left in an input
+       slot is discarded by the next initialisation.
    * - A highway request and its line's initialisation
      - Samples not played before the initialisation empties the buffers are lost. Until
        LINE_ACTIVE reads 1 a request may get an old sample or an empty answer.
@@ -673,53 +683,9 @@ Timing bounds
    * - ``din_ready`` low after ``rst_n`` falls
      - 16 cycles
 
-Release 1.2.1
--------------
+Earlier releases
+----------------
 
-Release 1.2.1 is a metal-only revision of release 1.2. It changes two behaviours, and everything
-else in this document holds for it unchanged. Where this section restates a rule, the restated
-rule replaces the one above for release 1.2.1 only.
-
-End-of-call marker
-~~~~~~~~~~~~~~~~~~
-
-A word with index 3 marks the end of a call. It is dropped for any line in any state, and it never
-sets the line's overrun flag, so a call's teardown no longer raises the overrun interrupt. The data
-input's framing rules become:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word for line l
-     - Outcome
-   * - Index 3, line l active or not
-     - dropped, overrun flag of l left as it was; an active line waits for index 0
-   * - Line l not active, index 0, 1 or 2
-     - dropped, overrun flag of l set
-   * - Index 0, a free block slot
-     - starts a block; a partial block that was open is discarded and the overrun flag set
-   * - Index 0, both slots full
-     - dropped, overrun flag set
-   * - Index 1 after index 0, or index 2 after index 1
-     - taken; index 2 completes the block
-   * - Index 1 or 2 out of that order
-     - dropped, overrun flag set, and the line waits for index 0
-
-An index-3 word in the middle of a block discards the partial block without setting the flag, and
-the line waits for index 0. The next index-0 word then starts a block in the same slot, also
-without setting the flag. An index-3 word on a line that waits for index 0 leaves it waiting.
-
-OVERRUN_LO and OVERRUN_HI (0x0030, 0x0034) now read: a data word of the line with index 0, 1 or 2
-was dropped, or a partial block was discarded. Bit 0 of IRQ_STATUS follows them as before.
-
-The order rule for a data word and its line's disable becomes: a word with index 0, 1 or 2
-transferred after the disabling write's response is dropped with the overrun flag set, and a word
-with index 3 is dropped with the flag left as it was. Between the write being taken and its
-response the order is free. A block left in an input slot is discarded by the next
-initialisation.
-
-Identification
-~~~~~~~~~~~~~~
-
-The ID register (0x0000) reads 0x5050_4502, so that software can tell release 1.2.1 from release
-1.2, which reads 0x5050_4501.
+In release 1.2 and earlier the ID register reads 0x5050_4501, and there is no end-of-call word. A
+word with index 3 is dropped as any other index out of sequence is, and it sets its line's overrun
+flag whether the line is active or not.

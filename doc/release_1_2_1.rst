@@ -3,7 +3,8 @@ Betimes-PPE release 1.2.1
 
 Release 1.2.1 is a metal-only revision of release 1.2. An index-3 word is the sequencer's
 end-of-call marker and is dropped without the overrun flag, and the ID register reads 0x5050_4502
-(see *Betimes-PPE interface*, section Release 1.2.1). The change is made on release 1.2's routed
+(see *Betimes-PPE interface*, sections Data input and Host-domain registers; the
+interface describes release 1.2.1's behaviour from release 1.3 on). The change is made on release 1.2's routed
 database by connecting spare cells; no cell is added, removed, moved or resized.
 
 Release 1.2.1 is commit ``18d43cf``: the edit list of run 70 with ``runs/signoff.csv`` committed

@@ -6,10 +6,13 @@ set stage_input final
 source [file join [file dirname [info script]] read_design.tcl]
 
 # ECO folders and inputs
-set eco_dir [setting ECO_DIR $repo/build/eco1]
+set eco_dir [setting ECO_DIR $repo/build/spare_eco]
 set eco_layout_dir $eco_dir/layout
 set route_dir $eco_layout_dir/route
-set edit_list [setting ECO_EDITS $repo/eco/release_1_2_1/edits.tcl]
+set edit_list [setting ECO_EDITS ""]
+if {$edit_list eq ""} {
+  error "eco1: ECO_EDITS names no edit list"
+}
 set base_def $layout_dir/final.def
 set python [setting PYTHON python3]
 # Lets a development edit rewire pins of ordinary cells among themselves, on a layout without spares

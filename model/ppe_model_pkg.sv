@@ -21,7 +21,10 @@ package ppe_model_pkg;
   localparam logic [15:0] ADDR_STATUS = 16'h0008;
   localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h000C;
   localparam logic [15:0] ADDR_IRQ_STATUS = 16'h0010;
-  localparam logic [31:0] ID_VALUE = 32'h5050_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5050_4502;
+
+  // Input word indices
+  localparam logic [1:0] INDEX_END = 2'd3;
 
   // Core registers
   localparam logic [15:0] ADDR_LINE_EN_LO = 16'h0020;

@@ -37,7 +37,7 @@ module ppe_axi #(
   input  logic [3:0]  flag_any
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5050_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5050_4502;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 

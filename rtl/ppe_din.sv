@@ -157,7 +157,8 @@ module ppe_din (
   end
 
   assign write_word = |(line_write & head_line);
-  assign flag_overrun = |(line_flag & head_line);
+  // Index 3 ends a call, so its word is dropped without a flag
+  assign flag_overrun = |(line_flag & head_line) & (head_index != 2'd3);
 
   // A clear of the same line drops the word without a flag
   assign accept = pop & ~head_cleared;

@@ -27,7 +27,7 @@ name = "ff_n40C_1v95"
 role = "fast"
 rc = "min"
 
-# Core clock 108 MHz and AXI clock 54 MHz, the core clock divided by two.
+# Core clock 108 MHz and AXI clock 54 MHz, the core clock divided by two (mode func).
 # Setup uncertainty is 280 ps and hold uncertainty 50 ps.
 [[timing.clock]]
 name = "clk"
@@ -39,6 +39,19 @@ uncertainty_ns = [0.05, 0.28]
 name = "axi_clk"
 modes = ["func"]
 period_ns = 18.518
+uncertainty_ns = [0.05, 0.28]
+
+# 120 MHz grade: core clock 120 MHz and AXI clock 60 MHz, with the same uncertainty
+[[timing.clock]]
+name = "clk"
+modes = ["func120"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.28]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func120"]
+period_ns = 16.666
 uncertainty_ns = [0.05, 0.28]
 
 # Scan shift at 25 MHz on every clock
@@ -82,10 +95,42 @@ output_ns = [0.0, 8.3]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
-# Clocks, resets and test controls in functional mode
+# 120 MHz grade: each interface keeps its share of the period outside (45%, 65% and 45% of axi_clk)
+[[timing.port]]
+name = "din_*"
+modes = ["func120"]
+input_ns = [0.0, 3.78]
+output_ns = [0.0, 3.78]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "hw_*"
+modes = ["func120"]
+input_ns = [0.0, 5.40]
+output_ns = [0.0, 5.40]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func120"]
+input_ns = [0.0, 7.47]
+output_ns = [0.0, 7.47]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "irq"
+modes = ["func120"]
+output_ns = [0.0, 7.47]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# Clocks, resets and test controls in functional mode, at either grade
 [[timing.port]]
 name = "*"
-modes = ["func"]
+modes = ["func", "func120"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 

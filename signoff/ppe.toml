@@ -10,10 +10,17 @@ synth = "build/synth/ppe.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
-# Modes, the functional one first
+# Modes, the 120 MHz functional one first, so that power and IR drop are analysed at 120 MHz.
+# One functional SDC serves both grades; PPE_GRADE selects the periods and port budgets.
+[[mode]]
+name = "func120"
+sdc = ["constraints/ppe_func.sdc"]
+vars = { PPE_GRADE = "120" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ppe_func.sdc"]
+vars = { PPE_GRADE = "108" }
 
 [[mode]]
 name = "shift"
@@ -39,7 +46,15 @@ name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "The SRAM views limit these pins to 0.04 ns, where their tables end and which no cell meets; the SDC holds them to 0.5 ns, the macros' limit on their other inputs."
 
 # Scan ports in functional mode: they reach only the held scan multiplexers and follow the last flop
-# of each chain; they get 40% of the period outside, the share that shift mode gives the tester.
+# of each chain; they get 40% of the core period outside at either grade.
+[[timing.port]]
+name = "scan_*"
+modes = ["func120"]
+input_ns = [0.0, 3.33]
+output_ns = [0.0, 3.33]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -55,10 +70,13 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "AXI4-Lite byte offset inside a 32-bit word: accesses are whole words and the write strobes select the bytes"
 
-# Release 1.1 budgets of the workload's energy and the routed cell area
+# Budgets of the workload's energy, the block interval and the routed cell area
 # Power of everything but the SRAMs, times the workload's length: at most 160 mW over the 361,050
-# cycles of release 1.0's workload. The block interval stands beside it, so that a slower engine,
-# which stretches the workload and lowers the mean power, never counts as a saving.
+# cycles of release 1.0's workload, analysed at 120 MHz. The block interval stands beside it, so
+# that a slower engine, which stretches the workload and lowers the mean power, never counts as a
+# saving. Release 1.1 set it to its measured 834 cycles; the 120 MHz grade trades cycles for the
+# shorter period and allows 926, which is release 1.2's 7.72 us per block at 108 MHz taken at
+# 120 MHz (8.57 us at 108 MHz, 2.6 times inside the requirements' 2,400 cycles).
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
@@ -71,19 +89,20 @@ max = 534874
 [[goal]]
 figure = "block_interval_cycles"
 value = "bench_max_block_cycles"
-max = 834
+max = 926
 
-# Cell area after routing, without taps and fill: 1.35 mm2 of logic and the 14,692 um2 of the spare
-# cells, which stand at fixed sites from the placement on
+# Cell area after routing, without taps and fill: 1.407 mm2 of logic (5% over release 1.2's
+# 1.3402 mm2, for the 120 MHz grade's pipeline registers and stronger cells) and the 14,692 um2 of
+# the spare cells, which stand at fixed sites from the placement on
 [[goal]]
 figure = "routed_cell_area_um2"
 value = "cell_area_um2"
-max = 1364692
+max = 1421692
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
+modes = ["func120", "func"]
 reason = "Each reset pin is asynchronous and is sampled by a two-flop synchroniser in its own domain."
 
 [[inserted]]

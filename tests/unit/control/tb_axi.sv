@@ -315,7 +315,7 @@ module tb_axi;
     expect_read(16'h0008, 32'h0000_0001, 2'b00);
 
     $display("tb_axi: host registers");
-    expect_read(16'h0000, 32'h5050_4501, 2'b00);
+    expect_read(16'h0000, 32'h5050_4502, 2'b00);
     expect_read(16'h0004, 32'd16, 2'b00);
     expect_write(16'h0008, 32'h1, 4'h0, 2'b00);
     expect_read(16'h0008, 32'h0000_0001, 2'b00);
@@ -334,7 +334,7 @@ module tb_axi;
     expect_write(16'h0010, 32'h0, 4'hF, 2'b10);
     expect_read(16'h0014, 32'h0, 2'b10);
     expect_write(16'h001C, 32'h0, 4'hF, 2'b10);
-    expect_read(16'h0000, 32'h5050_4501, 2'b00);
+    expect_read(16'h0000, 32'h5050_4502, 2'b00);
 
     $display("tb_axi: interrupt");
     flag_any = 4'b0100;

@@ -131,6 +131,10 @@ module tb_din;
       flag = 1'b1;
       model_expected[line] = 0;
     end
+    // Index 3 ends a call, so its word is dropped without a flag
+    if (index == 3) begin
+      flag = 1'b0;
+    end
     if (write) begin
       write_t entry;
       entry.addr = {word.tag, slot, word.data[31:30]};
@@ -373,7 +377,7 @@ module tb_din;
     expect_full(2, 1, 1'b1);
     finish_test("slot_free");
 
-    // Row 4: any other index is dropped and resets the expected index
+    // Row 4: any other index is dropped and resets the expected index, and index 3 sets no flag
     $display("test other_index");
     send(7, 0);
     send(7, 2);
