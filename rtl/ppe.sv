@@ -672,8 +672,10 @@ module ppe #(
   );
 
   // Output buffers: highway first, then the prefilter engine
+  // The highway captures their read data in its own sample register.
   ppe_sram512 #(
-    .N_PORTS (2)
+    .N_PORTS (2),
+    .CAPTURE (1'b0)
   ) u_ob0 (
     .clk     (clk),
     .rst     (rst_ob0),
@@ -689,7 +691,8 @@ module ppe #(
   );
 
   ppe_sram512 #(
-    .N_PORTS (2)
+    .N_PORTS (2),
+    .CAPTURE (1'b0)
   ) u_ob1 (
     .clk     (clk),
     .rst     (rst_ob1),

@@ -57,6 +57,10 @@ module ppe_hwy (
   logic        armed_clk;
 
   // Read stage (E2) and data stage (E3)
+  logic        read0;
+  logic        read1;
+  logic [5:0]  read_slot;
+  logic [2:0]  read_word;
   logic        read_valid;
   logic        read_buffer;
   logic        read_half;
@@ -86,17 +90,36 @@ module ppe_hwy (
     end
   end
 
-  // Look up the pointer and drive the output buffers
+  // Look up the pointer
   assign hit0 = request & ready0[slot];
   assign hit1 = request & ready1[slot];
   assign hit = hit0 | hit1;
   assign lookup_parity = parity[slot];
   assign lookup_index = index[slot];
 
-  assign ob0_req = hit0;
-  assign ob1_req = hit1;
-  assign ob0_addr = {slot, lookup_index[3:1]};
-  assign ob1_addr = {slot, lookup_index[3:1]};
+  // Register the lookup at E2, and read the output buffer from there
+  // The 64-way lookup and the wires to OB0 and OB1 do not fit in one 8.333 ns cycle together. The
+  // macro then registers the address at E3, and its data goes straight into the sample register
+  // at E4, so the answer keeps its edge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read0 <= 1'b0;
+      read1 <= 1'b0;
+    end else begin
+      read0 <= hit0;
+      read1 <= hit1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_slot <= slot;
+    read_word <= lookup_index[3:1];
+  end
+
+  assign ob0_req = read0;
+  assign ob1_req = read1;
+  assign ob0_addr = {read_slot, read_word};
+  assign ob1_addr = {read_slot, read_word};
 
   // Decide each line's update from its own state, away from the lookup mux
   always_comb begin
@@ -208,19 +231,20 @@ module ppe_hwy (
       underrun_line <= '0;
     end else begin
       underrun_set <= request & ~hit & armed[slot];
-      if (request && !hit) begin
+      // Load the line on every request, since it is read only with underrun_set
+      if (request) begin
         underrun_line <= slot;
       end
     end
   end
 
   // Carry the read to the data edge
+  assign read_valid = read0 | read1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
-      read_valid <= hit;
       data_valid <= read_valid;
     end
   end
@@ -232,7 +256,7 @@ module ppe_hwy (
     data_half <= read_half;
   end
 
-  // Launch the sample at E4
+  // Launch the sample at E4, from the output buffers' data pins
   assign data_word = data_buffer ? ob1_rdata : ob0_rdata;
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 // 512x32 macro wrapper
 module ppe_sram512 #(
-  parameter int N_PORTS = 2
+  parameter int N_PORTS = 2,
+  parameter bit CAPTURE = 1'b1
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -80,16 +81,22 @@ module ppe_sram512 #(
     end
   end
 
-  // Capture read data at the edge after the macro's read
-  ppe_clkgate u_capture_gate (
-    .clk         (clk),
-    .enable      (capture),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
+  // Capture read data at the edge after the macro's read, or pass the data pins on to a user that
+  // captures them itself
+  if (CAPTURE) begin : g_capture
+    ppe_clkgate u_capture_gate (
+      .clk         (clk),
+      .enable      (capture),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
 
-  always_ff @(posedge capture_clk) begin
-    rdata <= dout;
+    always_ff @(posedge capture_clk) begin
+      rdata <= dout;
+    end
+  end else begin : g_pins
+    assign capture_clk = 1'b0;
+    assign rdata = dout;
   end
 
 endmodule

@@ -47,6 +47,7 @@ module ppe_su #(
   logic               acc_init;
   logic               mac_acc;
   logic               cand;
+  logic               p_square;
   logic               window_clk;
   logic               stream_clk;
   logic               level_clk;
@@ -92,14 +93,21 @@ module ppe_su #(
   logic [25:0]        rx_q;
   logic [1:0]         rx_pred;
   logic [1:0]         acs_pred;
-  logic               high_lt;
-  logic               high_eq;
+  logic               upper_lt;
+  logic               upper_eq;
+  logic               lower_lt;
+  logic               lower_eq;
   logic               low_lt;
   logic               low_eq;
   logic               first_q;
-  logic               lt_q;
-  logic               eq_q;
+  logic               upper_lt_q;
+  logic               upper_eq_q;
+  logic               lower_lt_q;
+  logic               lower_eq_q;
+  logic               high_less;
+  logic               high_equal;
   logic               take;
+  logic [25:0]        rx_high_q;
   logic [25:0]        min_high_q;
   logic [9:0]         min_low_q;
   logic [15:0]        min_y_q;
@@ -111,6 +119,11 @@ module ppe_su #(
     acc_init <= acc_init_next;
     mac_acc <= mac_acc_next;
     cand <= cand_next;
+  end
+
+  // Give lane P's operand select a copy of its own, ahead of the multiplier
+  always_ff @(posedge clk) begin
+    p_square <= cand_next;
   end
 
   // Window shift register on a gated clock
@@ -177,7 +190,7 @@ module ppe_su #(
 
   // Lane P squares z in the candidate step
   assign f_data = stream_q;
-  assign p_data = cand ? coef_b_q : stream_q;
+  assign p_data = p_square ? coef_b_q : stream_q;
 
   // Partial products, one byte of data each
   always_ff @(posedge clk) begin
@@ -261,9 +274,13 @@ module ppe_su #(
     rx_q <= pred_tx[26*rx_pred +: 26];
   end
 
-  // Compare the high bits; a smaller or equal value can be written at once
-  assign high_lt = rx_q < min_high_q;
-  assign high_eq = rx_q == min_high_q;
+  // Compare the high bits in two halves, and keep them for the low cycle
+  // A single 26-bit compare did not fit in an 8.333 ns cycle; the halves are joined in the low
+  // cycle.
+  assign upper_lt = rx_q[25:13] < min_high_q[25:13];
+  assign upper_eq = rx_q[25:13] == min_high_q[25:13];
+  assign lower_lt = rx_q[12:0] < min_high_q[12:0];
+  assign lower_eq = rx_q[12:0] == min_high_q[12:0];
 
   ppe_clkgate u_high_gate (
     .clk         (clk),
@@ -274,21 +291,18 @@ module ppe_su #(
 
   always_ff @(posedge high_clk) begin
     first_q <= acs_first;
-    lt_q <= high_lt;
-    eq_q <= high_eq;
-  end
-
-  always_ff @(posedge high_clk) begin
-    if (acs_first | high_lt | high_eq) begin
-      min_high_q <= rx_q;
-    end
+    upper_lt_q <= upper_lt;
+    upper_eq_q <= upper_eq;
+    lower_lt_q <= lower_lt;
+    lower_eq_q <= lower_eq;
+    rx_high_q <= rx_q;
   end
 
   // Finish the compare on the low bits, ties to the lower predecessor
   assign acs_pred = CAND - acs_round;
   assign low_lt = rx_q[9:0] < min_low_q;
   assign low_eq = rx_q[9:0] == min_low_q;
-  assign take = first_q | lt_q | (eq_q & (low_lt | (low_eq & (acs_pred < min_j_q))));
+  assign take = first_q | high_less | (high_equal & (low_lt | (low_eq & (acs_pred < min_j_q))));
 
   // Clock the survivor on the low compare, the y_new load and the block start
   ppe_clkgate u_low_gate (
@@ -297,6 +311,18 @@ module ppe_su #(
     .test_enable (scan_en),
     .gated_clk   (low_clk)
   );
+
+  // Write a smaller or equal high part in the low cycle
+  // The next compare of the high bits comes two cycles later, so the register holds the new value
+  // in time.
+  assign high_less = upper_lt_q | (upper_eq_q & lower_lt_q);
+  assign high_equal = upper_eq_q & lower_eq_q;
+
+  always_ff @(posedge low_clk) begin
+    if (acs_low & (first_q | high_less | high_equal)) begin
+      min_high_q <= rx_high_q;
+    end
+  end
 
   always_ff @(posedge low_clk) begin
     if (acs_low & take) begin

@@ -1,6 +1,7 @@
 // Behavioral memory port for the datapath testbenches
 module datapath_memory #(
-  parameter int ADDR_BITS = 9
+  parameter int ADDR_BITS = 9,
+  parameter bit PINS = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -12,6 +13,8 @@ module datapath_memory #(
   output logic                 rvalid,
   output logic [31:0]          rdata
 );
+
+  logic [31:0]          captured;
 
   logic [31:0]          words [2**ADDR_BITS];
   logic                 allow;
@@ -35,7 +38,10 @@ module datapath_memory #(
     allow <= ($urandom_range(99) < grant_percent);
   end
 
-  // Write at the grant edge, return read data two cycles after the grant
+  // Write at the grant edge, return read data two cycles after the grant, or with PINS set in the
+  // cycle after the grant, as the macro's data pins give it
+  assign rdata = PINS ? read_word : captured;
+
   always @(posedge clk) begin
     if (gnt && we) begin
       words[addr] <= wdata;
@@ -48,7 +54,7 @@ module datapath_memory #(
     read_word <= words[addr];
     rvalid <= read_issued & ~rst;
     if (read_issued) begin
-      rdata <= read_word;
+      captured <= read_word;
     end
   end
 

@@ -62,8 +62,10 @@ module tb_hwy;
     .underrun_line (underrun_line)
   );
 
-  // Output buffers answer every highway read
-  datapath_memory ob0 (
+  // Output buffers answer every highway read at their data pins
+  datapath_memory #(
+    .PINS (1'b1)
+  ) ob0 (
     .clk    (clk),
     .rst    (1'b0),
     .req    (ob0_req),
@@ -75,7 +77,9 @@ module tb_hwy;
     .rdata  (ob0_rdata)
   );
 
-  datapath_memory ob1 (
+  datapath_memory #(
+    .PINS (1'b1)
+  ) ob1 (
     .clk    (clk),
     .rst    (1'b0),
     .req    (ob1_req),
