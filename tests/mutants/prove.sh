@@ -20,13 +20,14 @@ for name in "${names[@]}"; do
   IFS=$'\t' read -r _ top parameter wall_s files <<< "$row"
   read -ra file_list <<< "$files"
 
-  # Apply the mutation to a copy of the RTL
+  # Apply the mutation to a copy of the RTL; a row named m97.map takes m97.patch
   copy=$out/$name/rtl
+  patch_file=tests/mutants/${name%%.*}.patch
   rm -rf "$out/$name"
   mkdir -p "$copy"
   cp rtl/*.sv "$copy/"
-  echo "$name: applying tests/mutants/$name.patch"
-  if ! patch -s -p1 -d "$out/$name" < "tests/mutants/$name.patch"; then
+  echo "$name: applying $patch_file"
+  if ! patch -s -p1 -d "$out/$name" < "$patch_file"; then
     echo "$name: NOT PROVED (the patch does not apply)"
     failed=1
     continue
