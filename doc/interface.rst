@@ -28,12 +28,12 @@ edges of ``axi_clk``.
      - in
      - 1
      - 
-     - core clock, 108 MHz
+     - core clock, 120 MHz or 108 MHz by grade (see Clocks)
    * - ``axi_clk``
      - in
      - 1
      - 
-     - host clock, 54 MHz, ``clk`` divided by two, rising with every other rising edge of ``clk``
+     - host clock, ``clk`` divided by two, rising with every other rising edge of ``clk``
    * - ``rst_n``
      - in
      - 1
@@ -201,6 +201,22 @@ The AXI4-Lite port has no ``AWPROT`` or ``ARPROT``. Keep ``scan_en`` and ``test_
 Clocks
 ------
 
+The block comes in two grades, which differ only in their clock periods. Ports, registers, the ID
+and every number of cycles in this document are the same at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - ``axi_clk``
+   * - 120 MHz
+     - 8.333 ns
+     - 16.666 ns
+   * - 108 MHz
+     - 9.259 ns
+     - 18.518 ns
+
 ``axi_clk`` is ``clk`` divided by two outside the block, so each rising edge of ``axi_clk`` is also
 a rising edge of ``clk``. A testbench drives ``axi_clk`` high on every other rising edge of ``clk``
 and gives AXI signals on ``axi_clk`` edges only. Numbers of cycles below are of ``clk`` unless
@@ -262,17 +278,40 @@ Timing
    hw_req        __/~~~~~~~~~~\________________________________________________
    hw_slot       --X    l    X-------------------------------------------------
    request flop            [    l    ]
-   addr0, csb0             [ pointer ]
-   dout0                                  [ data]
-   capture flop                                [   data  ]
+   lookup registers                  [ pointer ]
+   addr0, csb0                       [ pointer ]
+   dout0                                            [ data]
    hw_valid      ________________________________________/~~~~~~~~~\___________
    hw_sample     0000000000000000000000000000000000000000X    z    X00000000000
 
-The four rows from the request flop to the capture flop are inside the block. With T = 9.259 ns,
-the request arrives at most 6.0 ns after E0 and the answer is at the port at most 3.26 ns after
-E4, so the sample reaches the port at most 4T - 6.0 + 3.26 = 34.3 ns after the request, within the
-four cycles of 37.04 ns. A testbench counts the latency from the edge after which it drives
-``hw_req`` (E0) to the edge after which ``hw_sample`` changes (E4), which is 4.
+The rows from the request flop to ``dout0`` are inside the block. The request reaches the port at
+most o after E0, and the requester samples the answer at E5 with o for its own side, so the answer
+is at the port at most T - o after E4. T is the ``clk`` period and o the time outside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - T
+     - o
+     - Answer at the port after E4
+     - Port to port, 4T - o + (T - o)
+     - Four cycles
+   * - 120 MHz
+     - 8.333 ns
+     - 5.40 ns
+     - 2.933 ns
+     - 30.87 ns
+     - 33.33 ns
+   * - 108 MHz
+     - 9.259 ns
+     - 6.0 ns
+     - 3.259 ns
+     - 34.30 ns
+     - 37.04 ns
+
+A testbench counts the latency from the edge after which it drives ``hw_req`` (E0) to the edge
+after which ``hw_sample`` changes (E4), which is 4 at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -282,13 +321,14 @@ four cycles of 37.04 ns. A testbench counts the latency from the edge after whic
    * - E0
      - the requester drives ``hw_req`` and ``hw_slot``
    * - E1
-     - the request flop samples them, and the pointer lookup drives the output buffers' address
+     - the request flop samples them, and the pointer lookup starts
    * - E2
-     - the output buffer macro registers the address; its data follows the falling edge
+     - the lookup is registered and drives the address of the output buffer (OB0 or OB1)
    * - E3
-     - a flop beside the macro captures the data
+     - the output buffer macro registers the address; its data follows the falling edge
    * - E4
-     - ``hw_sample`` and ``hw_valid`` are driven, for one cycle
+     - the sample register takes the data from the macro's pins and drives ``hw_sample`` and
+       ``hw_valid``, for one cycle
    * - E5
      - the requester samples the answer
 
@@ -688,4 +728,4 @@ Earlier releases
 
 In release 1.2 and earlier the ID register reads 0x5050_4501, and there is no end-of-call word. A
 word with index 3 is dropped as any other index out of sequence is, and it sets its line's overrun
-flag whether the line is active or not.
+flag whether the line is active or not. Releases before 1.3 are timed at the 108 MHz grade alone.

@@ -7,9 +7,10 @@ runs a reduced-state Viterbi search for the candidate sequence of least transmit
 line's precoder and prefilter, filters the committed symbols into 16-bit linear samples, and hands
 them to the codec highway one request at a time. The host configures each call over AXI4-Lite.
 
-This document is the plan of record for the RTL, the reference model and the testbench. What is
-seen at the ports and registers is specified in *Betimes-PPE interface*. Where this document
-departs from the architecture, it says why.
+One layout serves two grades of the core clock, 120 MHz and the requirements' 108 MHz, with the
+same function at both. This document is the plan of record for the RTL, the reference model and
+the testbench. What is seen at the ports and registers is specified in *Betimes-PPE interface*.
+Where this document departs from the architecture, it says why.
 
 Names and parameters
 --------------------
@@ -22,10 +23,10 @@ Names and parameters
    * - Top module
      - ``ppe``, one flat level
    * - Core clock
-     - ``clk``, 108 MHz (9.259 ns)
+     - ``clk``, 120 MHz or 108 MHz by grade (see Grades)
    * - Host clock
-     - ``axi_clk``, 54 MHz, ``clk`` divided by two outside the block, rising edges on every other
-       rising edge of ``clk``
+     - ``axi_clk``, ``clk`` divided by two outside the block, rising edges on every other rising
+       edge of ``clk``
    * - Resets
      - ``rst_n`` (core domain) and ``axi_rst_n`` (host domain), active low
    * - Sizing parameter
@@ -168,6 +169,24 @@ Symbol step n (n = 0..11)
 All survivors form their paths from the windows as they were before the step, so a window that is
 refilled in step n is read by its successors only as it was at the start of step n.
 
+Add-compare-select in the units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A survivor unit receives the branches of its four predecessors one after another over the
+registered links, two cycles each. In the high cycle the link carries bits 35:10 of the branch
+metric, and in the low cycle y(p, t mod 4) and bits 9:0. In the high cycle the unit compares the
+26 high bits with those of its running minimum in two halves of 13 bits, and registers both
+results and a copy of the high bits. In the low cycle it joins the halves, finishes the compare on
+the low bits with ties to the lower predecessor, and writes the new minimum's low bits, y and
+predecessor if the branch wins. The high bits are written from the copy in the same low cycle
+whenever they are less than or equal to the minimum's, which changes them only when the branch
+wins. The next high compare comes two cycles after the last one, in the cycle after that write, so
+it always sees the new minimum.
+
+A single 26-bit compare that also wrote the minimum in the high cycle did not fit at 120 MHz
+(-1.377 ns from the minimum's high bits into the compare at the first 120 MHz placement). The four
+predecessors still take eight cycles, and the cycle counts of the step are unchanged.
+
 Block end
 ~~~~~~~~~
 
@@ -291,9 +310,39 @@ or an empty answer without the flag. A line is never active during its initialis
 highway clears the bit of every line that is not active, and the initialisation needs no separate
 clear.
 
-The request flop drives the pointer lookup, and the lookup drives ``addr0`` and ``csb0`` of OB0 and
-OB1 directly, ahead of the prefilter engine's writes. The answer leaves on the fourth rising edge
-after the edge at which the requester drove the request (see the interface's timing diagram).
+A request is answered on the fourth rising edge after the edge at which the requester drove it
+(see the interface's timing diagram). With E0 the edge after which the requester drives
+``hw_req``, the highway's registers load as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registers that load
+   * - E1
+     - the request flops (``request`` and ``slot``, from ``hw_req`` and ``hw_slot``), whose line
+       drives the 64-way pointer lookup
+   * - E2
+     - the lookup registers (``read0``, ``read1``, ``read_slot``, ``read_word``) and the line's
+       advanced pointer; the lookup registers drive ``addr0`` and ``csb0`` of OB0 and OB1 through
+       the wrapper's select, ahead of the prefilter engine's writes
+   * - E3
+     - the macro's address register; the data pins follow the falling edge
+   * - E4
+     - the sample register (``hw_sample``, ``hw_valid``), straight from the macro's data pins
+       through the buffer select and the half-word select
+
+The budget of each edge is derived in Sizes and margins.
+
+The lookup used to drive the macro pins directly from the request flop, with the read at E2 and
+a capture flop in each output buffer's wrapper at E3. At the first placement with the 120 MHz
+constraints, the 64-way lookup and the wires to both macros missed their cycle by about 1 ns (the
+stage report's class highway SRAM address at -0.973 ns). The lookup also decided the wrapper's
+grant and so fed the select of the prefilter engine's write data into OB0 and OB1, at -1.457 ns the
+worst path of that placement. The lookup is therefore registered at E2. To keep the answer on the
+fourth edge, the wrappers of OB0 and OB1 have no capture flop, and the read's half cycle ends at
+the sample register. No clock was moved for this. OB0 and OB1 stay ordinary sinks of the ``clk``
+tree, so the hold of the prefilter engine's writes into them is an ordinary check at the same edge.
 
 Memories
 --------
@@ -333,14 +382,57 @@ first in bits 15:0. Every 512x32 macro holds 8 words per line at address 8·l + 
 
 Each macro sits behind a wrapper (``ppe_sram512``, ``ppe_sram256``) that arbitrates port 0 among its
 requesters by fixed priority and captures read data in a flop beside the pins. A read granted in
-cycle t returns its data in cycle t+2. The wrapper holds ``csb0`` high while its domain's reset is
-asserted or ``scan_en`` is high. Port 1 is held off (``csb1`` high, ``clk1`` on ``clk``).
+cycle t returns its data in cycle t+2. OB0 and OB1 are the exception: their read data goes from
+the macro's pins straight to the highway's sample register (see Highway). The wrapper holds
+``csb0`` high while its domain's reset is asserted or ``scan_en`` is high. Port 1 is held off
+(``csb1`` high, ``clk1`` on ``clk``).
 
 The core reset clears no memory. Coefficients and masks therefore survive it, and the history,
 PS1 and PS2 words of a line are rewritten by its next initialisation.
 
 Clocks and resets
 -----------------
+
+Grades
+~~~~~~
+
+The block is laid out once, with the 120 MHz constraints, and signed off at both grades of the
+core clock. One functional SDC (constraints/ppe_func.sdc) serves both, and its variable
+``PPE_GRADE`` (120, the default, or 108) selects the periods and port budgets. Sign-off runs
+three modes: ``func120``, ``func`` and ``shift``, in that order, so that power and IR drop are
+analysed at 120 MHz. Each interface keeps its share of the period outside the block, so its budget
+scales with the period. A budget is the time outside the block, counted from the mean clock
+arrival at the port's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 120 MHz grade (``func120``)
+     - 108 MHz grade (``func``)
+   * - ``clk`` period
+     - 8.333 ns
+     - 9.259 ns
+   * - ``axi_clk`` period
+     - 16.666 ns
+     - 18.518 ns
+   * - West ``din_*``, 45% of ``clk``
+     - 3.78 ns
+     - 4.2 ns
+   * - East ``hw_*``, 65% of ``clk``
+     - 5.40 ns
+     - 6.0 ns
+   * - North ``s_axi_*`` and ``irq``, 45% of ``axi_clk``
+     - 7.47 ns
+     - 8.3 ns
+   * - Scan ports in the functional mode, 40% of ``clk``
+     - 3.33 ns
+     - 3.7 ns
+   * - Uncertainty, setup and hold
+     - 280 and 50 ps
+     - 280 and 50 ps
+
+The uncertainty is jitter and margin, so it does not scale with the period.
 
 Clocking
 ~~~~~~~~
@@ -405,14 +497,14 @@ the low phase in which the gate's latch takes it. The test enable of every gate 
      - 11
      - the per-line pointers, full and armed bits, FIFO, framing, slot flags, write register,
        line enables and line state
-   * - Memory wrappers (13)
-     - 13
+   * - Memory wrappers (11, all but OB0 and OB1)
+     - 11
      - each read-data register
 
 The survivor accumulators stay on the free clock (their update is high in about 69% and 88% of
 cycles), and so do the registers without a load strobe (coefficient operands, link registers,
 partial products), the AXI unit's registers that hand data to the core clock, and the highway's
-port register.
+port and lookup registers.
 
 Clock tree
 ~~~~~~~~~~
@@ -500,8 +592,8 @@ estimates.
      - between macros and between a macro and the logic
      - 60 µm
    * - Block rate
-     - 64 lines × 8,000 symbols/s / 12 = 42,667 blocks/s at 108 MHz
-     - one block per 2,531 cycles needed, 2,400 required
+     - 64 lines × 8,000 symbols/s / 12 = 42,667 blocks/s
+     - one block per 2,812 cycles at 120 MHz and 2,531 cycles at 108 MHz needed, 2,400 required
    * - Mapper stage
      - 12 digits × 36 cycles of division (72 bits at 2 bits a cycle) = 432, with the reads of IB
        and CM, the class expansion and the candidate writes
@@ -518,20 +610,40 @@ estimates.
    * - Step
      - the longest stage and about 10 cycles of scheduling
      - about 1,210 cycles, 1.98 times inside 2,400
+   * - Block interval
+     - release 1.2 measured 834 cycles at 108 MHz, 7.72 µs a block; the same time at 120 MHz is
+       926 cycles (rounded down), which at 108 MHz take 8.57 µs, 2.6 times inside 2,400 cycles
+     - budget 926 cycles at both grades, 834 measured by the testbench
+   * - Routed cell area
+     - release 1.2's 1.3402 mm² without taps, fill and spares, and 5% for the 120 MHz grade's
+       pipeline registers and stronger cells; the spares are counted apart (see Spare cells)
+     - budget 1.407 mm²
+   * - Energy outside the SRAMs
+     - 160 mW over the 361,050 cycles of release 1.0's workload at 108 MHz (3.343 ms), unchanged
+       for the 120 MHz grade and analysed at 120 MHz
+     - budget 534,874 nJ
    * - Highway, port to port
-     - request at the port 6.0 ns after E0, answer at the port at most T - 6.0 = 3.26 ns after E4:
-       4T - 6.0 + 3.26
-     - 34.3 ns against 4T = 37.04 ns
-   * - Highway, inside the block
-     - T - 6.0 - 0.28 ns at the input and at the output port
-     - 2.98 ns each
+     - with T the ``clk`` period, request at the port at most o after E0 (o = 5.40 ns at 120 MHz,
+       6.0 ns at 108 MHz), answer at the port at most T - o after E4: 4T - o + (T - o)
+     - 30.87 ns against 4T = 33.33 ns at 120 MHz, 34.30 ns against 37.04 ns at 108 MHz
+   * - Highway in and out (E0 to E1, E4 to E5)
+     - port to request flop, and sample register to port: T - o - 0.28 ns
+     - 2.65 ns at 120 MHz, 2.98 ns at 108 MHz
    * - Highway lookup (E1 to E2)
-     - request flop, pointer lookup and highway select to ``addr0`` and ``csb0``
-     - about 6.3 ns of 8.98 ns (estimate)
-   * - SRAM read half cycle
-     - data about 0.53 ns after the falling edge in the typical model, derated by 10%, so about
-       5.2 ns after the rising edge, against about 8.6 ns to the capture flop's setup
-     - about 3.4 ns of slack (estimate)
+     - request flop through the 64-way pointer lookup to the lookup registers: T - 0.28 ns less the
+       registers' setup
+     - 8.05 ns at 120 MHz, 8.98 ns at 108 MHz, each less the setup
+   * - Highway address (E2 to E3)
+     - lookup registers through the wrapper's select to ``addr0`` and ``csb0`` of OB0 and OB1:
+       T - 0.28 - 0.11 ns, with the macro's setup of 0.103 ns derated by 10%
+     - 7.94 ns at 120 MHz, 8.87 ns at 108 MHz
+   * - SRAM read half cycle (E3 to E4 on the highway)
+     - data 0.38 to 0.53 ns after the falling edge in the typical model, at most 0.58 ns derated by
+       10%, so at most T/2 + 0.58 ns after the rising edge; it must reach the capture flop beside
+       the pins, or on OB0 and OB1 the highway's sample register through the wire, the buffer
+       select and the half-word select, by T - 0.28 ns less the setup
+     - data at 4.75 ns and 3.30 ns left at 120 MHz, at 5.21 ns and 3.77 ns left at 108 MHz, each
+       less the setup (estimate)
    * - SRAM power
      - 13 macros × 6 mW, the whole power of each macro; sign-off adds the 6 mW to each instance
        and reads run-time copies of the SRAM views without their power tables, which would
@@ -860,7 +972,9 @@ per-buffer or per-slot vectors by 2·l + b.
    * - ``ppe_clkgate``
      - clock gate wrapper (``clk``, ``enable``, ``test_enable``, ``gated_clk``)
    * - ``ppe_sram512``, ``ppe_sram256``
-     - macro wrappers with N_PORTS requesters, port 0 first
+     - macro wrappers with N_PORTS requesters, port 0 first; ``ppe_sram512``'s CAPTURE is 1 for
+       read data from a flop at the edge after the read, and 0 for the macro's data pins, for a
+       user that captures them itself (OB0 and OB1)
    * - ``ppe_axi``
      - AXI4-Lite slave, local registers and interrupt, host request to the core
    * - ``ppe_host``
