@@ -6,8 +6,8 @@ HANDOFF_ENV := LAYOUT_DIR=$(abspath $(HANDOFF_LAYOUT_DIR)) KIT_DIR=$(KIT_DIR) LA
 HANDOFF_READ_INPUTS := $(LAYOUT_SETTINGS) tools/views_options.tcl $(HANDOFF_LAYOUT_DIR)/final.odb $(KIT_VIEWS)
 
 # Abstract, netlist with supplies, constraints by mode and typical parasitics, in one session
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,lef/ppe.lef netlist/ppe_pg.v sdc/ppe_func.sdc sdc/ppe_shift.sdc \
-  sdc/ppe_func_model.sdc spef/ppe.typical.spef)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,lef/ppe.lef netlist/ppe_pg.v sdc/ppe_func120.sdc sdc/ppe_func.sdc \
+  sdc/ppe_shift.sdc sdc/ppe_func_model.sdc spef/ppe.typical.spef)
 HANDOFF_VIEWS_COMMAND := $(HANDOFF_ENV) laypnr -exit flow/handoff_views.tcl
 
 $(HANDOFF_VIEWS) &: flow/handoff_views.tcl flow/read_design.tcl flow/queries.tcl $(HANDOFF_READ_INPUTS) \
