@@ -7,17 +7,38 @@ foreach folder {lef netlist sdc spef work} {
   file mkdir $handoff_dir/$folder
 }
 
+# Read the layout with the 120 MHz grade as the functional mode
+# The grade is set here, so that a PPE_GRADE left in the environment cannot change it.
 set stage_input final
+set ::PPE_GRADE 120
 source [file join [file dirname [info script]] read_design.tcl]
 
-# Time both modes on the finishing stage's parasitics
+# Add the 108 MHz grade as a mode of its own, with its scenes
+set ::PPE_GRADE 108
+read_sdc -mode func108 $sdc_file
+define_scene func108_slow -mode func108 -liberty [concat [list $slow_lib] $sram_libs]
+define_scene func108_fast -mode func108 -liberty [concat [list $fast_lib] $sram_libs]
+
+# Time every mode on the finishing stage's parasitics
 foreach corner {slow fast} {
-  foreach mode {func shift} {
+  foreach mode {func func108 shift} {
     read_spef -corner ${mode}_$corner $layout_dir/final.$corner.spef
   }
 }
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  puts [format "views: %-10s setup WNS %7.3f ns, hold WNS %7.3f ns" $scene \
+
+# Read every mode's constraints again on the final parasitics
+# Each port delay counts from the register nearest the mean clock arrival, found as the
+# constraints are read. Read before the parasitics, as the layout stages read them, they named
+# other registers, and the port slacks at 120 MHz moved by up to 0.18 ns from those on the
+# extracted wires.
+set ::PPE_GRADE 120
+read_sdc -mode func $sdc_file
+set ::PPE_GRADE 108
+read_sdc -mode func108 $sdc_file
+unset ::PPE_GRADE
+read_sdc -mode shift $shift_sdc_file
+foreach scene {func_slow func_fast func108_slow func108_fast shift_slow shift_fast} {
+  puts [format "views: %-12s setup WNS %7.3f ns, hold WNS %7.3f ns" $scene \
     [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
 }
 
@@ -35,34 +56,49 @@ proc write_lines {path lines} {
   file rename -force $path.tmp $path
 }
 
-# Write each mode's constraints as the block was timed
+# Write each mode's constraints as the block was timed, under the names of the sign-off modes
 # The writer names the slow library in every set_driving_cell. Drop that name, so that the
 # driver is taken from whichever corner's library is loaded.
 set slow_library [file rootname [file tail $slow_lib]]
-foreach mode {func shift} {
+set handoff_modes {func func120 8.333 func108 func 9.259 shift shift 40.0}
+foreach {mode name expected_period} $handoff_modes {
   set_mode $mode
-  write_sdc -digits 4 $work_dir/ppe_$mode.sdc
+  write_sdc -digits 4 $work_dir/ppe_$name.sdc
   set lines {}
   set drivers 0
-  foreach line [read_lines $work_dir/ppe_$mode.sdc] {
+  set referenced 0
+  set period ""
+  foreach line [read_lines $work_dir/ppe_$name.sdc] {
     if {[string match "set_driving_cell *" $line]} {
       set line [string map [list "-library $slow_library " ""] $line]
       incr drivers
     }
+    if {[regexp {^set_(input|output)_delay .*-reference_pin} $line]} {
+      incr referenced
+    }
+    regexp {^create_clock -name clk -period (\S+)} $line -> period
     lappend lines $line
   }
   if {$drivers == 0} {
-    error "views: no set_driving_cell in the $mode constraints"
+    error "views: no set_driving_cell in the $name constraints"
   }
-  write_lines $handoff_dir/sdc/ppe_$mode.sdc $lines
-  puts "views: sdc/ppe_$mode.sdc, $drivers input drivers without a library"
+  if {$period eq "" || abs($period - $expected_period) > 0.0005} {
+    error "views: clk period '$period' in the $name constraints, expected $expected_period ns"
+  }
+  if {$referenced == 0} {
+    error "views: no port delay in the $name constraints counts from a register's clock pin"
+  }
+  write_lines $handoff_dir/sdc/ppe_$name.sdc $lines
+  puts "views: sdc/ppe_$name.sdc, clk $period ns, $drivers input drivers without a library,\
+    $referenced port delays from the mean clock arrival"
 }
 
-# Write the functional constraints of the timing models
+# Write the functional constraints of the timing models, at 120 MHz
 # write_timing_model counts an input's driving cell into every arc from that input, the clock
-# ports' too, so the models are written without drivers.
-set lines [list "# Functional mode without input drivers, for the timing models"]
-foreach line [read_lines $handoff_dir/sdc/ppe_func.sdc] {
+# ports' too, so the models are written without drivers. One set of models serves both grades:
+# written from the 108 MHz constraints, the three models were the same byte for byte.
+set lines [list "# Functional mode at 120 MHz without input drivers, for the timing models of both grades"]
+foreach line [read_lines $handoff_dir/sdc/ppe_func120.sdc] {
   if {![string match "set_driving_cell *" $line]} {
     lappend lines $line
   }

@@ -46,10 +46,36 @@ def first_value(group, table):
     return float(match.group(1).split(",")[0])
 
 
+def clock_periods(path):
+    """The period of each clock that the constraint file creates."""
+    periods = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)", line)
+            if match:
+                periods[match.group(1)] = float(match.group(2))
+    return periods
+
+
 parser = argparse.ArgumentParser(description="Clock figures of the hand-off timing models")
 parser.add_argument("models", nargs="+", help="ppe_CORNER.lib files")
+parser.add_argument("--sdc", action="append", default=[], help="ppe_MODE.sdc of a grade, against whose "
+                    "periods each minimum period is compared")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
+
+# Read each grade's clock periods
+grades = []
+for path in args.sdc:
+    mode = re.search(r"ppe_(\w+)\.sdc$", path)
+    if not mode:
+        sys.exit(f"clocks: FAIL {path} is not named ppe_MODE.sdc")
+    periods = clock_periods(path)
+    missing = [clock for clock in CLOCKS if clock not in periods]
+    if missing:
+        sys.exit(f"clocks: FAIL {path} creates no {', '.join(missing)}")
+    grades.append((mode.group(1), periods))
+    print(f"clocks: {mode.group(1)} " + ", ".join(f"{clock} {periods[clock]:.3f} ns" for clock in CLOCKS))
 
 lines = []
 for path in args.models:
@@ -76,9 +102,13 @@ for path in args.models:
                    if figures.get(kind) is None]
         if missing:
             sys.exit(f"clocks: FAIL {path} pin {clock} has no {', '.join(missing)}")
-        # The clock tree paths at the table's smallest input slew, rising edge
+        # The clock tree paths at the table's smallest input slew, rising edge, and the margin of the
+        # minimum period under each grade's period
+        margins = "".join(f" margin_{mode}_ns {periods[clock] - figures['minimum_period']:.3f}"
+                          for mode, periods in grades)
         lines.append(f"{corner.group(1)} {clock} insertion_ns {figures['min_clock_tree_path']:.3f} "
-                     f"{figures['max_clock_tree_path']:.3f} minimum_period_ns {figures['minimum_period']:.3f}")
+                     f"{figures['max_clock_tree_path']:.3f} minimum_period_ns {figures['minimum_period']:.3f}"
+                     f"{margins}")
 with open(args.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 for line in lines:

@@ -143,34 +143,66 @@ foreach name $model_pins {
 }
 puts "readback: model and LEF agree on [llength $signal_pins] pins"
 
-# Time the test top with the block's own clock tree
-create_clock -name clk -period 9.259 [get_ports clk]
-create_clock -name axi_clk -period 18.518 [get_ports axi_clk]
-set_propagated_clock [all_clocks]
-set figures {}
-foreach {label pin delay} {
-  request_setup hw_req max
-  request_hold hw_req min
-  answer_setup hw_valid max
-  answer_hold hw_valid min
-} {
-  set path [find_timing_paths -through [get_pins u_ppe/$pin] -path_delay $delay]
-  if {[llength $path] == 0 || abs([get_property $path slack]) > 1e6} {
-    fail "no timed path through u_ppe/$pin ($delay)"
-    continue
+# Take each grade's clock periods from its hand-off constraints
+proc clock_periods {path} {
+  set periods {}
+  set handle [open $path r]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^create_clock -name (\S+) -period (\S+)} $line -> name period]} {
+      dict set periods $name $period
+    }
   }
-  dict set figures ${label}_slack_ns [format %.3f [get_property $path slack]]
-  if {$pin eq "hw_valid"} {
+  close $handle
+  foreach name {clk axi_clk} {
+    if {![dict exists $periods $name]} {
+      error "readback: no clock $name in [file tail $path]"
+    }
+  }
+  return $periods
+}
+
+# Time the test top with the block's own clock tree at each grade
+# The clock-to-output is the model's own and must not move with the period.
+set figures {}
+foreach grade {func120 func} {
+  set periods [clock_periods $handoff_dir/sdc/ppe_$grade.sdc]
+  dict for {name period} $periods {
+    create_clock -name $name -period $period [get_ports $name]
+  }
+  set_propagated_clock [all_clocks]
+  puts "readback: $grade clk [dict get $periods clk] ns, axi_clk [dict get $periods axi_clk] ns"
+  foreach {label pin delay} {
+    request_setup hw_req max
+    request_hold hw_req min
+    answer_setup hw_valid max
+    answer_hold hw_valid min
+  } {
+    set path [find_timing_paths -through [get_pins u_ppe/$pin] -path_delay $delay]
+    if {[llength $path] == 0 || abs([get_property $path slack]) > 1e6} {
+      fail "no timed path through u_ppe/$pin ($delay) at $grade"
+      continue
+    }
+    dict set figures ${grade}_${label}_slack_ns [format %.3f [get_property $path slack]]
+    if {$pin ne "hw_valid"} {
+      continue
+    }
     foreach point [get_property $path points] {
-      if {[get_full_name [get_property $point pin]] eq "u_ppe/hw_valid"} {
-        dict set figures ${label}_clock_to_output_ns [format %.3f [get_property $point arrival]]
+      if {[get_full_name [get_property $point pin]] ne "u_ppe/hw_valid"} {
+        continue
+      }
+      set delay_ns [format %.3f [get_property $point arrival]]
+      if {![dict exists $figures ${label}_clock_to_output_ns]} {
+        dict set figures ${label}_clock_to_output_ns $delay_ns
+      } elseif {$delay_ns != [dict get $figures ${label}_clock_to_output_ns]} {
+        fail "clock-to-output of hw_valid ($label) is $delay_ns ns at $grade,\
+          [dict get $figures ${label}_clock_to_output_ns] ns at func120"
       }
     }
   }
+  report_checks -through [get_pins u_ppe/hw_req] -format full_clock
+  report_checks -through [get_pins u_ppe/hw_valid] -format full_clock
+  report_checks -through [get_pins u_ppe/hw_valid] -path_delay min -format full_clock
 }
-report_checks -through [get_pins u_ppe/hw_req] -format full_clock
-report_checks -through [get_pins u_ppe/hw_valid] -format full_clock
-report_checks -through [get_pins u_ppe/hw_valid] -path_delay min -format full_clock
 
 # Write the figures
 set handle [open $figures_file w]
