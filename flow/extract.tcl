@@ -10,3 +10,16 @@ foreach {corner rules} $extraction_rules {
     read_spef -corner ${mode}_$corner $layout_dir/$stage.$corner.spef
   }
 }
+
+# Read the constraints again on the extracted wires, then the parasitics once more
+# The port budgets count from the mean clock arrival at the port registers, which the helper finds
+# on the wires that the timer holds. Read before extraction, they counted from other registers
+# than sign-off's, and the east inputs read 0.18 ns better. A load set after the parasitics is
+# timed wrongly until they are read again.
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
+foreach {corner rules} $extraction_rules {
+  foreach mode {func shift} {
+    read_spef -corner ${mode}_$corner $layout_dir/$stage.$corner.spef
+  }
+}
