@@ -479,9 +479,9 @@ the low phase in which the gate's latch takes it. The test enable of every gate 
      - window (752 bits, on each shift), stream, path metric, add-compare-select minima and
        flags, feedback, y delay line, class level (on a load strobe from the search)
    * - Search
-     - 14
-     - the g link ring in four segments of six stages, the b link ring, class levels, scan and
-       best metrics, history, hold word, PS1 address, PS1 and PS2 write data
+     - 10
+     - the two link rings, class levels, scan and best metrics, history, hold word, PS1 and PS2
+       write data
    * - Prefilter engine
      - 23
      - each bank of the coefficient and history rings, the block, the multiplier stages and

@@ -92,7 +92,7 @@ module ppe_search #(
   logic [5:0]   hist_count_q;
   logic         load_done;
 
-  logic [3:0]   ring_g_clk;
+  logic         ring_g_clk;
   logic         ring_b_clk;
   logic         ring_g_enable;
   logic         ring_b_enable;
@@ -153,7 +153,6 @@ module ppe_search #(
   logic         history_clk;
   logic         status_clk;
   logic         ps2_data_clk;
-  logic         ps1_addr_clk;
   logic         ps1_data_clk;
   logic         hold_clk;
   logic         scan_clk;
@@ -366,17 +365,12 @@ module ppe_search #(
   assign ring_g_enable = g_arrival | g_rotate;
   assign ring_b_enable = ps0_rvalid | b_rotate;
 
-  // Clock the g ring in four segments of six stages, each from a gate of its own
-  // A single gate for all 768 flops, which the placement spreads over the array, set the depth of
-  // the whole clk tree, since the tree builder pads every branch to the one behind that gate.
-  for (genvar segment = 0; segment < 4; segment++) begin : g_ring_g_gate
-    ppe_clkgate u_gate (
-      .clk         (clk),
-      .enable      (ring_g_enable),
-      .test_enable (scan_en),
-      .gated_clk   (ring_g_clk[segment])
-    );
-  end
+  ppe_clkgate u_ring_g_gate (
+    .clk         (clk),
+    .enable      (ring_g_enable),
+    .test_enable (scan_en),
+    .gated_clk   (ring_g_clk)
+  );
 
   ppe_clkgate u_ring_b_gate (
     .clk         (clk),
@@ -385,16 +379,11 @@ module ppe_search #(
     .gated_clk   (ring_b_clk)
   );
 
-  for (genvar stage = 0; stage < 24; stage++) begin : g_ring_g_stage
-    if (stage == 23) begin : g_load
-      always_ff @(posedge ring_g_clk[3]) begin
-        ring_g[23] <= g_arrival ? pc_word : ring_g[0];
-      end
-    end else begin : g_shift
-      always_ff @(posedge ring_g_clk[stage / 6]) begin
-        ring_g[stage] <= ring_g[stage + 1];
-      end
+  always_ff @(posedge ring_g_clk) begin
+    for (int i = 0; i < 23; i++) begin
+      ring_g[i] <= ring_g[i + 1];
     end
+    ring_g[23] <= g_arrival ? pc_word : ring_g[0];
   end
 
   always_ff @(posedge ring_b_clk) begin
@@ -766,14 +755,6 @@ module ppe_search #(
     high_hold_q <= commit_sample;
   end
 
-  // Clock the PS1 address and data from gates of their own, since they sit apart
-  ppe_clkgate u_ps1_addr_gate (
-    .clk         (clk),
-    .enable      (state_q == S_SCAN || commit_load),
-    .test_enable (scan_en),
-    .gated_clk   (ps1_addr_clk)
-  );
-
   ppe_clkgate u_ps1_data_gate (
     .clk         (clk),
     .enable      (state_q == S_SCAN || commit_load),
@@ -781,18 +762,12 @@ module ppe_search #(
     .gated_clk   (ps1_data_clk)
   );
 
-  always_ff @(posedge ps1_addr_clk) begin
-    if (state_q == S_SCAN && ps1_free && zero_count_q != 2'd2) begin
-      ps1_addr_q <= {line_q, 2'b11, ~zero_count_q[0]};
-    end else if (commit_load) begin
-      ps1_addr_q <= {line_q, 3'(3'd5 - sample_count_q[3:1])};
-    end
-  end
-
   always_ff @(posedge ps1_data_clk) begin
     if (state_q == S_SCAN && ps1_free && zero_count_q != 2'd2) begin
+      ps1_addr_q <= {line_q, 2'b11, ~zero_count_q[0]};
       ps1_wdata_q <= '0;
     end else if (commit_load) begin
+      ps1_addr_q <= {line_q, 3'(3'd5 - sample_count_q[3:1])};
       ps1_wdata_q <= {high_hold_q, commit_sample};
     end
   end

@@ -291,7 +291,7 @@ module tb_search;
   // Check that every gated clock pulses in exactly the cycles whose enable, latched in the
   // low phase before the edge, asked for it; an extra pulse costs power and shows nowhere else
   localparam int UNIT_GATES = 8;
-  localparam int SEARCH_GATES = 14;
+  localparam int SEARCH_GATES = 10;
 
   int pulse_checks = 0;
   int pulse_errors = 0;
@@ -351,19 +351,14 @@ module tb_search;
   end
 
   wire  [SEARCH_GATES-1:0] search_enable = {
-    dut.g_ring_g_gate[0].u_gate.enable, dut.g_ring_g_gate[1].u_gate.enable,
-    dut.g_ring_g_gate[2].u_gate.enable, dut.g_ring_g_gate[3].u_gate.enable,
-    dut.u_ring_b_gate.enable, dut.u_history_gate.enable,
+    dut.u_ring_g_gate.enable, dut.u_ring_b_gate.enable, dut.u_history_gate.enable,
     dut.u_ps2_data_gate.enable, dut.u_status_gate.enable, dut.u_class_gate.enable,
-    dut.u_scan_gate.enable, dut.u_best_gate.enable, dut.u_hold_gate.enable, dut.u_ps1_addr_gate.enable,
-    dut.u_ps1_data_gate.enable};
+    dut.u_scan_gate.enable, dut.u_best_gate.enable, dut.u_hold_gate.enable, dut.u_ps1_data_gate.enable};
   wire  [SEARCH_GATES-1:0] search_gated = {
-    dut.g_ring_g_gate[0].u_gate.gated_clk, dut.g_ring_g_gate[1].u_gate.gated_clk,
-    dut.g_ring_g_gate[2].u_gate.gated_clk, dut.g_ring_g_gate[3].u_gate.gated_clk,
-    dut.u_ring_b_gate.gated_clk, dut.u_history_gate.gated_clk,
+    dut.u_ring_g_gate.gated_clk, dut.u_ring_b_gate.gated_clk, dut.u_history_gate.gated_clk,
     dut.u_ps2_data_gate.gated_clk, dut.u_status_gate.gated_clk, dut.u_class_gate.gated_clk,
     dut.u_scan_gate.gated_clk, dut.u_best_gate.gated_clk, dut.u_hold_gate.gated_clk,
-    dut.u_ps1_addr_gate.gated_clk, dut.u_ps1_data_gate.gated_clk};
+    dut.u_ps1_data_gate.gated_clk};
   logic [SEARCH_GATES-1:0] search_pulsed = '0;
   logic [SEARCH_GATES-1:0] search_enabled = '0;
   logic                    search_armed = 1'b0;
