@@ -83,7 +83,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set hold [expr {min([sta::worst_slack -min -scene func_fast], [sta::worst_slack -min -scene shift_fast])}]
   puts [format "eco: round %d, %d slew and %d load violations, setup WNS %.3f ns, hold WNS %.3f ns" \
     $round $slews $loads $setup $hold]
-  if {$slews == 0 && $loads == 0 && $setup >= 0 && $hold >= 0} {
+  if {$slews == 0 && $loads == 0 && $setup >= $eco_setup_margin && $hold >= 0} {
     break
   }
   puts $rounds_report [format "round %d slew %d load %d setup %.3f hold %.3f" $round $slews $loads $setup $hold]
@@ -104,7 +104,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   lift_test_controls
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}$repair_design_options
   restore_test_controls
-  if {$setup < 0} {
+  # Repair setup below the margin too, which sign-off's extraction needs
+  if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down -skip_pin_swap -skip_gate_cloning \
       {*}$eco_setup_options
   }
@@ -156,6 +157,84 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Time the new wires
   set stage eco_$round
+  source [file join [file dirname [info script]] extract.tcl]
+}
+
+# Skew the clocks of the registers named in the settings
+# Each ends or starts a path across the die whose data the repair cannot shorten, so its clock is
+# moved instead: a buffer at the register's clock pin delays a capturing register, and a launching
+# register takes its clock from the input of its leaf buffer, one stage earlier.
+if {[llength $eco_clock_delays] > 0 || [llength $eco_clock_advances] > 0} {
+  puts "eco: [remove_filler_cells] decap and fill cells taken out"
+  global_route -start_incremental
+  set skew_nets {}
+  set skew_cells {}
+  foreach name $eco_clock_delays {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no register $name to delay"
+    }
+    set pin [$inst findITerm CLK]
+    lappend skew_nets [$pin getNet]
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell $eco_clock_delay_cell -load_pins [get_pins "$name/CLK"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_skew \
+      -net_name clock_skew]
+    lappend skew_cells [get_full_name $buffer]
+    lappend skew_nets [$pin getNet]
+    puts "eco: clock of $name delayed by [get_full_name $buffer]"
+  }
+  foreach name $eco_clock_advances {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no register $name to advance"
+    }
+    set pin [$inst findITerm CLK]
+    set leaf_net [$pin getNet]
+    set leaf_buffer ""
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_buffer [$iterm getInst]
+      }
+    }
+    set parent_net ""
+    foreach iterm [$leaf_buffer getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set parent_net [$iterm getNet]
+      }
+    }
+    if {$leaf_buffer eq "" || $parent_net eq ""} {
+      error "eco: no leaf buffer with an input net drives $name"
+    }
+    $pin disconnect
+    $pin connect $parent_net
+    lappend skew_nets $leaf_net $parent_net
+    puts "eco: clock of $name taken from [$parent_net getName] ahead of [$leaf_buffer getName]"
+  }
+
+  # Legalise the new buffers alone, and route the clock nets that changed
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $skew_cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach net [lsort -unique $skew_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  filler_placement $filler_masters
+  global_connect
+  global_route -end_incremental
+  route_changes
+  set stage eco_clock
   source [file join [file dirname [info script]] extract.tcl]
 }
 

@@ -236,7 +236,9 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 
 # ECO
 set eco_rounds 2
-set eco_setup_margin 0.05
+# The repair aims 0.08 ns above zero, since sign-off's extraction read the routed paths up to
+# 0.03 ns worse than the flow's (+0.023 against -0.009 ns at 8.333 ns)
+set eco_setup_margin 0.08
 set eco_hold_margin 0.02
 # The ECO sizes drivers first and buffers only the nets still over a limit. With 10% kept in hand
 # it also buffered nets that met their limits, each such net was routed again, and the new routes
@@ -248,6 +250,16 @@ set eco_slew_margin 0
 set eco_cap_margin 0
 set eco_sizing_slew 0.45
 set eco_setup_options {}
+
+# Clock skew on the routed database, after the repair rounds
+# Sign-off failed two paths across the die by 0.011 and 0.002 ns, whose data the repair had
+# buffered as far as it could: the host's state register, captured 0.78 ns before the search's
+# request register launches into it, and the prefilter engine's PC2 request, launched 0.63 ns
+# after PC2's clock pin. A clkbuf_1 delays the first by 0.19 ns (0.40 ns of slack behind it), and
+# the second takes its clock from its leaf buffer's input (1.33 ns of slack ahead of it).
+set eco_clock_delays {{u_host/state[2]$_DFFE_PP_}}
+set eco_clock_advances {{u_pfe/pc_req[2]$_DFF_P_}}
+set eco_clock_delay_cell sky130_fd_sc_hd__clkbuf_1
 set failing_path_options {}
 set route_estimate_setup {}
 
