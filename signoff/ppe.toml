@@ -319,3 +319,6 @@ sources.VGND = [
   ["met5", 13.42, 2393.60], ["met5", 3406.22, 2393.60],
   ["met5", 13.42, 2420.80], ["met5", 3406.22, 2420.80],
 ]
+
+# The workload's run with clk at the 120 MHz grade's period, since power is analysed in func120
+workload = "test=workload +period_ns=8.333"
