@@ -3,22 +3,22 @@ ppe,bench_block_cycles,834
 ppe,bench_cycles,361050
 ppe,bench_highway_latency,4
 ppe,block_interval_cycles,834
-ppe,cell_area_um2,1.35489e+06
+ppe,cell_area_um2,1.38146e+06
 ppe,core_area_um2,8.22737e+06
 ppe,die_area_um2,8.38058e+06
-ppe,excepted_endpoints,12
+ppe,excepted_endpoints,20
 ppe,exceptions,6
-ppe,hold_slack_ns,0.136451
-ppe,logic_energy_nj,458493
-ppe,logic_power_mw,137.152
-ppe,max_delays_ns,9.259
-ppe,period_ns,9.259
-ppe,power_mw,215.154
-ppe,routed_cell_area_um2,1.35489e+06
-ppe,setup_slack_ns,0.047851
-ppe,synth_cells,79701
-ppe,timed_endpoints,97551
-ppe,wire_length_um,8.81602e+06
+ppe,hold_slack_ns,0.112152
+ppe,logic_energy_nj,451370
+ppe,logic_power_mw,150.025
+ppe,max_delays_ns,17.592
+ppe,period_ns,8.333
+ppe,power_mw,228.028
+ppe,routed_cell_area_um2,1.38146e+06
+ppe,setup_slack_ns,0.011647
+ppe,synth_cells,82751
+ppe,timed_endpoints,148073
+ppe,wire_length_um,8.88266e+06
 ppe_eco1,bench_block_cycles,834
 ppe_eco1,bench_cycles,361050
 ppe_eco1,bench_highway_latency,4
