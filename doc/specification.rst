@@ -509,7 +509,7 @@ port and lookup registers.
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` tree has about 23,300 sinks: the flops, 257 clock gates and the 13 macros' clock pins.
+The ``clk`` tree has about 23,900 sinks: the flops, 255 clock gates and the 13 macros' clock pins.
 Its root is the port in the north notch, and its farthest sinks lie about 1,700 µm across and
 2,000 µm down, at the corners of the survivor array and in the highway channel. A tree of
 ``clkbuf_16`` and ``clkbuf_8`` cells at the slow corner covers about 400 µm of met3 and met4 a stage
@@ -522,6 +522,15 @@ pad every branch to the depth behind it (15 to 20 levels and 6 ns). The ``axi_cl
 small tree of two levels, delayed by a chain of buffers at its port to the mean latency of the
 ``clk`` registers. The macros' clock pins are ordinary sinks of the ``clk`` tree, since their
 typical-only views state no insertion delay of their own.
+
+The builder does not hold this plan. Its depth follows the placement: five placements of release
+1.2's floorplan that differ only in their seed gave trees from 10 to 14 up to 16 to 20 levels, the
+deeper ones padded to the wide gated branches, such as the search's g ring gate with 768 flops
+over 0.89 × 1.34 mm. Release 1.3's tree has 14 to 18 levels and a mean insertion delay of
+6.256 ns at ss. Where data crosses the die between branches that differ by more than the
+repair can make up, the ECO moves a register's clock on the routed database: a ``clkbuf_1`` at
+the clock pin delays a capturing register, and a launching register takes its clock from its leaf
+buffer's input. Release 1.3 uses one of each (see *Betimes-PPE release 1.3*).
 
 Resets
 ~~~~~~
