@@ -528,19 +528,105 @@ Weaknesses found on the way:
   therefore fail only at the ID.
 - W2. Mutant 97 of the sign-off command's control draw survives, on release 1.2's sources (a
   run of the mutants check alone, 726 s) and on release 1.2.1's patched copies (the ECO's whole
-  sign-off run): ``store_valid`` inverted in the mapper's row-write enables (``rtl/ppe_map.sv``,
-  ``store_write``). It is not named in release 1.1's or 1.2's notes, which name 94 and 102 alone;
-  no record says whether it survived there. Reasoned, not proved, to be equivalent at the block's
-  ports: the candidate value and symbol registers load only on the pulse before ``store_valid``
-  and then hold, and ``store_valid`` is high one cycle in each symbol's scan of several groups, so
-  the mutant writes each row with the same value one cycle later and rewrites rows with the values
-  they already hold. The one row it writes late is the block's last, one edge after the mapper's
-  ``done``; the scheduler swaps the banks no earlier than three edges after ``done``, at the end
-  of its step (``rtl/ppe_sched.sv``, ``STEP_END``), and the mapper's bank is always the one that the
-  search does not read. A new job's first cycles rewrite the
-  previous job's last row into the new bank, which that job writes again before the bank is
-  handed over. A proof on the mapper alone cannot hold, since its read bank is then a free input
-  that may read the bank being written; no test kills it and none is listed.
+  sign-off run). It inverts ``store_valid`` in the mapper's write enable of bank 1, row 11 alone
+  (``rtl/ppe_map.sv``, ``store_write``). It is not named in release 1.1's or 1.2's notes, which
+  name 94 and 102 alone, and no record says whether it survived there. The mutant writes row 11 of
+  bank 1, the block's last row, one edge after the mapper's ``done`` instead of on it, and while
+  that row is selected it rewrites it with the value that it already holds. The scheduler swaps
+  the banks no earlier than three edges after ``done``, at the end of its step
+  (``rtl/ppe_sched.sv``, ``STEP_END``), and the search reads only the bank that the mapper does not
+  write, so the difference should not reach the block's ports. That is reasoned, not proved. The
+  equivalence checker refutes the mutant at the mapper alone in 16 s, because the read bank is a
+  free input there (``rd_levels`` differs in frame 1,179 from reset, where ``rd_bank`` is 1 and
+  ``rd_sym`` is 11). At the block's top, with both clocks running, both resets held for 16 cycles
+  and ``scan_en`` at 0, the proof is undecided at its budget of 1,800 s. Both proofs are rows of
+  ``tests/mutants/mutants.tsv`` (``m97.map`` and ``m97``), run by ``tests/mutants/prove.sh`` on
+  release 1.2.1's RTL. The
+  mapper's unit test (``tests/unit/datapath``, ``tb_map``) checks that the last row is stored by
+  the edge that raises ``done``, so it kills the mutant: 6 of its 10 cases fail, and all 10 pass
+  on the original RTL. The top testbench does not kill it, and the sign-off run counts only that
+  testbench, so the mutant stays a survivor there.
+
+Review of the release 1.3 plan
+------------------------------
+
+Before the work on release 1.3, a 120 MHz grade of the block laid out once and signed off at both
+grades, its plan was reviewed once by reading the requirements, the plan, the interface, the
+specification's sections on the pipeline, the highway, clocks and sizes, the integration notes,
+the locked limits, both sign-off configurations, the constraints, the release 1.1 and 1.2 run
+records, release 1.2.1's patches, the highway module, the SRAM wrapper and its view, and the
+locked testbench's run control. Four serious faults (G1 to G4) were found and fixed in the plan.
+The runs are recorded in ``runs/`` as runs 74 to 93.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - G1
+     - The locked testbench and model were release 1.2's (ID 0x5050_4501, and an index-3 word sets
+       the overrun flag). Patched in the project they differ from the lock, and the lock check
+       fails on every landing. Left as they were, every testbench run reads the ID at its start and
+       fails on the folded-in RTL.
+     - serious
+     - The lock holds release 1.2.1's patched testbench and model, byte for byte as its patches
+       make them, and they come into the project with the RTL patch. The end-of-call run joins the
+       design's runs, and the interface's main text takes in the index-3 rule and the new ID. A
+       clean clone of an earlier release has no locked copy beside it, so its rebuild is
+       unaffected.
+     - ``signoff run --only lock,design,bench`` on the folded-in RTL, and the patched testbench on
+       the RTL and both netlists
+     - passes: lock, design and bench on the folded-in and retimed RTL (run 79), and the
+       sign-off's ``gatesim`` runs the patched testbench on the synthesized and the routed netlist
+       (run 93, 24 of 24 items)
+   * - G2
+     - Release 1.1 left the highway SRAM address class (``addr0`` and ``csb0`` of OB0 and OB1)
+       +0.179 ns of setup at 9.259 ns. At 8.333 ns the path has 7.94 ns and misses by about
+       0.75 ns. The plan budgeted only the port's share for the request and left the lookup cycle
+       without a budget, and the other SRAM inputs and release 1.1's worst sign-off path (the
+       prefilter engine's PS1 request to that macro's address) fall the same way.
+     - serious
+     - Every edge of the highway is budgeted at 8.333 ns (2.65 ns in, 7.94 ns to the macro pins,
+       the read's half cycle, the move to the sample register, 2.65 ns out). The four cycles may
+       be balanced again while the answer stays on the fourth edge, and hold at ff is asked for on
+       the prefilter engine's writes into OB0 and OB1. The specification restates the budget.
+     - the stage report's class table at the first 120 MHz placement and after routing (runs 74
+       to 77), and the highway latency run
+     - passes: the highway SRAM address class went from -0.973 ns (run 74) to inside the worst
+       -0.052 ns at placement (run 77) and +1.436 ns after the ECO (run 92), sign-off setup at
+       ``func120`` is +0.0116 ns and hold +0.112 ns (run 93), and the latency is 4 cycles
+   * - G3
+     - The configuration held release 1.1's goals of 834 cycles between block completions and
+       1,364,692 µm² of routed cells with spares, and every release so far measured exactly 834
+       cycles. The plan allowed 926 cycles and 1.407 mm² and also said that the 108 MHz part keeps
+       every target, which a retimed design at 900 cycles makes false.
+     - serious
+     - The plan names release 1.1's three budgets and says why a faster grade sets them again:
+       926 cycles is release 1.2's 7.72 µs per block at 120 MHz (8.57 µs at 108 MHz, 2.6 times
+       inside 2,400), 5% of area pays for pipeline registers and stronger cells, and the energy
+       bound stays as it was over the longer workload. The mission's targets hold at both grades.
+     - the goals of ``signoff/ppe.toml``: block interval 926 cycles, routed cell area
+       1,421,692 µm² with spares (1.407 mm² without)
+     - passes: 834 cycles, 1,381,460 µm² with spares and 451,370 nJ at 120 MHz, all six goals
+       passed (run 93)
+   * - G4
+     - The locked limits bound clocks and ports in ``func`` and ``shift`` only, so the ``func120``
+       entries would have stood in the project's own configuration, where a period of 8.5 ns or an
+       ``hw_*`` budget of 5.0 ns still gives ``SIGNOFF PASS`` and a clean lock check.
+     - serious
+     - The locked limits hold ``func120`` entries: ``clk`` 8.333 ns and ``axi_clk`` 16.666 ns
+       with 50 and 280 ps of uncertainty, ``din_*`` 3.78 ns, ``hw_*`` 5.40 ns, ``s_axi_*`` and
+       ``irq`` 7.47 ns, and the catch-all driver and load. The functional-mode budget of the scan
+       ports stays the project's own, as it is for ``func``.
+     - the locked limits as copied into ``signoff/ppe.limits.toml``, and the sign-off run's
+       ``sdc`` check in ``func120``, ``func`` and ``shift``
+     - passes: the ``sdc`` check, 30 of 30 items in ``func120``, ``func`` and ``shift``, and the
+       lock check (run 93)
 
 Checked and found consistent
 ----------------------------
