@@ -8,15 +8,16 @@ registers are specified in *Betimes-PPE interface*, and its sizes and floorplan 
 specification*. You receive it as the views that ``make handoff`` builds (see Hand-off views).
 
 The pins, insertion delays, minimum periods, the test top's figures and the port slacks in these
-notes are read from the hand-off views of release 1.2 (commit ``c4222ef``), which ``make handoff``
-built from a layout equal to that release's digest (``make check-base-digest``), and, where they
-differ, from release 1.2.1's (``make handoff HANDOFF_LAYOUT_DIR=build/eco1/layout
-HANDOFF_DIR=build/eco1/handoff``): ``readback/clocks.txt``, ``readback/model_*.txt`` and
-``readback/flat_*.txt`` of each, and the pins of its DEF. The power and IR drop below are release
-1.1's sign-off figures (run 50); release 1.2's are within 1.5 mW of them (see *Betimes-PPE release
-1.2*). These figures were read from release 1.1's first release run (run 37) before; the west and
-east pin ranges and every clock and port figure have changed since, and the table values below
-replace them.
+notes are read from release 1.3's hand-off views, which ``make handoff`` built at commit
+``db30feb`` from the release 1.3 layout: the pins of ``layout/ppe.def``, ``readback/clocks.txt``,
+``readback/model_*.txt`` and ``readback/flat_*.txt``. Release 1.3 is laid out once with the
+120 MHz constraints and timed at both grades of the core clock, so every figure that depends on
+the period is given for the 120 MHz grade (mode ``func120``) and the 108 MHz grade (mode
+``func``). The figures of earlier releases' notes were taken from other layouts and do not apply.
+
+The hand-off views hold no power or IR-drop figures. The ones under Supplies are release 1.1's
+sign-off figures (run 50), from its 108 MHz layout on the same power grid, and do not describe
+release 1.3 at 120 MHz (see *Betimes-PPE release 1.3*, section Targets).
 
 Every figure that rests on the SRAM macros is an estimate, because the macros have typical-only
 models. That covers timing through the macros, the block's power and its IR drop. The block's own
@@ -39,7 +40,7 @@ positions are pin centres along the edge, counted from the lower left corner.
    * - West
      - ``din_valid``, ``din_ready``, ``din_data[31:0]``, ``din_tag[5:0]`` (40)
      - met3
-     - y = 1,467.8 and 1,520.8 µm
+     - y = 1,455.5 and 1,520.8 µm
    * - East
      - ``hw_req``, ``hw_slot[5:0]``, ``hw_sample[15:0]``, ``hw_valid`` (24)
      - met3
@@ -52,6 +53,8 @@ positions are pin centres along the edge, counted from the lower left corner.
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` (18)
      - met2
      - x = 1,453.8 and 1,965.4 µm
+
+Only the west range differs from release 1.2's, whose west pins began at y = 1,467.8 µm.
 
 The floorplan places the input unit, the mapper, the scheduler and the host port together beside
 the west opening, and the AXI unit in the north notch beside its ports (see *Betimes-PPE
@@ -106,15 +109,19 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Frequency
+     - 120 MHz grade (``func120``)
+     - 108 MHz grade (``func``)
      - Relation
    * - ``clk``
+     - 120 MHz (8.333 ns)
      - 108 MHz (9.259 ns)
      - core clock
    * - ``axi_clk``
+     - 60 MHz (16.666 ns)
      - 54 MHz (18.518 ns)
      - ``clk`` divided by two in your clock controller, in phase with it
    * - both, scan shift
+     - 25 MHz (40 ns)
      - 25 MHz (40 ns)
      - mode ``shift``
 
@@ -124,12 +131,14 @@ no synchroniser and no exception. Inside the block the ``axi_clk`` tree is balan
 tree. The block was timed with 280 ps of setup uncertainty and 50 ps of hold uncertainty on both
 clocks, with 5% derates on cells and wires and 10% on the SRAMs.
 
-Inside the block, the registers that exchange data see their clocks within -0.268 to +0.291 ns
-of each other at ss_100C_1v60 (capture less launch, over the worst path of each endpoint; the
-project's clock report on an earlier layout, not read again for release 1.2), and the sign-off
-command reports 0.153 ns of skew among the registers at the ports (release 1.2, run 57). What your tree
-must match is the insertion delay in the table below: the block's skew is already inside its own
-timing and its timing models.
+Inside the block, the registers that exchange data on ``clk`` see their clocks within -0.478
+to +0.512 ns of each other at ss_100C_1v60, and those on ``axi_clk`` within -0.442 to +0.009 ns
+(capture less launch, over the worst path of each endpoint). These are the project's clock report
+(``make clock-report``) on the final layout that the hand-off views were made from, not a hand-off
+figure. The sign-off command's skew among the registers at the ports is not in the hand-off views,
+and these notes do not give it for release 1.3. What your tree must match is the insertion delay
+in the table below, because the block's skew is already inside its own timing and its timing
+models.
 
 Port budgets count from the mean clock arrival at the block's port registers, not from the clock
 pins. Your tree must therefore reach the block's clock pins earlier than the registers of yours
@@ -143,27 +152,65 @@ each clock pin's clock tree path.
      - ``clk`` insertion delay
      - ``axi_clk`` insertion delay
      - Minimum period, ``clk`` and ``axi_clk``
+     - Margin at 120 MHz, ``clk`` and ``axi_clk``
+     - Margin at 108 MHz, ``clk`` and ``axi_clk``
    * - ss_100C_1v60
-     - 4.33 to 4.82 ns
-     - 4.61 to 4.62 ns
-     - 9.214 ns, 6.746 ns (release 1.2.1: 7.241 ns)
+     - 5.434 to 6.154 ns
+     - 5.515 to 5.525 ns
+     - 8.289 ns, 7.221 ns
+     - 0.044 ns, 9.445 ns
+     - 0.970 ns, 11.297 ns
    * - tt_025C_1v80
-     - 2.38 to 2.61 ns
-     - 2.50 to 2.50 ns
-     - 5.086 ns, 3.540 ns (release 1.2.1: 3.776 ns)
+     - 2.953 to 3.319 ns
+     - 2.982 to 2.987 ns
+     - 4.697 ns, 3.745 ns
+     - 3.636 ns, 12.921 ns
+     - 4.562 ns, 14.773 ns
    * - ff_n40C_1v95
-     - 1.57 to 1.71 ns
-     - 1.65 to 1.65 ns
-     - 3.441 ns, 2.275 ns (release 1.2.1: 2.411 ns)
+     - 1.949 to 2.163 ns
+     - 1.972 to 1.976 ns
+     - 3.549 ns, 2.367 ns
+     - 4.784 ns, 14.299 ns
+     - 5.710 ns, 16.151 ns
 
 The delays are the models' rising-edge clock tree paths at the smallest input slew, and the
-minimum periods are the models' own; release 1.2.1's delays are up to 0.01 ns longer, from its own
-extraction. At ss_100C_1v60 the minimum period of ``clk`` lies 45 ps under 9.259 ns, which is the
-setup slack of the model's session. Release 1.2.1's ``axi_clk`` minimum period is longer because
-its ID change adds gates and wire before two bits of the read data register. In the hand-off test top, whose
-registers are clocked with no tree, the hold check into ``hw_req`` reads -2.985 ns at
-ss_100C_1v60 and -1.154 ns at ff_n40C_1v95 (release 1.2.1: -2.995 and -1.157 ns), which is what
-an unbalanced tree gives.
+minimum periods are the models' own. One set of models, written from the 120 MHz constraints,
+serves both grades, so the delays and minimum periods are the same at either. The margin is the
+grade's period less the minimum period, as ``readback/clocks.txt`` gives it. At ss_100C_1v60 the
+minimum period of ``clk`` lies 44 ps under 8.333 ns, which is the setup slack of the model's
+session (+0.045 ns). At 108 MHz it lies 0.970 ns under 9.259 ns, but the block's worst setup path
+at that grade is the east highway input, with +0.449 ns (see Port budgets), and the minimum
+period does not cover port paths.
+
+The hand-off test top (``tests/handoff/ppe_top.v``) clocks its registers straight from the clock
+ports, with no tree, and times the block's model at each grade's periods. It gives the figures
+below. The hold check into ``hw_req`` is negative and the clock-to-output of ``hw_valid`` is long
+because the test top's registers are clocked at the same time as the block's clock pins, and not
+the insertion delay later, as yours will be.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock-to-output of ``hw_valid``, both grades
+     - Hold into ``hw_req``, both grades
+     - Setup from ``hw_valid``, 120 MHz
+     - Setup from ``hw_valid``, 108 MHz
+   * - ss_100C_1v60
+     - 7.193 ns
+     - -4.002 ns
+     - +1.003 ns
+     - +1.929 ns
+   * - tt_025C_1v80
+     - 3.867 ns
+     - -2.249 ns
+     - +4.408 ns
+     - +5.334 ns
+   * - ff_n40C_1v95
+     - 2.507 ns
+     - -1.513 ns
+     - +5.758 ns
+     - +6.684 ns
 
 Resets
 ------
@@ -173,14 +220,16 @@ asynchronous, and each is synchronised inside the block in its own domain. Both 
 during either reset.
 
 At power-up you hold both resets low with both clocks running for at least three rising edges of
-``axi_clk``, since each synchroniser takes two or three edges, and release them in either order. The STATUS bit CORE_RESET is then set, and the software clears it,
-writes the coefficients, masks and K registers, and enables its lines. Later, either reset may be
+``axi_clk``, since each synchroniser takes two or three edges, and release them in either order.
+The STATUS bit CORE_RESET is then set, and the software clears it, writes the coefficients, masks
+and K registers, and enables its lines. Later, either reset may be
 applied alone, as *Betimes-PPE interface* (section Resets) describes. A low on ``rst_n`` over one
 rising edge of ``clk`` is enough, because the core holds its own reset for at least four cycles.
 
-Each reset pin's wire to its synchroniser is bounded to one ``clk`` period (9.259 ns), counted
-without clock latency, and has no hold requirement. ``test_mode`` takes both resets straight from
-their pins, past the synchronisers. Keep it at 0 in functional mode and in scan shift.
+Each reset pin's wire to its synchroniser is bounded to one ``clk`` period of the grade (8.333 ns
+at 120 MHz, 9.259 ns at 108 MHz), counted without clock latency, and has no hold requirement.
+``test_mode`` takes both resets straight from their pins, past the synchronisers. Keep it at 0 in
+functional mode and in scan shift.
 
 Port budgets
 ------------
@@ -189,9 +238,8 @@ The budget is the share of the clock period outside the block, counted from the 
 arrival at the block's port registers. For an input it must cover your launching register's
 clock-to-output, your wire and the skew between your register's clock and the block's. For an
 output it must cover your wire, your capturing register's setup time and the same skew. The
-minimum input and output delays are 0 ns. Inside the block the ports keep the slack below, as the
-timer gives it from the routed layout's netlist, the functional constraints and its parasitics at
-maximum RC (setup) and minimum RC (hold), from which the hand-off netlist and SPEF are written.
+minimum input and output delays are 0 ns. Each budget is a fixed share of its clock's period, so it
+differs by grade.
 
 .. list-table::
    :header-rows: 1
@@ -199,77 +247,139 @@ maximum RC (setup) and minimum RC (hold), from which the hand-off netlist and SP
    * - Edge
      - Ports
      - Clock
-     - Budget outside
+     - Budget outside, 120 MHz
+     - Budget outside, 108 MHz
      - Drive and load assumed
-     - Slack inside, setup at ss, inputs and outputs
-     - Slack inside, hold at ff, inputs and outputs
    * - West
      - ``din_*``
      - ``clk``
+     - 3.78 ns
      - 4.2 ns
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
-     - +0.688 ns, +1.644 ns
-     - +0.190 ns, +0.771 ns
    * - East
      - ``hw_*``
      - ``clk``
+     - 5.40 ns
      - 6.0 ns
      - ``sky130_fd_sc_hd__buf_4``, 20 fF
-     - +0.891 ns, +1.517 ns
-     - +0.150 ns, +0.298 ns
    * - North
      - ``s_axi_*``, ``irq``
      - ``axi_clk``
+     - 7.47 ns
      - 8.3 ns
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
-     - +3.969 ns (release 1.2.1: +3.473 ns), +6.954 ns
-     - +0.128 ns, +0.210 ns
    * - South, functional mode
      - ``scan_*``
      - ``clk``, ``scan_in[0]`` on ``axi_clk``
+     - 3.33 ns
      - 3.7 ns
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
-     - +0.870 ns, +0.693 ns
-     - +0.156 ns, +0.578 ns
    * - Every port, scan shift
      - all but ``scan_en`` and ``test_mode``
      - both at 25 MHz
      - 16 ns
+     - 16 ns
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
-     -
-     -
+
+Inside the block the ports keep the slack below. Setup is read at ss_100C_1v60 on the parasitics
+at maximum RC, and hold at ff_n40C_1v95 on those at minimum RC. Hold does not depend on the
+period and reads the same at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Setup at ss, 120 MHz, inputs and outputs
+     - Setup at ss, 108 MHz, inputs and outputs
+     - Hold at ff, both grades, inputs and outputs
+   * - West
+     - +0.274 ns, +1.852 ns
+     - +0.780 ns, +2.358 ns
+     - +0.164 ns, +0.548 ns
+   * - East
+     - +0.123 ns, +1.217 ns
+     - +0.449 ns, +1.543 ns
+     - +0.168 ns, +0.291 ns
+   * - North
+     - +3.520 ns, +6.210 ns
+     - +4.542 ns, +7.232 ns
+     - +0.111 ns, +0.206 ns
+   * - South, functional mode
+     - +0.386 ns, +0.800 ns
+     - +0.942 ns, +1.356 ns
+     - +0.358 ns, +0.574 ns
+   * - Every port, scan shift
+     - not read back
+     - not read back
+     - not read back
+
+Every figure in the table is the flat read-back's, which ``scripts/handoff_flat.tcl`` makes in
+OpenSTA during ``make handoff``. Setup comes from ``readback/flat_ss_100C_1v60.txt``, for which
+the script reads ``netlist/ppe.v`` and ``spef/ppe.slow.spef``, and hold from
+``readback/flat_ff_n40C_1v95.txt``, for which it reads ``netlist/ppe_pg.v`` and
+``spef/ppe.fast.spef``. Each corner's session also reads that corner's sky130_fd_sc_hd library
+and the SRAMs' typical library. The 120 MHz figures are the scene ``func120``, timed with
+``sdc/ppe_func120.sdc``, and the 108 MHz figures the scene ``func``, timed with
+``sdc/ppe_func.sdc``. For each edge the script finds the worst path from its input ports and the
+worst path to its output ports in each path group (``-group_path_count 1``), and keeps the least
+slack. The constraints define no path groups of their own, so the groups are the capturing clocks,
+``clk`` and ``axi_clk``. The read-back gives no port slack in scan shift. That mode's worst paths
+over the whole block are in the table under Hand-off views.
+
+The south row covers ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``. ``scan_en`` is held at
+0 by case analysis in the functional mode, so none of its paths is timed. Every scan figure above
+comes from the ``clk`` group. The ``axi_clk`` group holds only the path from ``scan_in[0]`` to the
+first flop of chain 0, which has more slack (+9.104 ns of setup at ss at 120 MHz, +0.703 ns of
+hold at ff). The groups were found by repeating the script's search in a separate OpenSTA session
+on the same views, which printed each path's group and reproduced every scan figure. ``make
+handoff`` does not run that session. Release 1.2's notes gave +0.870 and +0.693 ns of setup for
+these ports, and an earlier run +1.509 and +0.727 ns by a method that was not recorded. Both came
+from earlier layouts and do not apply to release 1.3.
 
 Your wires may use the whole budget. The slack inside is the block's, and is no allowance for
-your side. Release 1.2.1's port slacks are within 0.001 ns of release 1.2's above, but for its AXI
-inputs' setup, +3.473 ns.
+your side.
 
 Codec highway
 -------------
 
 A request is answered exactly four cycles of ``clk`` after the edge after which your serializer
 drives it (E0 to E4 in *Betimes-PPE interface*, section Codec highway). The testbench measured 4
-in the release run. Your serializer must meet these bounds, each counted from the mean clock
-arrival at the block's highway registers:
+cycles in run 79, on release 1.3's RTL. Your serializer must meet the bounds below, each counted
+from the mean clock arrival at the block's highway registers, where T is the ``clk`` period and B
+the east budget. ``hw_req`` and ``hw_slot`` change no earlier than E1. ``hw_sample`` and
+``hw_valid`` hold until after E5, so your serializer samples them at E5 with B for its wire and
+setup.
 
-- ``hw_req`` and ``hw_slot`` arrive at the block's pins at most 6.0 ns after E0, and change no
-  earlier than E1.
-- ``hw_sample`` and ``hw_valid`` are at the block's pins at most 3.26 ns (T - 6.0 ns) after E4 and
-  hold until after E5, so your serializer samples them at E5 with 6.0 ns for its wire and setup.
+.. list-table::
+   :header-rows: 1
 
-Port to port the path takes at most 4T - 6.0 + 3.26 = 34.3 ns against the four cycles of 37.04 ns.
+   * - Bound
+     - 120 MHz (T = 8.333 ns, B = 5.40 ns)
+     - 108 MHz (T = 9.259 ns, B = 6.0 ns)
+   * - ``hw_req`` and ``hw_slot`` at the block's pins after E0, at most B
+     - 5.40 ns
+     - 6.0 ns
+   * - ``hw_sample`` and ``hw_valid`` at the block's pins after E4, at most T - B
+     - 2.93 ns
+     - 3.26 ns
+   * - Port to port, at most 4T - B + (T - B), against four cycles
+     - 30.9 ns of 33.33 ns
+     - 34.3 ns of 37.04 ns
+
 Inside the block it includes a half-cycle SRAM read, so the inside figures rest on the typical-only
 model and are estimates.
 
 Scan
 ----
 
-The design has full scan in 8 chains. They hold 23,377 flops, 2,922 to 2,923 each, so a load takes
-2,923 shift cycles (116.9 µs at 25 MHz). Both clocks run at 25 MHz in shift, with ``scan_en`` at 1
-and ``test_mode`` at 0. The SRAMs are deselected while ``scan_en`` is high. Chain 0 begins with
-the ``axi_clk`` flops, so ``scan_in[0]`` is timed against ``axi_clk`` and the other inputs against
-``clk``. Each ``scan_out`` follows the last flop of its chain. The chains have no lock-up latches.
-In the release run a shift of every chain through the routed netlist gave each chain's traced
-length.
+The design has full scan in 8 chains. In release 1.3 they hold 23,669 flops, 2,958 or 2,959 each,
+so a load takes 2,959 shift cycles (118.4 µs at 25 MHz). Both clocks run at 25 MHz in shift, with
+``scan_en`` at 1 and ``test_mode`` at 0. The SRAMs are deselected while ``scan_en`` is high. Chain
+0 begins with the ``axi_clk`` flops, so ``scan_in[0]`` is timed against ``axi_clk`` and the other
+inputs against ``clk``. Each ``scan_out`` follows the last flop of its chain. The chains have no
+lock-up latches. The chain lengths are those that the placement stage reported when it stitched
+the chains of release 1.3's layout. They are not a hand-off figure, and no shift through release
+1.3's routed netlist was read for these notes.
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +399,8 @@ Hand-off views
 ``make handoff`` builds the views in ``build/handoff/`` from the final routed layout in
 ``build/layout/`` and nothing else, and builds that layout first if it is out of date. To build
 them from another build's layout without touching it, give ``HANDOFF_LAYOUT_DIR``. The sessions
-use ``HANDOFF_THREADS`` threads (4 by default). In the release run the target took 214 s with 4
-threads.
+use ``HANDOFF_THREADS`` threads (4 by default). Release 1.3's views were built with 4 threads,
+and the run's duration was not recorded.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +418,7 @@ threads.
    * - Liberty
      - ``lib/ppe_ss_100C_1v60.lib``, ``lib/ppe_tt_025C_1v80.lib``, ``lib/ppe_ff_n40C_1v95.lib``
      - one timing model a corner, each written in a session with that corner alone, from
-       ``sdc/ppe_func_model.sdc`` and the corner's parasitics
+       ``sdc/ppe_func_model.sdc`` and the corner's parasitics, serving both grades
    * - Netlist
      - ``netlist/ppe.v``, ``netlist/ppe_pg.v``
      - the routed netlist without and with supply connections
@@ -316,9 +426,11 @@ threads.
      - ``spef/ppe.slow.spef``, ``spef/ppe.typical.spef``, ``spef/ppe.fast.spef``
      - parasitics at maximum, nominal and minimum RC
    * - SDC
-     - ``sdc/ppe_func.sdc``, ``sdc/ppe_shift.sdc``, ``sdc/ppe_func_model.sdc``
-     - each mode's constraints as the block was timed, and the functional ones without input
-       drivers that the models were written from
+     - ``sdc/ppe_func120.sdc``, ``sdc/ppe_func.sdc``, ``sdc/ppe_shift.sdc``,
+       ``sdc/ppe_func_model.sdc``
+     - the functional constraints at 120 MHz and at 108 MHz and the shift constraints, as the block
+       was timed and read again on the final parasitics, and the 120 MHz functional ones without
+       input drivers that the models were written from
    * - Routed layout
      - ``layout/ppe.def``, ``layout/ppe.odb``
      - the final routed database and its DEF
@@ -340,21 +452,48 @@ taken from the corner's library that is loaded. The models leave input drivers o
 driver on the clock ports would be counted into every arc. The models were written with the
 block's derates in effect, which raise their input checks and minimum periods, so agree with your
 timing team whether your own derate applies to the block's arcs on top. The models cover the
-functional mode.
+functional mode. They were written from the 120 MHz constraints and serve both grades.
 
 The target fails if any view cannot be written or read back. It reads every view back with the
 tool that would use it:
 
 - The abstract and each model are read by OpenROAD into a test top (``tests/handoff/ppe_top.v``)
   that instantiates the block between two registers. The outline must equal the DEF's die area,
-  every signal pin must lie on its planned edge and layer, the supply pins must be met5 straps
-  clear of every obstruction, and the model and the abstract must hold the same pins. The timer
-  must find timed paths into and out of the block, and the clock-to-output of ``hw_valid`` must
-  fall from ss_100C_1v60 (5.288 ns) through tt_025C_1v80 (2.835 ns) to ff_n40C_1v95 (1.818 ns).
-- The netlists, both constraint files and each corner's parasitics are read by OpenSTA, which
-  times both modes (``netlist/ppe_pg.v`` at the fast corner). In the release run it reproduced the
-  flow's slack within 1 ps: +0.078 ns of setup at ss_100C_1v60 and +0.094 ns of hold at
-  ff_n40C_1v95, against the flow's +0.077 ns and +0.095 ns.
+  each of the 201 signal pins must lie on its planned edge and layer, the supply pins must be met5
+  straps clear of every obstruction, and the model and the abstract must hold the same pins. The
+  timer must find timed paths into and out of the block at the periods of both grades, the
+  clock-to-output of ``hw_valid`` must be the same at both, and it must fall from ss_100C_1v60
+  through tt_025C_1v80 to ff_n40C_1v95 (see the test top's table under Clocks).
+- The netlists, the three modes' constraint files and each corner's parasitics are read by
+  OpenSTA, which times ``func120``, ``func`` and ``shift`` (``netlist/ppe_pg.v`` at the fast
+  corner) and gives the port slacks under Port budgets. For release 1.3 it reproduced within 2 ps
+  the worst slack of the layout tool's session that wrote the views from the same database and
+  parasitics (``logs/views.log``):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mode
+       - Setup at ss, read-back
+       - Setup at ss, views session
+       - Hold at ff, read-back
+       - Hold at ff, views session
+     * - ``func120``
+       - +0.046 ns
+       - +0.045 ns
+       - +0.111 ns
+       - +0.111 ns
+     * - ``func``
+       - +0.449 ns
+       - +0.448 ns
+       - +0.111 ns
+       - +0.111 ns
+     * - ``shift``
+       - +16.376 ns
+       - +16.378 ns
+       - +0.111 ns
+       - +0.111 ns
+
 - The GDS is read by KLayout. Its only top cell must be ``ppe`` and its bounding box must equal
   the DEF's die area.
 - The routed netlist is held to the approved cell list by ``scripts/check_cells.py``.
