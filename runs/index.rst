@@ -244,3 +244,103 @@ the whole sign-off run, written by the sign-off command's ``--record``.
      - as run 71
      - 0
      - as run 71
+   * - ``r12_grade120.rst``, run 74 (release 1.3, 120 MHz constraints)
+     - ``c5f8636``
+     - placement; synthesis 83,139 cells
+     - -1.457
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+   * - ``r12_grade120.rst``, runs 75 to 77 (retiming)
+     - working trees before ``971e42e`` (runs 75 and 76), ``971e42e`` (run 77)
+     - placement; synthesis 82,751 cells (run 77)
+     - -1.377 to -0.052
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+   * - ``r12_grade120.rst``, run 78 (retimed layout)
+     - ``971e42e``
+     - the ECO, 8 threads
+     - +0.016
+     - 0
+     - +0.111
+     - not recorded; 2 slew pins at the end
+     - not recorded
+     - 1.381 with spares
+   * - ``r12_grade120.rst``, run 79 (sign-off slack and electrical)
+     - ``971e42e``, run 78's layout
+     - sign-off slack, electrical, lock, design and bench; electrical failed
+     - -0.008 (sign-off, ``func120``)
+     - not recorded
+     - +0.112 (sign-off)
+     - as run 78
+     - as run 78
+     - as run 78
+   * - ``r12_grade120.rst``, runs 80 and 81 (clock tree study)
+     - working trees on release 1.2's floorplan
+     - clock trees of five placement seeds (run 80); three flow attempts through the ECO (run 81)
+     - not recorded; ECO dips to -0.352 and -0.473 (run 81)
+     - not recorded
+     - not recorded
+     - not recorded; 403 slew pins after detailed routing (run 81, attempt 3)
+     - not recorded
+     - not recorded
+   * - ``r12_grade120.rst``, runs 82 and 83 (clock gates split)
+     - ``ecc060e``, the cluster-size trial from a working tree (run 83)
+     - clock tree (run 82); detailed route, stopped (run 83)
+     - -0.822 (run 83)
+     - not recorded
+     - not recorded
+     - not recorded; 706 slew violations after detailed routing (run 83)
+     - not recorded
+     - not recorded
+   * - ``r12_grade120.rst``, run 84 (clock gates split, cluster size 20)
+     - ``ecc060e``, sink cluster size 20
+     - ECO
+     - -0.469 (+0.059 routed)
+     - -2.1
+     - +0.122
+     - not recorded; 500 slew pins after detailed routing
+     - not recorded
+     - 1.435 with spares
+   * - ``r12_grade120.rst``, run 85 (clock gates split, cluster size 28)
+     - ``ecc060e``, sink cluster size 28
+     - global route
+     - -0.233
+     - -0.2
+     - not recorded
+     - not recorded; 415 slew pins
+     - not recorded
+     - not recorded
+   * - ``r12_grade120.rst``, runs 86 and 87 (split taken back)
+     - ``4a37cb5`` with the ECO's setup repair below its margin
+     - ECO; sign-off slack and electrical (run 87), both failed
+     - +0.023; -0.009 (sign-off, ``func120``)
+     - 0
+     - +0.111; +0.112 (sign-off)
+     - not recorded; 212 slew pins after detailed routing, 2 after the ECO
+     - not recorded
+     - 1.381 with spares
+   * - ``r12_grade120.rst``, runs 88 to 90 (detour and clock skew)
+     - run 86's database in scratch copies
+     - routing of one net again (run 88); ECO margins of 0.08 and 0.1 ns with sign-off slack and
+       electrical (run 89); two clocks skewed (run 90)
+     - +0.021 and -0.011 (sign-off, run 89); +0.045 (run 90)
+     - 0
+     - +0.111
+     - not recorded
+     - not recorded
+     - 1.381 with spares
+   * - ``r12_grade120.rst``, runs 91 and 92 (release 1.3's layout)
+     - ``310b649`` on run 86's routed database (run 91); ``db30feb`` from synthesis (run 92)
+     - final; sign-off slack and electrical passed (run 91)
+     - +0.045; +0.012 (sign-off, ``func120``)
+     - 0
+     - +0.111; +0.112 (sign-off)
+     - not recorded; 212 slew pins after detailed routing, none after the ECO
+     - not recorded
+     - 1.367, and 0.0147 of spares
