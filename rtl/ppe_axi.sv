@@ -190,9 +190,11 @@ module ppe_axi #(
     hold_sample <= core_hold;
   end
 
+  // Keep the last sample too: a hold that ends between the reset's first edges is gone from
+  // core_hold at the first edge that the reset acts, and only the sample still shows it
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
-      hold_seen_in_reset <= hold_seen_in_reset | core_hold;
+      hold_seen_in_reset <= hold_seen_in_reset | core_hold | hold_sample;
     end else begin
       hold_seen_in_reset <= 1'b0;
     end

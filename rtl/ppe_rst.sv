@@ -8,7 +8,7 @@ module ppe_rst (
   output logic core_hold
 );
 
-  // State bits are the outputs themselves: RUN 00, HOLD 01, RESET 11
+  // State bits drive the outputs: RUN 00, HOLD 01, RESET 11
   localparam logic [1:0] RUN   = 2'b00;
   localparam logic [1:0] HOLD  = 2'b01;
   localparam logic [1:0] RESET = 2'b11;
@@ -18,6 +18,7 @@ module ppe_rst (
   logic [1:0] state_next;
   logic [1:0] count;
   logic [1:0] count_next;
+  logic       hold_now;
 
   ppe_sync u_sync (
     .clk (clk),
@@ -70,9 +71,13 @@ module ppe_rst (
     .selected   (core_rst)
   );
 
+  // Hold the host port from the edge at which the synchronised pin is first seen low, one edge
+  // before the state enters HOLD, so that no access starts in that cycle and meets the hold
+  assign hold_now = state[0] | ~rst_n_sampled;
+
   ppe_test_mux u_hold_select (
     .test_mode  (test_mode),
-    .functional (state[0]),
+    .functional (hold_now),
     .raw        (~rst_n),
     .selected   (core_hold)
   );
