@@ -11,9 +11,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Tester budget of 16 ns at every port
+# Chain 0 starts with the axi_clk flops and axi_rst_n enters the axi_clk synchroniser, so both
+# are timed against axi_clk, as in the functional modes.
 set clk_outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival axi_clk]
-set axi_inputs [get_ports s_axi_* -filter "direction == input"]
+set axi_inputs [concat [get_ports s_axi_* -filter "direction == input"] [get_ports {scan_in[0] axi_rst_n}]]
 set axi_outputs [get_ports {s_axi_* irq} -filter "direction == output"]
 set skipped [concat {scan_en test_mode} [lmap port [concat $axi_inputs $axi_outputs] {get_full_name $port}]]
 set core_inputs [lmap port [all_inputs -no_clocks] {
