@@ -1887,6 +1887,22 @@ module ppe_tb;
   // Core reset: rst_n low for the given number of edges, released just before an axi_clk edge
   task automatic core_reset(input int edges);
     tick(1);
+    core_reset_enter();
+    tick(edges - 1);
+    axi_point();
+    core_reset_leave();
+  endtask
+
+  // Core reset: rst_n low at one axi_clk edge alone
+  task automatic core_pulse();
+    axi_point();
+    core_reset_enter();
+    tick(1);
+    core_reset_leave();
+  endtask
+
+  // Move rst_n at a falling edge of clk
+  function automatic void core_reset_enter();
     rst_n = 1'b0;
     core_assert = cycle + 1;
     core_release = NEVER;
@@ -1900,11 +1916,12 @@ module ppe_tb;
         active_until[l] = core_assert;
       disarm_start(l, core_assert);
     end
-    tick(edges - 1);
-    axi_point();
+  endfunction
+
+  function automatic void core_reset_leave();
     rst_n = 1'b1;
     core_release = cycle + 1;
-  endtask
+  endfunction
 
   // The core is running again: every line is disabled and empty, K is 0 and the flags are clear
   function automatic void core_reset_done(input longint t);
@@ -3090,6 +3107,79 @@ module ppe_tb;
     enable_lines(line_set(0, 1));
     feed(0, 1);
     wait_drained(line_set(0, 1), 40000);
+
+    // The bench accepts SLVERR from a core register near a core reset, so these trials check
+    // the response and the data themselves
+    note("one-edge rst_n pulses at an axi_clk edge, each with an access in the next axi_clk cycle");
+    for (int trial = 0; trial < 3; trial++) begin
+      axi_result_t r;
+      logic [15:0] addr;
+      logic [31:0] word;
+      string label;
+
+      // Set up: line 0 enabled, a new word for line 9, or CORE_RESET cleared
+      word = '0;
+      case (trial)
+        0: begin
+          if (!enable_shadow[0]) begin
+            reg_write(line_address(0, OFFSET_K), {25'd0, k_saved[0]});
+            enable_lines(line_set(0, 1));
+          end
+          addr = ADDR_LINE_EN_LO;
+          label = "read of LINE_EN_LO";
+        end
+        1: begin
+          addr = line_address(9, OFFSET_G);
+          word = ~g_words[9][0];
+          label = "write of G word 0 of disabled line 9";
+        end
+        default: begin
+          reg_write(ADDR_STATUS, 32'h1);
+          addr = ADDR_STATUS;
+          label = "read of STATUS";
+        end
+      endcase
+
+      // Pulse, then offer the access at once
+      core_pulse();
+      if (trial == 1)
+        axi_write(addr, word, 4'hF, r);
+      else
+        host_access(1'b0, addr, '0, '0, r);
+      if (r.t_issue != core_assert + 2)
+        fail($sformatf("bench: the %s was offered for edge %0d, not the first axi_clk edge after the pulse at %0d",
+                       label, r.t_issue, core_assert));
+      note($sformatf("%s after the pulse: offered for edge %0d, taken at %0d, answered %b with %h",
+                     label, r.t_issue - core_assert, r.t_start - core_assert, r.resp,
+                     (trial == 1) ? word : r.rdata));
+      if (r.resp !== OKAY)
+        fail($sformatf("the %s offered just after a one-edge rst_n pulse answered %b, expected OKAY",
+                       label, r.resp));
+      if (trial == 0 && r.rdata !== '0)
+        fail($sformatf("LINE_EN_LO reads %h just after a one-edge rst_n pulse, expected 0", r.rdata));
+      if (trial == 2 && r.rdata !== 32'h1)
+        fail($sformatf("STATUS reads %h just after a one-edge rst_n pulse, expected 00000001",
+                       r.rdata));
+      core_reset_settle();
+      if (din_low_cycles < RESET_MINIMUM)
+        fail($sformatf("din_ready was low for %0d cycles after a one-edge rst_n pulse at an axi_clk edge",
+                       din_low_cycles));
+      while (cycle < core_release + CORE_SETTLE + HOST_SETTLE)
+        tick(1);
+
+      // Read the word back
+      if (trial == 1) begin
+        reg_read(addr, data);
+        if (data !== word)
+          fail($sformatf("G word 0 of line 9 reads %h after the write just after the pulse, expected %h",
+                         data, word));
+      end
+    end
+    reg_write(ADDR_STATUS, 32'h1);
+    reg_write(line_address(0, OFFSET_K), {25'd0, k_saved[0]});
+    enable_lines(line_set(0, 1));
+    feed(0, 1);
+    wait_drained(line_set(0, 1), 40000);
   endtask
 
   // Check the time from the rst_n release to din_ready against the earlier resets
@@ -3188,12 +3278,109 @@ module ppe_tb;
       tick(1);
   endtask
 
+  // Find the axi_clk edge at which the host domain first sees the core out of a reset of the
+  // given length, counted from rst_n's first low edge. A read of ID offered while the core holds
+  // the port is taken at that edge, two cycles before its handshake.
+  task automatic core_free_edge(input int edges, output longint offset);
+    axi_result_t r;
+    axi_point();
+    core_reset_enter();
+    fork
+      begin
+        tick(edges);
+        core_reset_leave();
+      end
+    join_none
+    tick(3);
+    host_access(1'b0, ADDR_ID, '0, '0, r);
+    offset = r.t_start - 2 - core_assert;
+    if (r.resp !== OKAY || offset <= 4 || offset % 2 != 0)
+      fail($sformatf("bench: a read of ID offered during a core reset of %0d edges was taken at edge %0d and answered %b",
+                     edges, r.t_start - core_assert, r.resp));
+    core_reset_settle();
+    while (cycle < core_release + CORE_SETTLE + HOST_SETTLE)
+      tick(1);
+    reg_write(ADDR_STATUS, 32'h1);
+  endtask
+
+  // Core reset from an axi_clk edge, and a host reset of at least six axi_clk edges placed so that
+  // the core leaves reset just before axi_clk edge free_edge after axi_rst_n falls (edge 1 is the
+  // one that samples the fall). axi_rst_n moves at AXI points, which the synchroniser cannot tell
+  // from a move one clk edge earlier.
+  task automatic reset_race(input int edges, input longint free_offset, input int free_edge,
+                            output bit core_flag);
+    longint gap;
+    longint core_at;
+    longint host_at;
+    longint host_end;
+    longint last;
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    int expected;
+    string verdict;
+
+    // Place both resets from one AXI point
+    gap = free_offset - 2 * longint'(free_edge - 1);
+    core_at = (gap < 0) ? -gap : 0;
+    host_at = (gap < 0) ? 0 : gap;
+    host_end = host_at + 12;
+    if (core_at + free_offset + 8 > host_end)
+      host_end = core_at + free_offset + 8;
+    last = (core_at + edges > host_end) ? core_at + edges : host_end;
+    axi_point();
+    for (longint i = 0; i <= last; i++) begin
+      if (i == core_at)
+        core_reset_enter();
+      if (i == core_at + edges)
+        core_reset_leave();
+      if (i == host_at)
+        host_reset_enter();
+      if (i == host_end)
+        host_reset_leave();
+      if (i < last)
+        tick(1);
+    end
+
+    // Read both copies of CORE_RESET once both resets are over
+    core_reset_settle();
+    while (cycle < core_release + CORE_SETTLE + HOST_SETTLE || cycle < host_release + HOST_SETTLE)
+      tick(1);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_IRQ_STATUS, irq_status);
+    core_flag = status[0];
+
+    // Set once the host reset acts on a core still in reset, clear if the core had left it
+    // before axi_rst_n fell, and either in between
+    if (free_edge >= 3) begin
+      expected = 1;
+      verdict = "must be set";
+    end else if (free_edge <= 0) begin
+      expected = 0;
+      verdict = "must be clear";
+    end else begin
+      expected = 2;
+      verdict = "either allowed";
+    end
+    note($sformatf("rst_n low at edges 0 to %0d, axi_rst_n low at axi_clk edges %0d to %0d, core free at edge %0d after the fall: STATUS %h, IRQ_STATUS %h, %s",
+                   edges - 1, host_assert - core_assert, host_release - 2 - core_assert, free_edge,
+                   status, irq_status, verdict));
+    if (status[0] !== irq_status[4])
+      fail($sformatf("STATUS bit 0 is %b and IRQ_STATUS bit 4 is %b after a core and a host reset",
+                     status[0], irq_status[4]));
+    if (expected != 2 && (status[0] !== expected[0] || irq_status[4] !== expected[0]))
+      fail($sformatf("CORE_RESET is %b after a core reset that ended just before axi_clk edge %0d after axi_rst_n fell, expected %0d",
+                     status[0], free_edge, expected));
+    reg_write(ADDR_STATUS, 32'h1);
+  endtask
+
   // Host reset alone in mid-traffic
   task automatic test_host_reset();
     logic [31:0] data;
     logic [31:0] new_word;
     logic [31:0] old_word;
     logic [31:0] old_known;
+    logic [6:0] k_line;
+    int race_edges [3] = '{2, 7, 8};
     axi_result_t held;
     bit seen;
     note("lines 0 to 2 carry calls while the host resets");
@@ -3323,6 +3510,34 @@ module ppe_tb;
     tick(8);
     reg_read(ADDR_IRQ_ENABLE, data);
     check_irq(1'b0);
+
+    // Sweep from a host reset that falls after the core has left reset to one that falls well
+    // before rst_n does, for resets of the minimum length and ones that end as the pin rises at
+    // either phase of axi_clk
+    note("host resets around the end of core resets, with no AXI traffic");
+    k_line = k_value[0];
+    reg_write(ADDR_STATUS, 32'h1);
+    foreach (race_edges[shape]) begin
+      longint free_offset;
+      string outcomes;
+      core_free_edge(race_edges[shape], free_offset);
+      note($sformatf("rst_n low at edges 0 to %0d: the host domain sees the core out of reset at edge %0d",
+                     race_edges[shape] - 1, free_offset));
+      outcomes = "";
+      for (int free_edge = -4; free_edge <= 12; free_edge++) begin
+        bit core_flag;
+        reset_race(race_edges[shape], free_offset, free_edge, core_flag);
+        outcomes = {outcomes, core_flag ? "1" : "0"};
+      end
+      note($sformatf("rst_n low at edges 0 to %0d: CORE_RESET for the core free at axi_clk edges -4 to 12 after axi_rst_n falls: %s",
+                     race_edges[shape] - 1, outcomes));
+    end
+
+    note("line 0 carries a block after the resets");
+    reg_write(line_address(0, OFFSET_K), {25'd0, k_line});
+    enable_lines(line_set(0, 1));
+    feed(0, 1);
+    wait_drained(line_set(0, 1), 40000);
   endtask
 
   // Host reset on the grant edge of a window read
