@@ -49,10 +49,54 @@ proc remove_filler_cells {} {
   return $removed
 }
 
+# Rectilinear spanning length of a net's pins, the upper bound of its shortest route
+proc spanning_length {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $points] < 2} {
+    return 0
+  }
+
+  # Grow the tree from the first pin, taking the nearest pin left each time
+  lassign [lindex $points 0] x y
+  set distances {}
+  foreach point [lrange $points 1 end] {
+    lassign $point point_x point_y
+    lappend distances [expr {abs($point_x - $x) + abs($point_y - $y)}]
+  }
+  set points [lrange $points 1 end]
+  set total 0
+  while {[llength $points] > 0} {
+    set nearest [lindex [lsort -integer -indices $distances] 0]
+    incr total [lindex $distances $nearest]
+    lassign [lindex $points $nearest] x y
+    set points [lreplace $points $nearest $nearest]
+    set distances [lreplace $distances $nearest $nearest]
+    set index 0
+    foreach point $points {
+      lassign $point point_x point_y
+      set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+      if {$distance < [lindex $distances $index]} {
+        lset distances $index $distance
+      }
+      incr index
+    }
+  }
+  return $total
+}
+
 # Route the nets that an edit changed, and check the antennas
-proc route_changes {} {
+# A changed net whose pins are boxed in by the wires kept around it is led far round them: one
+# 126 um net between two repeaters in the search array took 1,088 um and failed setup by 0.6 ns.
+# Each such net is routed again with every wire near its pins, which gives the router the room
+# that it had in the first detailed route.
+proc route_changes {names} {
   detailed_route -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers end] \
     -output_drc $::layout_dir/eco_drc.rpt -verbose 1
+  route_detours $names
   set violations [check_antennas -report_file $::layout_dir/eco_antenna.rpt]
   if {$violations > 0} {
     remove_filler_cells
@@ -65,6 +109,78 @@ proc route_changes {} {
     set violations [check_antennas -report_file $::layout_dir/eco_antenna.rpt]
   }
   puts "eco: $violations antenna violations"
+}
+
+# Route length and spanning length of a net that was led far round its pins, or nothing
+proc detour {net} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+    return {}
+  }
+  set length [[$net getWire] getLength]
+  set span [spanning_length $net]
+  if {$length <= $::eco_detour_ratio * $span || $length - $span <= $::eco_detour_excess * $::dbu} {
+    return {}
+  }
+  return [list [expr {double($length) / $::dbu}] [expr {double($span) / $::dbu}]]
+}
+
+# Route again the changed nets that were led far round, with the wires near their pins
+proc route_detours {names} {
+  set windows {}
+  set margin [expr {round($::eco_detour_margin * $::dbu)}]
+  foreach name $names {
+    set net [$::block findNet $name]
+    set lengths [detour $net]
+    if {[llength $lengths] == 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    lappend windows [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    puts [format "eco: %s routed %.1f um over pins %.1f um apart" $name {*}$lengths]
+  }
+  if {[llength $windows] == 0} {
+    return
+  }
+
+  # Drop the wires of every signal net that reaches into a window, then route them all again
+  set ripped {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set box [[$net getWire] getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        lappend ripped $net
+        break
+      }
+    }
+  }
+  puts "eco: [llength $windows] detoured nets, [llength $ripped] nets near their pins routed again"
+  remove_filler_cells
+  global_route -start_incremental
+  foreach net $ripped {
+    odb::dbWire_destroy [$net getWire]
+  }
+  filler_placement $::filler_masters
+  global_connect
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers end] \
+    -output_drc $::layout_dir/eco_drc.rpt -verbose 1
+  foreach name $names {
+    set lengths [detour [$::block findNet $name]]
+    if {[llength $lengths] > 0} {
+      puts [format "eco: %s still routed %.1f um over pins %.1f um apart" $name {*}$lengths]
+    }
+  }
 }
 
 # Open the record of the rounds
@@ -137,23 +253,23 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   check_placement -verbose
 
   # Drop the wires of every net whose pins changed or moved
-  set changed 0
+  set changed {}
   dict for {name entry} [net_pins] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $entry} {
       set net [$block findNet $name]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      incr changed
+      lappend changed $name
     }
   }
-  puts "eco: round $round, $changed nets to route again"
+  puts "eco: round $round, [llength $changed] nets to route again"
 
   # Route the changed nets after filling the rows again
   filler_placement $filler_masters
   global_connect
   global_route -end_incremental
-  route_changes
+  route_changes $changed
 
   # Time the new wires
   set stage eco_$round
@@ -233,7 +349,7 @@ if {[llength $eco_clock_delays] > 0 || [llength $eco_clock_advances] > 0} {
   filler_placement $filler_masters
   global_connect
   global_route -end_incremental
-  route_changes
+  route_changes [lmap net [lsort -unique $skew_nets] {$net getName}]
   set stage eco_clock
   source [file join [file dirname [info script]] extract.tcl]
 }

@@ -250,15 +250,18 @@ set eco_slew_margin 0
 set eco_cap_margin 0
 set eco_sizing_slew 0.45
 set eco_setup_options {}
+# A changed net routed over 3 times its pins' spanning length and 200 um beyond it is routed again
+# with every wire within 20 um of its pins
+set eco_detour_ratio 3
+set eco_detour_excess 200
+set eco_detour_margin 20
 
 # Clock skew on the routed database, after the repair rounds
-# Sign-off failed two paths across the die by 0.011 and 0.002 ns, whose data the repair had
-# buffered as far as it could: the host's state register, captured 0.78 ns before the search's
-# request register launches into it, and the prefilter engine's PC2 request, launched 0.63 ns
-# after PC2's clock pin. A clkbuf_1 delays the first by 0.19 ns (0.40 ns of slack behind it), and
-# the second takes its clock from its leaf buffer's input (1.33 ns of slack ahead of it).
-set eco_clock_delays {{u_host/state[2]$_DFFE_PP_}}
-set eco_clock_advances {{u_pfe/pc_req[2]$_DFF_P_}}
+# Registers named here have their clock moved where a path across the die misses and its data is
+# buffered as far as it goes: a clkbuf_1 at the clock pin delays a capturing register, and a
+# launching register takes its clock from its leaf buffer's input. This layout needs none.
+set eco_clock_delays {}
+set eco_clock_advances {}
 set eco_clock_delay_cell sky130_fd_sc_hd__clkbuf_1
 set failing_path_options {}
 set route_estimate_setup {}
