@@ -224,7 +224,8 @@ At power-up you hold both resets low with both clocks running for at least three
 The STATUS bit CORE_RESET is then set, and the software clears it, writes the coefficients, masks
 and K registers, and enables its lines. Later, either reset may be
 applied alone, as *Betimes-PPE interface* (section Resets) describes. A low on ``rst_n`` over one
-rising edge of ``clk`` is enough, because the core holds its own reset for at least four cycles.
+rising edge of ``clk`` is enough, because the core holds its own reset for at least four cycles. A
+low on ``axi_rst_n`` must last over at least three rising edges of ``axi_clk``, as at power-up.
 
 Each reset pin's wire to its synchroniser is bounded to one ``clk`` period of the grade (8.333 ns
 at 120 MHz, 9.259 ns at 108 MHz), counted without clock latency, and has no hold requirement.

@@ -228,7 +228,8 @@ Data input
 A word is transferred at a rising edge of ``clk`` at which ``din_valid`` and ``din_ready`` are both
 high. ``din_ready`` does not depend on ``din_valid``, on the tag or on any line's state, so a line
 that cannot take its words never stalls the port. The block buffers up to four words and judges
-each word in transfer order, a few cycles later, against the state of its line.
+each word in transfer order against the state of its line, within 4 cycles after its transfer. A
+dropped word's overrun flag is set within the same 4 cycles.
 
 A block of a line is three words with indices 0, 1 and 2, in that order. Words of different lines
 may be interleaved freely. Word i carries data bits 30·i to 30·i+29 of the block in its bits 29:0.
@@ -374,8 +375,10 @@ The slave handles one access at a time, from its address handshake to its respon
   one cycle. A write and a read offered in the same cycle are taken write first.
 - The response (``s_axi_bvalid`` or ``s_axi_rvalid``) follows the handshake and is held until the
   master takes it. Only then is the next access taken.
-- Every ready signal is low while either domain is in reset or about to enter it (see Resets), and
-  after a host-domain reset until an access that the core was still answering has been withdrawn.
+- The slave starts no access while either domain is in reset or the core holds the host port for
+  a reset (see Resets), so every ready signal then stays low. It also starts none after a
+  host-domain reset until an access that the core was still answering has been withdrawn, which
+  takes at most 16 cycles after ``axi_rst_n`` rises.
 
 For a host-domain register, ``s_axi_bvalid`` or ``s_axi_rvalid`` rises at the handshake edge, so
 the master can take the response at the next edge. A core register, an address
@@ -421,8 +424,8 @@ Host-domain registers
      - W1C, RO
      - 0
      - bit 0 CORE_RESET (W1C): set when the core leaves a reset, also at power-up; bit 1
-       CORE_HOLD (RO): the core is in reset or about to enter it, which always reads 0 because no
-       access is answered then
+       CORE_HOLD (RO): the core holds the host port for a reset or is in reset, which only a read
+       that the core reset catches can show (see Resets)
    * - 0x000C
      - IRQ_ENABLE
      - RW
@@ -433,7 +436,8 @@ Host-domain registers
      - RO
      - 0
      - bit 0 any line's overrun flag, bit 1 any underrun flag, bit 2 any configuration-error
-       flag, bit 3 any saturation flag, bit 4 CORE_RESET
+       flag, bit 3 any saturation flag, bit 4 CORE_RESET. Each bit follows the line flags one
+       cycle late, so a read taken after a clearing write's response shows the clear.
 
 These registers are reset by the host-domain reset alone.
 
@@ -569,7 +573,7 @@ access waits for it. An access that answers SLVERR does not wait.
 Interrupt
 ~~~~~~~~~
 
-``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, bit by bit, from a register on ``axi_clk``. It
+``irq`` is the OR over bits 4:0 of IRQ_STATUS AND IRQ_ENABLE, from a register on ``axi_clk``. It
 rises within 6 cycles after a flag or the core-reset bit is set while its enable is 1, and falls
 within 6 cycles after the response of the write that clears the last enabled cause or its enable.
 
@@ -618,13 +622,15 @@ after the pin changes. A reset of one domain leaves the other domain running.
      - Core reset (``rst_n``)
      - Host-domain reset (``axi_rst_n``)
    * - Entry
-     - The core holds the host port, waits until no host access is outstanding, then resets.
-       ``din_ready`` is low within 16 cycles after the first edge at which ``rst_n`` is low.
-       A low over one rising edge of ``clk`` is enough.
+     - The core holds the host port from the edge after the first edge at which ``rst_n`` is
+       low, waits until no host access is outstanding, then resets. Within 16 cycles after that
+       first edge, ``din_ready`` and the AXI ready signals are low and the highway answers no
+       request. A low over one rising edge of ``clk`` is enough.
      - Immediate, at the synchroniser.
    * - Length
      - at least four cycles, and until ``rst_n`` is high again
-     - while ``axi_rst_n`` is low
+     - while ``axi_rst_n`` is low, which must be over at least three rising edges of
+       ``axi_clk``
    * - Cleared
      - LINE_EN, LINE_ACTIVE, BUSY, every flag, every K, the input buffer and slots, the highway
        pointers and output buffers (now empty)
@@ -637,19 +643,26 @@ after the pin changes. A reset of one domain leaves the other domain running.
        low from the hold to the end of the reset
      - AXI ready signals low; ``din`` and the highway work on
    * - Host access caught by it
-     - An access that the core has not performed is answered SLVERR and has no effect. One that
-       it has performed answers normally.
+     - An access that the slave started before the hold began, or at its edge, is caught. One
+       that the core has not performed is answered SLVERR and has no effect, and one that it has
+       performed answers normally. A read of STATUS that is caught may show CORE_HOLD set.
      - A write that the core has not performed is cancelled. One that it has performed stays. A
-       write is never performed in part.
+       write whose ``s_axi_awready`` and ``s_axi_wready`` were high when the reset cut its
+       handshake may be performed or not. A write is never performed in part.
    * - After the reset
-     - CORE_RESET is set, so ``irq`` rises if bit 4 is enabled. The host writes K again and
-       enables its lines.
-     - CORE_RESET is not set, unless a core reset took place during the host-domain reset.
+     - Within 16 cycles after ``rst_n`` rises, ``din_ready`` rises, the host port takes
+       accesses again and CORE_RESET is set, so ``irq`` rises if bit 4 is enabled. The host
+       writes K again and enables its lines.
+     - CORE_RESET is not set, unless a core reset took place during the host-domain reset. A
+       core reset that has ended by the second rising edge of ``axi_clk`` after ``axi_rst_n``
+       falls leaves it clear. One still in progress at that edge, or begun later during the
+       host-domain reset, sets it once both resets have ended.
 
 No port takes a transfer while the logic behind it is in reset: ``din_ready`` is low, the AXI
 ready signals are low and the highway answers no request. The first transfer after a reset is
 taken normally: a word or a request in the first cycle after ``din_ready`` rises, or an AXI access
-offered in the first cycle after a reset pin rises (which waits until the ready signals rise).
+offered in the first ``axi_clk`` cycle after a reset pin rises (which waits until the ready signals
+rise).
 
 Order rules
 -----------
@@ -720,7 +733,7 @@ Timing bounds
      - 10,000 cycles
    * - ``irq`` after its cause
      - 6 cycles
-   * - ``din_ready`` low after ``rst_n`` falls
+   * - ``din_ready`` and the AXI ready signals low, and no highway answer, after ``rst_n`` falls
      - 16 cycles
 
 Earlier releases

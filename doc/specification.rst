@@ -215,24 +215,27 @@ Line processing
 Input
 ~~~~~
 
-A datapump word carries bits 31:30 as its index in the block (0, 1 or 2) and 30 data bits in 29:0.
-Word i supplies data bits 30·i to 30·i+29. Each line has two block slots in the input buffer (IB),
-filled alternately. Per line the input unit keeps the expected index, the slot being written and a
-full bit per slot.
+A datapump word carries bits 31:30 as its index in the block (0, 1 or 2, or 3 for the end of a call)
+and 30 data bits in 29:0. Word i supplies data bits 30·i to 30·i+29. Each line has two block slots
+in the input buffer (IB), filled alternately. Per line the input unit keeps the expected index, the
+slot being written and a full bit per slot.
 
 .. list-table::
    :header-rows: 1
 
    * - Word for line l
      - Action
-   * - Line l not active (disabled or still initialising)
+   * - Index 3, line l active or not
+     - dropped, overrun flag left as it was; a partial block that was open is discarded and the
+       expected index goes back to 0
+   * - Index 0, 1 or 2, line l not active (disabled or still initialising)
      - dropped, overrun flag set
    * - Index 0
      - starts a block in the write slot; if a partial block was open it is discarded and the
        overrun flag is set; if the write slot is full the word is dropped and the overrun flag set
    * - Index equal to the expected index (1 or 2)
      - written; after index 2 the slot is full and the write slot toggles
-   * - Any other index
+   * - Index 1 or 2 out of that order
      - dropped, overrun flag set, expected index back to 0
 
 ``din_ready`` comes from a flop and depends on the 4-word FIFO alone, so one line can never stall
@@ -554,9 +557,11 @@ sampled the core's reset directly could learn of a short core reset too late or 
 Host reset. ``axi_rst_n`` resets the host domain alone. Its request to the core falls, and a write
 that the core still holds (waiting for a busy line) is cancelled and never performed. After its
 release the host domain accepts transfers only when the core's acknowledge is low. A host reset
-alone does not set the core-reset flag, but a core reset that was in progress at any time during
-the host reset sets it once both have ended. (A second review of the plan showed that a held host write could otherwise be
-performed long after a host-only reset.)
+alone does not set the core-reset flag, but a core reset that is still in progress at the second
+rising edge of ``axi_clk`` after ``axi_rst_n`` falls, or begins later during the host reset, sets it
+once both have ended. One that ends earlier sets the flag before the host reset clears it. (A second
+review of the plan showed that a held host write could otherwise be performed long after a host-only
+reset.)
 
 During either reset the AXI ready signals are low, ``din_ready`` is low during a core reset, and a
 highway request during a core reset is not answered (``hw_valid`` stays low).
