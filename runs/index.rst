@@ -344,3 +344,40 @@ the whole sign-off run, written by the sign-off command's ``--record``.
      - not recorded; 212 slew pins after detailed routing, none after the ECO
      - not recorded
      - 1.367, and 0.0147 of spares
+
+   * - ``r13_reset_mend.rst``, run 95 (release 1.3 built again)
+     - ``f5c6baa``
+     - final
+     - +0.045
+     - 0
+     - +0.111
+     - not recorded; 212 slew pins after detailed routing
+     - 0
+     - 1.381 with spares
+   * - ``r13_reset_mend.rst``, runs 96 and 97 (mended RTL, detour in the ECO)
+     - ``7e9d650``; run 97 without the clock skews
+     - final
+     - +0.086 routed; -0.607 after the ECO
+     - -18.4 after the ECO
+     - +0.118
+     - not recorded; 293 slew pins after detailed routing, 2 after the ECO
+     - 0
+     - 1.418 with spares
+   * - ``r13_reset_mend.rst``, runs 98 and 99 (detours routed again)
+     - run 97's database (run 98); ``7868f42`` on run 96's routed database (run 99)
+     - ECO
+     - +0.145; +0.108
+     - 0
+     - +0.117; +0.118
+     - not recorded; no pin over a limit
+     - 0
+     - 1.418 with spares
+   * - ``r13_reset_mend.rst``, runs 100 and 101 (release 1.3.1's layout and sign-off)
+     - ``cfd6069``, recorded as ``f74a660``
+     - final; whole sign-off, ``SIGNOFF PASS`` (run 101)
+     - +0.108; +0.260 (sign-off, ``func120``)
+     - 0
+     - +0.118; +0.127 (sign-off)
+     - not recorded; 293 slew pins after detailed routing, none after the ECO
+     - 0
+     - 1.4036, and 0.0147 of spares
