@@ -8,16 +8,14 @@ registers are specified in *Betimes-PPE interface*, and its sizes and floorplan 
 specification*. You receive it as the views that ``make handoff`` builds (see Hand-off views).
 
 The pins, insertion delays, minimum periods, the test top's figures and the port slacks in these
-notes are read from release 1.3's hand-off views, which ``make handoff`` built at commit
-``db30feb`` from the release 1.3 layout: the pins of ``layout/ppe.def``, ``readback/clocks.txt``,
-``readback/model_*.txt`` and ``readback/flat_*.txt``. Release 1.3 is laid out once with the
+notes are read from release 1.3.1's hand-off views, which ``make handoff`` built at commit
+``f74a660`` from release 1.3.1's layout: the pins of ``layout/ppe.def``, ``readback/clocks.txt``,
+``readback/model_*.txt`` and ``readback/flat_*.txt``. Release 1.3.1 is laid out once with the
 120 MHz constraints and timed at both grades of the core clock, so every figure that depends on
 the period is given for the 120 MHz grade (mode ``func120``) and the 108 MHz grade (mode
 ``func``). The figures of earlier releases' notes were taken from other layouts and do not apply.
 
-The hand-off views hold no power or IR-drop figures. The ones under Supplies are release 1.1's
-sign-off figures (run 50), from its 108 MHz layout on the same power grid, and do not describe
-release 1.3 at 120 MHz (see *Betimes-PPE release 1.3*, section Targets).
+The hand-off views hold no power or IR-drop figures.
 
 Every figure that rests on the SRAM macros is an estimate, because the macros have typical-only
 models. That covers timing through the macros, the block's power and its IR drop. The block's own
@@ -40,7 +38,7 @@ positions are pin centres along the edge, counted from the lower left corner.
    * - West
      - ``din_valid``, ``din_ready``, ``din_data[31:0]``, ``din_tag[5:0]`` (40)
      - met3
-     - y = 1,455.5 and 1,520.8 µm
+     - y = 1,447.4 and 1,520.8 µm
    * - East
      - ``hw_req``, ``hw_slot[5:0]``, ``hw_sample[15:0]``, ``hw_valid`` (24)
      - met3
@@ -54,7 +52,7 @@ positions are pin centres along the edge, counted from the lower left corner.
      - met2
      - x = 1,453.8 and 1,965.4 µm
 
-Only the west range differs from release 1.2's, whose west pins began at y = 1,467.8 µm.
+Only the west range differs from release 1.3's, whose west pins began at y = 1,455.5 µm.
 
 The floorplan places the input unit, the mapper, the scheduler and the host port together beside
 the west opening, and the AXI unit in the north notch beside its ports (see *Betimes-PPE
@@ -80,8 +78,9 @@ at the west and east edges, so you can run met5 from the ring to each strap end.
 drop was analysed with each net fed only 1 µm inside both ends of each strap (178 points a net),
 as such a ring feeds it, so joining the straps anywhere else is not covered by that analysis.
 
-The static IR-drop limit is 3% per rail, shared between the block and the chip, because their
-drops add. The block's share is its drop from the strap ends to its cells.
+The static IR-drop limit is 3% per rail (54 mV at 1.8 V), shared between the block and the chip,
+because their drops add. The block's share is its drop from the strap ends to its cells. The drops
+below are release 1.3.1's sign-off figures (run 101), at tt_025C_1v80 in mode ``func120``.
 
 .. list-table::
    :header-rows: 1
@@ -90,17 +89,18 @@ drops add. The block's share is its drop from the strap ends to its cells.
      - Block's worst drop (estimate)
      - Left for your grid to the strap ends
    * - ``VPWR``
-     - 8.7 mV (0.48%)
-     - 45.3 mV (2.52% of 1.8 V)
+     - 9.9 mV (0.55%)
+     - 44.1 mV (2.45% of 1.8 V)
    * - ``VGND``
-     - 8.5 mV (0.47%)
-     - 45.6 mV (2.53% of 1.8 V)
+     - 9.6 mV (0.53%)
+     - 44.4 mV (2.47% of 1.8 V)
 
-The analysis took 213.8 mW for the block (estimate), with activity from the testbench's sustained
-workload of 361,050 cycles. Of that, 78.0 mW are the 13 SRAMs at the specification's estimate of
-6 mW each, which sign-off adds in place of the macros' own typical-only power tables, and
-135.8 mW are the rest of the block: 40.2 mW of clock trees, 66.0 mW of flops and clock gates, and
-the logic and repeaters. Release 1.0's notes gave 349 mW, which counted each SRAM twice.
+The analysis took 235.4 mW for the block (estimate), with activity from the testbench's sustained
+workload of 361,050 cycles at 8.333 ns. Of that, 78.0 mW are the 13 SRAMs at the specification's
+estimate of 6 mW each, which sign-off adds in place of the macros' own typical-only power tables,
+and 157.4 mW are the rest of the block. The project's power report (``make power-report``) splits
+the same run's figure into 47.4 mW of clock trees, 74.8 mW of flops and clock gates, and the logic
+and repeaters. Release 1.0's notes gave 349 mW, which counted each SRAM twice.
 
 Clocks
 ------
@@ -131,12 +131,12 @@ no synchroniser and no exception. Inside the block the ``axi_clk`` tree is balan
 tree. The block was timed with 280 ps of setup uncertainty and 50 ps of hold uncertainty on both
 clocks, with 5% derates on cells and wires and 10% on the SRAMs.
 
-Inside the block, the registers that exchange data on ``clk`` see their clocks within -0.478
-to +0.512 ns of each other at ss_100C_1v60, and those on ``axi_clk`` within -0.442 to +0.009 ns
+Inside the block, the registers that exchange data on ``clk`` see their clocks within -0.514
+to +0.407 ns of each other at ss_100C_1v60, and those on ``axi_clk`` within -0.189 to +0.009 ns
 (capture less launch, over the worst path of each endpoint). These are the project's clock report
 (``make clock-report``) on the final layout that the hand-off views were made from, not a hand-off
 figure. The sign-off command's skew among the registers at the ports is not in the hand-off views,
-and these notes do not give it for release 1.3. What your tree must match is the insertion delay
+and these notes do not give it for release 1.3.1. What your tree must match is the insertion delay
 in the table below, because the block's skew is already inside its own timing and its timing
 models.
 
@@ -155,38 +155,38 @@ each clock pin's clock tree path.
      - Margin at 120 MHz, ``clk`` and ``axi_clk``
      - Margin at 108 MHz, ``clk`` and ``axi_clk``
    * - ss_100C_1v60
-     - 5.434 to 6.154 ns
-     - 5.515 to 5.525 ns
-     - 8.289 ns, 7.221 ns
-     - 0.044 ns, 9.445 ns
-     - 0.970 ns, 11.297 ns
+     - 4.291 to 4.959 ns
+     - 4.656 to 4.668 ns
+     - 8.225 ns, 8.134 ns
+     - 0.108 ns, 8.532 ns
+     - 1.034 ns, 10.384 ns
    * - tt_025C_1v80
-     - 2.953 to 3.319 ns
-     - 2.982 to 2.987 ns
-     - 4.697 ns, 3.745 ns
-     - 3.636 ns, 12.921 ns
-     - 4.562 ns, 14.773 ns
+     - 2.347 to 2.698 ns
+     - 2.521 to 2.530 ns
+     - 4.434 ns, 4.262 ns
+     - 3.899 ns, 12.404 ns
+     - 4.825 ns, 14.256 ns
    * - ff_n40C_1v95
-     - 1.949 to 2.163 ns
-     - 1.972 to 1.976 ns
-     - 3.549 ns, 2.367 ns
-     - 4.784 ns, 14.299 ns
-     - 5.710 ns, 16.151 ns
+     - 1.557 to 1.766 ns
+     - 1.665 to 1.671 ns
+     - 3.522 ns, 2.688 ns
+     - 4.811 ns, 13.978 ns
+     - 5.737 ns, 15.830 ns
 
 The delays are the models' rising-edge clock tree paths at the smallest input slew, and the
 minimum periods are the models' own. One set of models, written from the 120 MHz constraints,
 serves both grades, so the delays and minimum periods are the same at either. The margin is the
 grade's period less the minimum period, as ``readback/clocks.txt`` gives it. At ss_100C_1v60 the
-minimum period of ``clk`` lies 44 ps under 8.333 ns, which is the setup slack of the model's
-session (+0.045 ns). At 108 MHz it lies 0.970 ns under 9.259 ns, but the block's worst setup path
-at that grade is the east highway input, with +0.449 ns (see Port budgets), and the minimum
+minimum period of ``clk`` lies 108 ps under 8.333 ns, which is the setup slack of the model's
+session (+0.108 ns). At 108 MHz it lies 1.034 ns under 9.259 ns, but the block's worst setup path
+at that grade is the east highway input, with +0.937 ns (see Port budgets), and the minimum
 period does not cover port paths.
 
 The hand-off test top (``tests/handoff/ppe_top.v``) clocks its registers straight from the clock
 ports, with no tree, and times the block's model at each grade's periods. It gives the figures
-below. The hold check into ``hw_req`` is negative and the clock-to-output of ``hw_valid`` is long
-because the test top's registers are clocked at the same time as the block's clock pins, and not
-the insertion delay later, as yours will be.
+below (``readback/model_*.txt``). The hold check into ``hw_req`` is negative and the
+clock-to-output of ``hw_valid`` is long because the test top's registers are clocked at the same
+time as the block's clock pins, and not the insertion delay later, as yours will be.
 
 .. list-table::
    :header-rows: 1
@@ -197,20 +197,20 @@ the insertion delay later, as yours will be.
      - Setup from ``hw_valid``, 120 MHz
      - Setup from ``hw_valid``, 108 MHz
    * - ss_100C_1v60
-     - 7.193 ns
-     - -4.002 ns
-     - +1.003 ns
-     - +1.929 ns
+     - 6.119 ns
+     - -2.976 ns
+     - +1.937 ns
+     - +2.863 ns
    * - tt_025C_1v80
-     - 3.867 ns
-     - -2.249 ns
-     - +4.408 ns
-     - +5.334 ns
+     - 3.268 ns
+     - -1.675 ns
+     - +4.952 ns
+     - +5.878 ns
    * - ff_n40C_1v95
-     - 2.507 ns
-     - -1.513 ns
-     - +5.758 ns
-     - +6.684 ns
+     - 2.136 ns
+     - -1.126 ns
+     - +6.129 ns
+     - +7.055 ns
 
 Resets
 ------
@@ -277,7 +277,8 @@ differs by grade.
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
    * - Every port, scan shift
      - all but ``scan_en`` and ``test_mode``
-     - both at 25 MHz
+     - both at 25 MHz, each port on its functional clock (``scan_in[0]`` and ``axi_rst_n`` on
+       ``axi_clk``)
      - 16 ns
      - 16 ns
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
@@ -294,21 +295,21 @@ period and reads the same at both grades.
      - Setup at ss, 108 MHz, inputs and outputs
      - Hold at ff, both grades, inputs and outputs
    * - West
-     - +0.274 ns, +1.852 ns
-     - +0.780 ns, +2.358 ns
-     - +0.164 ns, +0.548 ns
+     - +0.587 ns, +1.411 ns
+     - +1.093 ns, +1.917 ns
+     - +0.148 ns, +0.693 ns
    * - East
-     - +0.123 ns, +1.217 ns
-     - +0.449 ns, +1.543 ns
-     - +0.168 ns, +0.291 ns
+     - +0.611 ns, +0.738 ns
+     - +0.937 ns, +1.064 ns
+     - +0.149 ns, +0.386 ns
    * - North
-     - +3.520 ns, +6.210 ns
-     - +4.542 ns, +7.232 ns
-     - +0.111 ns, +0.206 ns
+     - +2.821 ns, +6.241 ns
+     - +3.843 ns, +7.263 ns
+     - +0.126 ns, +0.210 ns
    * - South, functional mode
-     - +0.386 ns, +0.800 ns
-     - +0.942 ns, +1.356 ns
-     - +0.358 ns, +0.574 ns
+     - +0.843 ns, +1.220 ns
+     - +1.399 ns, +1.776 ns
+     - +0.267 ns, +0.456 ns
    * - Every port, scan shift
      - not read back
      - not read back
@@ -330,12 +331,12 @@ over the whole block are in the table under Hand-off views.
 The south row covers ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``. ``scan_en`` is held at
 0 by case analysis in the functional mode, so none of its paths is timed. Every scan figure above
 comes from the ``clk`` group. The ``axi_clk`` group holds only the path from ``scan_in[0]`` to the
-first flop of chain 0, which has more slack (+9.104 ns of setup at ss at 120 MHz, +0.703 ns of
+first flop of chain 0, which has more slack (+9.492 ns of setup at ss at 120 MHz, +0.656 ns of
 hold at ff). The groups were found by repeating the script's search in a separate OpenSTA session
 on the same views, which printed each path's group and reproduced every scan figure. ``make
 handoff`` does not run that session. Release 1.2's notes gave +0.870 and +0.693 ns of setup for
 these ports, and an earlier run +1.509 and +0.727 ns by a method that was not recorded. Both came
-from earlier layouts and do not apply to release 1.3.
+from earlier layouts and do not apply to release 1.3.1.
 
 Your wires may use the whole budget. The slack inside is the block's, and is no allowance for
 your side.
@@ -345,11 +346,11 @@ Codec highway
 
 A request is answered exactly four cycles of ``clk`` after the edge after which your serializer
 drives it (E0 to E4 in *Betimes-PPE interface*, section Codec highway). The testbench measured 4
-cycles in run 79, on release 1.3's RTL. Your serializer must meet the bounds below, each counted
-from the mean clock arrival at the block's highway registers, where T is the ``clk`` period and B
-the east budget. ``hw_req`` and ``hw_slot`` change no earlier than E1. ``hw_sample`` and
-``hw_valid`` hold until after E5, so your serializer samples them at E5 with B for its wire and
-setup.
+cycles in run 101, on release 1.3.1's RTL. Your serializer must meet the bounds below, each
+counted from the mean clock arrival at the block's highway registers, where T is the ``clk``
+period and B the east budget. ``hw_req`` and ``hw_slot`` change no earlier than E1.
+``hw_sample`` and ``hw_valid`` hold until after E5, so your serializer samples them at E5 with B
+for its wire and setup.
 
 .. list-table::
    :header-rows: 1
@@ -373,14 +374,15 @@ model and are estimates.
 Scan
 ----
 
-The design has full scan in 8 chains. In release 1.3 they hold 23,669 flops, 2,958 or 2,959 each,
-so a load takes 2,959 shift cycles (118.4 µs at 25 MHz). Both clocks run at 25 MHz in shift, with
-``scan_en`` at 1 and ``test_mode`` at 0. The SRAMs are deselected while ``scan_en`` is high. Chain
-0 begins with the ``axi_clk`` flops, so ``scan_in[0]`` is timed against ``axi_clk`` and the other
-inputs against ``clk``. Each ``scan_out`` follows the last flop of its chain. The chains have no
-lock-up latches. The chain lengths are those that the placement stage reported when it stitched
-the chains of release 1.3's layout. They are not a hand-off figure, and no shift through release
-1.3's routed netlist was read for these notes.
+The design has full scan in 8 chains. In release 1.3.1 they hold 23,669 flops, 2,958 or 2,959
+each, so a load takes 2,959 shift cycles (118.4 µs at 25 MHz). Both clocks run at 25 MHz in shift,
+with ``scan_en`` at 1 and ``test_mode`` at 0. The SRAMs are deselected while ``scan_en`` is high.
+Chain 0 begins with the ``axi_clk`` flops, so ``scan_in[0]`` is timed against ``axi_clk`` and the
+other inputs against ``clk``, in shift as in the functional modes. Each ``scan_out`` follows the
+last flop of its chain. The chains have no lock-up latches. The chain lengths are those that the
+placement stage reported when it stitched the chains of release 1.3.1's layout. They are not a
+hand-off figure. The project's scan shift simulation (``make scan-test``) flushed every chain
+through release 1.3.1's routed netlist and passed.
 
 .. list-table::
    :header-rows: 1
@@ -400,8 +402,8 @@ Hand-off views
 ``make handoff`` builds the views in ``build/handoff/`` from the final routed layout in
 ``build/layout/`` and nothing else, and builds that layout first if it is out of date. To build
 them from another build's layout without touching it, give ``HANDOFF_LAYOUT_DIR``. The sessions
-use ``HANDOFF_THREADS`` threads (4 by default). Release 1.3's views were built with 4 threads,
-and the run's duration was not recorded.
+use ``HANDOFF_THREADS`` threads (4 by default). Release 1.3.1's views were built by ``make
+handoff`` at commit ``f74a660`` from release 1.3.1's layout, with 4 threads, in 382 s.
 
 .. list-table::
    :header-rows: 1
@@ -467,9 +469,12 @@ tool that would use it:
   through tt_025C_1v80 to ff_n40C_1v95 (see the test top's table under Clocks).
 - The netlists, the three modes' constraint files and each corner's parasitics are read by
   OpenSTA, which times ``func120``, ``func`` and ``shift`` (``netlist/ppe_pg.v`` at the fast
-  corner) and gives the port slacks under Port budgets. For release 1.3 it reproduced within 2 ps
-  the worst slack of the layout tool's session that wrote the views from the same database and
-  parasitics (``logs/views.log``):
+  corner) and gives the port slacks under Port budgets. For release 1.3.1 it reproduced within
+  1 ps the worst slack of the layout tool's session that wrote the views from the same database
+  and parasitics (``logs/views.log``), except setup in ``func``. There the views session gave
+  +0.551 ns and the read-back +0.937 ns. The cause of that difference was not found for these
+  notes. The port slacks under Port budgets are the read-back's, and the sign-off command read
+  +0.913 ns of setup in ``func`` on release 1.3.1's layout (run 101).
 
   .. list-table::
      :header-rows: 1
@@ -480,20 +485,20 @@ tool that would use it:
        - Hold at ff, read-back
        - Hold at ff, views session
      * - ``func120``
-       - +0.046 ns
-       - +0.045 ns
-       - +0.111 ns
-       - +0.111 ns
+       - +0.108 ns
+       - +0.108 ns
+       - +0.118 ns
+       - +0.118 ns
      * - ``func``
-       - +0.449 ns
-       - +0.448 ns
-       - +0.111 ns
-       - +0.111 ns
+       - +0.937 ns
+       - +0.551 ns
+       - +0.118 ns
+       - +0.118 ns
      * - ``shift``
-       - +16.376 ns
-       - +16.378 ns
-       - +0.111 ns
-       - +0.111 ns
+       - +16.584 ns
+       - +16.584 ns
+       - +0.118 ns
+       - +0.118 ns
 
 - The GDS is read by KLayout. Its only top cell must be ``ppe`` and its bounding box must equal
   the DEF's die area.
