@@ -381,3 +381,12 @@ the whole sign-off run, written by the sign-off command's ``--record``.
      - not recorded; 293 slew pins after detailed routing, none after the ECO
      - 0
      - 1.4036, and 0.0147 of spares
+   * - ``r13_reset_mend.rst``, run 102 (release run)
+     - ``f74a660``, clean clone
+     - whole sign-off, ``SIGNOFF PASS``; project checks but ``check-targets`` passed
+     - +0.260 (sign-off, ``func120``)
+     - 0
+     - +0.127 (sign-off)
+     - not recorded; 293 slew pins after detailed routing, none after the ECO
+     - 0
+     - 1.4036, and 0.0147 of spares

@@ -140,3 +140,18 @@ routing (293 against 100 and against 216), which ``signoff/pending`` lists, and 
 rise over release 1.1 (40,046 against 40,158), which is met and was still listed. Hold buffers are
 937 cells, 0.302% of the cell area. The ``clk`` tree's insertion delay at ss is 4.699 to 5.400 ns
 (mean 5.080 ns) and at ff 1.538 to 1.737 ns.
+
+Run 102: the release run
+------------------------
+
+Run 102 is ``make signoff LAYOUT_THREADS=6 SIGNOFF_CORES=10`` in a clean clone of ``f74a660``,
+5,882 s, with continuous integration sharing the machine for 41 of its minutes. The ECO and
+final DEFs are byte-identical to run 100's, and the sign-off command gave ``SIGNOFF PASS`` with run
+101's figures (lock not applicable in the clone). Every project check passed but ``make
+check-targets``, which failed on the rows that ``f74a660``'s ``signoff/pending`` still held as
+release 1.3 left them: the repeaters and the slew pins after detailed routing, missed and listed,
+the repeaters' rise over release 1.1, met but listed, and the slew pins' rise, missed and not yet
+listed. ``a3424b8`` brings the list up to date.
+
+``.ci/run`` in a clean clone of ``a3424b8``, with the system's search path and an empty home
+folder, passed every step in 2,471 s beside run 102.
