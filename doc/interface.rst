@@ -654,9 +654,9 @@ after the pin changes. A reset of one domain leaves the other domain running.
        accesses again and CORE_RESET is set, so ``irq`` rises if bit 4 is enabled. The host
        writes K again and enables its lines.
      - CORE_RESET is not set, unless a core reset took place during the host-domain reset. A
-       core reset that has ended by the second rising edge of ``axi_clk`` after ``axi_rst_n``
-       falls leaves it clear. One still in progress at that edge, or begun later during the
-       host-domain reset, sets it once both resets have ended.
+       core reset after which ``din_ready`` has risen again before the third rising edge of
+       ``axi_clk`` after ``axi_rst_n`` falls leaves it clear. Every other core reset during the
+       host-domain reset sets it once both resets have ended.
 
 No port takes a transfer while the logic behind it is in reset: ``din_ready`` is low, the AXI
 ready signals are low and the highway answers no request. The first transfer after a reset is

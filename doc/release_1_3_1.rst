@@ -52,7 +52,8 @@ What changed
      - A core reset whose hold ended between the two ``axi_clk`` edges before the synchronised
        host reset acted was lost, and CORE_RESET stayed clear after both resets, so software
        kept K and the line enables that the core had cleared. CORE_RESET is now set for every
-       core reset still in progress at the second ``axi_clk`` edge after ``axi_rst_n`` falls.
+       core reset during the host reset after which ``din_ready`` rises at or after the third
+       ``axi_clk`` edge after ``axi_rst_n`` falls.
    * - The shift constraints time ``scan_in[0]`` and ``axi_rst_n`` against ``axi_clk``
        (``7e9d650``)
      - Chain 0 begins with the ``axi_clk`` flops and ``axi_rst_n`` enters the ``axi_clk``

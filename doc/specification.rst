@@ -557,11 +557,11 @@ sampled the core's reset directly could learn of a short core reset too late or 
 Host reset. ``axi_rst_n`` resets the host domain alone. Its request to the core falls, and a write
 that the core still holds (waiting for a busy line) is cancelled and never performed. After its
 release the host domain accepts transfers only when the core's acknowledge is low. A host reset
-alone does not set the core-reset flag, but a core reset that is still in progress at the second
-rising edge of ``axi_clk`` after ``axi_rst_n`` falls, or begins later during the host reset, sets it
-once both have ended. One that ends earlier sets the flag before the host reset clears it. (A second
-review of the plan showed that a held host write could otherwise be performed long after a host-only
-reset.)
+alone does not set the core-reset flag. A core reset after which ``din_ready`` has risen again
+before the third rising edge of ``axi_clk`` after ``axi_rst_n`` falls leaves it clear after the host
+reset, and every other core reset during the host reset sets it once both have ended (*Betimes-PPE
+interface*, section Resets). (A second review of the plan showed that a held host write could
+otherwise be performed long after a host-only reset.)
 
 During either reset the AXI ready signals are low, ``din_ready`` is low during a core reset, and a
 highway request during a core reset is not answered (``hw_valid`` stays low).
