@@ -80,6 +80,37 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   }
 }
 
+# Size up the drivers of the nets that the new routes left over the slew limit
+# The repair buffers each net for the route that it had, and the nets that it changed are then
+# routed round the crowded rows of the search array: on release 1.3.1's placement 137 of the 144
+# nets over the limit after detailed routing ran over 1.5 times their pins' spanning length, and
+# their global routes as far. A larger driver mends most such nets without a new cell or net, as in
+# the ECO, so only the driver's own nets are routed again. The sizing keeps the repair's margin.
+source [file join [file dirname [info script]] size_drivers.tcl]
+global_route -start_incremental
+hold_test_control_trees 1
+lift_test_controls
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition $route_sizing_slew [current_design]
+}
+puts "global_route: [size_slew_drivers $sizing_rounds] drivers sized up for the new routes"
+restore_test_controls
+hold_test_control_trees 0
+set_placement_padding -masters $tie_padding_master -left $tie_padding_sites -right $tie_padding_sites
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $layout_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_cells "driver sizing"
+lift_test_controls
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+restore_test_controls
+puts [format "global_route: driver sizing, %d slew and %d load violations, setup WNS %.3f ns, hold WNS %.3f ns" \
+  $slews $loads [expr {min([sta::worst_slack -max -scene func_slow], [sta::worst_slack -max -scene shift_slow])}] \
+  [expr {min([sta::worst_slack -min -scene func_fast], [sta::worst_slack -min -scene shift_fast])}]]
+
 # Protect gate inputs, the SRAMs' too, from long wires
 repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_antennas

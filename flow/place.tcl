@@ -128,24 +128,27 @@ set largest 0.0
 dict for {state insts} $units {
   set largest [expr {max($largest, [area_of $insts])}]
 }
-set side [expr {sqrt($largest / $survivor_guide_density)}]
-set pitch [expr {$side + $survivor_guide_gap}]
-set array_lx [expr {($band_ux + $logic_ux - $survivor_columns * $pitch + $survivor_guide_gap) / 2}]
-set array_uy [expr {($logic_ly + $logic_uy + $survivor_rows * $pitch - $survivor_guide_gap) / 2}]
+set width [expr {sqrt($largest / $survivor_guide_density / $survivor_guide_aspect)}]
+set height [expr {$width * $survivor_guide_aspect}]
+set pitch_x [expr {$width + $survivor_guide_gap}]
+set pitch_y [expr {$height + $survivor_guide_gap}]
+set array_lx [expr {($band_ux + $logic_ux - $survivor_columns * $pitch_x + $survivor_guide_gap) / 2}]
+set array_uy [expr {($logic_ly + $logic_uy + $survivor_rows * $pitch_y - $survivor_guide_gap) / 2}]
 dict for {state insts} $units {
   set row [expr {$state / $survivor_columns}]
   set column [expr {$state % $survivor_columns}]
-  set x [expr {round(($array_lx + $column * $pitch) * $dbu)}]
-  set y [expr {round(($array_uy - $row * $pitch - $side) * $dbu)}]
+  set x [expr {round(($array_lx + $column * $pitch_x) * $dbu)}]
+  set y [expr {round(($array_uy - $row * $pitch_y - $height) * $dbu)}]
   set region [odb::dbRegion_create $block survivor_$state]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x $y [expr {$x + round($side * $dbu)}] [expr {$y + round($side * $dbu)}]
+  odb::dbBox_create $region $x $y [expr {$x + round($width * $dbu)}] [expr {$y + round($height * $dbu)}]
   foreach inst $insts {
     $region addInst $inst
   }
 }
-puts [format "place: %d survivor guides of %.1f um, %d cells in the largest, array from (%.1f %.1f)" \
-  $unit_count $side [llength [lindex [dict values $units] 0]] $array_lx [expr {$array_uy - $survivor_rows * $pitch + $survivor_guide_gap}]]
+puts [format "place: %d survivor guides of %.1f by %.1f um, %d cells in the largest, array from (%.1f %.1f)" \
+  $unit_count $width $height [llength [lindex [dict values $units] 0]] $array_lx \
+  [expr {$array_uy - $survivor_rows * $pitch_y + $survivor_guide_gap}]]
 
 # Place globally for wire length alone
 global_placement -density $place_density -random_seed $place_seed -skip_io

@@ -136,6 +136,11 @@ set survivor_columns 4
 # repeaters of timing-driven placement join no guide and gather in the gaps.
 set survivor_guide_density 0.42
 set survivor_guide_gap 40.0
+# Height over width of each guide. Taller or sparser guides relieve the rows, where the global
+# routes overflow mostly along x, but each was a new draw: at heights of 1.2 and 1.3 and densities
+# of 0.36 to 0.42 the slew pins after detailed routing went from 293 to 76 to 241, and two of five
+# placements missed setup on the paths into the corner memories after the ECO (runs 104 to 108).
+set survivor_guide_aspect 1.0
 # Groups on one edge are stacked inwards in the order given. The prefilter engine stands behind
 # the highway, between the output buffers. The input unit, the mapper, the scheduler and the host
 # stand together beside the west opening, which the memories' pins and the data ports already
@@ -216,6 +221,9 @@ set route_cap_margin 20
 # 1.2's it took them from 160 to 341 and the detailed route then had 391, against 160 with one
 # round, and the ECO closed from there in two rounds without a dip.
 set route_repair_rounds 1
+# Drivers of the nets that the routes after the repair leave over this slew are sized up, keeping
+# the repair's 20% margin under the 0.5 ns limit
+set route_sizing_slew 0.40
 # Area recovery keeps this setup margin on global routes, where run 16 lost no more than a few
 # picoseconds to detailed routing, against 0.16 ns between the clock tree and global routing. It
 # keeps the slew margin above under the constraints' 0.5 ns limit.
