@@ -814,10 +814,21 @@ with it its slew, grows about with its wire, so 20% covers the tail up to the 99
 margin of 30% put 8,954 buffers on the global routes where 20% put 5,563, and still left 542 pins
 over the slew limit after detailed routing against 688. The estimates on the global routes read
 the slow corner's extraction rules, which brought setup there within 5 ps of the detailed route's,
-where it had been 0.12 ns better. Only the nets that a repair changed are routed again, and the
-routes so made are judged in a second round. A fresh global route of every net after the repair
-led hundreds of repaired nets round new congestion: 708 pins were over the slew limit after
-detailed routing, against 307 with the changed nets alone and about 200 with the second round.
+where it had been 0.12 ns better. Only the nets that a repair changed are routed again. A fresh
+global route of every net after the repair led hundreds of repaired nets round new congestion: 708
+pins were over the slew limit after detailed routing, against 307 with the changed nets alone. The
+repair runs once: a second round on the routes of the changed nets took the slew pins from 261 to
+164 on release 1.1's placement, but on release 1.2's from 160 to 341, with 391 after detailed
+routing against 160 with one round.
+
+The changed nets are still routed round crowded places, above all the survivor array's rows, where
+the global routes overflow mostly along x, and on release 1.3.1's placement 137 of the 144 nets
+over the slew limit after detailed routing ran over 1.5 times their pins' spanning length, their
+global routes as far. So after the repair each driver of a net that the new routes leave over
+0.40 ns of slew, the repair's margin, gets the next larger drive of its family for up to three
+rounds, as in the ECO, and only the resized drivers' nets are routed again. On that placement 734
+drivers so sized took the pins over the slew limit after detailed routing from 293 to 90, and setup
+there from +0.086 to +0.148 ns.
 Placement's estimate takes every signal wire as met1, the lowest and most resistive routing layer,
 and is left so, because the router is not held to higher layers.
 
