@@ -328,8 +328,9 @@ way, by reading the requirements, the plan, release 1.0's records and its flow. 
        tail of the gap (specification, section Repair margins), and the estimate's layers are
        left as they are.
      - slew pins after detailed routing and ECO rounds in each run record
-     - open: 197 slew pins after detailed routing against 100 (run 48; 621 in run 36),
-       listed as pending; the ECO closes them in two rounds
+     - passes from release 1.3.2: 90 slew pins after detailed routing against 100 (run 111),
+       after the global-route stage sizes the drivers of the nets that its new routes leave over
+       the margin; 293 in release 1.3.1, 197 in run 48 and 621 in run 36
    * - D3
      - A reset removal guarded by checks that never reach the registers: the four-state check
        runs a few hundred cycles with no block in the datapath.
@@ -385,9 +386,9 @@ The runs are recorded in ``runs/r09_release.rst``.
        layout that the run built; a target left in ``signoff/pending`` fails it all the same.
      - the release run, and the failing inputs of ``make test-check-targets``
      - open: ``make check-targets`` runs in ``make signoff`` and each of its checks fails on the
-       bad inputs of ``make test-check-targets``; on the release layout it passes the ECO's
-       rounds and fails the repeaters (39,371) and the slew pins after routing (197), so release
-       1.1 is not signed off on those two
+       bad inputs of ``make test-check-targets``; on release 1.3.2's layout it passes the ECO's
+       rounds and the slew pins after routing (90) and fails the repeaters (40,072), so release
+       1.3.2 is not signed off on them (release 1.1: 39,371 repeaters and 197 slew pins)
    * - E2
      - Downsizing would take the nets under case analysis first: the timer gives the scan enable
        tree no slew, so every cell on it passes a downsizing check, while sign-off found 87 slew
