@@ -254,7 +254,10 @@ set eco_hold_margin 0.02
 # margin the same layout closed in two.
 # Sizing, which routes no net again, aims 10% inside the SDC's 0.5 ns slew limit: with no margin at
 # all, sign-off's extraction found 23 pins up to 0.57 ns that the flow's had put just inside it.
-set eco_slew_margin 0
+# Buffering keeps 5%: with none, on release 1.3.2's first layout, a buf_16 already at its largest
+# drove a 1,063 um net to 0.4958 ns in the flow and 0.5016 ns in sign-off (run 112); with 5% the
+# ECO closed in one round with no pin over 0.485 ns (run 114).
+set eco_slew_margin 5
 set eco_cap_margin 0
 set eco_sizing_slew 0.45
 set eco_setup_options {}
