@@ -390,3 +390,41 @@ the whole sign-off run, written by the sign-off command's ``--record``.
      - not recorded; 293 slew pins after detailed routing, none after the ECO
      - 0
      - 1.4036, and 0.0147 of spares
+   * - ``r14_route_sizing.rst``, run 103 (release 1.3.1 built again)
+     - ``8952ba8``
+     - final
+     - +0.108
+     - 0
+     - +0.118
+     - not recorded; 293 slew pins after detailed routing
+     - 0
+     - 1.418 with spares
+   * - ``r14_route_sizing.rst``, runs 104 to 108 (taller and sparser survivor guides)
+     - ``8952ba8`` with the guide settings in scratch clones
+     - final
+     - -0.087 to +0.089 after the ECO
+     - -0.1 to 0 after the ECO
+     - +0.114 to +0.131
+     - 6,850 to 19,572 tracks over the adjusted capacity; 76 to 241 slew pins after detailed routing
+     - 0
+     - 1.363 to 1.394
+   * - ``r14_route_sizing.rst``, runs 109 and 110 (driver sizing on the global routes)
+     - ``c0289cd`` in scratch clones; run 110 with 1.3 times taller guides
+     - final
+     - +0.141; +0.082
+     - 0
+     - +0.117; +0.125
+     - 13,428 and 8,855 tracks over the adjusted capacity; 90 and 57 slew pins after detailed
+       routing
+     - 0
+     - 1.420; 1.364
+   * - ``r14_route_sizing.rst``, run 111 (release 1.3.2's layout)
+     - ``c0289cd``
+     - final
+     - +0.141
+     - 0
+     - +0.117
+     - 13,428 tracks over the adjusted capacity; 90 slew pins after detailed routing, none after
+       the ECO
+     - 0
+     - 1.420 with spares
