@@ -328,7 +328,7 @@ way, by reading the requirements, the plan, release 1.0's records and its flow. 
        tail of the gap (specification, section Repair margins), and the estimate's layers are
        left as they are.
      - slew pins after detailed routing and ECO rounds in each run record
-     - passes from release 1.3.2: 90 slew pins after detailed routing against 100 (run 111),
+     - passes from release 1.3.2: 90 slew pins after detailed routing against 100 (runs 111 and 115),
        after the global-route stage sizes the drivers of the nets that its new routes leave over
        the margin; 293 in release 1.3.1, 197 in run 48 and 621 in run 36
    * - D3

@@ -851,7 +851,7 @@ controls lifted and a setup repair of the failing paths follow, then the hold re
 
 On the routed layout the ECO first gives each driver of a net over 0.45 ns of slew the next
 larger drive of its family, for up to three rounds, and then buffers only the nets that are still
-over the 0.5 ns limit. On release 1.0's routed layout the sizing alone took the 847 pins over the
+over 0.475 ns, 5% inside the 0.5 ns limit. On release 1.0's routed layout the sizing alone took the 847 pins over the
 slew limit to 110 without a buffer. The ECO's setup repair then changes a few cells at a time,
 each timed, and moves no cell, so that a round reroutes only the nets whose pins it touched. Every
 buffered net is routed again, and a rerouted net can miss again where it is led round a crowded
@@ -859,7 +859,10 @@ place. With 10% kept in hand for buffering too, the ECO also buffered nets that 
 and on the first gated layout took five rounds, with setup 0.15 ns below the routed figure in the
 third. With no margin at all it closed in two rounds, but sign-off's extraction then found 23 pins
 up to 0.57 ns that the flow's own had put just inside the limit. Sizing, which routes no net
-again, therefore keeps the 10%. The ECO runs at most two rounds.
+again, therefore keeps the 10%. Buffering keeps 5%: with none, on release 1.3.2's first layout,
+sign-off read 0.5016 ns at a pin that the flow had at 0.4958 ns, on a 1,063 µm net whose
+``buf_16`` driver has no larger size, and with 5% the ECO closed in one round with no pin over
+0.485 ns. The ECO runs at most two rounds.
 
 Test
 ----
