@@ -387,7 +387,7 @@ The runs are recorded in ``runs/r09_release.rst``.
      - the release run, and the failing inputs of ``make test-check-targets``
      - open: ``make check-targets`` runs in ``make signoff`` and each of its checks fails on the
        bad inputs of ``make test-check-targets``; on release 1.3.2's layout it passes the ECO's
-       rounds and the slew pins after routing (90) and fails the repeaters (40,072), so release
+       rounds and the slew pins after routing (90) and fails the repeaters (40,083), so release
        1.3.2 is not signed off on them (release 1.1: 39,371 repeaters and 197 slew pins)
    * - E2
      - Downsizing would take the nets under case analysis first: the timer gives the scan enable

@@ -530,7 +530,7 @@ The builder does not hold this plan. Its depth follows the placement: five place
 1.2's floorplan that differ only in their seed gave trees from 10 to 14 up to 16 to 20 levels, the
 deeper ones padded to the wide gated branches, such as the search's g ring gate with 768 flops over
 0.89 × 1.34 mm. Release 1.3.2 keeps release 1.3.1's placement and tree: 11 to 15 levels and a mean
-insertion delay of 5.084 ns at ss on its routed layout. Where data crosses the die between branches
+insertion delay of 5.086 ns at ss on its routed layout. Where data crosses the die between branches
 that differ by more than the repair can make up, the ECO can move a register's clock on the routed
 database: a ``clkbuf_1`` at the clock pin delays a capturing register, and a launching register
 takes its clock from its leaf buffer's input. Release 1.3's placement needed one of each, and
