@@ -138,8 +138,8 @@ detailed routing, setup +0.008 ns there and +0.082 ns after one ECO round, 38,92
 1.364 mm². It meets the slew target with more room but changes the placement, the clock tree and the
 hand-off views, and still misses the repeaters' 35,000; it was not taken.
 
-Run 111: the release layout
----------------------------
+Run 111: the first layout of the sizing
+---------------------------------------
 
 Run 111 is ``make final`` in the working build at ``c0289cd``, the commit of the sizing. Every
 stage ran again, since the settings changed, and ``final.def`` is byte-identical to run 109's. The
@@ -148,4 +148,57 @@ project's checks on it, at ``22433c0``: ``make measure``, ``clock-report``, ``ch
 ``make check-targets`` passed the ECO's rounds and both slew rows (90 against 100 and 216) and
 failed on the repeaters (40,072 against 35,000), which ``signoff/pending`` lists. The ``clk`` tree
 has 11 to 15 levels and a mean insertion delay of 5.084 ns at ss (4.700 to 5.394 ns), 937 hold
-buffers take 0.302% of the cell area, and no pin is over a limit.
+buffers take 0.302% of the cell area, and no pin is over a limit in the flow.
+
+Run 112: a pin over the slew limit in sign-off
+----------------------------------------------
+
+Run 112 was the whole sign-off with ``--record`` on run 111's layout at ``76ebcfb``. Its
+``electrical`` check failed on one pin in all three modes at ss: ``u_search/g_su[6].u_su/_3306_/A``
+at 0.5016 ns against 0.5. The flow read it at 0.4958 ns. Its net, ``net21073``, runs 1,063 µm from
+a ``buf_16``, the largest buffer, to two loads 315 and 488 µm away, so the ECO's sizing could not
+mend it, and its buffering, with no margin, took it as met. The run was stopped after that check
+(its ``runs/signoff.csv`` row was never written), and with it, by a too wide process match, the
+sign-off step of a CI run that was going on at ``22433c0``, which then failed; that CI failure is
+not the commit's. In the flow, 2 pins were over 0.495 ns and 6 over 0.475 ns.
+
+The builds of runs 95 to 110, kept on this machine, then filled its disk: runs 113 and 114 stopped
+when their ECO wrote its first parasitics, and were run again once the old builds were removed.
+
+Runs 113 and 114: a margin for the ECO's buffering
+--------------------------------------------------
+
+The ECO's buffering was given a margin in scratch clones of ``fde1cde`` (run 111's flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Buffering margin
+     - ECO rounds, setup (ns)
+     - Pins over 0.485 ns after the ECO (flow)
+   * - 113
+     - 2%
+     - 2; +0.148, +0.134, +0.134
+     - not read
+   * - 114
+     - 5%
+     - 1; +0.148, +0.142
+     - 0 (1 over 0.475 ns)
+
+Sign-off's ``parasitics``, ``electrical`` and ``slack`` checks alone (``--only``) passed on run
+114's layout, with setup +0.2468 ns at ``func120`` and hold +0.1265 ns. ``b61f93c`` sets the
+margin to 5%.
+
+Run 115: the release layout
+---------------------------
+
+Run 115 is ``make final`` in the working build at ``b61f93c``. Every stage ran again, detailed
+routing gave run 111's database, and ``final.def`` is byte-identical to run 114's. The project's
+checks on it (at ``0beb9af`` and ``f58b119``, which change records and documents only):
+``make measure``, ``clock-report``, ``check-routed``, ``spare-report``, ``equivalence`` and
+``scan-test`` passed; ``make check-targets`` passed the ECO's rounds (1 round, +0.148 and
++0.142 ns) and both slew rows (90) and failed on the repeaters, 40,083 against 35,000, which
+``signoff/pending`` lists. The ``clk`` tree has 11 to 15 levels and a mean insertion delay of
+5.086 ns at ss (4.700 to 5.372 ns). 937 hold buffers take 0.302% of the cell area, and the cells
+take 1,420,090 µm² with the spares.
