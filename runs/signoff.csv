@@ -3,22 +3,22 @@ ppe,bench_block_cycles,834
 ppe,bench_cycles,361050
 ppe,bench_highway_latency,4
 ppe,block_interval_cycles,834
-ppe,cell_area_um2,1.41833e+06
+ppe,cell_area_um2,1.42009e+06
 ppe,core_area_um2,8.22737e+06
 ppe,die_area_um2,8.38058e+06
 ppe,excepted_endpoints,20
 ppe,exceptions,6
-ppe,hold_slack_ns,0.126799
-ppe,logic_energy_nj,473447
-ppe,logic_power_mw,157.363
+ppe,hold_slack_ns,0.126481
+ppe,logic_energy_nj,474418
+ppe,logic_power_mw,157.686
 ppe,max_delays_ns,17.592
 ppe,period_ns,8.333
-ppe,power_mw,235.365
-ppe,routed_cell_area_um2,1.41833e+06
-ppe,setup_slack_ns,0.260183
+ppe,power_mw,235.688
+ppe,routed_cell_area_um2,1.42009e+06
+ppe,setup_slack_ns,0.246799
 ppe,synth_cells,82921
 ppe,timed_endpoints,148073
-ppe,wire_length_um,8.73599e+06
+ppe,wire_length_um,8.85907e+06
 ppe_eco1,bench_block_cycles,834
 ppe_eco1,bench_cycles,361050
 ppe_eco1,bench_highway_latency,4
