@@ -8,9 +8,9 @@ registers are specified in *Betimes-PPE interface*, and its sizes and floorplan 
 specification*. You receive it as the views that ``make handoff`` builds (see Hand-off views).
 
 The pins, insertion delays, minimum periods, the test top's figures and the port slacks in these
-notes are read from release 1.3.1's hand-off views, which ``make handoff`` built at commit
-``f74a660`` from release 1.3.1's layout: the pins of ``layout/ppe.def``, ``readback/clocks.txt``,
-``readback/model_*.txt`` and ``readback/flat_*.txt``. Release 1.3.1 is laid out once with the
+notes are read from release 1.3.2's hand-off views, which ``make handoff`` built at commit
+``987d6ad`` from release 1.3.2's layout: the pins of ``layout/ppe.def``, ``readback/clocks.txt``,
+``readback/model_*.txt`` and ``readback/flat_*.txt``. Release 1.3.2 is laid out once with the
 120 MHz constraints and timed at both grades of the core clock, so every figure that depends on
 the period is given for the 120 MHz grade (mode ``func120``) and the 108 MHz grade (mode
 ``func``). The figures of earlier releases' notes were taken from other layouts and do not apply.
@@ -52,7 +52,8 @@ positions are pin centres along the edge, counted from the lower left corner.
      - met2
      - x = 1,453.8 and 1,965.4 µm
 
-Only the west range differs from release 1.3's, whose west pins began at y = 1,455.5 µm.
+The pins are release 1.3.1's. Only the west range differs from release 1.3's, whose west pins
+began at y = 1,455.5 µm.
 
 The floorplan places the input unit, the mapper, the scheduler and the host port together beside
 the west opening, and the AXI unit in the north notch beside its ports (see *Betimes-PPE
@@ -80,7 +81,7 @@ as such a ring feeds it, so joining the straps anywhere else is not covered by t
 
 The static IR-drop limit is 3% per rail (54 mV at 1.8 V), shared between the block and the chip,
 because their drops add. The block's share is its drop from the strap ends to its cells. The drops
-below are release 1.3.1's sign-off figures (run 101), at tt_025C_1v80 in mode ``func120``.
+below are release 1.3.2's sign-off figures (run 116), at tt_025C_1v80 in mode ``func120``.
 
 .. list-table::
    :header-rows: 1
@@ -89,16 +90,16 @@ below are release 1.3.1's sign-off figures (run 101), at tt_025C_1v80 in mode ``
      - Block's worst drop (estimate)
      - Left for your grid to the strap ends
    * - ``VPWR``
-     - 9.9 mV (0.55%)
-     - 44.1 mV (2.45% of 1.8 V)
+     - 9.92 mV (0.55%)
+     - 44.08 mV (2.45% of 1.8 V)
    * - ``VGND``
-     - 9.6 mV (0.53%)
-     - 44.4 mV (2.47% of 1.8 V)
+     - 9.65 mV (0.54%)
+     - 44.35 mV (2.46% of 1.8 V)
 
-The analysis took 235.4 mW for the block (estimate), with activity from the testbench's sustained
+The analysis took 235.7 mW for the block (estimate), with activity from the testbench's sustained
 workload of 361,050 cycles at 8.333 ns. Of that, 78.0 mW are the 13 SRAMs at the specification's
 estimate of 6 mW each, which sign-off adds in place of the macros' own typical-only power tables,
-and 157.4 mW are the rest of the block. The project's power report (``make power-report``) splits
+and 157.7 mW are the rest of the block. The project's power report (``make power-report``) splits
 the same run's figure into 47.4 mW of clock trees, 74.8 mW of flops and clock gates, and the logic
 and repeaters. Release 1.0's notes gave 349 mW, which counted each SRAM twice.
 
@@ -131,12 +132,12 @@ no synchroniser and no exception. Inside the block the ``axi_clk`` tree is balan
 tree. The block was timed with 280 ps of setup uncertainty and 50 ps of hold uncertainty on both
 clocks, with 5% derates on cells and wires and 10% on the SRAMs.
 
-Inside the block, the registers that exchange data on ``clk`` see their clocks within -0.514
-to +0.407 ns of each other at ss_100C_1v60, and those on ``axi_clk`` within -0.189 to +0.009 ns
+Inside the block, the registers that exchange data on ``clk`` see their clocks within -0.492
+to +0.393 ns of each other at ss_100C_1v60, and those on ``axi_clk`` within -0.202 to +0.009 ns
 (capture less launch, over the worst path of each endpoint). These are the project's clock report
 (``make clock-report``) on the final layout that the hand-off views were made from, not a hand-off
 figure. The sign-off command's skew among the registers at the ports is not in the hand-off views,
-and these notes do not give it for release 1.3.1. What your tree must match is the insertion delay
+and these notes do not give it for release 1.3.2. What your tree must match is the insertion delay
 in the table below, because the block's skew is already inside its own timing and its timing
 models.
 
@@ -155,31 +156,31 @@ each clock pin's clock tree path.
      - Margin at 120 MHz, ``clk`` and ``axi_clk``
      - Margin at 108 MHz, ``clk`` and ``axi_clk``
    * - ss_100C_1v60
-     - 4.291 to 4.959 ns
-     - 4.656 to 4.668 ns
-     - 8.225 ns, 8.134 ns
-     - 0.108 ns, 8.532 ns
-     - 1.034 ns, 10.384 ns
+     - 4.292 to 4.932 ns
+     - 4.660 to 4.673 ns
+     - 8.191 ns, 8.113 ns
+     - 0.142 ns, 8.553 ns
+     - 1.068 ns, 10.405 ns
    * - tt_025C_1v80
-     - 2.347 to 2.698 ns
-     - 2.521 to 2.530 ns
-     - 4.434 ns, 4.262 ns
-     - 3.899 ns, 12.404 ns
-     - 4.825 ns, 14.256 ns
+     - 2.347 to 2.681 ns
+     - 2.524 to 2.533 ns
+     - 4.514 ns, 4.246 ns
+     - 3.819 ns, 12.420 ns
+     - 4.745 ns, 14.272 ns
    * - ff_n40C_1v95
-     - 1.557 to 1.766 ns
-     - 1.665 to 1.671 ns
-     - 3.522 ns, 2.688 ns
-     - 4.811 ns, 13.978 ns
-     - 5.737 ns, 15.830 ns
+     - 1.557 to 1.756 ns
+     - 1.666 to 1.673 ns
+     - 3.544 ns, 2.680 ns
+     - 4.789 ns, 13.986 ns
+     - 5.715 ns, 15.838 ns
 
 The delays are the models' rising-edge clock tree paths at the smallest input slew, and the
 minimum periods are the models' own. One set of models, written from the 120 MHz constraints,
 serves both grades, so the delays and minimum periods are the same at either. The margin is the
 grade's period less the minimum period, as ``readback/clocks.txt`` gives it. At ss_100C_1v60 the
-minimum period of ``clk`` lies 108 ps under 8.333 ns, which is the setup slack of the model's
-session (+0.108 ns). At 108 MHz it lies 1.034 ns under 9.259 ns, but the block's worst setup path
-at that grade is the east highway input, with +0.937 ns (see Port budgets), and the minimum
+minimum period of ``clk`` lies 142 ps under 8.333 ns, which is the setup slack of the model's
+session (+0.142 ns). At 108 MHz it lies 1.068 ns under 9.259 ns, but the block's worst setup path
+at that grade is the east highway input, with +0.933 ns (see Port budgets), and the minimum
 period does not cover port paths.
 
 The hand-off test top (``tests/handoff/ppe_top.v``) clocks its registers straight from the clock
@@ -197,20 +198,20 @@ time as the block's clock pins, and not the insertion delay later, as yours will
      - Setup from ``hw_valid``, 120 MHz
      - Setup from ``hw_valid``, 108 MHz
    * - ss_100C_1v60
-     - 6.119 ns
-     - -2.976 ns
-     - +1.937 ns
-     - +2.863 ns
+     - 6.111 ns
+     - -2.985 ns
+     - +1.945 ns
+     - +2.871 ns
    * - tt_025C_1v80
-     - 3.268 ns
-     - -1.675 ns
-     - +4.952 ns
-     - +5.878 ns
+     - 3.265 ns
+     - -1.681 ns
+     - +4.956 ns
+     - +5.882 ns
    * - ff_n40C_1v95
-     - 2.136 ns
-     - -1.126 ns
-     - +6.129 ns
-     - +7.055 ns
+     - 2.133 ns
+     - -1.130 ns
+     - +6.132 ns
+     - +7.058 ns
 
 Resets
 ------
@@ -295,21 +296,21 @@ period and reads the same at both grades.
      - Setup at ss, 108 MHz, inputs and outputs
      - Hold at ff, both grades, inputs and outputs
    * - West
-     - +0.587 ns, +1.411 ns
-     - +1.093 ns, +1.917 ns
-     - +0.148 ns, +0.693 ns
+     - +0.573 ns, +1.407 ns
+     - +1.079 ns, +1.913 ns
+     - +0.154 ns, +0.690 ns
    * - East
-     - +0.611 ns, +0.738 ns
-     - +0.937 ns, +1.064 ns
-     - +0.149 ns, +0.386 ns
+     - +0.607 ns, +0.751 ns
+     - +0.933 ns, +1.077 ns
+     - +0.151 ns, +0.383 ns
    * - North
-     - +2.821 ns, +6.241 ns
-     - +3.843 ns, +7.263 ns
-     - +0.126 ns, +0.210 ns
+     - +2.861 ns, +6.259 ns
+     - +3.883 ns, +7.281 ns
+     - +0.130 ns, +0.214 ns
    * - South, functional mode
-     - +0.843 ns, +1.220 ns
-     - +1.399 ns, +1.776 ns
-     - +0.267 ns, +0.456 ns
+     - +0.831 ns, +1.250 ns
+     - +1.387 ns, +1.806 ns
+     - +0.226 ns, +0.456 ns
    * - Every port, scan shift
      - not read back
      - not read back
@@ -332,11 +333,12 @@ The south row covers ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``. ``scan
 0 by case analysis in the functional mode, so none of its paths is timed. Every scan figure above
 comes from the ``clk`` group. The ``axi_clk`` group holds only the path from ``scan_in[0]`` to the
 first flop of chain 0, which has more slack (+9.492 ns of setup at ss at 120 MHz, +0.656 ns of
-hold at ff). The groups were found by repeating the script's search in a separate OpenSTA session
-on the same views, which printed each path's group and reproduced every scan figure. ``make
-handoff`` does not run that session. Release 1.2's notes gave +0.870 and +0.693 ns of setup for
-these ports, and an earlier run +1.509 and +0.727 ns by a method that was not recorded. Both came
-from earlier layouts and do not apply to release 1.3.1.
+hold at ff, on release 1.3.1's views). The groups were found by repeating the script's search in a
+separate OpenSTA session on release 1.3.1's views, which printed each path's group and reproduced
+every scan figure. ``make handoff`` does not run that session, and it was not repeated on release
+1.3.2's views. Release 1.2's notes gave +0.870 and +0.693 ns of setup for these ports, and an
+earlier run +1.509 and +0.727 ns by a method that was not recorded. Both came from earlier layouts
+and do not apply to release 1.3.2.
 
 Your wires may use the whole budget. The slack inside is the block's, and is no allowance for
 your side.
@@ -346,11 +348,11 @@ Codec highway
 
 A request is answered exactly four cycles of ``clk`` after the edge after which your serializer
 drives it (E0 to E4 in *Betimes-PPE interface*, section Codec highway). The testbench measured 4
-cycles in run 101, on release 1.3.1's RTL. Your serializer must meet the bounds below, each
-counted from the mean clock arrival at the block's highway registers, where T is the ``clk``
-period and B the east budget. ``hw_req`` and ``hw_slot`` change no earlier than E1.
-``hw_sample`` and ``hw_valid`` hold until after E5, so your serializer samples them at E5 with B
-for its wire and setup.
+cycles in run 116, on release 1.3.2's RTL, which is release 1.3.1's. Your serializer must meet the
+bounds below, each counted from the mean clock arrival at the block's highway registers, where T is
+the ``clk`` period and B the east budget. ``hw_req`` and ``hw_slot`` change no earlier than E1.
+``hw_sample`` and ``hw_valid`` hold until after E5, so your serializer samples them at E5 with B for
+its wire and setup.
 
 .. list-table::
    :header-rows: 1
@@ -374,15 +376,15 @@ model and are estimates.
 Scan
 ----
 
-The design has full scan in 8 chains. In release 1.3.1 they hold 23,669 flops, 2,958 or 2,959
+The design has full scan in 8 chains. In release 1.3.2 they hold 23,669 flops, 2,958 or 2,959
 each, so a load takes 2,959 shift cycles (118.4 µs at 25 MHz). Both clocks run at 25 MHz in shift,
 with ``scan_en`` at 1 and ``test_mode`` at 0. The SRAMs are deselected while ``scan_en`` is high.
 Chain 0 begins with the ``axi_clk`` flops, so ``scan_in[0]`` is timed against ``axi_clk`` and the
 other inputs against ``clk``, in shift as in the functional modes. Each ``scan_out`` follows the
 last flop of its chain. The chains have no lock-up latches. The chain lengths are those that the
-placement stage reported when it stitched the chains of release 1.3.1's layout. They are not a
-hand-off figure. The project's scan shift simulation (``make scan-test``) flushed every chain
-through release 1.3.1's routed netlist and passed.
+placement stage reported when it stitched the chains of release 1.3.1's layout, whose placement
+release 1.3.2 keeps. They are not a hand-off figure. The project's scan shift simulation (``make
+scan-test``) flushed every chain through release 1.3.2's routed netlist and passed.
 
 .. list-table::
    :header-rows: 1
@@ -402,8 +404,9 @@ Hand-off views
 ``make handoff`` builds the views in ``build/handoff/`` from the final routed layout in
 ``build/layout/`` and nothing else, and builds that layout first if it is out of date. To build
 them from another build's layout without touching it, give ``HANDOFF_LAYOUT_DIR``. The sessions
-use ``HANDOFF_THREADS`` threads (4 by default). Release 1.3.1's views were built by ``make
-handoff`` at commit ``f74a660`` from release 1.3.1's layout, with 4 threads, in 382 s.
+use ``HANDOFF_THREADS`` threads (4 by default). Release 1.3.2's views were built by ``make
+handoff`` at commit ``987d6ad`` from release 1.3.2's layout, with 4 threads, in 294 s. That commit
+has the release commit's flow and settings, and changes only records and documents after them.
 
 .. list-table::
    :header-rows: 1
@@ -469,12 +472,13 @@ tool that would use it:
   through tt_025C_1v80 to ff_n40C_1v95 (see the test top's table under Clocks).
 - The netlists, the three modes' constraint files and each corner's parasitics are read by
   OpenSTA, which times ``func120``, ``func`` and ``shift`` (``netlist/ppe_pg.v`` at the fast
-  corner) and gives the port slacks under Port budgets. For release 1.3.1 it reproduced within
+  corner) and gives the port slacks under Port budgets. For release 1.3.2 it reproduced within
   1 ps the worst slack of the layout tool's session that wrote the views from the same database
   and parasitics (``logs/views.log``), except setup in ``func``. There the views session gave
-  +0.551 ns and the read-back +0.937 ns. The cause of that difference was not found for these
-  notes. The port slacks under Port budgets are the read-back's, and the sign-off command read
-  +0.913 ns of setup in ``func`` on release 1.3.1's layout (run 101).
+  +0.564 ns and the read-back +0.933 ns, as on release 1.3.1 (+0.551 and +0.937 ns). The cause of
+  that difference was not found for these notes. The port slacks under Port budgets are the
+  read-back's, and the sign-off command read +0.912 ns of setup in ``func`` on release 1.3.2's
+  layout (run 116).
 
   .. list-table::
      :header-rows: 1
@@ -485,20 +489,20 @@ tool that would use it:
        - Hold at ff, read-back
        - Hold at ff, views session
      * - ``func120``
-       - +0.108 ns
-       - +0.108 ns
-       - +0.118 ns
-       - +0.118 ns
+       - +0.142 ns
+       - +0.142 ns
+       - +0.117 ns
+       - +0.117 ns
      * - ``func``
-       - +0.937 ns
-       - +0.551 ns
-       - +0.118 ns
-       - +0.118 ns
+       - +0.933 ns
+       - +0.564 ns
+       - +0.117 ns
+       - +0.117 ns
      * - ``shift``
-       - +16.584 ns
-       - +16.584 ns
-       - +0.118 ns
-       - +0.118 ns
+       - +16.530 ns
+       - +16.529 ns
+       - +0.117 ns
+       - +0.117 ns
 
 - The GDS is read by KLayout. Its only top cell must be ``ppe`` and its bounding box must equal
   the DEF's die area.
