@@ -428,3 +428,31 @@ the whole sign-off run, written by the sign-off command's ``--record``.
        the ECO
      - 0
      - 1.420 with spares
+   * - ``r14_route_sizing.rst``, run 112 (sign-off of run 111's layout, stopped)
+     - ``76ebcfb``
+     - whole sign-off, stopped after ``electrical`` failed on one pin at 0.5016 ns
+     - +0.141
+     - 0
+     - +0.117
+     - 13,428 tracks over the adjusted capacity; 90 slew pins after detailed routing
+     - 0
+     - 1.420 with spares
+   * - ``r14_route_sizing.rst``, runs 113 and 114 (buffering margin of the ECO)
+     - ``fde1cde`` with 2% and 5% in scratch clones
+     - final; sign-off's parasitics, electrical and slack checks on run 114
+     - +0.134; +0.142, and +0.247 (sign-off, ``func120``)
+     - 0
+     - +0.118; +0.117
+     - 90 slew pins after detailed routing, none after the ECO
+     - 0
+     - 1.420 with spares
+   * - ``r14_route_sizing.rst``, runs 115 and 116 (release 1.3.2's layout and sign-off)
+     - ``b61f93c``; run 116 in a clean clone of ``0beb9af``, recorded as ``496594f``
+     - final; whole sign-off, ``SIGNOFF PASS`` (run 116)
+     - +0.142; +0.247 (sign-off, ``func120``)
+     - 0
+     - +0.117; +0.126 (sign-off)
+     - 13,428 tracks over the adjusted capacity; 90 slew pins after detailed routing, none after
+       the ECO
+     - 0
+     - 1.4054, and 0.0147 of spares

@@ -202,3 +202,35 @@ checks on it (at ``0beb9af`` and ``f58b119``, which change records and documents
 ``signoff/pending`` lists. The ``clk`` tree has 11 to 15 levels and a mean insertion delay of
 5.086 ns at ss (4.700 to 5.372 ns). 937 hold buffers take 0.302% of the cell area, and the cells
 take 1,420,090 µm² with the spares.
+
+Run 116: the recorded sign-off
+------------------------------
+
+Run 116 is ``make final`` and ``make kit`` in a clean clone of ``0beb9af`` beside the working copy,
+so that the sign-off command compares the lock, then the whole sign-off of ``signoff/ppe.toml``
+with ``--record`` and 10 cores, in 57 minutes (DRC ended last, at 3,116 s). The clone's ``final.def`` is
+byte-identical to run 115's. It ended in ``SIGNOFF PASS``, 30 checks passed and four not
+applicable (frozen, rebuilt, levels, record); ``496594f`` commits its ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        setup/func120/ss_100C_1v60: 0.2468 ns, u_search/g_su[4].u_su/coef_b_q[15] to p_low_q[15]
+                      setup/func/ss_100C_1v60: 0.91238 ns, hw_req to u_hwy/request
+                      setup/shift/ss_100C_1v60: 16.457 ns, g_pc[4].u_pc/u_macro/dout0[1] to g_pc[4].u_pc/rdata[1]
+                      hold/func120/ff_n40C_1v95: 0.12648 ns, s_axi_wdata[19] to u_axi/h_wdata[19]
+   PASS  electrical   28 of 28 items
+   PASS  ir           drop/VPWR: 0.55117 % (9.92 mV); drop/VGND: 0.536 % (9.65 mV)
+   PASS  power        total: 235.7 mW on the run test=workload +period_ns=8.333, mode func120
+   PASS  goals        logic_energy_nj 4.7442e+05 (at most 5.3487e+05); routed_cell_area_um2 1.4201e+06 (at most 1.4217e+06)
+   PASS  mutants      control draw 17 of 20 caught, 2 proved equivalent; survivors 94, 97 and 102
+   SIGNOFF PASS ppe: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The flow's setup at ``func120`` was +0.142 ns on the same layout, so sign-off read it 0.105 ns
+better. ``make power-report`` on this run puts 47.4 mW in the clock trees, 73.7 mW in the flops,
+20.1 mW in the 40,083 repeaters and 0.2 mW in the 937 hold buffers, of 157.7 mW outside the SRAMs.
+
+``make handoff`` at ``987d6ad`` on run 115's layout wrote 31 views in 294 s, each read back, with a
+manifest that names the commit and no changed file. The views session read setup in ``func`` at
++0.564 ns where the flat read-back gives +0.933 ns, as on release 1.3.1. ``.ci/run`` passed in a
+clean clone of ``987d6ad`` with an empty home folder and the system's search path in 1,395 s,
+while run 116 shared the machine.
