@@ -456,3 +456,12 @@ the whole sign-off run, written by the sign-off command's ``--record``.
        the ECO
      - 0
      - 1.4054, and 0.0147 of spares
+   * - ``r14_route_sizing.rst``, run 117 (release run)
+     - ``496594f``, clean clone
+     - whole sign-off, ``SIGNOFF PASS``; project checks but ``check-targets`` passed
+     - +0.247 (sign-off, ``func120``)
+     - 0
+     - +0.126 (sign-off)
+     - 90 slew pins after detailed routing, none after the ECO
+     - 0
+     - 1.4054, and 0.0147 of spares

@@ -234,3 +234,15 @@ manifest that names the commit and no changed file. The views session read setup
 +0.564 ns where the flat read-back gives +0.933 ns, as on release 1.3.1. ``.ci/run`` passed in a
 clean clone of ``987d6ad`` with an empty home folder and the system's search path in 1,395 s,
 while run 116 shared the machine.
+
+Run 117: the release run
+------------------------
+
+Run 117 is ``make signoff LAYOUT_THREADS=6 SIGNOFF_CORES=10`` in a clean clone of ``496594f``,
+release 1.3.2's commit, beside the working copy, in 4,064 s (68 minutes). Its ``final.def`` is
+byte-identical to run 116's (the GDS differs in its header bytes). The sign-off command ended in
+``SIGNOFF PASS`` with 31 checks: the lock passed, and the record compared this run's 22 figures
+with ``runs/signoff.csv`` and found them equal. ``make measure``, ``clock-report``,
+``check-routed``, ``spare-report``, ``equivalence``, ``scan-test`` (8 chains of 2,958 and 2,959
+flops) and the four-state check passed; ``make check-targets`` failed on the repeaters alone
+(40,083 against 35,000, pending), so ``make signoff`` exited 2.

@@ -17,12 +17,27 @@ default, or 108) selects them. Sign-off times the layout in three modes: `func12
 
 ![Routed layout](doc/layout.png)
 
-The picture is release 1.3.1's routed layout (`make layout-picture LAYOUT_PICTURE_DEF=build/layout/final.def
+The picture is release 1.3.2's routed layout (`make layout-picture LAYOUT_PICTURE_DEF=build/layout/final.def
 LAYOUT_ROUTED=1`); `doc/placement.png` shows its placement by unit beside its global-route
 congestion (`make placement-picture`), `doc/layout_spares.png` marks release 1.2's 114 spare
 clusters, which later releases keep, and `doc/eco_zoom.png` shows the wires that release 1.2.1 adds.
 
-Release 1.3.1 is the current release, commit `f74a660`. It mends two faults of release 1.3's reset
+Release 1.3.2 is the current release, commit `496594f`. It is release 1.3.1's RTL, placement
+and clock tree with two changes to the routing stages: the global-route stage sizes up the drivers
+of the nets that its new routes leave over the slew limit, and the ECO keeps 5% of the slew limit
+in hand when it buffers (runs 103 to 115). The pins over the slew limit after detailed routing fall
+from 293 to 90, which meets their target. The whole sign-off run with `--record`, run 116, in a
+clean clone of `0beb9af`, ended in `SIGNOFF PASS` (30 checks) in 57 minutes, and every project
+check passed on the same layout but `make check-targets` on the repeaters. `make signoff` from a
+clean checkout of the commit (run 117, 68 minutes) rebuilt the same layout byte for byte, ended in
+`SIGNOFF PASS` (31 checks, the record compared and equal, the lock passed) and passed every
+project check but `make check-targets`, which fails on the pending repeaters alone.
+`make handoff` wrote 31 views with a clean manifest in 294 s, and `.ci/run` passed in a clean clone
+of `987d6ad`, the release's flow, in 1,395 s. Two targets are missed and stay pending: the clock
+tree's depth and insertion delay, and the repeaters. Release 1.3.2 is therefore not signed off on those
+two (see *Betimes-PPE release 1.3.2*).
+
+Release 1.3.1 (`f74a660`) mends two faults of release 1.3's reset
 logic: an AXI access offered in the first `axi_clk` cycle after a one-edge `rst_n` pulse now waits
 for the core reset to end instead of answering SLVERR, and a core reset that ends as a host reset
 begins now sets CORE_RESET. Its shift constraints time `scan_in[0]` and `axi_rst_n` against
@@ -36,9 +51,8 @@ ended in `SIGNOFF PASS` with the same figures and passed every project check but
 check-targets`, and `make handoff` on the recorded layout wrote 31 views with a clean manifest in
 382 s. `.ci/run` passed
 in a clean clone of `a3424b8`, whose later commits change documents and records only.
-Three targets are missed and stay pending: the clock tree's depth and insertion delay, the
-repeaters, and the pins over the slew limit after detailed routing. Release 1.3.1 is therefore not
-signed off on those three (see *Betimes-PPE release 1.3.1*).
+Release 1.3.1 was not signed off on three targets: the clock tree, the repeaters and the slew pins
+after detailed routing (see *Betimes-PPE release 1.3.1*).
 
 Release 1.3 (`dfcdd1f`) is the first 120 MHz layout, with the RTL retimed for 8.333 ns, an ECO that
 skews two clocks and the same function but the two reset faults (run 93, `SIGNOFF PASS`; run 94
@@ -65,36 +79,37 @@ Release 1.0 figures come from its release run, run 17 at commit `f02aa1b`, relea
 from its release run, run 50 at commit `831921c`, release 1.2 figures from the recorded run 57 at
 commit `d199035`, whose layout the release run 58 of `c4222ef` rebuilt, release 1.2.1 figures from
 its recorded run 71 at the layout of commit `d365d0f`, recorded as `18d43cf`, release 1.3
-figures from its recorded run 93, and release 1.3.1 figures from its recorded run 101 at commit
-`cfd6069`, recorded as `f74a660`. Slack, power,
+figures from its recorded run 93, release 1.3.1 figures from its recorded run 101 at commit
+`cfd6069`, recorded as `f74a660`, and release 1.3.2 figures from its recorded run 116 in a clean
+clone of `0beb9af`, recorded as `496594f`. Slack, power,
 IR drop, area and the bench figures are the sign-off command's; repeaters, hold buffers, slew pins
 after routing, the ECO's rounds and the clock tree are the flow's own measurement
 (`make stage-report`, `make power-report`, `make clock-report`), and `make check-targets` holds the
 repeaters, the slew pins and the ECO's rounds to their limits. Releases 1.0 to 1.2.1 were built for
 108 MHz and timed in `func` and `shift` alone. The records of these runs are in `runs/`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.2.1 | Release 1.3 | Release 1.3.1 | State of release 1.3.1 |
-|---|---|---|---|---|---|---|---|---|
-| Setup slack, ss_100C_1v60, 120 MHz functional mode (`func120`) | >= 0 ns | | | | | +0.012 ns | +0.260 ns | met |
-| Setup slack, ss_100C_1v60, 108 MHz functional mode (`func`) | >= 0 ns | +0.161 ns | +0.102 ns | +0.048 ns | +0.047 ns | +0.416 ns | +0.913 ns | met |
-| Setup slack, ss_100C_1v60, shift mode | >= 0 ns | +16.704 ns | +16.638 ns | +16.717 ns | +16.720 ns | +16.442 ns | +16.531 ns | met |
-| Hold slack, every corner, every mode | >= 0 ns | +0.115 ns at ff_n40C_1v95 | +0.136 ns at ff_n40C_1v95 | +0.136 ns at ff_n40C_1v95 | +0.136 ns at ff_n40C_1v95 | +0.112 ns at ff_n40C_1v95 | +0.127 ns at ff_n40C_1v95 | met |
-| Hold buffers, share of cell area | < 2% | 0.81%, 2,666 cells | 0.22%, 629 cells | 0.17%, 534 cells | as 1.2 | 0.577%, 1,705 cells (run 94) | 0.302%, 937 cells | met |
-| Cells off the approved list, routed netlist | 0 | 0 | 0 | 0 | 0 | 0 | 0 | met |
-| Slew, capacitance and fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over | no pin over | no pin over | met |
-| Static IR drop per rail | <= 3% | 0.68% at 348.9 mW | 0.48% (8.7 mV) at 213.8 mW | 0.48% (8.7 mV) at 215.2 mW | passed (`ir`) | 0.53% (9.46 mV) at 228.0 mW | 0.55% (9.9 mV) at 235.4 mW | met |
-| Highway latency, port to port | <= 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | met |
-| Interval between block completions | <= 2,400 cycles; 834 from release 1.1, 926 from release 1.3 | 834 | 834 | 834 | 834 | 834 | 834 | met |
-| Die area (outline at RTL freeze) | <= 8,400,000 µm² | 8,380,580 µm² | 8,380,580 µm² | 8,380,580 µm² | same outline | same outline | same outline | met |
-| Power of everything but the SRAMs, at the workload | <= 160 mW, or 534,874 nJ over the workload; from release 1.3 analysed at 120 MHz | 194.9 mW, 651,700 nJ | 135.8 mW, 453,949 nJ | 137.2 mW, 458,493 nJ | 137.2 mW, 458,502 nJ | 150.0 mW, 451,370 nJ | 157.4 mW, 473,447 nJ | met |
-| Routed cell area, without taps, fill and spares | <= 1.35 mm²; 1.407 mm² from release 1.3 | 1.466 mm² | 1.3375 mm² | 1.3402 mm² (+0.0147 spares) | as 1.2 | 1.3668 mm² (+0.0147 spares) | 1.4036 mm² (+0.0147 spares) | met |
-| ECO rounds; setup in any round against the routed figure | <= 2; >= routed - 0.1 ns | 5; -1.639 against +0.228 ns | 2; -0.022, +0.059, +0.060 ns | 2; -0.185, +0.047, +0.045 ns | as 1.2 | 2; -0.124, +0.021, +0.045 ns | 2; +0.086, +0.015, +0.108 ns | met |
-| `clk` tree, from release 1.3 | <= 14 levels, mean insertion delay at ss <= 4.3 ns | | | | | 14 to 18 levels, mean 6.256 ns | 11 to 15 levels, mean 5.080 ns | missed, pending |
-| Repeaters besides clock trees, hold buffers and spares | <= 35,000; from 1.2 at most 2% over 1.1 | 49,553 | 39,371 | 38,449 | as 1.2 | 41,236 | 40,046 | 35,000 missed, pending |
-| Slew pins over the limit after detailed routing | <= 100; from 1.2 at most 10% over 1.1 | 847 | 197 | 160 | as 1.2 | 212 | 293 | both missed, pending |
-| Metal-only change: cells added, removed, moved or resized; nets routed again | 0; <= 100 | | | | 0; 28 | |  | |
-| Metal-only change: setup and hold against release 1.2 | >= 0 and no more than 0.05 ns below | | | | -0.0006 and -0.0003 ns | |  | |
-| Masks that change in the metal-only change | routing layers and their vias | | | | met1 to met4, via to via3, and mcon | |  | |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.2.1 | Release 1.3 | Release 1.3.1 | Release 1.3.2 | State of release 1.3.2 |
+|---|---|---|---|---|---|---|---|---|---|
+| Setup slack, ss_100C_1v60, 120 MHz functional mode (`func120`) | >= 0 ns | | | | | +0.012 ns | +0.260 ns | +0.247 ns | met |
+| Setup slack, ss_100C_1v60, 108 MHz functional mode (`func`) | >= 0 ns | +0.161 ns | +0.102 ns | +0.048 ns | +0.047 ns | +0.416 ns | +0.913 ns | +0.912 ns | met |
+| Setup slack, ss_100C_1v60, shift mode | >= 0 ns | +16.704 ns | +16.638 ns | +16.717 ns | +16.720 ns | +16.442 ns | +16.531 ns | +16.457 ns | met |
+| Hold slack, every corner, every mode | >= 0 ns | +0.115 ns at ff_n40C_1v95 | +0.136 ns at ff_n40C_1v95 | +0.136 ns at ff_n40C_1v95 | +0.136 ns at ff_n40C_1v95 | +0.112 ns at ff_n40C_1v95 | +0.127 ns at ff_n40C_1v95 | +0.126 ns at ff_n40C_1v95 | met |
+| Hold buffers, share of cell area | < 2% | 0.81%, 2,666 cells | 0.22%, 629 cells | 0.17%, 534 cells | as 1.2 | 0.577%, 1,705 cells (run 94) | 0.302%, 937 cells | 0.302%, 937 cells | met |
+| Cells off the approved list, routed netlist | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over | no pin over | no pin over | no pin over | met |
+| Static IR drop per rail | <= 3% | 0.68% at 348.9 mW | 0.48% (8.7 mV) at 213.8 mW | 0.48% (8.7 mV) at 215.2 mW | passed (`ir`) | 0.53% (9.46 mV) at 228.0 mW | 0.55% (9.9 mV) at 235.4 mW | 0.55% (9.92 mV) at 235.7 mW | met |
+| Highway latency, port to port | <= 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | 4 | met |
+| Interval between block completions | <= 2,400 cycles; 834 from release 1.1, 926 from release 1.3 | 834 | 834 | 834 | 834 | 834 | 834 | 834 | met |
+| Die area (outline at RTL freeze) | <= 8,400,000 µm² | 8,380,580 µm² | 8,380,580 µm² | 8,380,580 µm² | same outline | same outline | same outline | same outline | met |
+| Power of everything but the SRAMs, at the workload | <= 160 mW, or 534,874 nJ over the workload; from release 1.3 analysed at 120 MHz | 194.9 mW, 651,700 nJ | 135.8 mW, 453,949 nJ | 137.2 mW, 458,493 nJ | 137.2 mW, 458,502 nJ | 150.0 mW, 451,370 nJ | 157.4 mW, 473,447 nJ | 157.7 mW, 474,418 nJ | met |
+| Routed cell area, without taps, fill and spares | <= 1.35 mm²; 1.407 mm² from release 1.3 | 1.466 mm² | 1.3375 mm² | 1.3402 mm² (+0.0147 spares) | as 1.2 | 1.3668 mm² (+0.0147 spares) | 1.4036 mm² (+0.0147 spares) | 1.4054 mm² (+0.0147 spares) | met |
+| ECO rounds; setup in any round against the routed figure | <= 2; >= routed - 0.1 ns | 5; -1.639 against +0.228 ns | 2; -0.022, +0.059, +0.060 ns | 2; -0.185, +0.047, +0.045 ns | as 1.2 | 2; -0.124, +0.021, +0.045 ns | 2; +0.086, +0.015, +0.108 ns | 1; +0.148, +0.142 ns | met |
+| `clk` tree, from release 1.3 | <= 14 levels, mean insertion delay at ss <= 4.3 ns | | | | | 14 to 18 levels, mean 6.256 ns | 11 to 15 levels, mean 5.080 ns | 11 to 15 levels, mean 5.086 ns | missed, pending |
+| Repeaters besides clock trees, hold buffers and spares | <= 35,000; from 1.2 at most 2% over 1.1 | 49,553 | 39,371 | 38,449 | as 1.2 | 41,236 | 40,046 | 40,083 | 35,000 missed, pending |
+| Slew pins over the limit after detailed routing | <= 100; from 1.2 at most 10% over 1.1 | 847 | 197 | 160 | as 1.2 | 212 | 293 | 90 | met |
+| Metal-only change: cells added, removed, moved or resized; nets routed again | 0; <= 100 | | | | 0; 28 | |  |  |  |
+| Metal-only change: setup and hold against release 1.2 | >= 0 and no more than 0.05 ns below | | | | -0.0006 and -0.0003 ns | |  |  |  |
+| Masks that change in the metal-only change | routing layers and their vias | | | | met1 to met4, via to via3, and mcon | |  |  |  |
 
 Release 1.0's power is restated here as its own run measured it (sign-off's figure of 348.9 mW
 less its 153.9 mW of SRAMs). That run counted each SRAM twice, at its view's own clock-pin power
@@ -117,8 +132,10 @@ tree held out of timing repair, took the repeaters from 42,518 to 39,371; the re
 back about 4,900 of those taken out on long nets. Routing again only the nets that a global-route
 repair changed, in two rounds, took the slew pins after detailed routing from 621 to 197; most of
 the rest are nets of 0.6 to 1.9 mm into the survivor units that the router leads round congestion
-after each repair. At 120 MHz the repair buffers more long nets, and both targets stay pending in
-release 1.3.1 (see *Betimes-PPE release 1.3.1*, section What is open).
+after each repair. At 120 MHz the repair buffers more long nets, and both targets stayed pending in
+release 1.3.1. From release 1.3.2 the global-route stage gives the drivers of the nets that its new
+routes leave over the slew limit a larger drive, which took the slew pins to 90 and meets their
+target; the repeaters stay pending (see *Betimes-PPE release 1.3.2*, section What is open).
 
 ## Size
 
@@ -146,7 +163,8 @@ taps and fill). The design is therefore about 80,000 to 83,000 cells as synthesi
 
 The clock trees take 40.2 mW of the 135.8 mW outside the SRAMs (39.8 mW in run 36), and the
 repeaters 16.7 mW. In release 1.3.1 at 120 MHz they take 47.4 mW of 157.4 mW, and 937 hold buffers
-0.2 mW (run 101, `make power-report`).
+0.2 mW (run 101, `make power-report`); in release 1.3.2, 47.4 mW of 157.7 mW, with 0.2 mW in its
+937 hold buffers and 20.1 mW in its 40,083 repeaters (run 116).
 
 ## Floorplan and clock
 
@@ -166,6 +184,7 @@ congestion (`make placement-picture`).
 | `axi_clk`, release 1.1, 101 sinks, delayed to `clk` | 26 | 4.985 to 4.996 ns | 1.610 to 1.615 ns | |
 | `clk`, release 1.3 | 14 to 18 | mean 6.256 ns | 1.889 to 2.092 ns | -0.478 to +0.512 ns at ss |
 | `clk`, release 1.3.1, 23,594 sinks | 11 to 15 | 4.699 to 5.400 ns, mean 5.080 ns | 1.538 to 1.737 ns | -0.514 to +0.407 ns at ss |
+| `clk`, release 1.3.2, 23,594 sinks | 11 to 15 | 4.700 to 5.372 ns, mean 5.086 ns | 1.538 to 1.728 ns | -0.492 to +0.393 ns at ss |
 
 Release 1.1's sign-off clock figure is 0.427 ns of skew (run 36: 0.483 ns; release 1.0:
 0.342 ns). Release 1.0's README gave its ff insertion delay as 0.670 to 0.992 ns, read with the
@@ -182,8 +201,10 @@ placement, because the tree builder pads every branch to the depth behind the ga
 registers are spread wide, such as the search's g link ring gate (768 flops over 0.89 × 1.34 mm).
 At 120 MHz release 1.3's tree had 14 to 18 levels and a mean of 6.256 ns at ss (run 92), and
 release 1.3.1's, on a new placement of the same floorplan, has 11 to 15 levels and a mean of
-5.080 ns (run 101). The target stays pending (see *Betimes-PPE release 1.3.1*, section What is
-open).
+5.080 ns (run 101). Release 1.3.2 keeps that placement and tree: 11 to 15 levels and a mean of
+5.086 ns on its routed layout (run 115). Five trial placements with taller and sparser survivor
+guides gave 4.537 to 4.800 ns after the tree (runs 104 to 108). The target stays pending (see
+*Betimes-PPE release 1.3.2*, section What is open).
 
 ## What you need
 
@@ -231,7 +252,9 @@ took names that release 1.2's own spares already hold (ODB-0421), which `e58faf1
 shared the machine. On release 1.3's line, `210bd06` passed every step in the same kind of clean
 clone in 34 minutes (2,022 s), and the release commit `dfcdd1f` took 1,621 s. For release 1.3.1
 `make signoff` took 98 minutes (5,882 s, run 102), and `.ci/run` passed at `a3424b8` in 2,471 s
-while that run shared the machine.
+while that run shared the machine. For release 1.3.2 `make signoff` took 68 minutes (4,064 s, run
+117), and `.ci/run` passed at `987d6ad`, the release's flow, in 1,395 s while the recorded run 116
+shared the machine.
 
 ## Documents
 
@@ -239,6 +262,7 @@ The documents are in `doc/`, in reStructuredText: *Betimes-PPE specification* (t
 formats, algorithm, memories, clocking, grades, sizes and floorplan), *Betimes-PPE interface*
 (ports, registers and ordering rules), *Betimes-PPE design review* (findings and the tests that
 cover them), *Betimes-PPE integration notes* (placement, supplies, clocks, port budgets and the
-hand-off views), *Betimes-PPE release 1.0*, *1.1*, *1.2*, *1.2.1*, *1.3* and *1.3.1* (the release notes).
+hand-off views), *Betimes-PPE release 1.0*, *1.1*, *1.2*, *1.2.1*, *1.3*, *1.3.1* and *1.3.2* (the
+release notes).
 The runs that decided something are recorded in `runs/`. `eco/release_1_2_1/` keeps release
 1.2.1's edit list and its RTL and testbench patches, which run at commit `18d43cf` alone.
